@@ -1,0 +1,199 @@
+Campion-DCP integration notes
+=============================
+
+Campion-DCP sits in front of one four-channel DDR5 controller and decides, for
+each read, whether the snoop to the other socket can be left out. A part
+carries three of them, one per controller. The block is a strip of about
+700 x 100 um between the DDR PHYs (south) and the mesh (north), with the link
+to the other socket at its west end. Its ports and registers are specified in
+doc/interface.rst, and its floorplan, clocking and budgets in doc/plan.rst.
+These notes give what the chip must provide around it.
+
+Neighbours
+----------
+
+Mesh stop
+~~~~~~~~~
+
+- Requests arrive on ``mesh_req_`` (96 bits) and completions leave on
+  ``mesh_cpl_`` (80 bits), both valid/ready. ``mesh_req_ready`` comes from a
+  register.
+- Every request gets exactly one completion. Requests to one channel are
+  processed in order of arrival. Completions leave in no fixed order, and
+  requests to different channels have no order between them.
+- The mesh stop must act on a completion's outcome for the memory data named
+  by its channel and read tag (see Channel schedulers).
+- The external delay on these ports is 500 ps, from the mean clock arrival,
+  with a ``BUFx4_ASAP7_75t_R`` driver and a 4 fF load.
+
+Channel schedulers
+~~~~~~~~~~~~~~~~~~
+
+Each channel ``N`` has three valid/ready ports beneath slice ``N``: read
+commands out (``chN_rd_``), directory writes out (``chN_dw_``) and directory
+bits in (``chN_dir_``). The line address on them leaves out the channel bits
+PA[11:10]. The scheduler must keep these rules:
+
+- Every accepted read returns its directory bits on ``chN_dir_``, with its read
+  tag and line address, after any delay and in any order.
+- A read accepted after a directory write to the same line returns the written
+  bits. A write and a read accepted in one cycle are ordered write first.
+- A read accepted under a read tag that already has memory data waiting
+  replaces that data. This happens only for a reissued read.
+
+The memory data itself does not pass through the block. The controller holds
+it under channel and read tag (32 tags per channel) until the completion says
+``RELEASED`` (send it to the requester) or ``SNOOP_DATA`` (drop it). A read tag
+is never named by two reads in flight. The external delay on these ports is
+445 ps.
+
+Link controller
+~~~~~~~~~~~~~~~
+
+- Snoops leave on ``link_snp_`` and responses arrive on ``link_rsp_``. Both are
+  credit-based, with one-cycle credit pulses.
+- After ``rst_n`` the block holds 16 snoop credits and the link controller
+  holds 8 response credits. No pulse is sent for these reset counts.
+- Results 1 and 3 (``CLEAN_KEPT``, ``FORWARDED_KEPT``) are allowed only for a
+  shared snoop. An invalidating snoop answered with them is counted as a link
+  protocol error and taken as S.
+- Responses are always taken and never wait for a request.
+- To carry one snoop per cycle the link controller must return each snoop
+  credit within about 13 cycles of the snoop leaving the port. The block's own
+  share of the 16-credit loop is about three cycles, for the west-band
+  registers and the trip to the tracker.
+- The external delay on these ports is 610 ps. The link ports are registered
+  in the block's west band.
+
+AHB-Lite fabric
+~~~~~~~~~~~~~~~
+
+The register slave is on ``hclk`` with a 12-bit address and 32-bit data, word
+accesses only, and an external delay of 835 ps. An access to a
+controller-domain register takes at most 12 ``hclk`` cycles. The fabric must
+not select the slave while ``hresetn`` is low or in the two ``hclk`` cycles
+after it rises.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - source
+     - requirement
+   * - ``clk``
+     - controller clock
+     - 900 MHz. The controller registers that face the block (mesh stop,
+       channel schedulers, link controller) must be clocked at the block's
+       mean clock arrival, which its Liberty views carry, because the port
+       budgets count from it.
+   * - ``hclk``
+     - fabric clock
+     - 600 MHz, asynchronous to ``clk``
+   * - ``rst_n``
+     - controller reset
+     - asserted asynchronously, active low
+   * - ``hresetn``
+     - fabric reset
+     - asserted asynchronously, active low
+
+``rst_n`` is the reset of the whole controller clock domain. The mesh stop,
+the channel schedulers and the link controller must be reset by it together
+with the block. On that reset they must:
+
+- drop every request, command and response in flight, including the memory
+  data held under read tags,
+- restart their credits at the reset counts,
+- drop, in the link controller, every response from the other socket to a
+  snoop sent before the reset.
+
+The block's own logic leaves reset three ``clk`` edges after ``rst_n`` rises
+and then spends 256 cycles clearing its directory cache. Requests are accepted
+during this walk and processed after it. ``hresetn`` resets only the AHB slave
+and its registers, and the controller domain keeps running through it. No
+clock is divided inside the block.
+
+Scan
+----
+
+- 17 chains on ``scan_in[16:0]`` and ``scan_out[16:0]``, north edge. Chains 0
+  to 15 are clocked by ``clk`` and run through slice ``c / 4``. Chain 16 is
+  clocked by ``hclk``.
+- Shift runs at 100 MHz on both clocks, with ``scan_en`` and ``test_mode`` at
+  1 and both resets held high. The scan ports carry 3,000 ps each way in
+  ``shift``.
+- The scan flop has only an inverting output, so a chain of odd length
+  returns its input inverted. Chain lengths are delivered with the netlist.
+- ``scan_en`` and ``test_mode`` must be 0 in functional operation.
+
+Placement and power
+-------------------
+
+- The block is placed R0: mesh and AHB pins face the mesh above the top core,
+  the ``chN_`` pins face the DDR PHY of channel ``N`` beneath slice ``N``, and
+  the link pins face west.
+- The block routes signals up to M7. M8 and M9 hold its power mesh, so no chip
+  signal may cross it on those layers.
+- VDD and VSS pins are the block's M9 stripes along their whole length. The
+  chip's M8 and M9 grid connects to them.
+- The block's static IR drop of 2.5% per rail is counted from its M9 pins (1.0%
+  in the slices and 1.5% in the top). The chip's own drop to those pins comes
+  on top.
+- SRAM power is counted at 52 mW for the block (16 x 3 mW and 2 x 2 mW), 74 mA
+  at 0.70 V. Logic power comes from the workload run and is delivered with the
+  views.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from the routed databases, for both A0 and B0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - for
+     - note
+   * - GDS
+     - ``dcp_top`` with the slices, and ``dcp_slice``
+     - the kit has no layout for its SRAM macros, so they are empty cells of
+       their LEF size, and the chip must supply their layout
+   * - LEF
+     - ``dcp_top`` and ``dcp_slice``
+     - pins and obstructions up to M9
+   * - Liberty
+     - each level, at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C)
+     - SRAM arcs come from the kit's typical view, so the SS and FF arcs
+       through an SRAM are estimates
+   * - netlist
+     - each level, with scan
+     - Verilog
+   * - SPEF
+     - each level
+     - ASAP7 has one RC set
+   * - SDC
+     - ``func`` and ``shift``, each level
+     - port delays count from the mean clock arrival
+
+Each Liberty view is written in a session with one corner, from an SDC that
+puts no driving cell on the clock ports. With several corners loaded every
+view would get the slow clock to output, and a driving cell on the clock port
+would be counted into every arc.
+
+Open items
+----------
+
+- The outline is set at RTL freeze from the first synthesis. The slice's
+  counted storage points to about 148 x 98 um rather than the planned
+  134 x 89 um, which would make the strip about 755 x 108 um.
+- ``CT_ENTRIES`` (16 to 32) is set after the first synthesis.
+- The slices' clock insertion delay, the logic power and the chain lengths are
+  to be measured.
+- Timing through the SRAMs rests on their typical-only view in every corner.
+- The link controller's credit return time has to be confirmed against the
+  13 cycles above.
+- The B0 touch count is known once the B0 script has run on the first routed
+  A0 database.

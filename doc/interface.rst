@@ -1,0 +1,698 @@
+Campion-DCP interface
+=====================
+
+Campion-DCP predicts, for every read that reaches one four-channel DDR5
+controller, whether the other socket can hold the line. This document gives
+what is seen at the ports and registers of ``dcp_top`` and at the boundary of
+the hardened ``dcp_slice``. It is written so that a testbench can be built from
+it alone. Every figure that verification needs is given here once.
+
+Addresses and fields
+--------------------
+
+Physical addresses are 44 bits. A line is 64 bytes and a region 1 KB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - use
+   * - line address
+     - PA[43:6] (38 bits)
+     - every request, snoop and completion
+   * - channel
+     - PA[11:10]
+     - slice that owns the line (slice ``N`` serves ``chN_``)
+   * - set
+     - PA[19:12] (8 bits)
+     - directory-cache set
+   * - tag
+     - PA[43:20] (24 bits)
+     - directory-cache tag
+   * - line in region
+     - PA[9:6] (4 bits)
+     - one of the 16 line states of an entry
+   * - channel line address
+     - PA[43:12] and PA[9:6] (36 bits, in that order)
+     - ``chN_`` ports, which leave out the channel bits
+
+Directory states use two bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - state
+     - meaning
+   * - 0
+     - I
+     - memory-owned, the other socket holds no copy
+   * - 1
+     - S
+     - the other socket may hold a clean copy
+   * - 2
+     - A
+     - the other socket may own the line
+   * - 3
+     - unknown (cache only)
+     - not yet known. In DRAM the code is reserved and is read as A
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - function
+   * - ``clk``
+     - controller clock, 900 MHz (1111 ps)
+   * - ``rst_n``
+     - controller-domain reset, active low, asynchronous assertion
+   * - ``hclk``
+     - fabric clock for AHB-Lite, 600 MHz (1666 ps), asynchronous to ``clk``
+   * - ``hresetn``
+     - fabric-domain reset, active low, asynchronous assertion
+
+``rst_n`` resets the controller domain: slices, distributor, snoop tracker,
+completion arbiter and counters. The mesh stop, the channel schedulers and the
+link controller share it and are reset with the block. Everything in flight is
+discarded and credits restart at their reset counts. While ``rst_n`` is low and
+for two ``clk`` cycles after it rises, every ready output is 0, every valid
+output is 0, every credit output is 0 and every valid input is ignored. After
+that each slice writes all 256 sets of its directory cache invalid, which takes
+256 cycles. Requests are taken into the four-entry slice input queues during
+this walk but are processed only after it. A request presented in the first
+cycle after ``rst_n`` rises waits until ``mesh_req_ready`` is 1. No credit
+pulse is sent for the reset counts, because both sides start from them.
+Counters are cleared by ``rst_n`` only.
+
+``hresetn`` resets only the AHB-Lite slave and its registers. The controller
+domain keeps running, and its copies of the control registers keep their
+values until the handshake after the reset loads them again. While
+``hresetn`` is low and for two ``hclk`` cycles after it rises,
+``ahb_hreadyout`` is 1, ``ahb_hresp`` is OKAY, ``ahb_hrdata`` is 0 and no
+transfer is taken. The fabric must not select the slave in that time. From the
+next cycle transfers are answered as usual.
+
+The controller reset is also passed into the ``hclk`` domain. Its assertion is
+taken asynchronously into a reset synchronizer and then through two more
+``hclk`` flops before the slave uses it, so the slave sees it as an ordinary
+synchronous signal within four ``hclk`` cycles. While it is seen, an access to
+a controller-domain register gets an ERROR response at once. Because it is
+seen up to four ``hclk`` cycles late, such an access may also get ERROR in the
+first four ``hclk`` cycles after ``rst_n`` rises. An access that is waiting for
+its handshake when ``rst_n`` falls ends within 12 ``hclk`` cycles with OKAY or
+ERROR. Its write may or may not have taken effect, and the data of a read is
+then not defined. The same applies the other way round: ``hresetn`` reaches
+the ``clk`` side of the handshakes through a synchronizer and two ``clk``
+flops.
+
+After either reset ends, every control value is loaded again from the ``hclk``
+registers into the controller domain, and both halves of every handshake
+synchronizer are cleared by either reset. After ``rst_n`` the values are
+loaded before the initialization walk ends, so every request processed after
+the reset sees the current ``CTRL``.
+
+``rst_n`` clears ``ECC_INJECT.arm`` together with any injection armed in a
+slice. ``hresetn`` clears ``ECC_INJECT``, but an injection already passed to a
+slice still happens on that slice's next entry written. An injection armed
+within 12 ``hclk`` cycles before ``hresetn`` falls may or may not happen.
+
+Ports of dcp_top
+----------------
+
+Valid/ready ports transfer a word in a cycle where both are 1. A valid output
+stays 1 with its data unchanged until it is accepted, except through
+``rst_n``. Credit ports are described with the link.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - function
+   * - ``mesh_req_valid``, ``mesh_req_ready``, ``mesh_req_data``
+     - in, out, in
+     - 1, 1, 96
+     - north
+     - request from the mesh stop. ``mesh_req_ready`` comes from a register
+   * - ``mesh_cpl_valid``, ``mesh_cpl_ready``, ``mesh_cpl_data``
+     - out, in, out
+     - 1, 1, 80
+     - north
+     - completion to the mesh stop
+   * - ``chN_rd_valid``, ``chN_rd_ready``, ``chN_rd_data``
+     - out, in, out
+     - 1, 1, 42
+     - south
+     - read command to the channel scheduler of channel ``N``
+   * - ``chN_dw_valid``, ``chN_dw_ready``, ``chN_dw_data``
+     - out, in, out
+     - 1, 1, 38
+     - south
+     - directory write to channel ``N``
+   * - ``chN_dir_valid``, ``chN_dir_ready``, ``chN_dir_data``
+     - in, out, in
+     - 1, 1, 43
+     - south
+     - directory bits returned with the data of a read
+   * - ``link_snp_valid``, ``link_snp_data``, ``link_snp_credit``
+     - out, out, in
+     - 1, 46, 1
+     - west
+     - snoop to the other socket
+   * - ``link_rsp_valid``, ``link_rsp_data``, ``link_rsp_credit``
+     - in, in, out
+     - 1, 9, 1
+     - west
+     - snoop response from the other socket
+   * - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``,
+       ``ahb_hsize``, ``ahb_hburst``, ``ahb_hprot``, ``ahb_hwdata``,
+       ``ahb_hready``
+     - in
+     - 1, 12, 2, 1, 3, 3, 4, 32, 1
+     - north
+     - AHB-Lite slave inputs on ``hclk``
+   * - ``ahb_hreadyout``, ``ahb_hrdata``, ``ahb_hresp``
+     - out
+     - 1, 32, 1
+     - north
+     - AHB-Lite slave outputs on ``hclk``
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - north
+     - scan shift enable and test mode. Both are 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 17, 17
+     - north
+     - scan chains. Chains 0 to 15 run through slice ``c / 4`` and are
+       clocked by ``clk``. Chain 16 holds the ``hclk`` registers
+
+Request
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of ``mesh_req_data``
+     - field
+   * - [95:93]
+     - opcode
+   * - [92:55]
+     - line address PA[43:6]
+   * - [54:47]
+     - source identifier
+   * - [46:35]
+     - transaction identifier
+   * - [34:0]
+     - context, returned unchanged
+
+.. list-table::
+   :header-rows: 1
+
+   * - opcode
+     - name
+     - from
+     - action
+   * - 0
+     - ``RD_SHARED``
+     - this socket
+     - read. Predicted if the rules below allow, else read and snoop
+       (shared type)
+   * - 1
+     - ``RD_OWN``
+     - this socket
+     - read for ownership. Predicted if the rules allow, else read and
+       snoop (invalidating type)
+   * - 2
+     - ``RMT_RD_SHARED``
+     - other socket
+     - read with no snoop. The line becomes S, or stays A if it is A
+   * - 3
+     - ``RMT_RD_OWN``
+     - other socket
+     - read with no snoop. The line becomes A
+   * - 4
+     - ``RMT_WRITEBACK``
+     - other socket
+     - the other socket has written the line back and holds no copy. No read.
+       The line becomes I
+   * - 5 to 7
+     - reserved
+     -
+     - completed at once with outcome ``REJECTED``. No read, snoop or update
+
+Completion
+~~~~~~~~~~
+
+Every request gets exactly one completion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of ``mesh_cpl_data``
+     - field
+   * - [79:77]
+     - opcode of the request
+   * - [76:69]
+     - source identifier
+   * - [68:57]
+     - transaction identifier
+   * - [56:22]
+     - context
+   * - [21:20]
+     - channel of the read
+   * - [19:15]
+     - read tag of the read
+   * - [14:13]
+     - outcome
+   * - [12:11]
+     - final directory state of the line, as written to the cache
+   * - [10:4]
+     - snoop identifier of the last snoop sent for the read, 0 if none.
+       Identifier 0 is also a valid identifier, so whether a snoop was sent
+       follows from the opcode and bits [3] and [2]
+   * - [3]
+     - predicted: the read left with no snoop
+   * - [2]
+     - replayed: a snoop was sent for a predicted read
+   * - [1]
+     - reissued: the read was sent to DRAM a second time
+   * - [0]
+     - ECC: the lookup of this request found a corrected or uncorrectable
+       error in the entry it read from the SRAM
+
+.. list-table::
+   :header-rows: 1
+
+   * - outcome
+     - name
+     - meaning
+   * - 0
+     - ``RELEASED``
+     - the memory data held under channel and read tag is released to the
+       requester
+   * - 1
+     - ``SNOOP_DATA``
+     - the snoop forwarded the data. The memory data under channel and read
+       tag is dropped
+   * - 2
+     - ``NO_DATA``
+     - no read was made (``RMT_WRITEBACK``). Channel, read tag and snoop
+       identifier are 0
+   * - 3
+     - ``REJECTED``
+     - reserved opcode. Channel, read tag and snoop identifier are 0
+
+For a read, the channel and read tag name the memory data that the outcome
+concerns. The read tag stays allocated until the completion has been sent and
+the directory bits of every read issued under it have returned, so a tag is
+never named by two reads in flight.
+
+Read command, directory write, directory return
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - bits
+     - field
+   * - ``chN_rd_data``
+     - [41]
+     - predicted
+   * -
+     - [40:36]
+     - read tag (0 to 31)
+   * -
+     - [35:0]
+     - channel line address
+   * - ``chN_dw_data``
+     - [37:36]
+     - directory state (I, S or A)
+   * -
+     - [35:0]
+     - channel line address
+   * - ``chN_dir_data``
+     - [42:41]
+     - directory bits as stored in DRAM
+   * -
+     - [40:36]
+     - read tag
+   * -
+     - [35:0]
+     - channel line address
+
+The channel scheduler must keep these rules, and the testbench's DRAM model
+does.
+
+- Every accepted read returns its directory bits on ``chN_dir_``, with the read
+  tag and line address of the read, after any delay and in any order.
+- A read accepted after a directory write to the same line was accepted
+  returns the written bits. A write and a read accepted in one cycle are
+  ordered write first.
+- A read accepted under a read tag that already has memory data waiting
+  replaces that data (this happens only for a reissued read).
+
+Snoop and response
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - bits
+     - field
+   * - ``link_snp_data``
+     - [45:39]
+     - snoop identifier
+   * -
+     - [38:1]
+     - line address
+   * -
+     - [0]
+     - type: 0 shared (the other socket may keep a clean copy), 1
+       invalidating
+   * - ``link_rsp_data``
+     - [8:2]
+     - snoop identifier
+   * -
+     - [1:0]
+     - result
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - name
+     - final state
+   * - 0
+     - ``NO_COPY``
+     - I
+   * - 1
+     - ``CLEAN_KEPT``
+     - S
+   * - 2
+     - ``FORWARDED``
+     - I
+   * - 3
+     - ``FORWARDED_KEPT``
+     - S
+
+Results 1 and 3 are allowed only for a shared snoop. An invalidating snoop
+answered with them is counted as a link protocol error and taken as S.
+
+The link is credit-based in both directions. After ``rst_n`` the block holds
+16 snoop credits. It spends one for each snoop it sends, and the partner
+returns one by a one-cycle pulse on ``link_snp_credit``. The partner holds 8
+response credits after ``rst_n``, and the block returns one by a one-cycle
+pulse on ``link_rsp_credit`` each time it frees a response buffer entry.
+Responses are always taken and never wait for a request.
+
+Protocol rules
+--------------
+
+A read is predicted when all of these hold in its decide stage:
+
+- its lookup hits with line state I,
+- no conflict-table entry and no writeback-queue entry holds its line,
+- a conflict-table entry is free,
+- prediction is enabled (``CTRL.predict_enable``).
+
+A predicted read leaves on ``chN_rd_`` with ``predicted`` set and no snoop, and
+takes a conflict-table entry. Every other local read sends its snoop beside the
+read and completes on the response. Remote reads and writebacks send no snoop.
+
+Conflict table. Each entry holds a predicted read in flight: its line, read
+tag, identifiers and context, a replayed flag, a writeback-met flag and a
+generation bit.
+
+- A request of any opcode whose line matches a valid entry in the decide stage
+  makes that entry replay its snoop, once. The request itself is then not
+  predicted.
+- A snoop leaving the slice for another read of the same line does the same. A
+  replay never matches its own entry.
+- An ``RMT_WRITEBACK`` that matches an entry also sets its writeback-met flag.
+- Directory bits returning I for an entry that has not replayed complete it
+  with ``RELEASED``. Bits returning S or A make it replay.
+- Once an entry has replayed, only its response completes it: ``FORWARDED``
+  and ``FORWARDED_KEPT`` give ``SNOOP_DATA``. ``NO_COPY`` and ``CLEAN_KEPT``
+  give ``RELEASED``, unless the writeback-met flag is set, in which case the
+  read is issued again under the same read tag and completes with
+  ``RELEASED`` when that read's bits return.
+- An entry is freed only when its completion has been sent, its directory bits
+  have returned and every snoop sent for it has been answered. Its generation
+  bit then flips. Responses carry the generation, and one that does not match
+  is dropped.
+
+Unpredicted reads. Each local read that sends a snoop keeps its line in the
+read table under its read tag until the tag is freed.
+
+- An ``RMT_WRITEBACK`` of the line that passes the decide stage after the snoop
+  was sent marks the read. A response without data to a marked read issues
+  the read again, as above.
+- An ``RMT_RD_SHARED``, ``RMT_RD_OWN`` or ``RMT_WRITEBACK`` of the line that
+  passes the decide stage after the snoop was sent also marks the read as
+  superseded. The directory update of a superseded read's response is
+  discarded, because the remote request's own update is newer.
+- The reissued read is sent once the first read's directory bits have
+  returned.
+
+Directory updates. A request or response that changes a line's state writes
+the directory cache and enters the writeback queue. The queue holds 16 lines,
+merges a new state into an entry of the same line, and drains oldest first on
+``chN_dw_``. An entry stays in the queue, and blocks prediction of its line,
+until ``chN_dw_`` accepts it.
+
+Fills. Directory bits returning from DRAM write the line's state into the
+cache only where the cached state is unknown, and are dropped while the
+writeback queue holds the line. A returned code of 3 is taken as A. A fill to a
+region that is not cached takes a way by tree pseudo-LRU, and its other line
+states are unknown. A lookup that misses takes no way.
+
+Order where requests meet
+-------------------------
+
+- Requests to one channel are processed in the order of arrival at
+  ``mesh_req_``. Requests to different channels have no order between them.
+- Completions for one channel leave in no fixed order: a completion is sent
+  when its outcome is known.
+- Directory writes of one line leave on ``chN_dw_`` in the order of their
+  updates, merged where the queue still holds the line. The last state written
+  is the newest update.
+- Responses and directory returns are taken ahead of requests at the issue
+  stage. A response and a request on the same line in one cycle: the response
+  is processed first. A response and a directory return in one cycle: the
+  response is processed first.
+- Sixteen requests to one region in consecutive cycles are processed at one per
+  cycle when no output is refused.
+- An operation waits at the issue stage while an output queue slot, a
+  writeback queue entry or a read tag that it may need is taken (32 read tags
+  per slice). Later requests to that channel wait behind it. Nothing is
+  dropped.
+- A snoop waits in the tracker while no snoop identifier or snoop credit is
+  free. Nothing is dropped.
+- A request that reaches its decide stage within 12 ``hclk`` cycles after a
+  write to ``CTRL`` may see either value of ``predict_enable``.
+- A lookup whose set was read or written by one of its slice's last eight
+  operations may take the slice's own corrected copy of the entry instead of
+  reading the SRAM. It then reports no ECC error, even where the SRAM holds an
+  injected one. To see an injection, a test looks the entry up after its slice
+  has handled operations on eight other sets.
+
+AHB-Lite registers
+------------------
+
+The slave decodes ``ahb_haddr[11:2]``. Word accesses only: a transfer with
+``ahb_hsize`` other than 2 gets an ERROR response. ``ahb_hburst`` and
+``ahb_hprot`` are not used: every burst beat is taken as a single transfer.
+An unmapped address gets ERROR. Controller-domain registers answer after a
+handshake of at most 12 ``hclk`` cycles, with ``ahb_hreadyout`` low while they
+wait, and answer ERROR at once while the controller domain is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - domain
+     - reset
+     - content
+   * - 0x000
+     - ``ID``
+     - R
+     - hclk
+     - 0x44435001
+     - block identifier
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - hclk
+     - 0x1
+     - [0] ``predict_enable``
+   * - 0x008
+     - ``ECC_INJECT``
+     - RW
+     - hclk
+     - 0x0
+     - [0] arm, [1] double (0 flips one bit, 1 flips two), [3:2] slice,
+       [9:4] bit position. Writing arm = 1 flips bit ``position`` (and
+       ``position + 1`` modulo 64 if double) of the next entry written by that
+       slice. Arm reads 1 until that write has happened
+   * - 0x00C
+     - ``STATUS``
+     - R
+     - hclk
+     - 0x0
+     - [0] controller domain in reset, [1] injection armed
+   * - 0x010
+     - ``CNT_REQUESTS``
+     - R
+     - clk
+     - 0
+     - requests accepted on ``mesh_req_``
+   * - 0x014
+     - ``CNT_PREDICTED``
+     - R
+     - clk
+     - 0
+     - reads sent with no snoop
+   * - 0x018
+     - ``CNT_REPLAYS``
+     - R
+     - clk
+     - 0
+     - snoops replayed for predicted reads
+   * - 0x01C
+     - ``CNT_REISSUES``
+     - R
+     - clk
+     - 0
+     - reads issued again
+   * - 0x020
+     - ``CNT_SNOOPS``
+     - R
+     - clk
+     - 0
+     - snoops sent on ``link_snp_``
+   * - 0x024
+     - ``CNT_ECC_CORRECTED``
+     - R
+     - clk
+     - 0
+     - single-bit errors corrected in directory-cache reads
+   * - 0x028
+     - ``CNT_ECC_UNCORRECTABLE``
+     - R
+     - clk
+     - 0
+     - double-bit errors detected, the entry taken as invalid
+   * - 0x02C
+     - ``CNT_DIR_WRITES``
+     - R
+     - clk
+     - 0
+     - directory writes accepted on ``chN_dw_``
+
+Counters are 32 bits and wrap. A write to a read-only register gets ERROR.
+
+Boundary of dcp_slice
+---------------------
+
+All four copies are the same block. Slice ``N`` connects to ``chN_``. Every
+slice input except the ready inputs goes to a register with at most a buffer
+before it, and every output comes from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - clock and synchronous reset from the top's reset fan-out
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 4, 4
+     - four scan chains
+   * - ``req_valid``, ``req_data``
+     - in
+     - 1, 96
+     - request from the distributor, in ``mesh_req_data`` format
+   * - ``req_credit``
+     - out
+     - 1
+     - one pulse for each request taken at issue. The distributor holds 4
+       credits after reset
+   * - ``rsp_valid``, ``rsp_data``
+     - in
+     - 1, 118
+     - snoop response from the tracker: [117:116] result, [115:109] snoop
+       identifier, [108:0] the snoop record as sent
+   * - ``rsp_credit``
+     - out
+     - 1
+     - one pulse for each response taken at issue. The tracker holds 4
+       credits after reset
+   * - ``snp_valid``, ``snp_ready``, ``snp_data``
+     - out, in, out
+     - 1, 1, 109
+     - snoop record to the tracker
+   * - ``cpl_valid``, ``cpl_ready``, ``cpl_data``
+     - out, in, out
+     - 1, 1, 78
+     - completion without its channel field: [77:20] are completion bits
+       [79:22] and [19:0] are bits [19:0]
+   * - ``rd_``, ``dw_``, ``dir_``
+     - as ``chN_``
+     -
+     - channel ports
+   * - ``ctl_predict_enable``
+     - in
+     - 1
+     - controller-domain copy of ``CTRL.predict_enable``
+   * - ``ecc_inject_valid``, ``ecc_inject_double``, ``ecc_inject_bit``
+     - in
+     - 1, 1, 6
+     - one-cycle pulse that arms an injection into the next entry written
+   * - ``evt_predicted``, ``evt_replay``, ``evt_reissue``,
+       ``evt_ecc_corrected``, ``evt_ecc_uncorrectable``, ``evt_ecc_injected``
+     - out
+     - 1 each
+     - one-cycle event pulses for the counters and ``ECC_INJECT.arm``
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of the snoop record
+     - field
+   * - [108:106]
+     - opcode
+   * - [105:68]
+     - line address
+   * - [67:63]
+     - read tag
+   * - [62:58]
+     - conflict-table index
+   * - [57]
+     - conflict-table generation
+   * - [56]
+     - replay of a predicted read
+   * - [55]
+     - snoop type
+   * - [54:47]
+     - source identifier
+   * - [46:35]
+     - transaction identifier
+   * - [34:0]
+     - context
