@@ -1,0 +1,216 @@
+// AHB-Lite slave with the fabric-clock registers of the predictor.
+module dcp_ahb_slave (
+  input  logic        hclk,
+  input  logic        rst_n,
+  input  logic        cross_rst_n,          // low while either domain is in reset
+  input  logic        controller_ready,     // controller side out of reset, as seen on hclk
+  input  logic        ahb_hsel,
+  input  logic [11:0] ahb_haddr,
+  input  logic [1:0]  ahb_htrans,
+  input  logic        ahb_hwrite,
+  input  logic [2:0]  ahb_hsize,
+  input  logic [31:0] ahb_hwdata,
+  input  logic        ahb_hready,
+  output logic        ahb_hreadyout,
+  output logic [31:0] ahb_hrdata,
+  output logic        ahb_hresp,
+  output logic        control_valid,
+  input  logic        control_ready,
+  output logic        control_predict_enable,
+  output logic        control_inject,
+  output logic        control_double,
+  output logic [1:0]  control_slice,
+  output logic [5:0]  control_bit,
+  output logic        count_valid,
+  input  logic        count_ready,
+  output logic [2:0]  count_index,
+  input  logic        count_data_valid,
+  input  logic [31:0] count_data,
+  input  logic        injected_valid,
+  input  logic [1:0]  injected_slice
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h4443_5001;
+  localparam logic [9:0] WORD_ID = 10'h000;
+  localparam logic [9:0] WORD_CTRL = 10'h001;
+  localparam logic [9:0] WORD_ECC_INJECT = 10'h002;
+  localparam logic [9:0] WORD_STATUS = 10'h003;
+  localparam logic [9:0] WORD_FIRST_COUNTER = 10'h004;
+  localparam logic [9:0] WORD_LAST_COUNTER = 10'h00B;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    ACCESS,
+    COUNT,
+    ERROR
+  } state_t;
+
+  state_t      state;
+  logic        transfer;
+  logic [9:0]  word;
+  logic        write;
+  logic        format_ok;
+  logic        counter_word;
+  logic        mapped;
+  logic        read_only;
+  logic        access_error;
+  logic        count_requested;
+  logic        predict_enable;
+  logic        inject_arm;
+  logic        inject_double;
+  logic [1:0]  inject_slice;
+  logic [5:0]  inject_bit;
+  logic        control_dirty;
+  logic        inject_pending;
+  logic [31:0] read_value;
+  logic        write_ctrl;
+  logic        write_ecc_inject;
+
+  // ADDRESS PHASE
+  // Every burst beat is taken as a single transfer, and htrans[1] alone marks one.
+  assign transfer = ahb_hsel & ahb_hready & ahb_htrans[1];
+
+  always_ff @(posedge hclk) begin
+    if (transfer) begin
+      word <= ahb_haddr[11:2];
+      write <= ahb_hwrite;
+      format_ok <= (ahb_hsize == 3'b010) && (ahb_haddr[1:0] == 2'b00);
+    end
+  end
+
+  // DECODE
+  assign counter_word = (word >= WORD_FIRST_COUNTER) && (word <= WORD_LAST_COUNTER);
+  assign mapped = word <= WORD_LAST_COUNTER;
+  assign read_only = (word == WORD_ID) || (word == WORD_STATUS) || counter_word;
+  assign access_error = !format_ok || !mapped || (write && read_only) || (counter_word && !controller_ready) || (write && (word == WORD_ECC_INJECT) && inject_arm);
+  assign write_ctrl = (state == ACCESS) && !access_error && write && (word == WORD_CTRL);
+  assign write_ecc_inject = (state == ACCESS) && !access_error && write && (word == WORD_ECC_INJECT);
+
+  always_comb begin
+    case (word)
+      WORD_ID: read_value = ID_VALUE;
+      WORD_CTRL: read_value = {31'b0, predict_enable};
+      WORD_ECC_INJECT: read_value = {22'b0, inject_bit, inject_slice, inject_double, inject_arm};
+      default: read_value = {30'b0, inject_arm, !controller_ready};
+    endcase
+  end
+
+  // DATA PHASE
+  // Every transfer takes one wait state, which lets the response outputs come straight from registers.
+  always_ff @(posedge hclk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      ahb_hreadyout <= 1'b1;
+      ahb_hresp <= 1'b0;
+    end else if (transfer) begin
+      state <= ACCESS;
+      ahb_hreadyout <= 1'b0;
+      ahb_hresp <= 1'b0;
+    end else begin
+      case (state)
+        ACCESS: begin
+          if (access_error) begin
+            state <= ERROR;
+            ahb_hresp <= 1'b1;
+          end else if (counter_word) begin
+            state <= COUNT;
+          end else begin
+            state <= IDLE;
+            ahb_hreadyout <= 1'b1;
+          end
+        end
+        COUNT: begin
+          if (!controller_ready) begin
+            state <= ERROR;
+            ahb_hresp <= 1'b1;
+          end else if (count_data_valid) begin
+            state <= IDLE;
+            ahb_hreadyout <= 1'b1;
+          end
+        end
+        ERROR: begin
+          state <= IDLE;
+          ahb_hreadyout <= 1'b1;
+        end
+        default: begin
+          ahb_hreadyout <= 1'b1;
+          ahb_hresp <= 1'b0;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (!rst_n) begin
+      ahb_hrdata <= 32'd0;
+    end else if ((state == ACCESS) && !write) begin
+      ahb_hrdata <= read_value;
+    end else if ((state == COUNT) && count_data_valid) begin
+      ahb_hrdata <= count_data;
+    end
+  end
+
+  // COUNTER READ REQUEST
+  assign count_valid = (state == COUNT) && !count_requested;
+  assign count_index = 3'(word - WORD_FIRST_COUNTER);
+
+  always_ff @(posedge hclk) begin
+    if (!rst_n || (state != COUNT)) begin
+      count_requested <= 1'b0;
+    end else if (count_ready) begin
+      count_requested <= 1'b1;
+    end
+  end
+
+  // CONTROL REGISTERS
+  always_ff @(posedge hclk) begin
+    if (!rst_n) begin
+      predict_enable <= 1'b1;
+      inject_arm <= 1'b0;
+      inject_double <= 1'b0;
+      inject_slice <= 2'd0;
+      inject_bit <= 6'd0;
+    end else begin
+      if (write_ctrl) begin
+        predict_enable <= ahb_hwdata[0];
+      end
+      if (write_ecc_inject) begin
+        inject_arm <= ahb_hwdata[0];
+        inject_double <= ahb_hwdata[1];
+        inject_slice <= ahb_hwdata[3:2];
+        inject_bit <= ahb_hwdata[9:4];
+      end else if (injected_valid && (injected_slice == inject_slice)) begin
+        inject_arm <= 1'b0;
+      end
+    end
+  end
+
+  // CONTROL TRANSFER
+  // A clear of either domain marks every control value for sending again. An injection that is still
+  // armed is delivered again because the controller side has lost it.
+  always_ff @(posedge hclk) begin
+    if (!cross_rst_n) begin
+      control_dirty <= 1'b1;
+      inject_pending <= rst_n && (write_ecc_inject ? ahb_hwdata[0] : inject_arm);
+    end else begin
+      if (write_ctrl || (write_ecc_inject && ahb_hwdata[0])) begin
+        control_dirty <= 1'b1;
+      end else if (control_ready) begin
+        control_dirty <= 1'b0;
+      end
+      if (write_ecc_inject && ahb_hwdata[0]) begin
+        inject_pending <= 1'b1;
+      end else if (control_ready && control_dirty) begin
+        inject_pending <= 1'b0;
+      end
+    end
+  end
+
+  assign control_valid = control_dirty;
+  assign control_predict_enable = predict_enable;
+  assign control_inject = inject_pending;
+  assign control_double = inject_double;
+  assign control_slice = inject_slice;
+  assign control_bit = inject_bit;
+
+endmodule
