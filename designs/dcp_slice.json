@@ -36,7 +36,37 @@
   "sync": true
  },
  "more_resets": [],
- "bench": null,
+ "bench": {
+  "top": "dcp_tb",
+  "files": [
+   "rtl/dcp_sync_2ff.sv",
+   "rtl/dcp_reset_sync.sv",
+   "rtl/dcp_handshake.sv",
+   "rtl/dcp_regfile_128x64.sv",
+   "rtl/dcp_distributor.sv",
+   "rtl/dcp_snoop_tracker.sv",
+   "rtl/dcp_completion_arbiter.sv",
+   "rtl/dcp_counters.sv",
+   "rtl/dcp_ahb_slave.sv",
+   "rtl/dcp_registers.sv",
+   "rtl/dcp_top.sv",
+   "tb/dcp_tb_pkg.sv",
+   "tb/dcp_tb_ref_pkg.sv",
+   "tb/dcp_tb_score_pkg.sv",
+   "tb/dcp_tb_dram_pkg.sv",
+   "tb/dcp_tb_peer_pkg.sv",
+   "tb/dcp_tb_mesh_pkg.sv",
+   "tb/dcp_tb_ahb.sv",
+   "tb/dcp_tb.sv"
+  ],
+  "inc": [],
+  "seconds": 4,
+  "instance": "dut.u_slice0",
+  "plusargs": [
+   "+test=workload"
+  ],
+  "timescale": "1ns/1ps"
+ },
  "spec": "doc/interface.rst",
  "model": null,
  "macros": [

@@ -58,7 +58,35 @@
    "sync": false
   }
  ],
- "bench": null,
+ "bench": {
+  "top": "dcp_tb",
+  "files": [
+   "tb/dcp_tb_pkg.sv",
+   "tb/dcp_tb_ref_pkg.sv",
+   "tb/dcp_tb_score_pkg.sv",
+   "tb/dcp_tb_dram_pkg.sv",
+   "tb/dcp_tb_peer_pkg.sv",
+   "tb/dcp_tb_mesh_pkg.sv",
+   "tb/dcp_tb_ahb.sv",
+   "tb/dcp_tb.sv"
+  ],
+  "inc": [],
+  "seconds": 20,
+  "plusargs": [
+   "+test=workload",
+   "+test=latency",
+   "+test=dirwrite",
+   "+test=reset_ctrl",
+   "+test=reset_fabric",
+   "+test=conflicts",
+   "+test=backpressure",
+   "+test=region16",
+   "+test=ecc",
+   "+test=stale",
+   "+test=late_response"
+  ],
+  "timescale": "1ns/1ps"
+ },
  "spec": "doc/interface.rst",
  "model": null,
  "macros": [

@@ -10,7 +10,6 @@ gds = "build/dcp_slice/final/dcp_slice.gds"
 # The slice budgets follow from the top's transport and are derived in the plan.
 [[timing.port]]
 name = "*"
-modes = ["func"]
 input_ns = [0.0, 0.445]
 output_ns = [0.0, 0.445]
 driver = "BUFx4_ASAP7_75t_R"
@@ -18,7 +17,6 @@ load_ff = 4.0
 
 [[timing.port]]
 name = "rd_*"
-modes = ["func"]
 input_ns = [0.0, 0.500]
 output_ns = [0.0, 0.500]
 driver = "BUFx4_ASAP7_75t_R"
@@ -26,7 +24,6 @@ load_ff = 4.0
 
 [[timing.port]]
 name = "dw_*"
-modes = ["func"]
 input_ns = [0.0, 0.500]
 output_ns = [0.0, 0.500]
 driver = "BUFx4_ASAP7_75t_R"
@@ -34,7 +31,6 @@ load_ff = 4.0
 
 [[timing.port]]
 name = "dir_*"
-modes = ["func"]
 input_ns = [0.0, 0.500]
 output_ns = [0.0, 0.500]
 driver = "BUFx4_ASAP7_75t_R"

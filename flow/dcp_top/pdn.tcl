@@ -1,0 +1,80 @@
+set build $::env(TOP_BUILD)
+source $::env(PROJECT_ROOT)/flow/dcp_top/checks.tcl
+read_db $build/floorplan.odb
+set block [ord::get_db_block]
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# STANDARD CELL GRID
+# M1 and M2 rails with M5 straps in every region of rows. M6 and M7 carry no
+# straps, because the top needs both for the buses over the slices. The M5
+# straps reach the M8 mesh through stacked vias.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+
+# M8 AND M9 MESH
+# One M8 pair lies over each band, because the bands' short M5 straps have
+# no other way up, and the pairs between them cross the slices' M5 straps.
+# M8 stays under 1 um wide to keep the 0.5 um spacing of the width table.
+# The offset is to the centre of the first strap of a pair.
+set core [$block getCoreArea]
+set core_height [ord::dbu_to_microns [$core dy]]
+set slice_bottom [$core yMax]
+set slice_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "dcp_slice"} {
+    lappend slice_boxes [$inst getBBox]
+    set slice_bottom [expr {min($slice_bottom, [[$inst getBBox] yMin])}]
+  }
+}
+set band_top [$core yMin]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach slice_box $slice_boxes {
+    if {[$box xMax] > [$slice_box xMin] && [$box xMin] < [$slice_box xMax] && [$box yMax] <= $slice_bottom} {
+      set band_top [expr {max($band_top, [$box yMax])}]
+    }
+  }
+}
+set band_middle [ord::dbu_to_microns [expr {($band_top - [$core yMin]) / 2}]]
+set m8_width 0.96
+set m8_spacing 0.5
+set m8_pitch [expr {($core_height - 2 * $band_middle) / 8}]
+set m8_offset [expr {$band_middle - ($m8_width + $m8_spacing) / 2}]
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
+  -offset $m8_offset
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
+
+# CONNECTIONS
+# Cut pitches keep the stacked V6 cuts 45 nm apart and the V8 arrays legal,
+# which the default via arrays are not.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# SLICES
+# A slice brings its supply pins up on its M5 straps, which the M8 pairs
+# cross at every strap.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells dcp_slice -halo {0 0 0 0}
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch {0.078 0.078}
+
+# REGISTER FILES
+# Their M4 rails run east-west under the top M5 straps.
+define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells fakeregfile_128x64 \
+  -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid regfiles -layers {M4 M5}
+
+pdngen
+
+# CHECKS
+check_supplies $block
+
+write_db $build/pdn.odb.tmp
+file rename -force $build/pdn.odb.tmp $build/pdn.odb

@@ -1,0 +1,116 @@
+# TOP FLOW SETTINGS
+TOP_BUILD ?= build/dcp_top
+TOP_CPUS ?= 8-13
+TOP_THREADS ?= 6
+TOP_CONFIG := flow/dcp_top/config.mk
+TOP_SDC ?= constraints/dcp_top.func.sdc
+TOP_RTL ?= rtl/dcp_pkg.sv $(filter-out rtl/dcp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+TOP_TCL := flow/dcp_top/checks.tcl flow/dcp_top/libraries.tcl
+
+# Views are written from the latest slice stage that exists, or from the one
+# that SLICE_VIEW_STAGE names, with SLICE_VIEW_SPEF once the slice is
+# extracted. The top stages read the views that stand and write them only when
+# they are missing, so a slice run in progress never starts a top rerun.
+SLICE_BUILD ?= build/dcp_slice
+SLICE_SDC ?= constraints/dcp_slice.func.sdc
+SLICE_VIEWS ?= $(SLICE_BUILD)/views
+SLICE_VIEW_STAGE ?= $(lastword $(foreach stage,floorplan global_place place cts route final,$(if $(wildcard $(SLICE_BUILD)/$(stage).odb),$(stage))))
+SLICE_VIEW_ODB ?= $(SLICE_BUILD)/$(SLICE_VIEW_STAGE).odb
+SLICE_VIEW_SPEF ?=
+SLICE_VIEW_FILES := $(addprefix $(SLICE_VIEWS)/dcp_slice.,lef slow.lib fast.lib typical.lib)
+
+TOP_DIR = $(abspath $(TOP_BUILD))
+TOP_ORFS_RESULTS = $(TOP_DIR)/orfs/results/asap7/dcp_top/base
+TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(TOP_DIR)/orfs NUM_CORES=$(TOP_THREADS) \
+	DONT_USE_CELLS='$(TOP_DONT_USE)' TOP_RTL='$(abspath $(TOP_RTL))' TOP_SDC=$(abspath $(TOP_SDC))
+TOP_OPENROAD = PROJECT_ROOT=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_BUILD=$(TOP_DIR) \
+	TOP_SDC=$(abspath $(TOP_SDC)) TOP_DONT_USE='$(TOP_DONT_USE)' SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) \
+	TOP_NETLIST=$(TOP_DIR)/synth/dcp_top.synth.v \
+	taskset -c $(TOP_CPUS) openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
+
+# CONTENT STAMPS
+# Same scheme as the slice: a stage reruns only when the hash of its inputs
+# changes, and a stage's hash takes in the hash of the stage before it.
+define top_stamp
+	@mkdir -p $(@D)
+	@{ $(1); } | sha256sum | cut -c1-64 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+.PHONY: top-force
+top-force:
+
+# SLICE VIEWS
+# One openroad session per view, because with several corners loaded the
+# fast model gets the slow clock-to-output.
+$(SLICE_VIEWS)/views.hash: top-force
+	@test -n "$(SLICE_VIEW_STAGE)" || { echo "no slice database under $(SLICE_BUILD)"; exit 1; }
+	$(call top_stamp,sha256sum $(SLICE_VIEW_ODB) $(SLICE_SDC) flow/dcp_slice/abstract.tcl $(SLICE_VIEW_SPEF); echo $(SLICE_VIEW_STAGE); openroad -version)
+
+$(SLICE_VIEW_FILES) &: $(SLICE_VIEWS)/views.hash
+	@mkdir -p $(SLICE_VIEWS)/logs
+	rm -f $(SLICE_VIEW_FILES)
+	for view in lef slow fast typical; do \
+	  VIEW=$$view VIEWS_DIR=$(abspath $(SLICE_VIEWS)) SLICE_ODB=$(abspath $(SLICE_VIEW_ODB)) \
+	  SLICE_SDC=$(abspath $(SLICE_SDC)) SLICE_STAGE=$(SLICE_VIEW_STAGE) SLICE_SPEF=$(SLICE_VIEW_SPEF) \
+	  taskset -c $(TOP_CPUS) openroad -no_init -no_splash -threads 1 -exit flow/dcp_slice/abstract.tcl \
+	    > $(SLICE_VIEWS)/logs/$$view.log 2>&1 \
+	    || { tail -20 $(SLICE_VIEWS)/logs/$$view.log; rm -f $(SLICE_VIEW_FILES); exit 1; }; \
+	done
+
+.PHONY: slice-views
+slice-views: $(SLICE_VIEW_FILES)
+
+# SYNTHESIS
+$(TOP_BUILD)/synth.hash: top-force
+	$(call top_stamp,sha256sum $(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG) flow/dcp_top/synth_canonicalize.tcl; echo '$(TOP_DONT_USE)'; yosys -V)
+
+$(TOP_BUILD)/synth/dcp_top.synth.v: $(TOP_BUILD)/synth.hash
+	rm -f $@
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys
+	@mkdir -p $(@D)
+	cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $@.tmp
+	cp $(TOP_DIR)/orfs/reports/asap7/dcp_top/base/synth_stat.txt $(@D)/synth_stat.txt
+	mv $@.tmp $@
+
+.PHONY: top-synth
+top-synth: $(TOP_BUILD)/synth/dcp_top.synth.v
+
+# FLOORPLAN, GRID AND PLACEMENT
+# Each stage saves its database and restarts from the one before it.
+$(TOP_BUILD)/floorplan.hash: top-force
+	@test -f $(SLICE_VIEWS)/dcp_slice.lef || $(MAKE) --no-print-directory slice-views
+	$(call top_stamp,cat $(TOP_BUILD)/synth.hash; sha256sum flow/dcp_top/floorplan.tcl $(TOP_TCL) $(SLICE_VIEWS)/dcp_slice.lef $(SLICE_VIEWS)/dcp_slice.slow.lib)
+
+$(TOP_BUILD)/pdn.hash: $(TOP_BUILD)/floorplan.hash top-force
+	$(call top_stamp,cat $<; sha256sum flow/dcp_top/pdn.tcl)
+
+$(TOP_BUILD)/place.hash: $(TOP_BUILD)/pdn.hash top-force
+	$(call top_stamp,cat $<; sha256sum flow/dcp_top/place.tcl $(TOP_SDC))
+
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.hash $(TOP_BUILD)/synth/dcp_top.synth.v
+$(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/pdn.hash $(TOP_BUILD)/floorplan.odb
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.hash $(TOP_BUILD)/pdn.odb
+
+$(addprefix $(TOP_BUILD)/,floorplan.odb pdn.odb place.odb): $(TOP_BUILD)/%.odb:
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	rm -f $@
+	$(TOP_OPENROAD) flow/dcp_top/$*.tcl > $(TOP_BUILD)/logs/$*.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/$*.log; exit 1; }
+	@grep -h "^\(floorplan\|check_[a-z_]*\|place\|pdn\):" $(TOP_BUILD)/logs/$*.log || true
+
+.PHONY: top-floorplan top-pdn top-place
+top-floorplan: $(TOP_BUILD)/floorplan.odb
+top-pdn: $(TOP_BUILD)/pdn.odb
+top-place: $(TOP_BUILD)/place.odb
+
+# CONGESTION
+# A global route of the placed database, read for overflow and for timing on
+# routed layers. Nothing is saved but its reports.
+.PHONY: top-congestion
+top-congestion: $(TOP_BUILD)/place.odb
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	$(TOP_OPENROAD) flow/dcp_top/congestion.tcl > $(TOP_BUILD)/logs/congestion.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/congestion.log; exit 1; }
+	@grep -h "^congestion:" $(TOP_BUILD)/logs/congestion.log
