@@ -1,0 +1,1296 @@
+module dcp_tb;
+  import dcp_tb_pkg::*;
+  import dcp_tb_ref_pkg::*;
+  import dcp_tb_score_pkg::*;
+  import dcp_tb_dram_pkg::*;
+  import dcp_tb_peer_pkg::*;
+  import dcp_tb_mesh_pkg::*;
+
+  // CLOCKS AND RESETS
+  real clk_period = 1.111;
+  real hclk_period = 1.666;
+  real drive_delay = 0.1;
+  logic clk = 0;
+  logic hclk = 0;
+  logic rst_n = 0;
+  logic hresetn = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 1.111;
+    forever #(clk_period / 2) clk = ~clk;
+  end
+
+  initial begin
+    #0.3;
+    forever #(hclk_period / 2) hclk = ~hclk;
+  end
+
+  // PORTS
+  logic        mesh_req_valid = 0;
+  logic        mesh_req_ready;
+  logic [95:0] mesh_req_data = 0;
+  logic        mesh_cpl_valid;
+  logic        mesh_cpl_ready = 0;
+  logic [79:0] mesh_cpl_data;
+  logic        ch_rd_valid [CHANNELS];
+  logic        ch_rd_ready [CHANNELS];
+  logic [41:0] ch_rd_data [CHANNELS];
+  logic        ch_dw_valid [CHANNELS];
+  logic        ch_dw_ready [CHANNELS];
+  logic [37:0] ch_dw_data [CHANNELS];
+  logic        ch_dir_valid [CHANNELS];
+  logic        ch_dir_ready [CHANNELS];
+  logic [42:0] ch_dir_data [CHANNELS];
+  logic        link_snp_valid;
+  logic [45:0] link_snp_data;
+  logic        link_snp_credit = 0;
+  logic        link_rsp_valid = 0;
+  logic [8:0]  link_rsp_data = 0;
+  logic        link_rsp_credit;
+  logic        ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0]  ahb_htrans;
+  logic        ahb_hwrite;
+  logic [2:0]  ahb_hsize;
+  logic [2:0]  ahb_hburst;
+  logic [3:0]  ahb_hprot;
+  logic [31:0] ahb_hwdata;
+  logic        ahb_hready;
+  logic        ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_hresp;
+  logic [16:0] scan_out;
+
+  initial begin
+    foreach (ch_rd_ready[channel]) begin
+      ch_rd_ready[channel] = 0;
+      ch_dw_ready[channel] = 0;
+      ch_dir_valid[channel] = 0;
+      ch_dir_data[channel] = 0;
+    end
+  end
+
+  // One slave on the bus, so HREADY is its own HREADYOUT.
+  assign ahb_hready = ahb_hreadyout;
+
+  dcp_top dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .hclk            (hclk),
+    .hresetn         (hresetn),
+    .mesh_req_valid  (mesh_req_valid),
+    .mesh_req_ready  (mesh_req_ready),
+    .mesh_req_data   (mesh_req_data),
+    .mesh_cpl_valid  (mesh_cpl_valid),
+    .mesh_cpl_ready  (mesh_cpl_ready),
+    .mesh_cpl_data   (mesh_cpl_data),
+    .ch0_rd_valid    (ch_rd_valid[0]),
+    .ch0_rd_ready    (ch_rd_ready[0]),
+    .ch0_rd_data     (ch_rd_data[0]),
+    .ch0_dw_valid    (ch_dw_valid[0]),
+    .ch0_dw_ready    (ch_dw_ready[0]),
+    .ch0_dw_data     (ch_dw_data[0]),
+    .ch0_dir_valid   (ch_dir_valid[0]),
+    .ch0_dir_ready   (ch_dir_ready[0]),
+    .ch0_dir_data    (ch_dir_data[0]),
+    .ch1_rd_valid    (ch_rd_valid[1]),
+    .ch1_rd_ready    (ch_rd_ready[1]),
+    .ch1_rd_data     (ch_rd_data[1]),
+    .ch1_dw_valid    (ch_dw_valid[1]),
+    .ch1_dw_ready    (ch_dw_ready[1]),
+    .ch1_dw_data     (ch_dw_data[1]),
+    .ch1_dir_valid   (ch_dir_valid[1]),
+    .ch1_dir_ready   (ch_dir_ready[1]),
+    .ch1_dir_data    (ch_dir_data[1]),
+    .ch2_rd_valid    (ch_rd_valid[2]),
+    .ch2_rd_ready    (ch_rd_ready[2]),
+    .ch2_rd_data     (ch_rd_data[2]),
+    .ch2_dw_valid    (ch_dw_valid[2]),
+    .ch2_dw_ready    (ch_dw_ready[2]),
+    .ch2_dw_data     (ch_dw_data[2]),
+    .ch2_dir_valid   (ch_dir_valid[2]),
+    .ch2_dir_ready   (ch_dir_ready[2]),
+    .ch2_dir_data    (ch_dir_data[2]),
+    .ch3_rd_valid    (ch_rd_valid[3]),
+    .ch3_rd_ready    (ch_rd_ready[3]),
+    .ch3_rd_data     (ch_rd_data[3]),
+    .ch3_dw_valid    (ch_dw_valid[3]),
+    .ch3_dw_ready    (ch_dw_ready[3]),
+    .ch3_dw_data     (ch_dw_data[3]),
+    .ch3_dir_valid   (ch_dir_valid[3]),
+    .ch3_dir_ready   (ch_dir_ready[3]),
+    .ch3_dir_data    (ch_dir_data[3]),
+    .link_snp_valid  (link_snp_valid),
+    .link_snp_data   (link_snp_data),
+    .link_snp_credit (link_snp_credit),
+    .link_rsp_valid  (link_rsp_valid),
+    .link_rsp_data   (link_rsp_data),
+    .link_rsp_credit (link_rsp_credit),
+    .ahb_hsel        (ahb_hsel),
+    .ahb_haddr       (ahb_haddr),
+    .ahb_htrans      (ahb_htrans),
+    .ahb_hwrite      (ahb_hwrite),
+    .ahb_hsize       (ahb_hsize),
+    .ahb_hburst      (ahb_hburst),
+    .ahb_hprot       (ahb_hprot),
+    .ahb_hwdata      (ahb_hwdata),
+    .ahb_hready      (ahb_hready),
+    .ahb_hreadyout   (ahb_hreadyout),
+    .ahb_hrdata      (ahb_hrdata),
+    .ahb_hresp       (ahb_hresp),
+    .scan_en         (1'b0),
+    .test_mode       (1'b0),
+    .scan_in         (17'h0),
+    .scan_out        (scan_out)
+  );
+
+  dcp_tb_ahb ahb (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .htrans    (ahb_htrans),
+    .hwrite    (ahb_hwrite),
+    .hsize     (ahb_hsize),
+    .hburst    (ahb_hburst),
+    .hprot     (ahb_hprot),
+    .hwdata    (ahb_hwdata),
+    .hreadyout (ahb_hreadyout),
+    .hrdata    (ahb_hrdata),
+    .hresp     (ahb_hresp)
+  );
+
+  // MODELS
+  world lines;
+  scoreboard board;
+  channel_model channels[CHANNELS];
+  peer_model peer;
+  mesh_model mesh;
+  event tick;
+
+  // MAIN LOOP STATE
+  bit in_reset = 0;
+  int low_edges = 0;
+  int quiet_edges = 0;                 // edges after rst_n rises that the block may ignore
+  bit prev_cpl_held = 0;
+  bit [79:0] prev_cpl_data = 0;
+  bit prev_rd_held [CHANNELS];
+  bit [41:0] prev_rd_data [CHANNELS];
+  bit prev_dw_held [CHANNELS];
+  bit [37:0] prev_dw_data [CHANNELS];
+  longint last_dw_valid = 0;
+  longint max_cycles = 40000;
+  int stall_limit = 4000;
+  snoop_rec driven_response = null;
+  bit driven_credit = 0;
+
+  // SAMPLED PORTS
+  bit s_req_ready;
+  bit s_cpl_valid;
+  bit [79:0] s_cpl_data;
+  bit s_rd_valid [CHANNELS];
+  bit [41:0] s_rd_data [CHANNELS];
+  bit s_dw_valid [CHANNELS];
+  bit [37:0] s_dw_data [CHANNELS];
+  bit s_dir_ready [CHANNELS];
+  bit s_snp_valid;
+  bit [45:0] s_snp_data;
+  bit s_rsp_credit;
+
+  initial begin
+    foreach (prev_rd_held[channel]) begin
+      prev_rd_held[channel] = 0;
+      prev_rd_data[channel] = 0;
+      prev_dw_held[channel] = 0;
+      prev_dw_data[channel] = 0;
+    end
+    lines = new();
+    the_world = lines;
+    board = new(lines);
+    the_scoreboard = board;
+    foreach (channels[channel])
+      channels[channel] = new(channel, lines, board);
+    peer = new(lines, board);
+    mesh = new(lines, board, peer);
+  end
+
+  function automatic void sample();
+    s_req_ready = mesh_req_ready;
+    s_cpl_valid = mesh_cpl_valid;
+    s_cpl_data = mesh_cpl_data;
+    foreach (s_rd_valid[channel]) begin
+      s_rd_valid[channel] = ch_rd_valid[channel];
+      s_rd_data[channel] = ch_rd_data[channel];
+      s_dw_valid[channel] = ch_dw_valid[channel];
+      s_dw_data[channel] = ch_dw_data[channel];
+      s_dir_ready[channel] = ch_dir_ready[channel];
+    end
+    s_snp_valid = link_snp_valid;
+    s_snp_data = link_snp_data;
+    s_rsp_credit = link_rsp_credit;
+  endfunction
+
+  function automatic void expect_silent(string when);
+    bit any;
+    any = s_req_ready || s_cpl_valid || s_snp_valid || s_rsp_credit;
+    foreach (s_rd_valid[channel])
+      any = any || s_rd_valid[channel] || s_dw_valid[channel] || s_dir_ready[channel];
+    if (any)
+      fail($sformatf("ready, valid or credit output is 1 %s (req_ready %0d cpl_valid %0d snp_valid %0d rsp_credit %0d)",
+                     when, s_req_ready, s_cpl_valid, s_snp_valid, s_rsp_credit));
+  endfunction
+
+  function automatic void reset_models();
+    board.reset();
+    foreach (channels[channel])
+      channels[channel].reset();
+    peer.reset();
+    mesh.reset();
+    driven_response = null;
+    driven_credit = 0;
+    prev_cpl_held = 0;
+    foreach (prev_rd_held[channel]) begin
+      prev_rd_held[channel] = 0;
+      prev_dw_held[channel] = 0;
+    end
+  endfunction
+
+  // Valid outputs hold their word until taken.
+  function automatic void check_held();
+    if (prev_cpl_held && (!s_cpl_valid || s_cpl_data != prev_cpl_data))
+      fail("mesh_cpl_valid dropped or its data changed before mesh_cpl_ready");
+    foreach (s_rd_valid[channel]) begin
+      if (prev_rd_held[channel] && (!s_rd_valid[channel] || s_rd_data[channel] != prev_rd_data[channel]))
+        fail($sformatf("ch%0d_rd_valid dropped or its data changed before ch%0d_rd_ready", channel, channel));
+      if (prev_dw_held[channel] && (!s_dw_valid[channel] || s_dw_data[channel] != prev_dw_data[channel]))
+        fail($sformatf("ch%0d_dw_valid dropped or its data changed before ch%0d_dw_ready", channel, channel));
+    end
+  endfunction
+
+  function automatic void handshakes();
+    request_rec request;
+    snoop_rec snoop;
+    bit cpl_taken;
+
+    // directory writes ahead of reads of the same cycle
+    if (trace) begin
+      foreach (s_rd_valid[channel]) begin
+        if (s_rd_valid[channel] && ch_rd_ready[channel])
+          note($sformatf("TRACE ch%0d rd %h", channel, s_rd_data[channel]));
+        if (s_dw_valid[channel] && ch_dw_ready[channel])
+          note($sformatf("TRACE ch%0d dw %h", channel, s_dw_data[channel]));
+        if (ch_dir_valid[channel] && s_dir_ready[channel])
+          note($sformatf("TRACE ch%0d dir %h", channel, ch_dir_data[channel]));
+      end
+      if (mesh_req_valid && s_req_ready)
+        note($sformatf("TRACE req %h", mesh_req_data));
+      if (s_snp_valid)
+        note($sformatf("TRACE snp %h", s_snp_data));
+      if (driven_response != null)
+        note($sformatf("TRACE rsp %h", link_rsp_data));
+      if (s_cpl_valid && mesh_cpl_ready)
+        note($sformatf("TRACE cpl %h", s_cpl_data));
+    end
+    foreach (s_dw_valid[channel])
+      if (s_dw_valid[channel] && ch_dw_ready[channel]) begin
+        board.dir_write_accepted(channel, s_dw_data[channel]);
+        channels[channel].write(s_dw_data[channel]);
+      end
+    foreach (s_rd_valid[channel]) begin
+      if (s_rd_valid[channel])
+        board.read_valid_seen(channel, s_rd_data[channel]);
+      if (s_rd_valid[channel] && ch_rd_ready[channel]) begin
+        void'(board.read_accepted(channel, s_rd_data[channel]));
+        channels[channel].read(s_rd_data[channel]);
+      end
+    end
+    foreach (s_dir_ready[channel])
+      if (ch_dir_valid[channel] && s_dir_ready[channel])
+        channels[channel].returned();
+
+    if (mesh_req_valid && s_req_ready)
+      void'(mesh.accepted());
+    if (trace && mesh_req_valid && !s_req_ready)
+      refused_report();
+
+    if (s_snp_valid) begin
+      snoop = board.snoop_sent(s_snp_data);
+      peer.snoop_sent(snoop);
+    end
+    if (driven_response != null)
+      board.response_delivered(driven_response);
+    if (s_rsp_credit)
+      peer.response_credit_returned();
+    if (driven_credit)
+      board.snoop_credit_returned();
+
+    cpl_taken = s_cpl_valid && mesh_cpl_ready;
+    if (cpl_taken) begin
+      request = board.completion_accepted(s_cpl_data);
+      mesh.completed(request);
+    end
+
+    prev_cpl_held = s_cpl_valid && !mesh_cpl_ready;
+    prev_cpl_data = s_cpl_data;
+    foreach (s_rd_valid[channel]) begin
+      prev_rd_held[channel] = s_rd_valid[channel] && !ch_rd_ready[channel];
+      prev_rd_data[channel] = s_rd_data[channel];
+      prev_dw_held[channel] = s_dw_valid[channel] && !ch_dw_ready[channel];
+      prev_dw_data[channel] = s_dw_data[channel];
+      if (s_dw_valid[channel])
+        last_dw_valid = cycle;
+    end
+  endfunction
+
+  // Resources in use when the mesh is refused, to see what limits the rate.
+  function automatic void refused_report();
+    int tags[CHANNELS];
+    int snoops_out;
+    foreach (tags[channel])
+      tags[channel] = 0;
+    foreach (board.tag_owner[channel, tag])
+      if (board.tag_owner[channel][tag] != null &&
+          (!board.tag_owner[channel][tag].done || board.tag_owner[channel][tag].read_out))
+        tags[channel]++;
+    snoops_out = 0;
+    foreach (board.snoops[index])
+      if (!board.snoops[index].delivered)
+        snoops_out++;
+    note($sformatf("REFUSED next ch%0d, tags in use %0d %0d %0d %0d, snoops out %0d, link credits %0d, outstanding %0d",
+                   channel_of(mesh.current.line), tags[0], tags[1], tags[2], tags[3], snoops_out,
+                   board.block_snoop_credits, board.outstanding.size()));
+  endfunction
+
+  function automatic void drive();
+    foreach (channels[channel]) begin
+      channels[channel].step();
+      ch_rd_ready[channel] = channels[channel].rd_ready;
+      ch_dw_ready[channel] = channels[channel].dw_ready;
+      ch_dir_valid[channel] = channels[channel].dir_valid;
+      ch_dir_data[channel] = channels[channel].dir_data;
+    end
+    peer.step();
+    link_rsp_valid = peer.response_valid;
+    link_rsp_data = peer.response_data;
+    link_snp_credit = peer.credit_pulse;
+    driven_response = peer.response_snoop;
+    driven_credit = peer.credit_pulse && !peer.credit_junk;
+    mesh.step();
+    mesh_req_valid = mesh.request_valid;
+    mesh_req_data = mesh.request_data;
+    mesh_cpl_ready = mesh.cpl_ready;
+  endfunction
+
+  // MAIN LOOP
+  initial begin
+    forever begin
+      @(posedge clk);
+      cycle++;
+      sample();
+      if (!rst_n) begin
+        if (!in_reset) begin
+          in_reset = 1;
+          low_edges = 0;
+          reset_models();
+        end
+        low_edges++;
+        if (low_edges >= 2)
+          expect_silent("while rst_n is low");
+        driven_response = null;
+        driven_credit = 0;
+      end else if (in_reset || quiet_edges > 0) begin
+        if (in_reset) begin
+          in_reset = 0;
+          quiet_edges = 2;
+          board.last_progress = cycle;
+        end
+        expect_silent("in the two cycles after rst_n rises");
+        quiet_edges--;
+        driven_response = null;
+        driven_credit = 0;
+      end else begin
+        check_held();
+        handshakes();
+      end
+
+      // watchdogs
+      if (cycle > max_cycles && !finishing) begin
+        fail($sformatf("watchdog: the run passed %0d cycles", max_cycles));
+        finish_run();
+      end
+      if (board.outstanding.size() > 0 && cycle - board.last_progress > stall_limit && !finishing) begin
+        foreach (board.outstanding[key]) begin
+          fail($sformatf("watchdog: no progress for %0d cycles, waiting on %s", stall_limit,
+                         board.outstanding[key].text()));
+          break;
+        end
+        finish_run();
+      end
+
+      #(drive_delay);
+      drive();
+      -> tick;
+    end
+  end
+
+  // SEQUENCE HELPERS
+  task automatic wait_cycles(int count);
+    repeat (count) @(tick);
+  endtask
+
+  function automatic bit quiet();
+    bit any;
+    any = mesh.busy() || !board.idle() || peer.busy() || s_cpl_valid || s_snp_valid;
+    foreach (channels[channel])
+      any = any || channels[channel].busy() || s_rd_valid[channel];
+    return !any && cycle - last_dw_valid > 40;
+  endfunction
+
+  task automatic wait_idle(int limit = 20000);
+    int calm;
+    longint start;
+    calm = 0;
+    start = cycle;
+    while (calm < 8) begin
+      @(tick);
+      calm = quiet() ? calm + 1 : 0;
+      if (cycle - start > limit) begin
+        fail($sformatf("the block did not go idle within %0d cycles (%0d requests outstanding)", limit,
+                       board.outstanding.size()));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_done(request_rec request, int limit = 5000);
+    longint start;
+    start = cycle;
+    while (!request.done) begin
+      @(tick);
+      if (cycle - start > limit) begin
+        fail($sformatf("no completion within %0d cycles for %s", limit, request.text()));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Asserts rst_n at a point inside a clk cycle, not on an edge.
+  task automatic assert_rst_n();
+    @(tick);
+    #(clk_period * (0.2 + 0.5 * $urandom_range(100) / 100.0));
+    rst_n = 0;
+  endtask
+
+  task automatic release_rst_n();
+    @(tick);
+    #(clk_period * (0.2 + 0.5 * $urandom_range(100) / 100.0));
+    rst_n = 1;
+  endtask
+
+  task automatic assert_hresetn();
+    @(posedge hclk);
+    #(hclk_period * (0.2 + 0.5 * $urandom_range(100) / 100.0));
+    hresetn = 0;
+  endtask
+
+  task automatic release_hresetn();
+    @(posedge hclk);
+    #(hclk_period * (0.2 + 0.5 * $urandom_range(100) / 100.0));
+    hresetn = 1;
+  endtask
+
+  // Power-up: both resets, register reset values, then the directory walk.
+  task automatic start(int walk = 320);
+    rst_n = 0;
+    hresetn = 0;
+    wait_cycles(6);
+    release_hresetn();
+    wait_cycles(2);
+    release_rst_n();
+    wait_cycles(8);
+    ahb.monitor_on = 1;
+    ahb.expect_read(REG_ID, ID_VALUE, "ID");
+    ahb.expect_read(REG_CTRL, 32'h1, "CTRL");
+    ahb.expect_read(REG_ECC_INJECT, 32'h0, "ECC_INJECT");
+    ahb.expect_read(REG_STATUS, 32'h0, "STATUS");
+    ahb.expect_read(REG_CNT_REQUESTS, 32'h0, "CNT_REQUESTS");
+    wait_cycles(walk);
+  endtask
+
+  // Writes CTRL and tells the scoreboard when prediction changes.
+  task automatic set_predict(bit enable);
+    ahb.expect_write(REG_CTRL, {31'h0, enable}, "CTRL");
+    board.predict_enable = enable;
+    board.t_predict_change = cycle;
+  endtask
+
+  task automatic check_counter(bit [11:0] address, longint expected, string name);
+    bit [31:0] data;
+    int response;
+    ahb.read(address, data, response);
+    if (response != 0 || data != 32'(expected))
+      fail($sformatf("%s reads %0d (response %0d), the testbench counted %0d", name, data, response, expected));
+  endtask
+
+  task automatic check_counter_range(bit [11:0] address, longint low, longint high, string name);
+    bit [31:0] data;
+    int response;
+    ahb.read(address, data, response);
+    if (response != 0 || data < 32'(low) || data > 32'(high))
+      fail($sformatf("%s reads %0d (response %0d), expected %0d to %0d", name, data, response, low, high));
+  endtask
+
+  longint ecc_corrected_min = 0;
+  longint ecc_corrected_max = 0;
+  longint ecc_uncorrectable_min = 0;
+  longint ecc_uncorrectable_max = 0;
+
+  task automatic check_counters();
+    check_counter(REG_CNT_REQUESTS, board.count_requests, "CNT_REQUESTS");
+    check_counter(REG_CNT_PREDICTED, board.count_predicted, "CNT_PREDICTED");
+    check_counter(REG_CNT_REPLAYS, board.count_replays, "CNT_REPLAYS");
+    check_counter(REG_CNT_REISSUES, board.count_reissues, "CNT_REISSUES");
+    check_counter(REG_CNT_SNOOPS, board.count_snoops, "CNT_SNOOPS");
+    check_counter(REG_CNT_DIR_WRITES, board.count_dir_writes, "CNT_DIR_WRITES");
+    check_counter_range(REG_CNT_ECC_CORRECTED, ecc_corrected_min, ecc_corrected_max, "CNT_ECC_CORRECTED");
+    check_counter_range(REG_CNT_ECC_UNCORRECTABLE, ecc_uncorrectable_min, ecc_uncorrectable_max,
+                        "CNT_ECC_UNCORRECTABLE");
+  endtask
+
+  function automatic void finish_run();
+    finishing = 1;
+    error_summary();
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+  endfunction
+
+  // Drains the block, runs the closing checks and ends the run.
+  task automatic close_run();
+    mesh.generate_on = 0;
+    wait_idle();
+    foreach (channels[channel])
+      channels[channel].apply_writes(1);
+    board.closing_check();
+    board.directory_check();
+    check_counters();
+    note($sformatf("%0d requests, %0d completions, %0d predicted, %0d replays, %0d reissues, %0d snoops, %0d directory writes",
+                   board.count_requests, board.count_completions, board.count_predicted, board.count_replays,
+                   board.count_reissues, board.count_snoops, board.count_dir_writes));
+    finish_run();
+  endtask
+
+  // Warms a line so that the directory cache holds it as I, then waits for the queues to drain.
+  task automatic warm(line_t line);
+    if (!lines.lines.exists(line))
+      lines.preset(line, DIR_I, PEER_I);
+    void'(mesh.push(RD_SHARED, line));
+  endtask
+
+  // A read of a line cached as I with nothing in flight must be predicted.
+  task automatic check_prediction(line_t line, bit expected);
+    request_rec request;
+    wait_idle();
+    request = mesh.push(RD_SHARED, line);
+    request.expect_predicted = expected;
+    wait_idle();
+  endtask
+
+  // TRAFFIC SETTINGS
+  task automatic traffic_defaults();
+    lines.init_shared = 15;
+    lines.init_owned = 10;
+    lines.init_stale = 15;
+    lines.init_reserved = 3;
+    foreach (channels[channel]) begin
+      channels[channel].delay_min = 30;
+      channels[channel].delay_max = 60;
+    end
+    mesh.rate_pct = 100;
+    mesh.local_own_pct = 30;
+    mesh.remote_pct = 25;
+    mesh.remote_own_pct = 50;
+    mesh.reserved_pct = 1;
+    mesh.region_tags = 8;
+    mesh.region_sets = 32;
+  endtask
+
+  // RUNS
+
+  task automatic run_workload();
+    longint window;
+    longint writes_before[CHANNELS];
+    longint fills_before[CHANNELS];
+    real rate;
+    real writes;
+    real fills;
+    traffic_defaults();
+    lines.init_shared = 25;
+    lines.init_owned = 20;
+    lines.init_stale = 30;
+    lines.init_reserved = 5;
+    foreach (channels[channel]) begin
+      channels[channel].delay_min = 40;
+      channels[channel].delay_max = 70;
+    end
+    peer.answer_min = 10;
+    peer.answer_max = 30;
+    peer.send_min = 1;
+    peer.send_max = 6;
+    start();
+    mesh.generate_on = 1;
+    wait_cycles(600);
+    window = 3000;
+    // the next drive is for edge cycle + 2
+    mesh.window_start = cycle + 2;
+    mesh.window_end = cycle + 2 + window;
+    foreach (writes_before[channel]) begin
+      writes_before[channel] = board.dir_writes_per_channel[channel];
+      fills_before[channel] = board.fills_per_channel[channel];
+    end
+    wait_cycles(int'(window) + 3);
+    rate = real'(mesh.window_accepted) / real'(window);
+    writes = 0;
+    fills = 0;
+    foreach (writes_before[channel]) begin
+      writes += real'(board.dir_writes_per_channel[channel] - writes_before[channel]);
+      fills += real'(board.fills_per_channel[channel] - fills_before[channel]);
+    end
+    note($sformatf("window of %0d cycles: %0d requests offered, %0d accepted", window, mesh.window_offered,
+                   mesh.window_accepted));
+    note($sformatf("per slice-cycle: %.3f directory writes on chN_dw_, about %.3f fills of unknown lines",
+                   writes / real'(window) / 4.0, fills / real'(window) / 4.0));
+    if (mesh.window_offered != window)
+      fail($sformatf("the mesh offered requests in %0d of %0d window cycles", mesh.window_offered, window));
+    $display("FIGURE requests_per_cycle %.4f", rate);
+    close_run();
+  endtask
+
+  task automatic run_latency();
+    request_rec request;
+    line_t base;
+    foreach (channels[channel]) begin
+      channels[channel].delay_min = 20;
+      channels[channel].delay_max = 30;
+    end
+    start();
+
+    // warm two lines of one region per channel
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      base = make_line(24'h1A0, 8'(9 + channel), channel, 0);
+      warm(base);
+      warm(base + 1);
+    end
+    wait_idle();
+
+    // uncontended probes, one at a time
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      base = make_line(24'h1A0, 8'(9 + channel), channel, 0);
+      request = mesh.push(RD_SHARED, base);
+      request.probe = 1;
+      request.expect_predicted = 1;
+      wait_idle();
+      request = mesh.push(RD_OWN, base + 5);
+      request.probe = 1;
+      request.expect_predicted = 0;
+      wait_idle();
+      request = mesh.push(RMT_RD_SHARED, base + 1);
+      request.probe = 1;
+      wait_idle();
+      request = mesh.push(RD_SHARED, base + 1);
+      request.probe = 1;
+      request.expect_predicted = 0;
+      wait_idle();
+      request = mesh.push(RD_OWN, base);
+      request.probe = 1;
+      request.expect_predicted = 1;
+      wait_idle();
+    end
+    foreach (board.probes[index])
+      if (board.probes[index].t_probe < 0)
+        fail($sformatf("no read command seen for latency probe %s", board.probes[index].text()));
+    $display("FIGURE hit_latency_cycles %0d", board.latency_max);
+    close_run();
+  endtask
+
+  task automatic run_dirwrite();
+    real worst;
+    real mean;
+    int count;
+    longint first;
+    longint last;
+    line_t base;
+    worst = 0;
+    foreach (channels[channel]) begin
+      channels[channel].delay_min = 20;
+      channels[channel].delay_max = 30;
+    end
+    start();
+    for (int slice = 0; slice < CHANNELS; slice++) begin
+      for (int region = 0; region < 3; region++)
+        warm(make_line(24'h2B0 + 24'(region), 8'(40 + slice), slice, 0));
+      wait_idle();
+      for (int phase = 0; phase < 2; phase++) begin
+        board.dir_write_times[slice].delete();
+        for (int region = 0; region < 3; region++)
+          for (int offset = 0; offset < 16; offset++)
+            void'(mesh.push(phase == 0 ? RMT_RD_OWN : RMT_WRITEBACK,
+                            make_line(24'h2B0 + 24'(region), 8'(40 + slice), slice, offset)));
+        wait_idle();
+        count = board.dir_write_times[slice].size();
+        if (count < 40) begin
+          fail($sformatf("slice %0d wrote only %0d directory updates for 48 state changes", slice, count));
+          continue;
+        end
+        first = board.dir_write_times[slice][0];
+        last = board.dir_write_times[slice][count - 1];
+        mean = real'(last - first) / real'(count - 1);
+        note($sformatf("slice %0d %s: %0d directory writes, mean interval %.3f cycles", slice,
+                       phase == 0 ? "RMT_RD_OWN" : "RMT_WRITEBACK", count, mean));
+        if (mean > worst)
+          worst = mean;
+      end
+    end
+    $display("FIGURE dir_write_interval_cycles %.3f", worst);
+    close_run();
+  endtask
+
+  task automatic run_reset_ctrl();
+    bit [31:0] data;
+    int response;
+    line_t line;
+    traffic_defaults();
+    mesh.rate_pct = 60;
+    start();
+    set_predict(0);
+    mesh.generate_on = 1;
+    wait_cycles(700);
+
+    // rst_n while a counter read waits on its handshake
+    fork
+      begin
+        ahb.read(REG_CNT_SNOOPS, data, response);
+        if (response != 0 && response != 1)
+          fail($sformatf("AHB read across the rst_n assertion ended with response %0d", response));
+      end
+      begin
+        wait_cycles(2);
+        assert_rst_n();
+      end
+    join
+    mesh.generate_on = 0;
+    wait_cycles(12);
+
+    // controller registers answer ERROR at once, fabric registers keep working
+    ahb.expect_error_at_once(REG_CNT_REQUESTS, 0, "read of CNT_REQUESTS");
+    ahb.expect_error_at_once(REG_CNT_DIR_WRITES, 0, "read of CNT_DIR_WRITES");
+    ahb.expect_read(REG_STATUS, 32'h1, "STATUS in rst_n");
+    ahb.expect_read(REG_ID, ID_VALUE, "ID in rst_n");
+    ahb.expect_read(REG_CTRL, 32'h0, "CTRL in rst_n");
+    ahb.expect_write(REG_CTRL, 32'h0, "CTRL in rst_n");
+    wait_cycles(20);
+
+    // a request, a stale response, a stale credit and an AHB read in the first cycle after
+    line = make_line(24'h3C0, 8'd77, 2, 3);
+    void'(mesh.push(RD_SHARED, line));
+    release_rst_n();
+    peer.junk_response = 1;
+    peer.junk_credit = 1;
+    fork
+      begin
+        ahb.read(REG_CNT_REQUESTS, data, response);
+        if (response == 1)
+          note("first AHB read after rst_n answered ERROR while the reset was still seen");
+        else if (response != 0 || data > 32'(board.count_requests))
+          fail($sformatf("first AHB read after rst_n gave %0d (response %0d)", data, response));
+      end
+      begin
+        mesh.generate_on = 1;
+        peer.hold_credits = 1;
+        wait_cycles(400);
+        peer.hold_credits = 0;
+      end
+    join
+    wait_cycles(400);
+    mesh.generate_on = 0;
+
+    // CTRL stayed 0 through the reset, so nothing was predicted; then enable it again
+    wait_idle();
+    ahb.expect_read(REG_STATUS, 32'h0, "STATUS after rst_n");
+    line = make_line(24'h3C1, 8'd78, 1, 0);
+    warm(line);
+    check_prediction(line, 0);
+    set_predict(1);
+    wait_cycles(40);
+    check_prediction(line, 1);
+    mesh.generate_on = 1;
+    wait_cycles(400);
+    close_run();
+  endtask
+
+  task automatic run_reset_fabric();
+    bit [31:0] data;
+    int response;
+    longint low;
+    line_t line;
+    traffic_defaults();
+    mesh.rate_pct = 60;
+    start();
+    set_predict(0);
+    mesh.generate_on = 1;
+    wait_cycles(500);
+
+    // hresetn in the middle of a counter handshake
+    fork
+      begin
+        ahb.read(REG_CNT_REQUESTS, data, response);
+        if (response != -1 && response != 0)
+          fail($sformatf("AHB read cut by hresetn ended with response %0d", response));
+      end
+      begin
+        repeat (3) @(posedge hclk);
+        assert_hresetn();
+      end
+    join
+    repeat (6) @(posedge hclk);
+
+    // access in the first cycle after hresetn
+    low = board.count_requests;
+    fork
+      release_hresetn();
+      begin
+        @(posedge hresetn);
+        ahb.read(REG_CNT_REQUESTS, data, response);
+        if (response != 0 || data < 32'(low) || data > 32'(board.count_requests))
+          fail($sformatf("first AHB read after hresetn gave %0d (response %0d), expected %0d to %0d",
+                         data, response, low, board.count_requests));
+      end
+    join
+    ahb.expect_read(REG_CTRL, 32'h1, "CTRL after hresetn");
+    ahb.expect_read(REG_ECC_INJECT, 32'h0, "ECC_INJECT after hresetn");
+    ahb.expect_read(REG_STATUS, 32'h0, "STATUS after hresetn");
+    board.predict_enable = 1;
+    board.t_predict_change = cycle;
+    wait_cycles(300);
+    mesh.generate_on = 0;
+
+    // CTRL came back as 1, and the controller must have loaded it
+    line = make_line(24'h3D0, 8'd91, 3, 0);
+    warm(line);
+    check_prediction(line, 1);
+
+    // hresetn again, this time idle, and a write in the first cycle after
+    assert_hresetn();
+    repeat (4) @(posedge hclk);
+    fork
+      release_hresetn();
+      begin
+        @(posedge hresetn);
+        ahb.expect_write(REG_CTRL, 32'h0, "CTRL in the first cycle after hresetn");
+      end
+    join
+    board.predict_enable = 0;
+    board.t_predict_change = cycle;
+    wait_cycles(60);
+    check_prediction(line, 0);
+    mesh.generate_on = 1;
+    wait_cycles(300);
+    close_run();
+  endtask
+
+  task automatic run_conflicts();
+    request_rec first;
+    request_rec second;
+    request_rec remote;
+    line_t line;
+    traffic_defaults();
+    lines.init_shared = 20;
+    lines.init_owned = 20;
+    lines.init_stale = 20;
+    lines.init_reserved = 10;
+    peer.protocol_error_pct = 10;
+    peer.modify_pct = 60;
+    start();
+
+    // a conflicting request makes a predicted read replay
+    line = make_line(24'h4A0, 8'd11, 0, 2);
+    warm(line);
+    wait_idle();
+    channels[0].extra_delay[line] = 80;
+    first = mesh.push(RD_SHARED, line);
+    first.expect_predicted = 1;
+    first.expect_replay = 1;
+    second = mesh.push(RD_OWN, line);
+    second.expect_predicted = 0;
+    wait_idle();
+
+    // bits returning S and A for predicted reads: the remote update reaches DRAM first
+    for (int kind = 0; kind < 2; kind++) begin
+      line = make_line(24'h4A1, 8'd12, 1, kind);
+      warm(line);
+      wait_idle();
+      channels[1].rd_hold = 1;
+      first = mesh.push(RD_SHARED, line);
+      first.expect_predicted = 1;
+      first.expect_replay = 1;
+      remote = mesh.push(kind == 0 ? RMT_RD_SHARED : RMT_RD_OWN, line);
+      wait_cycles(60);
+      channels[1].rd_hold = 0;
+      wait_idle();
+    end
+
+    // a writeback from the other socket during a replay: the read must be issued again
+    line = make_line(24'h4A2, 8'd13, 2, 4);
+    warm(line);
+    wait_idle();
+    peer.answer_min = 150;
+    peer.answer_max = 160;
+    channels[2].extra_delay[line] = 120;
+    first = mesh.push(RD_SHARED, line);
+    first.expect_predicted = 1;
+    first.expect_replay = 1;
+    remote = mesh.push(RMT_RD_OWN, line);
+    wait_done(remote);
+    void'(mesh.push(RMT_WRITEBACK, line));
+    wait_done(first);
+    if (first.completion[14:13] == RELEASED && first.completion[1] != 1)
+      fail("replayed read crossed by a writeback was released without being issued again");
+    wait_idle();
+    peer.answer_min = 2;
+    peer.answer_max = 40;
+
+    // random traffic on a few hot lines with refused reads and writes
+    peer.link_min = 3;
+    peer.link_max = 20;
+    foreach (channels[channel]) begin
+      channels[channel].rd_ready_pct = 70;
+      channels[channel].dw_ready_pct = 60;
+      channels[channel].delay_min = 15;
+      channels[channel].delay_max = 60;
+    end
+    mesh.hot_lines = 6;
+    mesh.channel_mode = 1;
+    mesh.local_own_pct = 40;
+    mesh.remote_pct = 35;
+    mesh.reserved_pct = 2;
+    mesh.rate_pct = 50;
+    mesh.generate_on = 1;
+    wait_cycles(3000);
+    close_run();
+  endtask
+
+  task automatic run_backpressure();
+    traffic_defaults();
+    foreach (channels[channel]) begin
+      channels[channel].rd_ready_pct = 50;
+      channels[channel].dw_ready_pct = 40;
+      channels[channel].dir_valid_pct = 60;
+    end
+    mesh.cpl_ready_pct = 50;
+    mesh.rate_pct = 70;
+    mesh.hot_lines = 0;
+    peer.response_pct = 50;
+    peer.credit_min = 1;
+    peer.credit_max = 30;
+    start();
+    mesh.generate_on = 1;
+    for (int round = 0; round < 6; round++) begin
+      wait_cycles(500);
+      peer.hold_credits = 1;
+      foreach (channels[channel])
+        channels[channel].rd_hold = channel == round % CHANNELS;
+      wait_cycles(150);
+      peer.hold_credits = 0;
+      foreach (channels[channel])
+        channels[channel].rd_hold = 0;
+    end
+    close_run();
+  endtask
+
+  // Sixteen requests to one region in consecutive cycles, one per cycle.
+  task automatic sixteen(bit [2:0] op, bit [23:0] tag, bit [7:0] set, int channel, string what);
+    request_rec requests[16];
+    longint first_accept;
+    longint last_accept;
+    longint first_out;
+    longint last_out;
+    for (int offset = 0; offset < 16; offset++)
+      requests[offset] = mesh.push(op, make_line(tag, set, channel, offset));
+    wait_idle();
+    first_accept = requests[0].t_accept;
+    last_accept = requests[15].t_accept;
+    first_out = requests[0].t_first_out;
+    last_out = requests[15].t_first_out;
+    note($sformatf("%s: accepted over %0d cycles, first outputs over %0d cycles", what,
+                   last_accept - first_accept + 1, last_out - first_out + 1));
+    if (last_accept - first_accept > 17)
+      fail($sformatf("%s took %0d cycles to be accepted, not one per cycle", what, last_accept - first_accept + 1));
+    if (last_out - first_out > 17)
+      fail($sformatf("%s left over %0d cycles, not one per cycle", what, last_out - first_out + 1));
+  endtask
+
+  task automatic run_region16();
+    line_t line;
+    foreach (channels[channel]) begin
+      channels[channel].delay_min = 20;
+      channels[channel].delay_max = 40;
+    end
+    start();
+
+    // sixteen sequential reads of a region cached as I
+    for (int offset = 0; offset < 16; offset++)
+      warm(make_line(24'h5A0, 8'd21, 1, offset));
+    wait_idle();
+    sixteen(RD_SHARED, 24'h5A0, 8'd21, 1, "sixteen predicted reads");
+    sixteen(RD_OWN, 24'h5A1, 8'd21, 1, "sixteen reads of a new region");
+
+    // sixteen state changes on one region
+    sixteen(RMT_RD_OWN, 24'h5A0, 8'd21, 1, "sixteen RMT_RD_OWN");
+    sixteen(RMT_WRITEBACK, 24'h5A0, 8'd21, 1, "sixteen RMT_WRITEBACK");
+    sixteen(RMT_RD_SHARED, 24'h5A1, 8'd21, 1, "sixteen RMT_RD_SHARED");
+
+    // a stream into one slice mixing fills and same-set writers
+    for (int index = 0; index < 96; index++) begin
+      bit [2:0] op;
+      line = make_line(24'h5B0 + 24'(index % 5), 8'd22, 2, index % 16);
+      op = index % 2 ? RD_OWN : RD_SHARED;
+      if (index % 3 == 2 && peer.choose(line, 50) != 3'd7)
+        op = peer.choose(line, 50);
+      void'(mesh.push(op, line));
+    end
+    wait_idle();
+    close_run();
+  endtask
+
+  task automatic inject(int slice, bit double_error, int position);
+    bit [31:0] value;
+    value = {22'h0, 6'(position), 2'(slice), double_error, 1'b1};
+    ahb.expect_write(REG_ECC_INJECT, value, "ECC_INJECT");
+    ahb.expect_read(REG_ECC_INJECT, value, "ECC_INJECT armed");
+    ahb.expect_read(REG_STATUS, 32'h2, "STATUS armed");
+  endtask
+
+  task automatic ecc_case(int slice, bit double_error, int position, bit [7:0] set);
+    request_rec probe;
+    line_t line;
+    bit [31:0] data;
+    int response;
+    line = make_line(24'h6A0, set, slice, 0);
+    warm(line);
+    warm(line + 1);
+    for (int flush = 0; flush < 8; flush++)
+      warm(make_line(24'h6B0, set + 8'(100 + flush), slice, 0));
+    wait_idle();
+    inject(slice, double_error, position);
+    void'(mesh.push(RMT_RD_SHARED, line + 2));
+    wait_idle();
+    ahb.read(REG_ECC_INJECT, data, response);
+    if (response != 0 || data[0] != 0)
+      fail($sformatf("ECC_INJECT.arm still reads %0d after the slice wrote an entry", data[0]));
+    ahb.expect_read(REG_STATUS, 32'h0, "STATUS after injection");
+    for (int flush = 0; flush < 8; flush++)
+      void'(mesh.push(RD_SHARED, make_line(24'h6B0, set + 8'(100 + flush), slice, 0)));
+    wait_idle();
+    probe = mesh.push(RD_SHARED, line);
+    probe.expect_ecc = 1;
+    probe.expect_predicted = double_error ? 0 : 1;
+    wait_idle();
+  endtask
+
+  task automatic run_ecc();
+    bit [31:0] burst_data[4];
+    int burst_response[4];
+    line_t line;
+    foreach (channels[channel]) begin
+      channels[channel].delay_min = 20;
+      channels[channel].delay_max = 30;
+    end
+    start();
+
+    // register access rules
+    ahb.expect_error(REG_ID, 0, 3'd0, "byte read of ID");
+    ahb.expect_error(REG_ID, 0, 3'd1, "halfword read of ID");
+    ahb.expect_error(REG_CTRL, 1, 3'd0, "byte write of CTRL");
+    ahb.expect_error(12'h030, 0, 3'd2, "read of unmapped 0x030");
+    ahb.expect_error(12'hFFC, 1, 3'd2, "write of unmapped 0xFFC");
+    ahb.expect_error(REG_ID, 1, 3'd2, "write of ID");
+    ahb.expect_error(REG_STATUS, 1, 3'd2, "write of STATUS");
+    ahb.expect_error(REG_CNT_REQUESTS, 1, 3'd2, "write of CNT_REQUESTS");
+    ahb.expect_error(REG_CNT_DIR_WRITES, 1, 3'd2, "write of CNT_DIR_WRITES");
+    ahb.expect_read(REG_ID, ID_VALUE, "ID after refused write");
+    ahb.expect_read(REG_CTRL, 32'h1, "CTRL after refused byte write");
+    ahb.expect_write(REG_ECC_INJECT, 32'h3F6, "ECC_INJECT without arm");
+    ahb.expect_read(REG_ECC_INJECT, 32'h3F6, "ECC_INJECT without arm");
+    ahb.expect_read(REG_STATUS, 32'h0, "STATUS without arm");
+    ahb.expect_write(REG_ECC_INJECT, 32'h0, "ECC_INJECT");
+    ahb.burst_read(REG_ID, burst_data, burst_response);
+    if (burst_response[0] != 0 || burst_data[0] != ID_VALUE || burst_response[1] != 0 || burst_data[1] != 32'h1 ||
+        burst_response[2] != 0 || burst_data[2] != 32'h0 || burst_response[3] != 0 || burst_data[3] != 32'h0)
+      fail($sformatf("INCR4 burst from ID read %h %h %h %h (responses %0d %0d %0d %0d)", burst_data[0],
+                     burst_data[1], burst_data[2], burst_data[3], burst_response[0], burst_response[1],
+                     burst_response[2], burst_response[3]));
+
+    // prediction off and on
+    line = make_line(24'h6C0, 8'd5, 0, 7);
+    warm(line);
+    set_predict(0);
+    wait_cycles(board.predict_settle);
+    check_prediction(line, 0);
+    set_predict(1);
+    wait_cycles(board.predict_settle);
+    check_prediction(line, 1);
+
+    // single error on slice 1, double error wrapping bit 63 on slice 3
+    ecc_case(1, 0, 13, 8'd20);
+    ecc_corrected_min = 1;
+    ecc_corrected_max = 2;
+    ecc_case(3, 1, 63, 8'd30);
+    ecc_uncorrectable_min = 1;
+    ecc_uncorrectable_max = 2;
+    close_run();
+  endtask
+
+  // DRAM much slower than the link, with crossings of reads, writebacks and remote ownership.
+  task automatic run_stale();
+    request_rec first;
+    request_rec remote;
+    request_rec later;
+    line_t line;
+    traffic_defaults();
+    foreach (channels[channel]) begin
+      channels[channel].delay_min = 80;
+      channels[channel].delay_max = 140;
+      channels[channel].write_delay_max = 100;
+    end
+    peer.link_min = 3;
+    peer.link_max = 10;
+    peer.answer_min = 1;
+    peer.answer_max = 5;
+    peer.send_min = 1;
+    peer.send_max = 3;
+    start();
+
+    // an unpredicted read crossing a writeback of a modified line
+    line = make_line(24'h7A0, 8'd31, 0, 1);
+    lines.preset(line, DIR_A, PEER_M);
+    peer.link_min = 30;
+    peer.link_max = 30;
+    channels[0].delay_min = 10;
+    channels[0].delay_max = 12;
+    first = mesh.push(RD_SHARED, line);
+    first.expect_predicted = 0;
+    first.expect_reissue = 1;
+    void'(mesh.push(RMT_WRITEBACK, line));
+    wait_idle();
+    channels[0].delay_min = 80;
+    channels[0].delay_max = 140;
+    peer.link_min = 3;
+    peer.link_max = 10;
+
+    // a late response to a read ordered before a remote RMT_RD_OWN must not undo its A
+    line = make_line(24'h7A1, 8'd32, 1, 2);
+    lines.preset(line, DIR_S, PEER_I);
+    warm(line - 2);
+    wait_idle();
+    first = mesh.push(RD_OWN, line);
+    first.expect_predicted = 0;
+    remote = mesh.push(RMT_RD_OWN, line);
+    wait_idle();
+    later = mesh.push(RD_SHARED, line);
+    later.expect_predicted = 0;
+    wait_idle();
+
+    // a fill returning after an update of the same line
+    line = make_line(24'h7A2, 8'd33, 2, 5);
+    lines.preset(line, DIR_I, PEER_I);
+    warm(line - 5);
+    wait_idle();
+    channels[2].extra_delay[line] = 200;
+    first = mesh.push(RD_SHARED, line);
+    remote = mesh.push(RMT_RD_SHARED, line);
+    wait_done(remote);
+    wait_done(first, 1000);
+    while (!first.bits_back)
+      @(tick);
+    wait_cycles(20);
+    later = mesh.push(RD_SHARED, line);
+    later.expect_predicted = 0;
+    wait_idle();
+
+    // a read accepted after a directory write of the same line
+    line = make_line(24'h7A3, 8'd34, 3, 6);
+    lines.preset(line, DIR_I, PEER_I);
+    warm(line - 6);
+    wait_idle();
+    remote = mesh.push(RMT_RD_OWN, line);
+    wait_idle();
+    later = mesh.push(RD_SHARED, line);
+    later.expect_predicted = 0;
+    wait_idle();
+
+    // random traffic with tags held across long DRAM reads
+    mesh.hot_lines = 8;
+    mesh.channel_mode = 1;
+    mesh.remote_pct = 40;
+    mesh.rate_pct = 40;
+    mesh.generate_on = 1;
+    wait_cycles(2500);
+    close_run();
+  endtask
+
+  // Snoop responses slower than two DRAM round trips while predicted reads come and go.
+  task automatic run_late_response();
+    traffic_defaults();
+    lines.init_shared = 5;
+    lines.init_owned = 5;
+    lines.init_stale = 10;
+    lines.init_reserved = 2;
+    foreach (channels[channel]) begin
+      channels[channel].delay_min = 20;
+      channels[channel].delay_max = 40;
+    end
+    peer.answer_min = 150;
+    peer.answer_max = 250;
+    mesh.region_tags = 2;
+    mesh.region_sets = 4;
+    mesh.remote_pct = 20;
+    mesh.rate_pct = 35;
+    start();
+    mesh.generate_on = 1;
+    wait_cycles(3000);
+    close_run();
+  endtask
+
+  // TEST SELECTION
+  initial begin
+    int seed;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    trace = $test$plusargs("trace");
+    note($sformatf("run %s, clk period %.3f ns", test_name, clk_period));
+    wait_cycles(1);
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "dirwrite": run_dirwrite();
+      "reset_ctrl": run_reset_ctrl();
+      "reset_fabric": run_reset_fabric();
+      "conflicts": run_conflicts();
+      "backpressure": run_backpressure();
+      "region16": run_region16();
+      "ecc": run_ecc();
+      "stale": run_stale();
+      "late_response": run_late_response();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+  end
+
+endmodule
