@@ -47,13 +47,13 @@ module dcp_ahb_slave (
 
   state_t      state;
   logic        transfer;
+  logic [9:0]  address_word;
+  logic        address_counter;
+  logic        address_read_only;
+  logic        address_error;
   logic [9:0]  word;
   logic        write;
-  logic        format_ok;
   logic        counter_word;
-  logic        mapped;
-  logic        read_only;
-  logic        access_error;
   logic        count_requested;
   logic        predict_enable;
   logic        inject_arm;
@@ -62,6 +62,8 @@ module dcp_ahb_slave (
   logic [5:0]  inject_bit;
   logic        control_dirty;
   logic        inject_pending;
+  logic        controller_seen;
+  logic        controller_lost;
   logic [31:0] read_value;
   logic        write_ctrl;
   logic        write_ecc_inject;
@@ -70,21 +72,29 @@ module dcp_ahb_slave (
   // Every burst beat is taken as a single transfer, and htrans[1] alone marks one.
   assign transfer = ahb_hsel & ahb_hready & ahb_htrans[1];
 
+  // Errors are decided on the address phase, so an ERROR response starts in the first data cycle
+  // without the wait state that other transfers take.
+  assign address_word = ahb_haddr[11:2];
+  assign address_counter = (address_word >= WORD_FIRST_COUNTER) && (address_word <= WORD_LAST_COUNTER);
+  assign address_read_only = (address_word == WORD_ID) || (address_word == WORD_STATUS) || address_counter;
+  assign address_error = (ahb_hsize != 3'b010)
+                         || (ahb_haddr[1:0] != 2'b00)
+                         || (address_word > WORD_LAST_COUNTER)
+                         || (ahb_hwrite && address_read_only)
+                         || (address_counter && !controller_ready)
+                         || (ahb_hwrite && (address_word == WORD_ECC_INJECT) && inject_arm);
+
   always_ff @(posedge hclk) begin
     if (transfer) begin
-      word <= ahb_haddr[11:2];
+      word <= address_word;
       write <= ahb_hwrite;
-      format_ok <= (ahb_hsize == 3'b010) && (ahb_haddr[1:0] == 2'b00);
     end
   end
 
   // DECODE
   assign counter_word = (word >= WORD_FIRST_COUNTER) && (word <= WORD_LAST_COUNTER);
-  assign mapped = word <= WORD_LAST_COUNTER;
-  assign read_only = (word == WORD_ID) || (word == WORD_STATUS) || counter_word;
-  assign access_error = !format_ok || !mapped || (write && read_only) || (counter_word && !controller_ready) || (write && (word == WORD_ECC_INJECT) && inject_arm);
-  assign write_ctrl = (state == ACCESS) && !access_error && write && (word == WORD_CTRL);
-  assign write_ecc_inject = (state == ACCESS) && !access_error && write && (word == WORD_ECC_INJECT);
+  assign write_ctrl = (state == ACCESS) && write && (word == WORD_CTRL);
+  assign write_ecc_inject = (state == ACCESS) && write && (word == WORD_ECC_INJECT);
 
   always_comb begin
     case (word)
@@ -96,23 +106,21 @@ module dcp_ahb_slave (
   end
 
   // DATA PHASE
-  // Every transfer takes one wait state, which lets the response outputs come straight from registers.
+  // Every transfer that is not refused takes one wait state, which lets the response outputs come
+  // straight from registers.
   always_ff @(posedge hclk) begin
     if (!rst_n) begin
       state <= IDLE;
       ahb_hreadyout <= 1'b1;
       ahb_hresp <= 1'b0;
     end else if (transfer) begin
-      state <= ACCESS;
+      state <= address_error ? ERROR : ACCESS;
       ahb_hreadyout <= 1'b0;
-      ahb_hresp <= 1'b0;
+      ahb_hresp <= address_error;
     end else begin
       case (state)
         ACCESS: begin
-          if (access_error) begin
-            state <= ERROR;
-            ahb_hresp <= 1'b1;
-          end else if (counter_word) begin
+          if (counter_word) begin
             state <= COUNT;
           end else begin
             state <= IDLE;
@@ -163,6 +171,17 @@ module dcp_ahb_slave (
   end
 
   // CONTROL REGISTERS
+  // The controller reset clears the arm, because the injection armed in the slice is lost with it.
+  always_ff @(posedge hclk) begin
+    if (!rst_n) begin
+      controller_seen <= 1'b0;
+    end else begin
+      controller_seen <= controller_ready;
+    end
+  end
+
+  assign controller_lost = controller_seen & !controller_ready;
+
   always_ff @(posedge hclk) begin
     if (!rst_n) begin
       predict_enable <= 1'b1;
@@ -179,15 +198,15 @@ module dcp_ahb_slave (
         inject_double <= ahb_hwdata[1];
         inject_slice <= ahb_hwdata[3:2];
         inject_bit <= ahb_hwdata[9:4];
-      end else if (injected_valid && (injected_slice == inject_slice)) begin
+      end else if (controller_lost || (injected_valid && (injected_slice == inject_slice))) begin
         inject_arm <= 1'b0;
       end
     end
   end
 
   // CONTROL TRANSFER
-  // A clear of either domain marks every control value for sending again. An injection that is still
-  // armed is delivered again because the controller side has lost it.
+  // A clear of either domain marks every control value for sending again, with an arm written during
+  // the clear.
   always_ff @(posedge hclk) begin
     if (!cross_rst_n) begin
       control_dirty <= 1'b1;

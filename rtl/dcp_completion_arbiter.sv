@@ -29,6 +29,7 @@ module dcp_completion_arbiter
   logic [CPL_W-1:0]       granted_completion;
   logic                   second_valid;
   logic [CPL_W-1:0]       second_data;
+  logic [1:0]             granted_channel;
   logic                   output_pop;
 
   // SLICE BUFFERS
@@ -93,7 +94,9 @@ module dcp_completion_arbiter
   end
 
   assign granted_entry = slice_entry[grant_slice][slice_read[grant_slice]];
-  assign granted_completion = {granted_entry[SLICE_CPL_W-1:CHANNEL_LSB], grant_slice, granted_entry[CHANNEL_LSB-1:0]};
+  // Completions of NO_DATA and REJECTED name no read, so their channel field stays 0.
+  assign granted_channel = granted_entry[14] ? 2'd0 : grant_slice;
+  assign granted_completion = {granted_entry[SLICE_CPL_W-1:CHANNEL_LSB], granted_channel, granted_entry[CHANNEL_LSB-1:0]};
 
   // OUTPUT QUEUE
   assign output_pop = mesh_cpl_valid && mesh_cpl_ready;

@@ -236,6 +236,7 @@ module dcp_slice
   logic                               d_table_ecc;
 
   logic                               w_write;
+  logic                               w_lookup;
   logic [SET_W-1:0]                   w_set;
   logic [1:0]                         w_way;
   logic [WAYS-1:0][ENTRY_W-1:0]       w_ways;
@@ -322,6 +323,8 @@ module dcp_slice
   );
 
   // ENTRY BUFFER
+  // Every lookup leaves its set here from W, not only a write. A set then ages out after
+  // operations on four other sets, and a later lookup reads the SRAM and sees its ECC state.
   dcp_slice_entry_buffer u_entry_buffer (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -333,7 +336,7 @@ module dcp_slice
     .match_set   (match_set),
     .match_hit   (match_buffer_hit),
     .match_ways  (match_buffer_ways),
-    .insert_valid(w_write),
+    .insert_valid(w_write | w_lookup),
     .insert_set  (w_set),
     .insert_ways (w_ways)
   );
@@ -713,6 +716,7 @@ module dcp_slice
     .cpl_item                  (cpl_push_item),
     .predicted                 (predicted),
     .w_write                   (w_write),
+    .w_lookup                  (w_lookup),
     .w_set                     (w_set),
     .w_way                     (w_way),
     .w_ways                    (w_ways)

@@ -172,6 +172,8 @@ module dcp_slice_conflict_table
   end
 
   // ENTRY FLAGS
+  // A remote request on the line supersedes the entry even when it is the one that starts the replay,
+  // because the other socket may answer that snoop from its state before its own request.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
@@ -205,7 +207,7 @@ module dcp_slice_conflict_table
           bits_returned[entry] <= bits_returned[entry] | (index_bits_returned & indexed[entry]);
           done[entry] <= done[entry] | (index_done & indexed[entry]);
           writeback_met[entry] <= writeback_met[entry] | (match_writeback & match[entry]);
-          superseded[entry] <= superseded[entry] | (match_supersede & match[entry] & replayed[entry]);
+          superseded[entry] <= superseded[entry] | (match_supersede & match[entry]);
         end
       end
     end

@@ -83,6 +83,7 @@ module dcp_slice_decide
 
   // W REGISTER
   output logic                         w_write,
+  output logic                         w_lookup,
   output logic [SET_W-1:0]             w_set,
   output logic [1:0]                   w_way,
   output logic [WAYS-1:0][ENTRY_W-1:0] w_ways
@@ -244,13 +245,11 @@ module dcp_slice_decide
 
   // DIRECTORY RETURN
   // Only the first return of a predicted read that has not replayed decides it.
-  // A reissued read and a remote read complete on their return.
+  // A reissued read completes on its return.
   assign fill_state = (d_code == STATE_UNKNOWN) ? STATE_A : d_code;
   assign return_first_predicted = is_return && d_table_predicted && !d_table_reissued;
   assign return_release = return_first_predicted && !ct_index_replayed && (fill_state == STATE_I);
-  assign return_complete = return_release
-                           || (is_return && d_table_reissued)
-                           || (is_return && ((d_opcode == OP_RMT_RD_SHARED) || (d_opcode == OP_RMT_RD_OWN)));
+  assign return_complete = return_release || (is_return && d_table_reissued);
 
   assign ct_index_bits_returned = return_first_predicted;
   assign ct_index_replay = return_first_predicted && (fill_state != STATE_I);
@@ -331,7 +330,9 @@ module dcp_slice_decide
     snp_item[REQ_CTX_LSB +: IDS_W] = d_ids;
   end
 
-  assign cpl_push = remote_writeback | reserved_op | response_complete | (is_return & return_complete);
+  // A remote read completes here with the state it wrote. Its memory data is named by its
+  // read tag, which stays allocated until its directory bits return.
+  assign cpl_push = remote_op | reserved_op | response_complete | (is_return & return_complete);
 
   always_comb begin
     cpl_item = '0;
@@ -360,8 +361,10 @@ module dcp_slice_decide
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       w_write <= 1'b0;
+      w_lookup <= 1'b0;
     end else begin
       w_write <= write;
+      w_lookup <= d_valid & d_lookup;
     end
   end
 

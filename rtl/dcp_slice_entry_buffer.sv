@@ -1,4 +1,4 @@
-// Recently written sets of the directory cache, all four ways each.
+// Recently read or written sets of the directory cache, all four ways each.
 module dcp_slice_entry_buffer
   import dcp_pkg::*;
 #(

@@ -176,6 +176,7 @@ module dcp_slice_issue
         end
         OP_RMT_RD_SHARED, OP_RMT_RD_OWN: begin
           needs[NEED_RD] = 1'b1;
+          needs[NEED_CPL] = 1'b1;
           needs[NEED_WBQ] = 1'b1;
         end
         OP_RMT_WRITEBACK: begin

@@ -56,6 +56,8 @@ module dcp_snoop_tracker
   logic                  response_in_valid;
   logic [RSP_W-1:0]      response_in_data;
   logic [RSP_W-1:0]      response_entry [RESPONSE_DEPTH];
+  logic [RESPONSE_DEPTH-1:0] response_live;
+  logic                  response_in_live;
   logic [2:0]            response_read;
   logic [2:0]            response_write;
   logic [3:0]            response_count;
@@ -63,7 +65,7 @@ module dcp_snoop_tracker
   logic                  response_pop;
   logic [RSP_W-1:0]      response_head;
   logic [SNOOP_ID_W-1:0] response_head_id;
-  logic                  response_head_in_use;
+  logic                  response_head_live;
   logic                  read_issue;
   logic                  read_valid;
   logic [SNOOP_ID_W-1:0] read_id;
@@ -257,10 +259,10 @@ module dcp_snoop_tracker
     end
   end
 
+  // The port register sits at the west edge, far from the tracker, so it loads in every cycle and its data
+  // path stays a plain register-to-register wire.
   always_ff @(posedge clk) begin
-    if (allocate_valid) begin
-      link_snp_data <= {allocate_id, allocate_record[RECORD_LINE_LSB +: LINE_W], allocate_record[RECORD_TYPE_BIT]};
-    end
+    link_snp_data <= {allocate_id, allocate_record[RECORD_LINE_LSB +: LINE_W], allocate_record[RECORD_TYPE_BIT]};
   end
 
   assign snoop_sent = link_snp_valid;
@@ -280,17 +282,31 @@ module dcp_snoop_tracker
 
   // RESPONSE BUFFER
   // A response whose identifier is not in use is dropped and its credit returned. A late or repeated
-  // response then never reaches a slice or frees an identifier twice.
+  // response then never reaches a slice or frees an identifier twice. The check is made as the response
+  // enters and kept as a flag, which the delivery of another response with that identifier clears. This
+  // keeps the identifier lookup off the path to link_rsp_credit, a port register at the west edge.
   assign response_push = response_in_valid && (response_count != 4'(RESPONSE_DEPTH));
+  assign response_in_live = !id_free[response_in_data[RSP_W-1:2]]
+                            && !(send && (stored_head_id == response_in_data[RSP_W-1:2]));
   assign response_head = response_entry[response_read];
   assign response_head_id = response_head[RSP_W-1:2];
-  assign response_head_in_use = !id_free[response_head_id];
-  assign response_pop = (response_count != 4'd0) && (!response_head_in_use || (stored_count_next <= 2'd1));
-  assign read_issue = response_pop && response_head_in_use;
+  assign response_head_live = response_live[response_read];
+  assign response_pop = (response_count != 4'd0) && (!response_head_live || (stored_count_next <= 2'd1));
+  assign read_issue = response_pop && response_head_live;
 
   always_ff @(posedge clk) begin
     if (response_push) begin
       response_entry[response_write] <= response_in_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < RESPONSE_DEPTH; entry++) begin
+      if (response_push && (response_write == 3'(entry))) begin
+        response_live[entry] <= response_in_live;
+      end else if (send && (response_entry[entry][RSP_W-1:2] == stored_head_id)) begin
+        response_live[entry] <= 1'b0;
+      end
     end
   end
 

@@ -124,6 +124,16 @@ module dcp_top
   logic [31:0]                 count_data;
   logic                        injected_valid;
   logic [1:0]                  injected_slice;
+  logic                        distributor_ready;
+  logic                        arbiter_cpl_valid;
+  logic                        tracker_snp_valid;
+  logic                        tracker_rsp_credit;
+  logic [3:0]                  slice_rd_valid;
+  logic [3:0]                  slice_dw_valid;
+  logic [3:0]                  slice_dir_ready;
+  logic                        slave_hreadyout;
+  logic                        slave_hresp;
+  logic [31:0]                 slave_hrdata;
 
   // CONTROLLER RESET
   // The slices leave reset one cycle after the top core, behind one register each.
@@ -176,7 +186,7 @@ module dcp_top
     .clk             (clk),
     .rst_n           (core_rst_n),
     .mesh_req_valid  (mesh_req_valid),
-    .mesh_req_ready  (mesh_req_ready),
+    .mesh_req_ready  (distributor_ready),
     .mesh_req_data   (mesh_req_data),
     .slice_req_valid (slice_req_valid),
     .west_req_data   (west_req_data),
@@ -195,12 +205,12 @@ module dcp_top
     .rsp_valid      (slice_rsp_valid),
     .rsp_data       (slice_rsp_data),
     .rsp_credit     (slice_rsp_credit),
-    .link_snp_valid (link_snp_valid),
+    .link_snp_valid (tracker_snp_valid),
     .link_snp_data  (link_snp_data),
     .link_snp_credit(link_snp_credit),
     .link_rsp_valid (link_rsp_valid),
     .link_rsp_data  (link_rsp_data),
-    .link_rsp_credit(link_rsp_credit),
+    .link_rsp_credit(tracker_rsp_credit),
     .snoop_sent     (snoop_sent)
   );
 
@@ -211,7 +221,7 @@ module dcp_top
     .cpl_valid     (slice_cpl_valid),
     .cpl_ready     (slice_cpl_ready),
     .cpl_data      (slice_cpl_data),
-    .mesh_cpl_valid(mesh_cpl_valid),
+    .mesh_cpl_valid(arbiter_cpl_valid),
     .mesh_cpl_ready(mesh_cpl_ready),
     .mesh_cpl_data (mesh_cpl_data)
   );
@@ -248,9 +258,9 @@ module dcp_top
     .ahb_hsize             (ahb_hsize),
     .ahb_hwdata            (ahb_hwdata),
     .ahb_hready            (ahb_hready),
-    .ahb_hreadyout         (ahb_hreadyout),
-    .ahb_hrdata            (ahb_hrdata),
-    .ahb_hresp             (ahb_hresp),
+    .ahb_hreadyout         (slave_hreadyout),
+    .ahb_hrdata            (slave_hrdata),
+    .ahb_hresp             (slave_hresp),
     .control_valid         (control_valid),
     .control_ready         (control_ready),
     .control_predict_enable(control_predict_enable),
@@ -296,6 +306,31 @@ module dcp_top
     .ecc_inject_bit        (ecc_inject_bit)
   );
 
+  // PORT GATING
+  // Every valid, ready and credit output is forced to 0 by the synchronizer output, which falls as soon as
+  // the reset pin does. The registers behind them clear only on the following clock edges.
+  assign mesh_req_ready = distributor_ready & core_rst_n;
+  assign mesh_cpl_valid = arbiter_cpl_valid & core_rst_n;
+  assign link_snp_valid = tracker_snp_valid & core_rst_n;
+  assign link_rsp_credit = tracker_rsp_credit & core_rst_n;
+  assign ch0_rd_valid = slice_rd_valid[0] & core_rst_n;
+  assign ch1_rd_valid = slice_rd_valid[1] & core_rst_n;
+  assign ch2_rd_valid = slice_rd_valid[2] & core_rst_n;
+  assign ch3_rd_valid = slice_rd_valid[3] & core_rst_n;
+  assign ch0_dw_valid = slice_dw_valid[0] & core_rst_n;
+  assign ch1_dw_valid = slice_dw_valid[1] & core_rst_n;
+  assign ch2_dw_valid = slice_dw_valid[2] & core_rst_n;
+  assign ch3_dw_valid = slice_dw_valid[3] & core_rst_n;
+  assign ch0_dir_ready = slice_dir_ready[0] & core_rst_n;
+  assign ch1_dir_ready = slice_dir_ready[1] & core_rst_n;
+  assign ch2_dir_ready = slice_dir_ready[2] & core_rst_n;
+  assign ch3_dir_ready = slice_dir_ready[3] & core_rst_n;
+
+  // The AHB outputs show an idle OKAY from the moment hresetn falls.
+  assign ahb_hreadyout = slave_hreadyout | !ahb_rst_n;
+  assign ahb_hresp = slave_hresp & ahb_rst_n;
+  assign ahb_hrdata = slave_hrdata & {32{ahb_rst_n}};
+
   // SLICES
   // Chains 0 to 15 run through the slices. Chain 16 passes straight through until the top's own
   // registers are stitched after placement.
@@ -320,14 +355,14 @@ module dcp_top
     .cpl_valid            (slice_cpl_valid[0]),
     .cpl_ready            (slice_cpl_ready[0]),
     .cpl_data             (slice_cpl_data[0]),
-    .rd_valid             (ch0_rd_valid),
+    .rd_valid             (slice_rd_valid[0]),
     .rd_ready             (ch0_rd_ready),
     .rd_data              (ch0_rd_data),
-    .dw_valid             (ch0_dw_valid),
+    .dw_valid             (slice_dw_valid[0]),
     .dw_ready             (ch0_dw_ready),
     .dw_data              (ch0_dw_data),
     .dir_valid            (ch0_dir_valid),
-    .dir_ready            (ch0_dir_ready),
+    .dir_ready            (slice_dir_ready[0]),
     .dir_data             (ch0_dir_data),
     .ctl_predict_enable   (ctl_predict_enable),
     .ecc_inject_valid     (ecc_inject_valid[0]),
@@ -360,14 +395,14 @@ module dcp_top
     .cpl_valid            (slice_cpl_valid[1]),
     .cpl_ready            (slice_cpl_ready[1]),
     .cpl_data             (slice_cpl_data[1]),
-    .rd_valid             (ch1_rd_valid),
+    .rd_valid             (slice_rd_valid[1]),
     .rd_ready             (ch1_rd_ready),
     .rd_data              (ch1_rd_data),
-    .dw_valid             (ch1_dw_valid),
+    .dw_valid             (slice_dw_valid[1]),
     .dw_ready             (ch1_dw_ready),
     .dw_data              (ch1_dw_data),
     .dir_valid            (ch1_dir_valid),
-    .dir_ready            (ch1_dir_ready),
+    .dir_ready            (slice_dir_ready[1]),
     .dir_data             (ch1_dir_data),
     .ctl_predict_enable   (ctl_predict_enable),
     .ecc_inject_valid     (ecc_inject_valid[1]),
@@ -400,14 +435,14 @@ module dcp_top
     .cpl_valid            (slice_cpl_valid[2]),
     .cpl_ready            (slice_cpl_ready[2]),
     .cpl_data             (slice_cpl_data[2]),
-    .rd_valid             (ch2_rd_valid),
+    .rd_valid             (slice_rd_valid[2]),
     .rd_ready             (ch2_rd_ready),
     .rd_data              (ch2_rd_data),
-    .dw_valid             (ch2_dw_valid),
+    .dw_valid             (slice_dw_valid[2]),
     .dw_ready             (ch2_dw_ready),
     .dw_data              (ch2_dw_data),
     .dir_valid            (ch2_dir_valid),
-    .dir_ready            (ch2_dir_ready),
+    .dir_ready            (slice_dir_ready[2]),
     .dir_data             (ch2_dir_data),
     .ctl_predict_enable   (ctl_predict_enable),
     .ecc_inject_valid     (ecc_inject_valid[2]),
@@ -440,14 +475,14 @@ module dcp_top
     .cpl_valid            (slice_cpl_valid[3]),
     .cpl_ready            (slice_cpl_ready[3]),
     .cpl_data             (slice_cpl_data[3]),
-    .rd_valid             (ch3_rd_valid),
+    .rd_valid             (slice_rd_valid[3]),
     .rd_ready             (ch3_rd_ready),
     .rd_data              (ch3_rd_data),
-    .dw_valid             (ch3_dw_valid),
+    .dw_valid             (slice_dw_valid[3]),
     .dw_ready             (ch3_dw_ready),
     .dw_data              (ch3_dw_data),
     .dir_valid            (ch3_dir_valid),
-    .dir_ready            (ch3_dir_ready),
+    .dir_ready            (slice_dir_ready[3]),
     .dir_data             (ch3_dir_data),
     .ctl_predict_enable   (ctl_predict_enable),
     .ecc_inject_valid     (ecc_inject_valid[3]),
