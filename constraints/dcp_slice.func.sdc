@@ -37,7 +37,7 @@ set outside [at_mean_arrival clk]
 # register. Outputs get the same split in the other direction.
 # rst_n comes from a register of the top's reset fan-out, so it is timed like
 # the other inputs.
-set core_inputs [get_ports {rst_n req_valid req_data[*] rsp_valid rsp_data[*] snp_ready cpl_ready ctl_predict_enable ecc_inject_*}]
+set core_inputs [get_ports {rst_n req_valid req_data[*] rsp_valid rsp_data[*] snp_ready cpl_ready cpl_sent cpl_sent_tag[*] ctl_predict_enable ecc_inject_*}]
 set core_outputs [get_ports {req_credit rsp_credit snp_valid snp_data[*] cpl_valid cpl_data[*] evt_*}]
 set_input_delay {*}$outside -max 445 $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs

@@ -311,9 +311,9 @@ Every request gets exactly one completion.
      - reserved opcode. Channel, read tag and snoop identifier are 0
 
 For a read, the channel and read tag name the memory data that the outcome
-concerns. The read tag stays allocated until the completion has been sent and
-the directory bits of every read issued under it have returned, so a tag is
-never named by two reads in flight.
+concerns. The read tag stays allocated until the completion has been accepted
+on ``mesh_cpl_`` and the directory bits of every read issued under it have
+returned, so a tag is never named by two reads in flight.
 
 Read command, directory write, directory return
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -439,6 +439,9 @@ generation bit.
 - A snoop leaving the slice for another read of the same line does the same. A
   replay never matches its own entry.
 - An ``RMT_WRITEBACK`` that matches an entry also sets its writeback-met flag.
+- An ``RMT_RD_SHARED``, ``RMT_RD_OWN`` or ``RMT_WRITEBACK`` that matches an
+  entry marks it superseded, as for unpredicted reads below, so the response to
+  its replay updates neither the cache nor DRAM.
 - Directory bits returning I for an entry that has not replayed complete it
   with ``RELEASED``. Bits returning S or A make it replay.
 - Once an entry has replayed, only its response completes it: ``FORWARDED``
@@ -514,7 +517,10 @@ The slave decodes ``ahb_haddr[11:2]``. Word accesses only: a transfer with
 ``ahb_hprot`` are not used: every burst beat is taken as a single transfer.
 An unmapped address gets ERROR. Controller-domain registers answer after a
 handshake of at most 12 ``hclk`` cycles, with ``ahb_hreadyout`` low while they
-wait, and answer ERROR at once while the controller domain is in reset.
+wait, and answer ERROR at once while the controller domain is in reset: the
+first data-phase cycle is already the first cycle of the two-cycle ERROR
+response. A write to ``ECC_INJECT`` while its arm bit is 1 gets ERROR and
+changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -653,6 +659,14 @@ before it, and every output comes from a register.
      - 1, 1, 78
      - completion without its channel field: [77:20] are completion bits
        [79:22] and [19:0] are bits [19:0]
+   * - ``cpl_sent``, ``cpl_sent_tag``
+     - in
+     - 1, 5
+     - one-cycle pulse when a completion of this slice with outcome
+       ``RELEASED`` or ``SNOOP_DATA`` has been accepted on ``mesh_cpl_``, with
+       its read tag. The read tag is freed on this pulse, not when the slice
+       hands the completion to the arbiter, because a new read under the tag
+       would replace memory data that the completion still names
    * - ``rd_``, ``dw_``, ``dir_``
      - as ``chN_``
      -

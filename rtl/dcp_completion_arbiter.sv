@@ -9,7 +9,9 @@ module dcp_completion_arbiter
   input  logic [3:0][SLICE_CPL_W-1:0]  cpl_data,
   output logic                         mesh_cpl_valid,
   input  logic                         mesh_cpl_ready,
-  output logic [CPL_W-1:0]             mesh_cpl_data
+  output logic [CPL_W-1:0]             mesh_cpl_data,
+  output logic [3:0]                   cpl_sent,
+  output logic [RTAG_W-1:0]            cpl_sent_tag
 );
 
   localparam int CHANNEL_LSB = 20;
@@ -31,6 +33,8 @@ module dcp_completion_arbiter
   logic [CPL_W-1:0]       second_data;
   logic [1:0]             granted_channel;
   logic                   output_pop;
+  logic [1:0]             output_slice;
+  logic [1:0]             second_slice;
 
   // SLICE BUFFERS
   always_comb begin
@@ -117,8 +121,10 @@ module dcp_completion_arbiter
     if (!mesh_cpl_valid || output_pop) begin
       if (second_valid) begin
         mesh_cpl_data <= second_data;
+        output_slice <= second_slice;
       end else if (granted) begin
         mesh_cpl_data <= granted_completion;
+        output_slice <= grant_slice;
       end
     end
   end
@@ -126,7 +132,24 @@ module dcp_completion_arbiter
   always_ff @(posedge clk) begin
     if (granted && mesh_cpl_valid && !output_pop) begin
       second_data <= granted_completion;
+      second_slice <= grant_slice;
     end
+  end
+
+  // SENT REPORT
+  // A read completion that leaves the port is reported to its slice, which frees the read tag only then.
+  always_ff @(posedge clk) begin
+    for (int slice = 0; slice < 4; slice++) begin
+      if (!rst_n) begin
+        cpl_sent[slice] <= 1'b0;
+      end else begin
+        cpl_sent[slice] <= output_pop && !mesh_cpl_data[14] && (output_slice == 2'(slice));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cpl_sent_tag <= mesh_cpl_data[19:15];
   end
 
 endmodule

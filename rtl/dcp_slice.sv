@@ -25,6 +25,8 @@ module dcp_slice
   output logic                   cpl_valid,
   input  logic                   cpl_ready,
   output logic [SLICE_CPL_W-1:0] cpl_data,
+  input  logic                   cpl_sent,
+  input  logic [RTAG_W-1:0]      cpl_sent_tag,
 
   output logic                   rd_valid,
   input  logic                   rd_ready,
@@ -80,6 +82,21 @@ module dcp_slice
   always_ff @(posedge clk) begin
     inject_double <= ecc_inject_double;
     inject_bit <= ecc_inject_bit;
+  end
+
+  logic              sent_valid;
+  logic [RTAG_W-1:0] sent_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent_valid <= 1'b0;
+    end else begin
+      sent_valid <= cpl_sent;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sent_tag <= cpl_sent_tag;
   end
 
   // INPUT QUEUES
@@ -452,8 +469,8 @@ module dcp_slice
     .compare_line     (channel_line),
     .mark_writeback   (rt_mark_writeback),
     .mark_supersede   (rt_mark_supersede),
-    .completion_sent  (cpl_valid & cpl_ready & !cpl_data[14]),
-    .completion_tag   (cpl_data[19:15]),
+    .completion_sent  (sent_valid),
+    .completion_tag   (sent_tag),
     .reissue_valid    (reissue_valid),
     .reissue_tag      (reissue_tag),
     .reissue_taken    (reissue_taken)

@@ -116,7 +116,8 @@ module dcp_slice_issue
 
   // FIELDS
   // Replays and reissues take their line and identifiers from the read table
-  // in the read stage, and make no lookup.
+  // in the read stage, and make no lookup. Responses and returns leave the
+  // channel bits of the line at 0, because the slice never sends their line on.
   always_comb begin
     kind = KIND_REQUEST;
     opcode = request_opcode;
@@ -130,7 +131,7 @@ module dcp_slice_issue
     if (pick_response) begin
       kind = KIND_RESPONSE;
       opcode = rsp_data[RECORD_OPCODE_LSB +: 3];
-      line = rsp_data[RECORD_LINE_LSB +: LINE_W];
+      line = {rsp_data[RECORD_LINE_LSB+6 +: LINE_W-6], 2'b00, rsp_data[RECORD_LINE_LSB +: 4]};
       ids = rsp_data[REQ_CTX_LSB +: IDS_W];
       tag = rsp_data[RECORD_RTAG_LSB +: RTAG_W];
       code = rsp_data[RSP_RESULT_LSB +: 2];

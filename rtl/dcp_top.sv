@@ -94,6 +94,8 @@ module dcp_top
   logic [3:0][RECORD_W-1:0]    slice_snp_data;
   logic [3:0]                  slice_cpl_valid;
   logic [3:0]                  slice_cpl_ready;
+  logic [3:0]                  slice_cpl_sent;
+  logic [RTAG_W-1:0]           slice_cpl_sent_tag;
   logic [3:0][SLICE_CPL_W-1:0] slice_cpl_data;
   logic                        ctl_predict_enable;
   logic [3:0]                  ecc_inject_valid;
@@ -223,7 +225,9 @@ module dcp_top
     .cpl_data      (slice_cpl_data),
     .mesh_cpl_valid(arbiter_cpl_valid),
     .mesh_cpl_ready(mesh_cpl_ready),
-    .mesh_cpl_data (mesh_cpl_data)
+    .mesh_cpl_data (mesh_cpl_data),
+    .cpl_sent      (slice_cpl_sent),
+    .cpl_sent_tag  (slice_cpl_sent_tag)
   );
 
   // COUNTERS
@@ -355,6 +359,8 @@ module dcp_top
     .cpl_valid            (slice_cpl_valid[0]),
     .cpl_ready            (slice_cpl_ready[0]),
     .cpl_data             (slice_cpl_data[0]),
+    .cpl_sent             (slice_cpl_sent[0]),
+    .cpl_sent_tag         (slice_cpl_sent_tag),
     .rd_valid             (slice_rd_valid[0]),
     .rd_ready             (ch0_rd_ready),
     .rd_data              (ch0_rd_data),
@@ -395,6 +401,8 @@ module dcp_top
     .cpl_valid            (slice_cpl_valid[1]),
     .cpl_ready            (slice_cpl_ready[1]),
     .cpl_data             (slice_cpl_data[1]),
+    .cpl_sent             (slice_cpl_sent[1]),
+    .cpl_sent_tag         (slice_cpl_sent_tag),
     .rd_valid             (slice_rd_valid[1]),
     .rd_ready             (ch1_rd_ready),
     .rd_data              (ch1_rd_data),
@@ -435,6 +443,8 @@ module dcp_top
     .cpl_valid            (slice_cpl_valid[2]),
     .cpl_ready            (slice_cpl_ready[2]),
     .cpl_data             (slice_cpl_data[2]),
+    .cpl_sent             (slice_cpl_sent[2]),
+    .cpl_sent_tag         (slice_cpl_sent_tag),
     .rd_valid             (slice_rd_valid[2]),
     .rd_ready             (ch2_rd_ready),
     .rd_data              (ch2_rd_data),
@@ -475,6 +485,8 @@ module dcp_top
     .cpl_valid            (slice_cpl_valid[3]),
     .cpl_ready            (slice_cpl_ready[3]),
     .cpl_data             (slice_cpl_data[3]),
+    .cpl_sent             (slice_cpl_sent[3]),
+    .cpl_sent_tag         (slice_cpl_sent_tag),
     .rd_valid             (slice_rd_valid[3]),
     .rd_ready             (ch3_rd_ready),
     .rd_data              (ch3_rd_data),
