@@ -78,12 +78,75 @@ $(SLICE_BUILD)/place.odb: $(SLICE_BUILD)/place.hash $(SLICE_BUILD)/global_place.
 	rm -f $@
 	$(call slice_openroad,flow/dcp_slice/place.tcl)
 
+# CLOCK TREE
+SLICE_BACKEND_TCL := flow/common/corners.tcl flow/common/reports.tcl
+
+$(SLICE_BUILD)/cts.hash: $(SLICE_BUILD)/place.hash slice-force
+	$(call slice_stamp,cat $<; sha256sum $(SLICE_BACKEND_TCL) flow/dcp_slice/cts.tcl)
+
+$(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/cts.hash $(SLICE_BUILD)/place.odb
+	rm -f $@
+	$(call slice_openroad,flow/dcp_slice/cts.tcl)
+
+# GLOBAL ROUTE
+$(SLICE_BUILD)/global_route.hash: $(SLICE_BUILD)/cts.hash slice-force
+	$(call slice_stamp,cat $<; sha256sum flow/dcp_slice/global_route.tcl)
+
+$(SLICE_BUILD)/global_route.odb: $(SLICE_BUILD)/global_route.hash $(SLICE_BUILD)/cts.odb
+	rm -f $@
+	$(call slice_openroad,flow/dcp_slice/global_route.tcl)
+
+# DETAILED ROUTE
+$(SLICE_BUILD)/route.hash: $(SLICE_BUILD)/global_route.hash slice-force
+	$(call slice_stamp,cat $<; sha256sum flow/dcp_slice/route.tcl)
+
+$(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/route.hash $(SLICE_BUILD)/global_route.odb
+	rm -f $@
+	$(call slice_openroad,flow/dcp_slice/route.tcl)
+
+# FINAL VIEWS
+SLICE_FINAL = $(SLICE_BUILD)/final
+SLICE_PLATFORM = $(FLOW_HOME)/platforms/asap7
+SLICE_LEFS = $(SLICE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(SLICE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(SLICE_PLATFORM)/lef/fakeram_256x64.lef
+SLICE_GDS_CELLS = $(foreach vt,R L SL,$(SLICE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(SLICE_BUILD)/final.hash: $(SLICE_BUILD)/route.hash slice-force
+	$(call slice_stamp,cat $<; sha256sum flow/dcp_slice/finish.tcl)
+
+$(SLICE_FINAL)/dcp_slice.odb: $(SLICE_BUILD)/final.hash $(SLICE_BUILD)/route.odb
+	rm -f $@ $(SLICE_FINAL)/dcp_slice.gds
+	$(call slice_openroad,flow/dcp_slice/finish.tcl)
+
+# The platform has no layout for fakeram_256x64, so its cell stays empty in
+# the GDS and is named in GDS_ALLOW_EMPTY. The technology file lists its LEFs
+# relative to the DEF, which is why it is written beside it.
+$(SLICE_FINAL)/dcp_slice.gds: $(SLICE_FINAL)/dcp_slice.odb
+	rm -f $@
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(SLICE_PLATFORM)/KLayout/asap7.lyt \
+		--output $(SLICE_FINAL)/klayout.lyt --lef-files $(SLICE_LEFS) --reference-dir $(SLICE_FINAL)
+	cd $(SLICE_FINAL) && GDS_ALLOW_EMPTY=fakeram_256x64 taskset -c $(SLICE_CPUS) klayout -zz \
+		-rd design_name=dcp_slice -rd in_def=dcp_slice.def -rd in_files="$(SLICE_GDS_CELLS)" \
+		-rd seal_file= -rd out_file=dcp_slice.gds.tmp -rd tech_file=klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > ../logs/gds.log 2>&1 || { tail -n 20 ../logs/gds.log; exit 1; }
+	mv $(SLICE_FINAL)/dcp_slice.gds.tmp $@
+
+# SIGN-OFF
+slice-signoff: $(SLICE_FINAL)/dcp_slice.gds
+	taskset -c $(SLICE_CPUS) signoff run signoff/dcp_slice.toml -j $(SLICE_THREADS) --out $(SLICE_BUILD)/signoff
+
 # TARGETS
-.PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-gpl-check slice-check
+.PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-cts slice-global-route slice-route slice-final
+.PHONY: slice-signoff slice-gpl-check slice-check
 slice-synth: $(SLICE_BUILD)/synth/dcp_slice.synth.odb
 slice-floorplan: $(SLICE_BUILD)/floorplan.odb
 slice-gpl: $(SLICE_BUILD)/global_place.odb
 slice-place: $(SLICE_BUILD)/place.odb
+slice-cts: $(SLICE_BUILD)/cts.odb
+slice-global-route: $(SLICE_BUILD)/global_route.odb
+slice-route: $(SLICE_BUILD)/route.odb
+slice-final: $(SLICE_FINAL)/dcp_slice.gds
 
 slice-gpl-check: $(SLICE_BUILD)/global_place.odb
 	CHECK_DB=$(SLICE_DIR)/global_place.odb PROJECT_ROOT=$(CURDIR) \

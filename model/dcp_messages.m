@@ -1041,76 +1041,98 @@ end;
 
 -- START
 
+procedure initialize(start_copy: Copy; start_cached: boolean);
+begin
+  for r: Request do
+    undefine requests[r];
+    requests[r].phase := IDLE;
+  end;
+  undefine arrivals;
+  arrival_count := 0;
+
+  for x: Line do
+    memory[x] := 0;
+    newest[x] := 0;
+    dram_pending[x].valid := false;
+    undefine dram_pending[x].state;
+    undefine other[x];
+    other[x].copy := start_copy;
+    switch start_copy
+    case OTHER_I:
+      dram_dir[x] := STATE_I;
+    case OTHER_S:
+      dram_dir[x] := STATE_S;
+      other[x].version := 0;
+      other[x].grant := 0;
+    else
+      dram_dir[x] := STATE_A;
+      newest[x] := 1;
+      other[x].version := 1;
+      other[x].grant := 0;
+    end;
+  end;
+  other_open := false;
+  undefine other_request;
+  grants := 0;
+
+  region_valid := start_cached;
+  undefine cache;
+  if start_cached then
+    for x: Line do
+      cache[x] := dram_dir[x];
+    end;
+  end;
+
+  for t: Tag do
+    undefine reads[t];
+    reads[t].busy := false;
+    for k: 0..1 do
+      undefine returns[t][k];
+      returns[t][k].valid := false;
+    end;
+    clear_held(t);
+  end;
+  undefine table;
+  table.valid := false;
+  table.generation := false;
+
+  undefine queue;
+  queue_count := 0;
+  undefine read_out;
+  read_count := 0;
+  undefine snoop_out;
+  snoop_count := 0;
+
+  for id: SnoopId do
+    undefine link[id];
+    link[id].stage := LINK_FREE;
+  end;
+  snoop_credits := SNOOP_CREDITS;
+  response_credits := RESPONSE_CREDITS;
+end;
+
 ruleset start_copy: Copy; start_cached: boolean do
   startstate "start"
   begin
-    for r: Request do
-      undefine requests[r];
-      requests[r].phase := IDLE;
-    end;
-    undefine arrivals;
-    arrival_count := 0;
-
-    for x: Line do
-      memory[x] := 0;
-      newest[x] := 0;
-      dram_pending[x].valid := false;
-      undefine dram_pending[x].state;
-      undefine other[x];
-      other[x].copy := start_copy;
-      switch start_copy
-      case OTHER_I:
-        dram_dir[x] := STATE_I;
-      case OTHER_S:
-        dram_dir[x] := STATE_S;
-        other[x].version := 0;
-        other[x].grant := 0;
-      else
-        dram_dir[x] := STATE_A;
-        newest[x] := 1;
-        other[x].version := 1;
-        other[x].grant := 0;
-      end;
-    end;
-    other_open := false;
-    undefine other_request;
-    grants := 0;
-
-    region_valid := start_cached;
-    undefine cache;
-    if start_cached then
-      for x: Line do
-        cache[x] := dram_dir[x];
-      end;
-    end;
-
-    for t: Tag do
-      undefine reads[t];
-      reads[t].busy := false;
-      for k: 0..1 do
-        undefine returns[t][k];
-        returns[t][k].valid := false;
-      end;
-      clear_held(t);
-    end;
-    undefine table;
-    table.valid := false;
-    table.generation := false;
-
-    undefine queue;
-    queue_count := 0;
-    undefine read_out;
-    read_count := 0;
-    undefine snoop_out;
-    snoop_count := 0;
-
-    for id: SnoopId do
-      undefine link[id];
-      link[id].stage := LINK_FREE;
-    end;
-    snoop_credits := SNOOP_CREDITS;
-    response_credits := RESPONSE_CREDITS;
+    initialize(start_copy, start_cached);
   end;
+end;
+
+function idle(): boolean;
+begin
+  return arrival_count = 0 & queue_count = 0 & read_count = 0 & snoop_count = 0 & !table.valid
+         & (forall t: Tag do !reads[t].busy & !returns[t][0].valid & !returns[t][1].valid end)
+         & (forall id: SnoopId do link[id].stage = LINK_FREE end)
+         & (forall x: Line do !dram_pending[x].valid end);
+end;
+
+-- Start again once every request has completed, so that deadlock detection
+-- flags only states where work is left.
+rule "every request complete, start again"
+  (forall r: Request do requests[r].phase = DONE end) & idle()
+==>
+begin
+  initialize(OTHER_I, false);
 end;
 
 -- PROPERTIES
@@ -1118,11 +1140,6 @@ end;
 invariant "DRAM directory covers the other socket"
   forall x: Line do
     (!queue_holds(x) & !dram_pending[x].valid) -> covers(dram_dir[x], other[x].copy)
-  end;
-
-liveness "every request completes"
-  forall r: Request do
-    requests[r].phase = IDLE | requests[r].phase = DONE
   end;
 
 cover "predicted read in flight"

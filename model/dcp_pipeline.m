@@ -1162,103 +1162,121 @@ end;
 
 -- START
 
+procedure initialize(start_copy: Copy; start_cached: boolean);
+begin
+  for r: Request do
+    undefine requests[r];
+    requests[r].phase := IDLE;
+  end;
+  foreign_left := FOREIGN_FILLS;
+
+  undefine local_in;
+  local_count := 0;
+  undefine remote_in;
+  remote_count := 0;
+  undefine dir_in;
+  dir_count := 0;
+  undefine response_in;
+  response_count := 0;
+
+  undefine stage_r;
+  stage_r.valid := false;
+  undefine stage_m;
+  stage_m.valid := false;
+  undefine stage_d;
+  stage_d.valid := false;
+  write_valid := false;
+  undefine write_entry;
+
+  memory := 0;
+  newest := 0;
+  grants := 0;
+  other_open := false;
+  undefine other_request;
+  other_copy := start_copy;
+  undefine other_version;
+  undefine other_grant;
+  switch start_copy
+  case OTHER_I:
+    dram_dir := STATE_I;
+  case OTHER_S:
+    dram_dir := STATE_S;
+    other_version := 0;
+    other_grant := 0;
+  else
+    dram_dir := STATE_A;
+    newest := 1;
+    other_version := 1;
+    other_grant := 0;
+  end;
+
+  undefine intent;
+  undefine intent_state;
+  undefine sram;
+  sram.valid := start_cached;
+  if start_cached then
+    sram.region := 0;
+    sram.state := dram_dir;
+    expected := dram_dir;
+  else
+    undefine expected;
+  end;
+  entry_buffer := sram;
+
+  for t: Tag do
+    undefine reads[t];
+    reads[t].busy := false;
+    undefine returns[t];
+    returns[t].valid := false;
+    clear_held(t);
+  end;
+  undefine table;
+  table.valid := false;
+  table.generation := false;
+  undefine queue;
+  queue_count := 0;
+
+  undefine read_out;
+  read_count := 0;
+  undefine snoop_out;
+  snoop_count := 0;
+  undefine completion_out;
+  completion_count := 0;
+  for id: SnoopId do
+    undefine link[id];
+    link[id].busy := false;
+  end;
+end;
+
 ruleset start_copy: Copy; start_cached: boolean do
   startstate "start"
   begin
-    for r: Request do
-      undefine requests[r];
-      requests[r].phase := IDLE;
-    end;
-    foreign_left := FOREIGN_FILLS;
-
-    undefine local_in;
-    local_count := 0;
-    undefine remote_in;
-    remote_count := 0;
-    undefine dir_in;
-    dir_count := 0;
-    undefine response_in;
-    response_count := 0;
-
-    undefine stage_r;
-    stage_r.valid := false;
-    undefine stage_m;
-    stage_m.valid := false;
-    undefine stage_d;
-    stage_d.valid := false;
-    write_valid := false;
-    undefine write_entry;
-
-    memory := 0;
-    newest := 0;
-    grants := 0;
-    other_open := false;
-    undefine other_request;
-    other_copy := start_copy;
-    undefine other_version;
-    undefine other_grant;
-    switch start_copy
-    case OTHER_I:
-      dram_dir := STATE_I;
-    case OTHER_S:
-      dram_dir := STATE_S;
-      other_version := 0;
-      other_grant := 0;
-    else
-      dram_dir := STATE_A;
-      newest := 1;
-      other_version := 1;
-      other_grant := 0;
-    end;
-
-    undefine intent;
-    undefine intent_state;
-    undefine sram;
-    sram.valid := start_cached;
-    if start_cached then
-      sram.region := 0;
-      sram.state := dram_dir;
-      expected := dram_dir;
-    else
-      undefine expected;
-    end;
-    entry_buffer := sram;
-
-    for t: Tag do
-      undefine reads[t];
-      reads[t].busy := false;
-      undefine returns[t];
-      returns[t].valid := false;
-      clear_held(t);
-    end;
-    undefine table;
-    table.valid := false;
-    table.generation := false;
-    undefine queue;
-    queue_count := 0;
-
-    undefine read_out;
-    read_count := 0;
-    undefine snoop_out;
-    snoop_count := 0;
-    undefine completion_out;
-    completion_count := 0;
-    for id: SnoopId do
-      undefine link[id];
-      link[id].busy := false;
-    end;
+    initialize(start_copy, start_cached);
   end;
+end;
+
+function idle(): boolean;
+begin
+  return local_count = 0 & remote_count = 0 & dir_count = 0 & response_count = 0
+         & !stage_r.valid & !stage_m.valid & !stage_d.valid & !write_valid
+         & queue_count = 0 & read_count = 0 & snoop_count = 0 & completion_count = 0 & !table.valid
+         & (forall t: Tag do !reads[t].busy & !returns[t].valid end)
+         & (forall id: SnoopId do !link[id].busy end);
+end;
+
+-- Start again once every request has completed, so that deadlock detection
+-- flags only states where work is left.
+rule "every request complete, start again"
+  (forall r: Request do requests[r].phase = DONE end) & idle()
+==>
+begin
+  initialize(OTHER_I, false);
 end;
 
 -- PROPERTIES
 
 invariant "DRAM directory covers the other socket"
   queue_holds() | covers(dram_dir, other_copy);
-
-liveness "every request completes"
-  forall r: Request do
-    requests[r].phase = IDLE | requests[r].phase = DONE
-  end;
 
 cover "predicted read in flight"
   table.valid;

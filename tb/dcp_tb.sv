@@ -630,11 +630,11 @@ module dcp_tb;
     traffic_defaults();
     lines.init_shared = 25;
     lines.init_owned = 20;
-    lines.init_stale = 30;
+    lines.init_stale = 40;
     lines.init_reserved = 5;
     foreach (channels[channel]) begin
-      channels[channel].delay_min = 40;
-      channels[channel].delay_max = 70;
+      channels[channel].delay_min = 30;
+      channels[channel].delay_max = 60;
     end
     peer.answer_min = 10;
     peer.answer_max = 30;
