@@ -50,6 +50,7 @@
    "rtl/dcp_ahb_slave.sv",
    "rtl/dcp_registers.sv",
    "rtl/dcp_top.sv",
+   "models/fakeregfile_128x64.sv",
    "tb/dcp_tb_pkg.sv",
    "tb/dcp_tb_ref_pkg.sv",
    "tb/dcp_tb_score_pkg.sv",

@@ -12,8 +12,8 @@ module dcp_tb;
   real drive_delay = 0.1;
   logic clk = 0;
   logic hclk = 0;
-  logic rst_n = 0;
-  logic hresetn = 0;
+  logic rst_n = 1;
+  logic hresetn = 1;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", clk_period))
@@ -170,6 +170,7 @@ module dcp_tb;
   event tick;
 
   // MAIN LOOP STATE
+  bit reset_seen = 0;                  // nothing is judged before the first rst_n
   bit in_reset = 0;
   int low_edges = 0;
   int quiet_edges = 0;                 // edges after rst_n rises that the block may ignore
@@ -206,9 +207,7 @@ module dcp_tb;
       prev_dw_data[channel] = 0;
     end
     lines = new();
-    the_world = lines;
     board = new(lines);
-    the_scoreboard = board;
     foreach (channels[channel])
       channels[channel] = new(channel, lines, board);
     peer = new(lines, board);
@@ -388,7 +387,10 @@ module dcp_tb;
       @(posedge clk);
       cycle++;
       sample();
-      if (!rst_n) begin
+      if (!reset_seen && rst_n) begin
+        // outputs before the first reset are not judged
+      end else if (!rst_n) begin
+        reset_seen = 1;
         if (!in_reset) begin
           in_reset = 1;
           low_edges = 0;
@@ -502,8 +504,6 @@ module dcp_tb;
 
   // Power-up: both resets, register reset values, then the directory walk.
   task automatic start(int walk = 320);
-    rst_n = 0;
-    hresetn = 0;
     wait_cycles(6);
     release_hresetn();
     wait_cycles(2);
@@ -583,7 +583,7 @@ module dcp_tb;
     finish_run();
   endtask
 
-  // Warms a line so that the directory cache holds it as I, then waits for the queues to drain.
+  // One read teaches the directory cache a line's state. A line not seen before starts as I.
   task automatic warm(line_t line);
     if (!lines.lines.exists(line))
       lines.preset(line, DIR_I, PEER_I);
@@ -630,20 +630,21 @@ module dcp_tb;
     traffic_defaults();
     lines.init_shared = 25;
     lines.init_owned = 20;
-    lines.init_stale = 40;
+    lines.init_stale = 45;
     lines.init_reserved = 5;
     foreach (channels[channel]) begin
       channels[channel].delay_min = 30;
       channels[channel].delay_max = 60;
     end
-    peer.answer_min = 10;
-    peer.answer_max = 30;
+    peer.answer_min = 30;
+    peer.answer_max = 60;
     peer.send_min = 1;
     peer.send_max = 6;
+    mesh.remote_pct = 35;
     start();
     mesh.generate_on = 1;
     wait_cycles(600);
-    window = 3000;
+    window = 6000;
     // the next drive is for edge cycle + 2
     mesh.window_start = cycle + 2;
     mesh.window_end = cycle + 2 + window;
@@ -749,7 +750,7 @@ module dcp_tb;
         last = board.dir_write_times[slice][count - 1];
         mean = real'(last - first) / real'(count - 1);
         note($sformatf("slice %0d %s: %0d directory writes, mean interval %.3f cycles", slice,
-                       phase == 0 ? "RMT_RD_OWN" : "RMT_WRITEBACK", count, mean));
+                       op_name(phase == 0 ? RMT_RD_OWN : RMT_WRITEBACK), count, mean));
         if (mean > worst)
           worst = mean;
       end
@@ -817,7 +818,7 @@ module dcp_tb;
     wait_cycles(400);
     mesh.generate_on = 0;
 
-    // CTRL stayed 0 through the reset, so nothing was predicted; then enable it again
+    // CTRL kept its 0 through the reset, so nothing may be predicted until it is written again
     wait_idle();
     ahb.expect_read(REG_STATUS, 32'h0, "STATUS after rst_n");
     line = make_line(24'h3C1, 8'd78, 1, 0);
@@ -858,11 +859,17 @@ module dcp_tb;
     repeat (6) @(posedge hclk);
 
     // access in the first cycle after hresetn
+    // The slave leaves reset at the second hclk edge after hresetn rises, so the
+    // address phase is put on the bus after that edge.
     low = board.count_requests;
     fork
       release_hresetn();
       begin
         @(posedge hresetn);
+        // CTRL is back at its reset value and reaches the controller by the reload.
+        board.predict_enable = 1;
+        board.t_predict_change = cycle;
+        @(posedge hclk);
         ahb.read(REG_CNT_REQUESTS, data, response);
         if (response != 0 || data < 32'(low) || data > 32'(board.count_requests))
           fail($sformatf("first AHB read after hresetn gave %0d (response %0d), expected %0d to %0d",
@@ -889,6 +896,7 @@ module dcp_tb;
       release_hresetn();
       begin
         @(posedge hresetn);
+        @(posedge hclk);
         ahb.expect_write(REG_CTRL, 32'h0, "CTRL in the first cycle after hresetn");
       end
     join
@@ -972,7 +980,7 @@ module dcp_tb;
       channels[channel].delay_max = 60;
     end
     mesh.hot_lines = 6;
-    mesh.channel_mode = 1;
+    mesh.random_channel = 1;
     mesh.local_own_pct = 40;
     mesh.remote_pct = 35;
     mesh.reserved_pct = 2;
@@ -1085,6 +1093,9 @@ module dcp_tb;
       warm(make_line(24'h6B0, set + 8'(100 + flush), slice, 0));
     wait_idle();
     inject(slice, double_error, position);
+    ahb.expect_error(REG_ECC_INJECT, 1, 3'd2, "write of ECC_INJECT while armed");
+    ahb.expect_read(REG_ECC_INJECT, {22'h0, 6'(position), 2'(slice), double_error, 1'b1},
+                    "ECC_INJECT after a refused write");
     void'(mesh.push(RMT_RD_SHARED, line + 2));
     wait_idle();
     ahb.read(REG_ECC_INJECT, data, response);
@@ -1233,7 +1244,7 @@ module dcp_tb;
 
     // random traffic with tags held across long DRAM reads
     mesh.hot_lines = 8;
-    mesh.channel_mode = 1;
+    mesh.random_channel = 1;
     mesh.remote_pct = 40;
     mesh.rate_pct = 40;
     mesh.generate_on = 1;
@@ -1273,7 +1284,11 @@ module dcp_tb;
       void'($urandom(seed));
     trace = $test$plusargs("trace");
     note($sformatf("run %s, clk period %.3f ns", test_name, clk_period));
-    wait_cycles(1);
+
+    // power-up: both resets fall before the first clock edge
+    #0.2;
+    rst_n = 0;
+    hresetn = 0;
     case (test_name)
       "workload": run_workload();
       "latency": run_latency();

@@ -55,8 +55,7 @@ module dcp_tb_ahb (
     else
       reset_edges <= 0;
     if (monitor_on && !data_phase && (hresetn || reset_edges >= 2) && (!hreadyout || hresp))
-      fail($sformatf("AHB idle cycle shows hreadyout %0d hresp %0d%s", hreadyout, hresp,
-                     hresetn ? "" : " during hresetn"));
+      fail($sformatf("AHB idle cycle shows hreadyout %0d hresp %0d with hresetn %0d", hreadyout, hresp, hresetn));
   end
 
   // SINGLE TRANSFER
@@ -180,7 +179,7 @@ module dcp_tb_ahb (
     int response;
     int waits;
     transfer(address, write, 32'h0, 3'd2, 3'd0, data, response, waits);
-    if (response != RESP_ERROR || waits > 1)
+    if (response != RESP_ERROR || waits != 1)
       fail($sformatf("AHB %s during rst_n gave response %0d after %0d waits, expected ERROR at once",
                      name, response, waits));
   endtask

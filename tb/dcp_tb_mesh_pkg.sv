@@ -27,8 +27,7 @@ package dcp_tb_mesh_pkg;
     int region_tags = 4;
     int region_sets = 16;
     int hot_lines = 0;                 // when nonzero, lines come from a small pool per channel
-    int channel_mode = 0;              // 0 round robin, 1 random, 2 fixed
-    int fixed_channel = 0;
+    bit random_channel = 0;            // else round robin
     int round_robin = 0;
     bit [23:0] tag_base = 24'h100;
     bit [7:0] set_base = 0;
@@ -147,14 +146,12 @@ package dcp_tb_mesh_pkg;
       int channel;
       line_t line;
       bit [2:0] op;
-      case (channel_mode)
-        0: begin
-          channel = round_robin;
-          round_robin = (round_robin + 1) % CHANNELS;
-        end
-        1: channel = $urandom_range(CHANNELS - 1);
-        default: channel = fixed_channel;
-      endcase
+      if (random_channel) begin
+        channel = $urandom_range(CHANNELS - 1);
+      end else begin
+        channel = round_robin;
+        round_robin = (round_robin + 1) % CHANNELS;
+      end
       line = next_line(channel);
       if (chance(drop_clean_pct))
         peer.drop_clean(line);

@@ -210,8 +210,6 @@ package dcp_tb_peer_pkg;
         held.delete(index);
         index--;
         entry.snoop.result = answer(entry.snoop);
-        entry.snoop.decided = 1;
-        entry.snoop.t_decide = cycle;
         entry.snoop.version_at_decide = record.memory_version;
         entry.due = cycle + random_range(send_min, send_max);
         answers.push_back(entry);

@@ -26,7 +26,6 @@ package dcp_tb_ref_pkg;
     int tag = -1;
     bit predicted = 0;
     int reads = 0;
-    longint t_read = -1;
     int read_version = 0;
     bit read_out = 0;                  // directory bits outstanding
     bit bits_back = 0;
@@ -36,7 +35,6 @@ package dcp_tb_ref_pkg;
 
     // COMPLETION
     bit done = 0;
-    longint t_done = -1;
     bit [79:0] completion = 0;
     int required_version = -1;         // checked once both the read and the completion are seen
     bit version_pending = 0;
@@ -54,9 +52,7 @@ package dcp_tb_ref_pkg;
     line_t line = 0;
     bit invalidating = 0;
     longint t_sent = -1;
-    bit decided = 0;
     bit [1:0] result = 0;
-    longint t_decide = -1;
     int version_at_decide = 0;
     bit delivered = 0;                 // response seen by the block
     longint t_delivered = -1;
@@ -127,15 +123,6 @@ package dcp_tb_ref_pkg;
       record.peer_version = (peer == PEER_M) ? record.memory_version + 1 : record.memory_version;
     endfunction
 
-    // Newest data of a line, counting a modified copy held by the other socket.
-    function int newest_version(line_t line);
-      line_rec record;
-      record = get(line);
-      if (record.peer == PEER_M)
-        return record.peer_version;
-      return record.memory_version;
-    endfunction
-
     function void remember(request_rec request);
       line_rec record;
       record = get(request.line);
@@ -180,7 +167,5 @@ package dcp_tb_ref_pkg;
       end
     endfunction
   endclass
-
-  world the_world = null;
 
 endpackage

@@ -21,9 +21,7 @@ package dcp_tb_score_pkg;
     longint count_reissues = 0;
     longint count_snoops = 0;
     longint count_dir_writes = 0;
-    longint count_ecc_flags = 0;
     longint count_completions = 0;
-    longint count_snoop_data = 0;
     longint dir_writes_per_channel[CHANNELS];
     longint fills_per_channel[CHANNELS];
     longint dir_write_times[CHANNELS][$];
@@ -32,8 +30,6 @@ package dcp_tb_score_pkg;
     bit predict_enable = 1;
     longint t_predict_change = 0;
     int predict_settle = 120;          // clk cycles for a CTRL write to reach the controller
-    bit ecc_allowed = 0;
-    bit check_predictions = 1;
     int latency_max = -1;
     longint last_progress = 0;
 
@@ -73,9 +69,7 @@ package dcp_tb_score_pkg;
       count_reissues = 0;
       count_snoops = 0;
       count_dir_writes = 0;
-      count_ecc_flags = 0;
       count_completions = 0;
-      count_snoop_data = 0;
       foreach (dir_writes_per_channel[channel]) begin
         dir_writes_per_channel[channel] = 0;
         fills_per_channel[channel] = 0;
@@ -140,14 +134,12 @@ package dcp_tb_score_pkg;
           owner.read_version = lines.get(line).memory_version;
           owner.read_out = 1;
           owner.bits_back = 0;
-          owner.t_read = cycle;
-          count_reissues++;
+            count_reissues++;
           return owner;
         end
-        fail($sformatf("ch%0d read of %s under tag %0d, which still belongs to %s (reads %0d, bits %s, %s)",
-                       channel, line_text(line), tag, owner.text(), owner.reads,
-                       owner.read_out ? "outstanding" : "back",
-                       owner.done ? "completed" : "completion not sent"), "read under a tag still held");
+        fail($sformatf("ch%0d read of %s under tag %0d, which still belongs to %s (reads %0d, bits outstanding %0d, completion accepted %0d)",
+                       channel, line_text(line), tag, owner.text(), owner.reads, owner.read_out, owner.done),
+             "read under a tag still held");
       end
 
       // new read, in request order
@@ -168,7 +160,6 @@ package dcp_tb_score_pkg;
       request.tag = tag;
       request.predicted = predicted;
       request.reads = 1;
-      request.t_read = cycle;
       request.read_version = lines.get(line).memory_version;
       request.read_out = 1;
       if (request.t_first_out < 0)
@@ -182,7 +173,7 @@ package dcp_tb_score_pkg;
         count_predicted++;
         if (!is_local_read(request.op))
           fail($sformatf("remote read sent as predicted: %s", request.text()));
-        if (check_predictions && !lines.may_know_i(line, request.t_accept))
+        if (!lines.may_know_i(line, request.t_accept))
           fail($sformatf("predicted read of %s, although a remote read made the line S or A first",
                          request.text()));
         if (!predict_enable && request.t_accept > t_predict_change + predict_settle)
@@ -262,8 +253,8 @@ package dcp_tb_score_pkg;
             (record.requests[index].op == RD_OWN) == snoop.invalidating)
           owner_found = 1;
       if (!owner_found)
-        fail($sformatf("snoop %0d (%s) for %s, where no local read of that type waits",
-                       snoop.id, snoop.invalidating ? "invalidating" : "shared", line_text(snoop.line)));
+        fail($sformatf("snoop %0d (type %0d) for %s, where no local read of that type waits",
+                       snoop.id, snoop.invalidating, line_text(snoop.line)));
       snoop_by_id[snoop.id] = snoop;
       snoop_history[snoop.id].push_back(snoop);
       snoops.push_back(snoop);
@@ -276,7 +267,7 @@ package dcp_tb_score_pkg;
 
     // RESPONSE SEEN BY THE BLOCK
     // A response that leaves I may write the cache, unless every read it can belong to was
-    // superseded by a later remote request.
+    // superseded by a later remote request. That holds for predicted reads too.
     function void response_delivered(snoop_rec snoop);
       line_rec record;
       request_rec candidate;
@@ -289,8 +280,7 @@ package dcp_tb_score_pkg;
       foreach (record.requests[index]) begin
         candidate = record.requests[index];
         if (is_local_read(candidate.op) && !candidate.done && candidate.t_accept < snoop.t_sent &&
-            (candidate.op == RD_OWN) == snoop.invalidating &&
-            (candidate.predicted || !lines.remote_after(snoop.line, candidate.t_accept))) begin
+            (candidate.op == RD_OWN) == snoop.invalidating && !lines.remote_after(snoop.line, candidate.t_accept)) begin
           record.clear_time = cycle;
           return;
         end
@@ -346,7 +336,6 @@ package dcp_tb_score_pkg;
       request = outstanding[key];
       outstanding.delete(key);
       request.done = 1;
-      request.t_done = cycle;
       request.completion = data;
       if (request.t_first_out < 0)
         request.t_first_out = cycle;
@@ -356,14 +345,10 @@ package dcp_tb_score_pkg;
         fail($sformatf("completion opcode %s for %s", op_name(op), who));
       if (data[56:22] != request.context_bits)
         fail($sformatf("completion context %h, request had %h: %s", data[56:22], request.context_bits, who));
-      if (ecc)
-        count_ecc_flags++;
-      if (request.expect_ecc >= 0) begin
-        if (ecc != request.expect_ecc)
-          fail($sformatf("ECC flag %0d, expected %0d: %s", ecc, request.expect_ecc, who));
-      end else if (ecc && !ecc_allowed) begin
+      if (request.expect_ecc >= 0 && ecc != request.expect_ecc)
+        fail($sformatf("ECC flag %0d, expected %0d: %s", ecc, request.expect_ecc, who));
+      if (request.expect_ecc < 0 && ecc)
         fail($sformatf("ECC flag set with no error injected: %s", who));
-      end
       if (request.expect_replay >= 0 && replayed != request.expect_replay)
         fail($sformatf("replayed bit %0d, expected %0d: %s", replayed, request.expect_replay, who));
       if (request.expect_reissue >= 0 && reissued != request.expect_reissue)
@@ -432,14 +417,7 @@ package dcp_tb_score_pkg;
       end else begin
         if (replayed && !predicted)
           fail($sformatf("replayed bit on a read that was not predicted: %s", who));
-        // the identifier may already serve a newer snoop, so look back for this read's
-        snoop = null;
-        for (int index = snoop_history[snoop_id].size() - 1; index >= 0 && snoop == null; index--)
-          if (!snoop_history[snoop_id][index].claimed && snoop_history[snoop_id][index].line == request.line &&
-              snoop_history[snoop_id][index].t_sent > request.t_accept &&
-              snoop_history[snoop_id][index].invalidating == (request.op == RD_OWN) &&
-              snoop_history[snoop_id][index].delivered)
-            snoop = snoop_history[snoop_id][index];
+        snoop = find_snoop(request, snoop_id);
         if (snoop == null) begin
           fail($sformatf("completion names snoop %0d, but no unclaimed snoop of this line went out under it: %s",
                          snoop_id, who));
@@ -450,14 +428,14 @@ package dcp_tb_score_pkg;
           fail($sformatf("completion before the response to snoop %0d: %s", snoop_id, who));
         if (predicted) begin
           count_replays++;
-          if (!(request.bits_back && request.first_bits != DIR_I) && !other_request_after(request))
-            fail($sformatf("replay with bits I and no conflicting request: %s", who));
+          if (!(request.bits_back && request.first_bits != DIR_I) && !other_request_after(request) &&
+              !other_snoop_after(request, snoop))
+            fail($sformatf("replay with bits I and no conflicting request or snoop: %s", who));
         end
         expected = (snoop.result == FORWARDED || snoop.result == FORWARDED_KEPT) ? SNOOP_DATA : RELEASED;
         if (outcome != expected)
           fail($sformatf("outcome %0d after snoop result %0d: %s", outcome, snoop.result, who));
         if (outcome == SNOOP_DATA) begin
-          count_snoop_data++;
           if (reissued)
             fail($sformatf("reissued read completed with snoop data: %s", who));
         end else begin
@@ -480,6 +458,42 @@ package dcp_tb_score_pkg;
         end
       end
       return request;
+    endfunction
+
+    // The identifier may have been reused for another read of the same line, so a snoop that no
+    // other waiting read can own is preferred, then the earliest.
+    function snoop_rec find_snoop(request_rec request, int snoop_id);
+      snoop_rec candidate;
+      snoop_rec earliest;
+      line_rec record;
+      bit shared;
+      earliest = null;
+      record = lines.get(request.line);
+      foreach (snoop_history[snoop_id][index]) begin
+        candidate = snoop_history[snoop_id][index];
+        if (candidate.claimed || candidate.line != request.line || candidate.t_sent <= request.t_accept ||
+            candidate.invalidating != (request.op == RD_OWN) || !candidate.delivered)
+          continue;
+        shared = 0;
+        foreach (record.requests[other])
+          if (record.requests[other] != request && is_local_read(record.requests[other].op) &&
+              !record.requests[other].done && record.requests[other].t_accept < candidate.t_sent &&
+              record.requests[other].op == request.op)
+            shared = 1;
+        if (!shared)
+          return candidate;
+        if (earliest == null)
+          earliest = candidate;
+      end
+      return earliest;
+    endfunction
+
+    // Another snoop of the line left after the read was taken.
+    function bit other_snoop_after(request_rec request, snoop_rec own);
+      foreach (snoops[index])
+        if (snoops[index] != own && snoops[index].line == request.line && snoops[index].t_sent > request.t_accept)
+          return 1;
+      return 0;
     endfunction
 
     function bit other_request_after(request_rec request);
@@ -567,7 +581,5 @@ package dcp_tb_score_pkg;
       end
     endfunction
   endclass
-
-  scoreboard the_scoreboard = null;
 
 endpackage
