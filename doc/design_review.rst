@@ -26,7 +26,7 @@ model or check that covers the row.
      - high
      - Every read holds a read tag of its slice until its completion.
        Completions and tracker records carry the channel and the read tag.
-     - workload
+     - every run: channel and read tag are checked on each completion
    * - R2
      - An operation that wrote a set held it from R to W, five cycles. Sixteen
        fills or state changes on one 1 KB region (one slice, one set) ran at
@@ -69,7 +69,7 @@ model or check that covers the row.
      - Credit-based transport: a four-entry input FIFO in each slice and four
        credits per slice in the distributor, one returned for each request
        taken at I.
-     - backpressure
+     - region16, backpressure
    * - R6
      - The replay rules lost data or looped. Dropping the memory data and
        replaying the snoop left a read with no data when the response carried
@@ -81,7 +81,7 @@ model or check that covers the row.
        other socket met the entry. An entry replays at most once and never
        matches its own replay. A request is compared once, in D, and responses
        carry a generation bit.
-     - conflicts, model/dcp_messages.m
+     - conflicts, stale, late_response, model/dcp_messages.m
    * - R7
      - ``rst_n`` alone in mid-traffic broke the link. The partner kept sending
        responses against old credits, and a late response could complete a
@@ -110,7 +110,7 @@ model or check that covers the row.
        writeback queue holds its line. The case that remains after an
        eviction costs a replay, never data, because every prediction is
        checked against the returned bits.
-     - conflicts, model/dcp_messages.m
+     - stale, model/dcp_messages.m
    * - R10
      - The outline was about 6.2 to 6.4:1 rather than 7:1, and a 46 um top
        core held the tracker SRAMs and most of 15,000 cells at about 63%,
@@ -127,7 +127,7 @@ model or check that covers the row.
      - The read table keeps the line of every read that sent a snoop. A
        writeback of the line that passes D after the snoop marks the read, and
        a response without data to a marked read sends the read again.
-     - conflicts, model/dcp_messages.m
+     - stale, model/dcp_messages.m
    * - R12
      - A late snoop response wrote its ownership state over a newer one set by
        a remote request on the same line, in the cache and through the
@@ -135,7 +135,7 @@ model or check that covers the row.
      - high
      - A remote request of the line that passes D after the snoop marks the
        read as superseded, and the response's directory update is discarded.
-     - conflicts, model/dcp_messages.m
+     - stale (with the end-of-run directory check), model/dcp_messages.m
    * - R13
      - A read tag was freed at the completion while a DRAM read under it was
        still outstanding. The next read under that tag had its memory data
@@ -143,7 +143,7 @@ model or check that covers the row.
      - high
      - A read tag is freed only when the completion has been sent and every
        read issued under it has returned its directory bits.
-     - tag_reuse
+     - stale, and the tag check of every run
    * - R14
      - Checking a prediction relied on a read that follows a directory write
        to the same line returning the written bits. The channel interface did
@@ -153,14 +153,14 @@ model or check that covers the row.
        a write and a read accepted in one cycle are ordered write first). A
        writeback queue entry blocks prediction of its line until ``chN_dw_``
        accepts it.
-     - dirwrite, model/dcp_messages.m
+     - stale, model/dcp_messages.m
    * - R15
      - A foreign reset, asserted asynchronously, reached logic that was still
        running on the other clock and could change its state between edges.
      - high
      - Each foreign reset passes two ordinary flops in the receiving domain
        after its reset synchronizer, so the logic sees a synchronous signal.
-     - reset_ctrl, reset_fabric, sign-off crossing check
+     - reset_ctrl, reset_fabric (AHB monitor)
    * - R16
      - With a one-bit generation, an entry freed and reused twice while a
        response was late had the same generation again, and the late response
@@ -168,7 +168,7 @@ model or check that covers the row.
      - high
      - A conflict-table entry is freed only when every snoop sent for it has
        been answered.
-     - conflicts, model/dcp_messages.m
+     - late_response, model/dcp_messages.m
    * - R17
      - Sixteen state-changing requests on one region in consecutive cycles
        need sixteen reads and sixteen writes of the same single-port SRAMs.
