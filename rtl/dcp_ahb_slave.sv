@@ -3,7 +3,7 @@ module dcp_ahb_slave (
   input  logic        hclk,
   input  logic        rst_n,
   input  logic        cross_rst_n,          // low while either domain is in reset
-  input  logic        controller_ready,     // controller side out of reset, as seen on hclk
+  input  logic        controller_running,   // controller domain out of reset, as seen on hclk
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
   input  logic [1:0]  ahb_htrans,
@@ -53,7 +53,6 @@ module dcp_ahb_slave (
   logic        address_error;
   logic [9:0]  word;
   logic        write;
-  logic        counter_word;
   logic        count_requested;
   logic        predict_enable;
   logic        inject_arm;
@@ -81,7 +80,7 @@ module dcp_ahb_slave (
                          || (ahb_haddr[1:0] != 2'b00)
                          || (address_word > WORD_LAST_COUNTER)
                          || (ahb_hwrite && address_read_only)
-                         || (address_counter && !controller_ready)
+                         || (address_counter && !controller_running)
                          || (ahb_hwrite && (address_word == WORD_ECC_INJECT) && inject_arm);
 
   always_ff @(posedge hclk) begin
@@ -92,7 +91,6 @@ module dcp_ahb_slave (
   end
 
   // DECODE
-  assign counter_word = (word >= WORD_FIRST_COUNTER) && (word <= WORD_LAST_COUNTER);
   assign write_ctrl = (state == ACCESS) && write && (word == WORD_CTRL);
   assign write_ecc_inject = (state == ACCESS) && write && (word == WORD_ECC_INJECT);
 
@@ -101,34 +99,37 @@ module dcp_ahb_slave (
       WORD_ID: read_value = ID_VALUE;
       WORD_CTRL: read_value = {31'b0, predict_enable};
       WORD_ECC_INJECT: read_value = {22'b0, inject_bit, inject_slice, inject_double, inject_arm};
-      default: read_value = {30'b0, inject_arm, !controller_ready};
+      default: read_value = {30'b0, inject_arm, !controller_running};
     endcase
   end
 
   // DATA PHASE
-  // Every transfer that is not refused takes one wait state, which lets the response outputs come
-  // straight from registers.
+  // Every register transfer that is not refused takes one wait state, which lets the response outputs
+  // come straight from registers. A counter read starts its handshake at once instead, because after
+  // hresetn it must also wait for the handshakes to leave their clear within the 12 cycles allowed.
   always_ff @(posedge hclk) begin
     if (!rst_n) begin
       state <= IDLE;
       ahb_hreadyout <= 1'b1;
       ahb_hresp <= 1'b0;
     end else if (transfer) begin
-      state <= address_error ? ERROR : ACCESS;
+      if (address_error) begin
+        state <= ERROR;
+      end else if (address_counter) begin
+        state <= COUNT;
+      end else begin
+        state <= ACCESS;
+      end
       ahb_hreadyout <= 1'b0;
       ahb_hresp <= address_error;
     end else begin
       case (state)
         ACCESS: begin
-          if (counter_word) begin
-            state <= COUNT;
-          end else begin
-            state <= IDLE;
-            ahb_hreadyout <= 1'b1;
-          end
+          state <= IDLE;
+          ahb_hreadyout <= 1'b1;
         end
         COUNT: begin
-          if (!controller_ready) begin
+          if (!controller_running) begin
             state <= ERROR;
             ahb_hresp <= 1'b1;
           end else if (count_data_valid) begin
@@ -176,11 +177,11 @@ module dcp_ahb_slave (
     if (!rst_n) begin
       controller_seen <= 1'b0;
     end else begin
-      controller_seen <= controller_ready;
+      controller_seen <= controller_running;
     end
   end
 
-  assign controller_lost = controller_seen & !controller_ready;
+  assign controller_lost = controller_seen & !controller_running;
 
   always_ff @(posedge hclk) begin
     if (!rst_n) begin

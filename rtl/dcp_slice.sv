@@ -50,9 +50,11 @@ module dcp_slice
   output logic                   evt_ecc_injected
 );
 
+  // Completions of all four slices share the one mesh_cpl_ port, so they wait longer than reads
+  // and snoops. Eight entries keep issue from stalling on them at one request per cycle.
   localparam int RD_DEPTH = 4;
   localparam int SNP_DEPTH = 4;
-  localparam int CPL_DEPTH = 4;
+  localparam int CPL_DEPTH = 8;
   localparam int RET_DEPTH = 4;
 
   // SCAN
@@ -84,6 +86,7 @@ module dcp_slice
     inject_bit <= ecc_inject_bit;
   end
 
+  // COMPLETION SENT
   logic              sent_valid;
   logic [RTAG_W-1:0] sent_tag;
 

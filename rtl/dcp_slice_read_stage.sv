@@ -61,6 +61,8 @@ module dcp_slice_read_stage
   logic                         found_uncorrectable;
   logic                         table_fields;
   logic                         table_address;
+  logic                         return_completes;
+  logic [3:0]                   needs;
 
   // CORRECTION
   for (genvar way = 0; way < WAYS; way++) begin : g_way
@@ -86,6 +88,19 @@ module dcp_slice_read_stage
   assign table_fields = (r_kind == KIND_RETURN) || (r_kind == KIND_REPLAY) || (r_kind == KIND_REISSUE);
   assign table_address = (r_kind == KIND_REPLAY) || (r_kind == KIND_REISSUE);
 
+  // RESERVED SLOTS
+  // Issue reserves a completion slot for every directory return, but only the return of a
+  // predicted or reissued read can complete. The slot of any other return is given back here,
+  // so it does not hold up issue for the rest of the pipeline.
+  assign return_completes = table_predicted || table_reissued;
+
+  always_comb begin
+    needs = r_needs;
+    if ((r_kind == KIND_RETURN) && !return_completes) begin
+      needs[NEED_CPL] = 1'b0;
+    end
+  end
+
   // MATCH STAGE REGISTER
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -95,7 +110,7 @@ module dcp_slice_read_stage
       evt_ecc_uncorrectable <= 1'b0;
     end else begin
       m_valid <= r_valid;
-      m_needs <= r_needs;
+      m_needs <= needs;
       evt_ecc_corrected <= found_corrected;
       evt_ecc_uncorrectable <= found_uncorrectable;
     end

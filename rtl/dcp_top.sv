@@ -81,6 +81,9 @@ module dcp_top
   logic                        controller_rst_hclk_sync;
   logic [1:0]                  controller_rst_hclk_stage;
   logic                        controller_ready;
+  logic                        controller_running_sync;
+  logic [1:0]                  controller_running_stage;
+  logic                        controller_running;
   logic                        hclk_cross_rst_n;
   logic [3:0]                  slice_req_valid;
   logic [REQ_W-1:0]            west_req_data;
@@ -126,16 +129,9 @@ module dcp_top
   logic [31:0]                 count_data;
   logic                        injected_valid;
   logic [1:0]                  injected_slice;
-  logic                        distributor_ready;
-  logic                        arbiter_cpl_valid;
-  logic                        tracker_snp_valid;
-  logic                        tracker_rsp_credit;
   logic [3:0]                  slice_rd_valid;
   logic [3:0]                  slice_dw_valid;
   logic [3:0]                  slice_dir_ready;
-  logic                        slave_hreadyout;
-  logic                        slave_hresp;
-  logic [31:0]                 slave_hrdata;
 
   // CONTROLLER RESET
   // The slices leave reset one cycle after the top core, behind one register each.
@@ -183,12 +179,27 @@ module dcp_top
   assign controller_ready = controller_rst_hclk_stage[1];
   assign hclk_cross_rst_n = ahb_rst_n & controller_ready;
 
+  // The slave refuses controller registers only during the controller reset, so it takes that reset
+  // alone through its own synchronizer. The combined clear above also follows hresetn and only holds
+  // the handshakes, which a counter read after hresetn waits for.
+  dcp_reset_sync u_reset_sync_running_hclk (
+    .clk        (hclk),
+    .async_rst_n(rst_n),
+    .rst_n      (controller_running_sync)
+  );
+
+  always_ff @(posedge hclk) begin
+    controller_running_stage <= {controller_running_stage[0], controller_running_sync};
+  end
+
+  assign controller_running = controller_running_stage[1];
+
   // DISTRIBUTOR
   dcp_distributor u_distributor (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .mesh_req_valid  (mesh_req_valid),
-    .mesh_req_ready  (distributor_ready),
+    .mesh_req_ready  (mesh_req_ready),
     .mesh_req_data   (mesh_req_data),
     .slice_req_valid (slice_req_valid),
     .west_req_data   (west_req_data),
@@ -207,12 +218,12 @@ module dcp_top
     .rsp_valid      (slice_rsp_valid),
     .rsp_data       (slice_rsp_data),
     .rsp_credit     (slice_rsp_credit),
-    .link_snp_valid (tracker_snp_valid),
+    .link_snp_valid (link_snp_valid),
     .link_snp_data  (link_snp_data),
     .link_snp_credit(link_snp_credit),
     .link_rsp_valid (link_rsp_valid),
     .link_rsp_data  (link_rsp_data),
-    .link_rsp_credit(tracker_rsp_credit),
+    .link_rsp_credit(link_rsp_credit),
     .snoop_sent     (snoop_sent)
   );
 
@@ -223,7 +234,7 @@ module dcp_top
     .cpl_valid     (slice_cpl_valid),
     .cpl_ready     (slice_cpl_ready),
     .cpl_data      (slice_cpl_data),
-    .mesh_cpl_valid(arbiter_cpl_valid),
+    .mesh_cpl_valid(mesh_cpl_valid),
     .mesh_cpl_ready(mesh_cpl_ready),
     .mesh_cpl_data (mesh_cpl_data),
     .cpl_sent      (slice_cpl_sent),
@@ -254,7 +265,7 @@ module dcp_top
     .hclk                  (hclk),
     .rst_n                 (ahb_rst_n),
     .cross_rst_n           (hclk_cross_rst_n),
-    .controller_ready      (controller_ready),
+    .controller_running    (controller_running),
     .ahb_hsel              (ahb_hsel),
     .ahb_haddr             (ahb_haddr),
     .ahb_htrans            (ahb_htrans),
@@ -262,9 +273,9 @@ module dcp_top
     .ahb_hsize             (ahb_hsize),
     .ahb_hwdata            (ahb_hwdata),
     .ahb_hready            (ahb_hready),
-    .ahb_hreadyout         (slave_hreadyout),
-    .ahb_hrdata            (slave_hrdata),
-    .ahb_hresp             (slave_hresp),
+    .ahb_hreadyout         (ahb_hreadyout),
+    .ahb_hrdata            (ahb_hrdata),
+    .ahb_hresp             (ahb_hresp),
     .control_valid         (control_valid),
     .control_ready         (control_ready),
     .control_predict_enable(control_predict_enable),
@@ -310,30 +321,22 @@ module dcp_top
     .ecc_inject_bit        (ecc_inject_bit)
   );
 
-  // PORT GATING
-  // Every valid, ready and credit output is forced to 0 by the synchronizer output, which falls as soon as
-  // the reset pin does. The registers behind them clear only on the following clock edges.
-  assign mesh_req_ready = distributor_ready & core_rst_n;
-  assign mesh_cpl_valid = arbiter_cpl_valid & core_rst_n;
-  assign link_snp_valid = tracker_snp_valid & core_rst_n;
-  assign link_rsp_credit = tracker_rsp_credit & core_rst_n;
-  assign ch0_rd_valid = slice_rd_valid[0] & core_rst_n;
-  assign ch1_rd_valid = slice_rd_valid[1] & core_rst_n;
-  assign ch2_rd_valid = slice_rd_valid[2] & core_rst_n;
-  assign ch3_rd_valid = slice_rd_valid[3] & core_rst_n;
-  assign ch0_dw_valid = slice_dw_valid[0] & core_rst_n;
-  assign ch1_dw_valid = slice_dw_valid[1] & core_rst_n;
-  assign ch2_dw_valid = slice_dw_valid[2] & core_rst_n;
-  assign ch3_dw_valid = slice_dw_valid[3] & core_rst_n;
-  assign ch0_dir_ready = slice_dir_ready[0] & core_rst_n;
-  assign ch1_dir_ready = slice_dir_ready[1] & core_rst_n;
-  assign ch2_dir_ready = slice_dir_ready[2] & core_rst_n;
-  assign ch3_dir_ready = slice_dir_ready[3] & core_rst_n;
-
-  // The AHB outputs show an idle OKAY from the moment hresetn falls.
-  assign ahb_hreadyout = slave_hreadyout | !ahb_rst_n;
-  assign ahb_hresp = slave_hresp & ahb_rst_n;
-  assign ahb_hrdata = slave_hrdata & {32{ahb_rst_n}};
+  // CHANNEL PORT GATING
+  // A slice clears its channel outputs one edge after the top core, because its reset passes the
+  // fan-out register. The same register gates them, so they fall on the first clk edge after rst_n
+  // does, as the top core's own outputs do, and are released with the slice.
+  assign ch0_rd_valid = slice_rd_valid[0] & slice_rst_n[0];
+  assign ch1_rd_valid = slice_rd_valid[1] & slice_rst_n[1];
+  assign ch2_rd_valid = slice_rd_valid[2] & slice_rst_n[2];
+  assign ch3_rd_valid = slice_rd_valid[3] & slice_rst_n[3];
+  assign ch0_dw_valid = slice_dw_valid[0] & slice_rst_n[0];
+  assign ch1_dw_valid = slice_dw_valid[1] & slice_rst_n[1];
+  assign ch2_dw_valid = slice_dw_valid[2] & slice_rst_n[2];
+  assign ch3_dw_valid = slice_dw_valid[3] & slice_rst_n[3];
+  assign ch0_dir_ready = slice_dir_ready[0] & slice_rst_n[0];
+  assign ch1_dir_ready = slice_dir_ready[1] & slice_rst_n[1];
+  assign ch2_dir_ready = slice_dir_ready[2] & slice_rst_n[2];
+  assign ch3_dir_ready = slice_dir_ready[3] & slice_rst_n[3];
 
   // SLICES
   // Chains 0 to 15 run through the slices. Chain 16 passes straight through until the top's own
