@@ -1,5 +1,3 @@
--- Message model of one Campion-DCP channel slice, its DRAM channel and the other socket.
-
 const
   -- SIZE
   LINE_COUNT: 1;
@@ -13,27 +11,28 @@ const
   LOCAL_REQUESTS: 2;
   REMOTE_REQUESTS: 2;
 
-  -- RULES
-  STALE_BY_STATE: true;
-  STALE_FROM_LOOKUP: true;
-  MARK_ON_WRITEBACK: false;
-  SUPERSEDE_UNPREDICTED: true;
-  SUPERSEDE_REPLAYED: true;
-  MARK_ON_FORWARD: false;
-  HOLD_TAG_FOR_BITS: true;
-  FREE_AFTER_SNOOPS: true;
-  QUEUE_BLOCKS_PREDICTION: true;
-  DRAM_WRITE_ORDER: true;
-  REPLAY_ON_LOCAL_REQUEST: false;
+  -- PROTOCOL RULES
+  STALE_BY_STATE: true;             -- no-data response reissues a read that saw A
+  STALE_FROM_LOOKUP: true;          -- A in the lookup or the queue counts, not only the bits
+  MARK_ON_WRITEBACK: false;         -- RMT_WRITEBACK marks open reads of its line
+  MARK_ON_FORWARD: false;           -- response with data marks other open reads of its line
+  SUPERSEDE_UNPREDICTED: true;      -- remote request after the snoop discards its update
+  SUPERSEDE_PREDICTED: true;        -- the same for a predicted read
+  HOLD_TAG_FOR_BITS: true;          -- tag kept until the bits of every read have returned
+  FREE_AFTER_SNOOPS: true;          -- entry kept until its replay is answered
+  QUEUE_BLOCKS_PREDICTION: true;    -- queued update of the line stops prediction
+  FILL_SKIPS_QUEUED_LINE: true;     -- fill dropped while the queue holds its line
+  DRAM_WRITE_ORDER: true;           -- read after a directory write returns the written bits
+  REPLAY_ON_LOCAL_REQUEST: false;   -- replay when a request or snoop meets the entry
   REPLAY_ON_REMOTE_READ: false;
   REPLAY_ON_WRITEBACK: false;
   REPLAY_ON_SNOOP: false;
-  REMOTE_QUEUE: true;
-  REMOTE_TAG_RESERVED: true;
+  REMOTE_QUEUE: true;               -- other socket's requests pass this socket's
+  REMOTE_TAG_RESERVED: true;        -- last free read tag kept for the other socket
 
   -- OTHER SOCKET
-  PARTNER_WAITS: true;
-  PARTNER_WAITS_WRITEBACK: false;
+  PARTNER_WAITS: true;              -- holds a snoop that meets its own open read
+  PARTNER_WAITS_WRITEBACK: false;   -- also one that meets its own writeback
 
   REQUESTS: LOCAL_REQUESTS + REMOTE_REQUESTS;
 
@@ -63,7 +62,6 @@ type
     busy: boolean;
     request: Request;
     line: Line;
-    predicted: boolean;
     waiting: boolean;           -- unpredicted read with its response due
     marked: boolean;            -- met a writeback or a forward
     stale: boolean;             -- saw A at decide or in its bits
@@ -78,7 +76,8 @@ type
     tag: Tag;
     generation: boolean;
     replayed: boolean;
-    snoops_due: 0..2;
+    replay_due: boolean;        -- replay waiting for the snoop port
+    snoops_due: 0..1;
   end;
 
   Snoop: record
@@ -300,18 +299,10 @@ end;
 function can_decide(r: Request): boolean;
 var op: Opcode;
     x: Line;
-    snoops: 0..2;
 begin
   op := requests[r].opcode;
   x := requests[r].line;
-  snoops := 0;
-  if replay_on_request(op, x) then
-    snoops := snoops + 1;
-  end;
-  if is_local(op) & !predictable(x) then
-    snoops := snoops + 1;
-  end;
-  if snoop_count + snoops > SNOOP_SLOTS then
+  if is_local(op) & !predictable(x) & snoop_count = SNOOP_SLOTS then
     return false;
   end;
   if op != RMT_WRITEBACK then
@@ -353,27 +344,20 @@ begin
   undefine arrivals[arrival_count];
 end;
 
-procedure send_snoop(t: Tag; x: Line; invalidating: boolean; replay: boolean);
+procedure send_snoop(t: Tag; x: Line; invalidating: boolean);
 begin
-  alias s: snoop_out[snoop_count] do
-    s.tag := t;
-    s.line := x;
-    s.invalidating := invalidating;
-    s.replay := replay;
-    if replay then
-      s.generation := table.generation;
-    else
-      undefine s.generation;
-    end;
-  end;
+  snoop_out[snoop_count].tag := t;
+  snoop_out[snoop_count].line := x;
+  snoop_out[snoop_count].invalidating := invalidating;
+  snoop_out[snoop_count].replay := false;
+  undefine snoop_out[snoop_count].generation;
   snoop_count := snoop_count + 1;
 end;
 
 procedure send_replay();
 begin
-  send_snoop(table.tag, reads[table.tag].line,
-             requests[reads[table.tag].request].opcode = RD_OWN, true);
   table.replayed := true;
+  table.replay_due := true;
   table.snoops_due := table.snoops_due + 1;
 end;
 
@@ -406,7 +390,7 @@ end;
 
 procedure fill(x: Line; bits: DirState);
 begin
-  if queue_holds(x) then
+  if FILL_SKIPS_QUEUED_LINE & queue_holds(x) then
     return;
   end;
   if region_valid then
@@ -521,6 +505,7 @@ begin
       table.generation := !table.generation;
       undefine table.tag;
       undefine table.replayed;
+      undefine table.replay_due;
       undefine table.snoops_due;
     end;
   end;
@@ -557,7 +542,7 @@ begin
     if MARK_ON_WRITEBACK & op = RMT_WRITEBACK then
       reads[table.tag].marked := true;
     end;
-    if SUPERSEDE_REPLAYED & !is_local(op) & table.replayed then
+    if SUPERSEDE_PREDICTED & !is_local(op) then
       reads[table.tag].superseded := true;
     end;
     if replay_on_request(op, x) then
@@ -590,7 +575,6 @@ begin
   reads[t].busy := true;
   reads[t].request := r;
   reads[t].line := x;
-  reads[t].predicted := predict;
   reads[t].waiting := is_local(op) & !predict;
   reads[t].marked := false;
   reads[t].stale := STALE_FROM_LOOKUP & (queue_state(x) = STATE_A | (region_valid & cache[x] = STATE_A));
@@ -604,9 +588,10 @@ begin
     table.valid := true;
     table.tag := t;
     table.replayed := false;
+    table.replay_due := false;
     table.snoops_due := 0;
   elsif is_local(op) then
-    send_snoop(t, x, op = RD_OWN, false);
+    send_snoop(t, x, op = RD_OWN);
   else
     grants := grants + 1;
     requests[r].grant := grants;
@@ -688,32 +673,58 @@ ruleset p: Position do
   end;
 end;
 
-ruleset id: SnoopId do
-  rule "snoop leaves the slice"
-    snoop_count > 0 & snoop_credits > 0 & link[id].stage = LINK_FREE
-    & forall j: SnoopId do j < id -> link[j].stage != LINK_FREE end
-  ==>
-  var s: Snoop;
-  begin
-    s := snoop_out[0];
-    for i: 0..SNOOP_SLOTS-1 do
-      if i + 1 < snoop_count then
-        snoop_out[i] := snoop_out[i + 1];
-      end;
+procedure to_link(s: Snoop);
+var id: SnoopId;
+begin
+  for j: SnoopId do
+    if link[j].stage = LINK_FREE then
+      id := j;
     end;
-    snoop_count := snoop_count - 1;
-    undefine snoop_out[snoop_count];
-
-    if REPLAY_ON_SNOOP & !s.replay & table_holds(s.line) then
-      if !table.replayed then
-        send_replay();
-      end;
-    end;
-
-    link[id].stage := LINK_AT_OTHER;
-    link[id].snoop := s;
-    snoop_credits := snoop_credits - 1;
   end;
+  link[id].stage := LINK_AT_OTHER;
+  link[id].snoop := s;
+  snoop_credits := snoop_credits - 1;
+end;
+
+function link_free(): boolean;
+begin
+  return snoop_credits > 0 & exists j: SnoopId do link[j].stage = LINK_FREE end;
+end;
+
+rule "snoop leaves the slice"
+  snoop_count > 0 & link_free()
+==>
+var s: Snoop;
+begin
+  s := snoop_out[0];
+  for i: 0..SNOOP_SLOTS-1 do
+    if i + 1 < snoop_count then
+      snoop_out[i] := snoop_out[i + 1];
+    end;
+  end;
+  snoop_count := snoop_count - 1;
+  undefine snoop_out[snoop_count];
+
+  if REPLAY_ON_SNOOP & table_holds(s.line) then
+    if !table.replayed then
+      send_replay();
+    end;
+  end;
+  to_link(s);
+end;
+
+rule "replay leaves the slice"
+  table.valid & table.replay_due & link_free()
+==>
+var s: Snoop;
+begin
+  s.tag := table.tag;
+  s.line := reads[table.tag].line;
+  s.invalidating := requests[reads[table.tag].request].opcode = RD_OWN;
+  s.replay := true;
+  s.generation := table.generation;
+  table.replay_due := false;
+  to_link(s);
 end;
 
 function response_tag(id: SnoopId): Tag;
@@ -798,7 +809,7 @@ ruleset id: SnoopId do
       update(x, final_state(res));
     end;
 
-    -- forwarded data reaches DRAM
+    -- forward marks other reads
     if MARK_ON_FORWARD & is_forward(res) then
       for u: Tag do
         if u != t & reads[u].busy then
@@ -904,12 +915,6 @@ begin
   end;
   if reads[t].request != returns[t][k].request then
     return true;
-  end;
-  if table.valid then
-    if table.tag = t & !table.replayed & !reads[t].completed
-       & returns[t][k].bits != STATE_I & snoop_count = SNOOP_SLOTS then
-      return false;
-    end;
   end;
   if reads[t].bits_due = 1 & read_count = READ_SLOTS then
     if reads[t].reissue = REISSUE_WAITING then
@@ -1022,7 +1027,7 @@ ruleset id: SnoopId; res: Result do
   begin
     x := link[id].snoop.line;
     if other[x].copy = OTHER_M then
-      -- the link controller writes forwarded dirty data to DRAM before the response
+      -- Forwarded dirty data reaches DRAM before the response.
       memory[x] := other[x].version;
     end;
     if res = NO_COPY | res = FORWARDED then

@@ -1,15 +1,13 @@
--- Cycle model of the Campion-DCP slice pipeline with its tables, DRAM channel and the other socket.
-
 const
   -- SIZE
   LOCAL_REQUESTS: 2;
   REMOTE_REQUESTS: 1;
-  FOREIGN_FILLS: 1;
-  TAG_COUNT: 3;                 -- one kept for remote reads
+  OTHER_FILLS: 1;               -- fills of another region or of the other line of the region
+  TAG_COUNT: 3;                 -- the last free one is kept for the other socket
   SNOOP_ID_COUNT: 1;
   LOCAL_SLOTS: 2;               -- slice input FIFO for requests of this socket
   REMOTE_SLOTS: 1;              -- slice input FIFO for requests of the other socket
-  DIR_SLOTS: TAG_COUNT + FOREIGN_FILLS;   -- dir_ is never refused
+  DIR_SLOTS: 2;
   RESPONSE_SLOTS: 1;
   READ_SLOTS: 1;
   SNOOP_SLOTS: 1;
@@ -17,9 +15,10 @@ const
   QUEUE_ENTRIES: 1;
 
   -- PIPELINE
-  BYPASS: true;
-  RESERVE_IN_FLIGHT: true;
-  RESPONSES_FIRST: true;
+  BYPASS: true;                 -- D takes the newest set from W or the entry buffer
+  RESERVE_IN_FLIGHT: true;      -- I counts the slots held by operations in R, M and D
+  RESPONSES_FIRST: true;        -- a local request waits while bits or a response wait
+  REPLAY_FROM_TABLE: true;      -- replays leave from the table, with no slot reserved at I
 
   REQUESTS: LOCAL_REQUESTS + REMOTE_REQUESTS;
 
@@ -36,7 +35,7 @@ type
   Result: enum {NO_COPY, CLEAN_KEPT, FORWARDED, FORWARDED_KEPT};
   Outcome: enum {RELEASED, SNOOP_DATA, NO_DATA};
   Copy: enum {OTHER_I, OTHER_S, OTHER_M};
-  OpKind: enum {OP_LOOKUP, OP_BITS, OP_RESPONSE, OP_FOREIGN};
+  OpKind: enum {OP_LOOKUP, OP_BITS, OP_RESPONSE, OP_NEIGHBOUR, OP_FOREIGN};
   Resource: enum {RES_READ, RES_SNOOP, RES_COMPLETION, RES_QUEUE};
 
   RequestState: record
@@ -65,6 +64,7 @@ type
     tag: Tag;
     generation: boolean;
     replayed: boolean;
+    replay_due: boolean;        -- replay waiting for the snoop port
     snoops_due: 0..1;
   end;
 
@@ -79,6 +79,7 @@ type
     valid: boolean;
     region: Region;
     state: DirState;
+    neighbour: DirState;        -- the other line of the region
   end;
 
   Op: record
@@ -90,11 +91,11 @@ type
     owner: Request;             -- bits: request whose read returned them
     snoop: Snoop;               -- response
     result: Result;
-    entry: Entry;               -- set contents when issued
+    entry: Entry;               -- set as read at issue, kept only without the bypass
   end;
 
   DirInput: record
-    foreign: boolean;
+    kind: enum {DIR_READ, DIR_NEIGHBOUR, DIR_FOREIGN};
     tag: Tag;
     bits: DirState;
     owner: Request;
@@ -139,7 +140,7 @@ type
 var
   -- REQUESTERS
   requests: array[Request] of RequestState;
-  foreign_left: 0..FOREIGN_FILLS;
+  fills_left: 0..OTHER_FILLS;
 
   -- SLICE INPUTS
   local_in: array[0..LOCAL_SLOTS-1] of Request;
@@ -192,7 +193,7 @@ var
   newest: Version;
   grants: Grant;
   expected: DirState;           -- state the line must have while its region stays cached
-  intent: enum {INTENT_UPDATE, INTENT_FILL, INTENT_FOREIGN};
+  intent: enum {INTENT_UPDATE, INTENT_FILL, INTENT_NEIGHBOUR, INTENT_FOREIGN};
   intent_state: DirState;
 
 -- HELPERS
@@ -241,6 +242,9 @@ begin
       return (res = RES_SNOOP) ? 0 : 1;
     end;
   case OP_BITS:
+    if res = RES_SNOOP & REPLAY_FROM_TABLE then
+      return 0;
+    end;
     return (res = RES_QUEUE) ? 0 : 1;
   case OP_RESPONSE:
     return (res = RES_SNOOP) ? 0 : 1;
@@ -333,15 +337,20 @@ var op: Op;
 begin
   undefine op;
   op.valid := true;
-  if dir_in[0].foreign then
+  if dir_in[0].kind = DIR_FOREIGN then
     op.kind := OP_FOREIGN;
+  elsif dir_in[0].kind = DIR_NEIGHBOUR then
+    op.kind := OP_NEIGHBOUR;
+    op.bits := dir_in[0].bits;
   else
     op.kind := OP_BITS;
     op.tag := dir_in[0].tag;
     op.bits := dir_in[0].bits;
     op.owner := dir_in[0].owner;
   end;
-  op.entry := entry_buffer;
+  if !BYPASS then
+    op.entry := entry_buffer;
+  end;
   return op;
 end;
 
@@ -353,7 +362,9 @@ begin
   op.kind := OP_RESPONSE;
   op.snoop := response_in[0].snoop;
   op.result := response_in[0].result;
-  op.entry := entry_buffer;
+  if !BYPASS then
+    op.entry := entry_buffer;
+  end;
   return op;
 end;
 
@@ -364,7 +375,9 @@ begin
   op.valid := true;
   op.kind := OP_LOOKUP;
   op.request := r;
-  op.entry := sram;
+  if !BYPASS then
+    op.entry := sram;
+  end;
   return op;
 end;
 
@@ -445,7 +458,7 @@ begin
     changed.state := s;
     write_cache(changed);
   end;
-  -- one line, so the queue either merges into its entry or takes a free one
+  -- With one line the queue merges into its entry or takes the free one.
   if queue_count = 0 then
     queue_count := 1;
   end;
@@ -470,6 +483,26 @@ begin
     changed.valid := true;
     changed.region := 0;
     changed.state := bits;
+    changed.neighbour := STATE_UNKNOWN;
+    write_cache(changed);
+  end;
+end;
+
+procedure decide_neighbour(e: Entry; bits: DirState);
+var changed: Entry;
+begin
+  intent := INTENT_NEIGHBOUR;
+  if e.valid & e.region = 0 then
+    if e.neighbour = STATE_UNKNOWN then
+      changed := e;
+      changed.neighbour := bits;
+      write_cache(changed);
+    end;
+  else
+    changed.valid := true;
+    changed.region := 0;
+    changed.state := STATE_UNKNOWN;
+    changed.neighbour := bits;
     write_cache(changed);
   end;
 end;
@@ -485,7 +518,11 @@ end;
 
 procedure send_replay();
 begin
-  push_snoop(table.tag, requests[reads[table.tag].request].opcode = RD_OWN, true);
+  if REPLAY_FROM_TABLE then
+    table.replay_due := true;
+  else
+    push_snoop(table.tag, requests[reads[table.tag].request].opcode = RD_OWN, true);
+  end;
   table.replayed := true;
   table.snoops_due := 1;
 end;
@@ -518,9 +555,7 @@ begin
       end;
     end;
     if table.valid then
-      if table.replayed then
-        reads[table.tag].superseded := true;
-      end;
+      reads[table.tag].superseded := true;
     end;
   end;
 
@@ -551,6 +586,7 @@ begin
     table.valid := true;
     table.tag := t;
     table.replayed := false;
+    table.replay_due := false;
     table.snoops_due := 0;
   elsif is_local(opcode) then
     push_snoop(t, opcode = RD_OWN, false);
@@ -661,11 +697,12 @@ begin
     changed.valid := true;
     changed.region := 1;
     changed.state := STATE_UNKNOWN;
+    changed.neighbour := STATE_UNKNOWN;
     write_cache(changed);
   end;
 end;
 
--- the checker applies what D did to the newest set contents, whatever D itself saw
+-- The checker applies the change made in D to the newest set, whatever D itself read.
 procedure track(e: Entry);
 begin
   if isundefined(intent) then
@@ -681,6 +718,10 @@ begin
       expected := intent_state;
     elsif e.state = STATE_UNKNOWN then
       expected := intent_state;
+    end;
+  case INTENT_NEIGHBOUR:
+    if !(e.valid & e.region = 0) then
+      expected := STATE_UNKNOWN;
     end;
   else
     undefine expected;
@@ -756,6 +797,7 @@ begin
       table.generation := !table.generation;
       undefine table.tag;
       undefine table.replayed;
+      undefine table.replay_due;
       undefine table.snoops_due;
     end;
   end;
@@ -848,7 +890,7 @@ begin
   undefine queue[queue_count];
 end;
 
-procedure accept_snoop();
+procedure accept_snoop(replay: boolean);
 var id: SnoopId;
 begin
   for j: SnoopId do
@@ -857,6 +899,14 @@ begin
     end;
   end;
   link[id].busy := true;
+  if replay then
+    link[id].snoop.tag := table.tag;
+    link[id].snoop.invalidating := requests[reads[table.tag].request].opcode = RD_OWN;
+    link[id].snoop.replay := true;
+    link[id].snoop.generation := table.generation;
+    table.replay_due := false;
+    return;
+  end;
   link[id].snoop := snoop_out[0];
   for i: 0..SNOOP_SLOTS-1 do
     if i + 1 < snoop_count then
@@ -874,10 +924,13 @@ end;
 
 -- CLOCK
 
-ruleset rd_ready: boolean; dw_ready: boolean; cpl_ready: boolean; snp_ready: boolean do
+ruleset rd_ready: boolean; dw_ready: boolean; cpl_ready: boolean; snp_ready: boolean;
+        snp_replay: boolean do
   rule "clock"
     (rd_ready -> read_count > 0) & (dw_ready -> queue_count > 0)
-    & (cpl_ready -> completion_count > 0) & (snp_ready -> (snoop_count > 0 & link_free()))
+    & (cpl_ready -> completion_count > 0) & (snp_ready -> link_free())
+    & (snp_ready & !snp_replay -> snoop_count > 0)
+    & (snp_replay -> (snp_ready & table.valid & table.replay_due))
   ==>
   var issue: Op;
       from: enum {FROM_NONE, FROM_DIR, FROM_RESPONSE, FROM_REMOTE, FROM_LOCAL};
@@ -929,7 +982,7 @@ ruleset rd_ready: boolean; dw_ready: boolean; cpl_ready: boolean; snp_ready: boo
       accept_completion();
     end;
     if snp_ready then
-      accept_snoop();
+      accept_snoop(snp_replay);
     end;
 
     -- W
@@ -954,6 +1007,8 @@ ruleset rd_ready: boolean; dw_ready: boolean; cpl_ready: boolean; snp_ready: boo
         decide_bits(stage_d, newest_entry);
       case OP_RESPONSE:
         decide_response(stage_d, newest_entry);
+      case OP_NEIGHBOUR:
+        decide_neighbour(newest_entry, stage_d.bits);
       else
         decide_foreign(newest_entry);
       end;
@@ -966,7 +1021,7 @@ ruleset rd_ready: boolean; dw_ready: boolean; cpl_ready: boolean; snp_ready: boo
     stage_m := stage_r;
     stage_r := issue;
     if from = FROM_LOCAL | from = FROM_REMOTE then
-      -- the tag is taken at issue so that the pool counts operations in flight
+      -- The tag is taken at issue, so the pool counts operations in flight.
       if requests[issue.request].opcode != RMT_WRITEBACK then
         t := first_free_tag();
         undefine reads[t];
@@ -1077,13 +1132,24 @@ begin
   undefine other_grant;
 end;
 
-rule "another region returns bits"
-  foreign_left > 0 & dir_count < DIR_SLOTS
+rule "the other line of the region returns bits"
+  fills_left > 0 & dir_count < DIR_SLOTS
 ==>
 begin
-  foreign_left := foreign_left - 1;
+  fills_left := fills_left - 1;
   undefine dir_in[dir_count];
-  dir_in[dir_count].foreign := true;
+  dir_in[dir_count].kind := DIR_NEIGHBOUR;
+  dir_in[dir_count].bits := STATE_I;
+  dir_count := dir_count + 1;
+end;
+
+rule "another region returns bits"
+  fills_left > 0 & dir_count < DIR_SLOTS
+==>
+begin
+  fills_left := fills_left - 1;
+  undefine dir_in[dir_count];
+  dir_in[dir_count].kind := DIR_FOREIGN;
   dir_count := dir_count + 1;
 end;
 
@@ -1101,7 +1167,7 @@ ruleset t: Tag do
       held[t].version := returns[t].version;
       held[t].request := returns[t].request;
     end;
-    dir_in[dir_count].foreign := false;
+    dir_in[dir_count].kind := DIR_READ;
     dir_in[dir_count].tag := t;
     dir_in[dir_count].bits := returns[t].bits;
     dir_in[dir_count].owner := returns[t].request;
@@ -1168,7 +1234,7 @@ begin
     undefine requests[r];
     requests[r].phase := IDLE;
   end;
-  foreign_left := FOREIGN_FILLS;
+  fills_left := OTHER_FILLS;
 
   undefine local_in;
   local_count := 0;
@@ -1217,6 +1283,7 @@ begin
   if start_cached then
     sram.region := 0;
     sram.state := dram_dir;
+    sram.neighbour := STATE_UNKNOWN;
     expected := dram_dir;
   else
     undefine expected;
@@ -1290,8 +1357,8 @@ cover "read issued again"
 cover "operations in R, M and D"
   stage_r.valid & stage_m.valid & stage_d.valid;
 
-cover "operation in D read its set before the last write"
-  stage_d.valid & stage_d.entry != (write_valid ? write_entry : sram);
+cover "operation in D behind a write to its set"
+  stage_d.valid & write_valid;
 
 cover "issue stalled behind a write"
   write_valid & local_count > 0 & dir_count = 0 & response_count = 0 & !stage_r.valid;
