@@ -8,14 +8,15 @@ TOP_RTL ?= rtl/dcp_pkg.sv $(filter-out rtl/dcp_pkg.sv,$(sort $(wildcard rtl/*.sv
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 TOP_TCL := flow/dcp_top/checks.tcl flow/dcp_top/libraries.tcl
 
-# Views are written from the latest slice stage that exists, or from the one
-# that SLICE_VIEW_STAGE names, with SLICE_VIEW_SPEF once the slice is
-# extracted. The top stages read the views that stand and write them only when
-# they are missing, so a slice run in progress never starts a top rerun.
+# Views are written from the latest slice stage before its clock tree, since
+# the top is placed with an ideal clock too. From the top's own clock tree on,
+# SLICE_VIEW_STAGE names the routed slice and SLICE_VIEW_SPEF its parasitics.
+# The top stages read the views that stand and write them only when they are
+# missing, so a slice run in progress never starts a top rerun.
 SLICE_BUILD ?= build/dcp_slice
 SLICE_SDC ?= constraints/dcp_slice.func.sdc
 SLICE_VIEWS ?= $(SLICE_BUILD)/views
-SLICE_VIEW_STAGE ?= $(lastword $(foreach stage,floorplan global_place place cts route final,$(if $(wildcard $(SLICE_BUILD)/$(stage).odb),$(stage))))
+SLICE_VIEW_STAGE ?= $(lastword $(foreach stage,floorplan global_place place,$(if $(wildcard $(SLICE_BUILD)/$(stage).odb),$(stage))))
 SLICE_VIEW_ODB ?= $(SLICE_BUILD)/$(SLICE_VIEW_STAGE).odb
 SLICE_VIEW_SPEF ?=
 SLICE_VIEW_FILES := $(addprefix $(SLICE_VIEWS)/dcp_slice.,lef slow.lib fast.lib typical.lib)
@@ -89,17 +90,34 @@ $(TOP_BUILD)/pdn.hash: $(TOP_BUILD)/floorplan.hash top-force
 	$(call top_stamp,cat $<; sha256sum flow/dcp_top/pdn.tcl)
 
 $(TOP_BUILD)/place.hash: $(TOP_BUILD)/pdn.hash top-force
-	$(call top_stamp,cat $<; sha256sum flow/dcp_top/place.tcl $(TOP_SDC))
+	$(call top_stamp,cat $<; sha256sum flow/dcp_top/place.tcl flow/dcp_top/place_report.tcl $(TOP_SDC))
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.hash $(TOP_BUILD)/synth/dcp_top.synth.v
 $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/pdn.hash $(TOP_BUILD)/floorplan.odb
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.hash $(TOP_BUILD)/pdn.odb
 
-$(addprefix $(TOP_BUILD)/,floorplan.odb pdn.odb place.odb): $(TOP_BUILD)/%.odb:
+# A stage's log is kept under logs/, and its last lines are shown when it fails.
+define top_openroad
+	@echo "openroad $(1) -> $(TOP_BUILD)/logs/$(basename $(notdir $(1))).log"
+	@start=$$(date +%s); \
+	$(TOP_OPENROAD) $(1) > $(TOP_BUILD)/logs/$(basename $(notdir $(1))).log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/logs/$(basename $(notdir $(1))).log; rm -f $@; exit 1; }; \
+	echo "$(basename $(notdir $(1))): $$(( $$(date +%s) - start )) s" >> $(TOP_BUILD)/logs/$(basename $(notdir $(1))).log
+	@grep -h "^\(floorplan\|check_[a-z_]*\|read_sdc_strict\|place\|place_report\|pdn\):" \
+	  $(TOP_BUILD)/logs/$(basename $(notdir $(1))).log || true
+endef
+
+$(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/%.odb:
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	rm -f $@
-	$(TOP_OPENROAD) flow/dcp_top/$*.tcl > $(TOP_BUILD)/logs/$*.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/$*.log; exit 1; }
-	@grep -h "^\(floorplan\|check_[a-z_]*\|place\|pdn\):" $(TOP_BUILD)/logs/$*.log || true
+	$(call top_openroad,flow/dcp_top/$*.tcl)
+
+# The placement is judged in a fresh session. If that fails, the database goes.
+$(TOP_BUILD)/place.odb:
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	rm -f $@
+	$(call top_openroad,flow/dcp_top/place.tcl)
+	$(call top_openroad,flow/dcp_top/place_report.tcl)
 
 .PHONY: top-floorplan top-pdn top-place
 top-floorplan: $(TOP_BUILD)/floorplan.odb

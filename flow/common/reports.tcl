@@ -12,23 +12,25 @@ proc report_corners {when} {
     puts [format "timing %s, %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
       $when $corner {*}$figures]
   }
-  puts [format "timing %s: %d slew, %d capacitance, %d fanout violations" $when \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+  puts [format "timing %s: %d slew and %d capacitance violations" $when \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
 # CLOCK ARRIVALS
-# Late arrivals come from the slow corner and early ones from the fast corner.
+# Rising-edge arrivals, late ones from the slow corner and early ones from
+# the fast corner.
 proc report_clock_tree {when file} {
+  sta::worst_slack_cmd max
   set pins [all_registers -clock_pins]
   lappend pins {*}[get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x64" *] -filter "name == clk"]
   set pins [lsort -unique $pins]
   set arrivals [dict create]
   foreach pin $pins {
-    set master [sta::sta_to_db_master [[$pin instance] cell]]
+    set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
     if {[string match ICG* [$master getName]]} continue
     set kind [expr {[$master isBlock] ? "sram" : "register"}]
     foreach side {max min} {
-      set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] $side]
+      set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $side]
       if {$path eq "NULL"} continue
       dict lappend arrivals $kind,$side [expr {1e12 * [$path arrival]}]
     }

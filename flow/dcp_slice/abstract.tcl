@@ -1,4 +1,3 @@
-# Run once per view: VIEW is lef, slow, fast or typical.
 set view $::env(VIEW)
 set views_dir $::env(VIEWS_DIR)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7

@@ -3,6 +3,7 @@ source $flow_dir/common/corners.tcl
 source $flow_dir/common/checks.tcl
 source $flow_dir/common/reports.tcl
 source $flow_dir/dcp_slice/settings.tcl
+source $flow_dir/dcp_slice/scan.tcl
 
 read_db $::env(SLICE_BUILD)/place.odb
 read_checked_sdc $::env(SLICE_SDC)
@@ -40,6 +41,20 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
   -repair_clock_nets
+
+# CLOCK PORT
+# The roots of the tree stand at the centre of their sinks, far from the
+# pin, and the BUFx4 that drives the port cannot carry that wire within the
+# clock transition limit. A buffer just inside the pin takes the wire. It is
+# common to every sink, so the balance of the tree is unchanged.
+set port [[$block findBTerm clk] getBBox]
+set port_x [expr {([$port xMin] + [$port xMax]) / 2.0 / $dbu}]
+set port_y [expr {[$port yMin] / double($dbu) - 2.0}]
+insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net clk -buffer_name clkbuf_port -net_name clk_root \
+  -location [list $port_x $port_y]
+foreach iterm [[$block findNet clk] getITerms] {
+  [[[$iterm getInst] findITerm Y] getNet] setSigType CLOCK
+}
 
 # SRAM LEAVES
 # Each SRAM gets its own copy of the nearest ungated leaf buffer, driven from
@@ -103,9 +118,10 @@ foreach pin $sram_clocks {
   puts [format "clock: [$inst getName]/clk beside a copy of [$nearest getName], %.1f um from it" [expr {$best / double($dbu)}]]
 }
 global_connect
+
+# SCAN CHAINS
+scan_restitch $scan_chains
 detailed_placement
-estimate_parasitics -placement
-report_clock_tree "after the tree" $reports/cts_clock.rpt
 
 # TIMING AFTER THE TREE
 # The SDC is read again with the tree built, so the clock is propagated and
@@ -114,13 +130,17 @@ set ::clock_tree_built 1
 read_checked_sdc $::env(SLICE_SDC)
 estimate_parasitics -placement
 report_corners "after the tree"
+report_clock_tree "after the tree" $reports/cts_clock.rpt
 
 # REPAIR
-# Setup and hold are repaired at both corners. The hold margin covers the
-# few ps by which the block's registers read worse in the top's flat timing.
+# Setup and hold are repaired at both corners. The 10 ps hold margin covers
+# the few ps by which the block's registers read worse in the top's flat
+# timing, and the setup margin the gap between estimated and extracted
+# wires. Slews keep 10% in hand, because timing repair pushes a few of them
+# just over the limit afterwards.
 set setup_margin 10
 set hold_margin 10
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement

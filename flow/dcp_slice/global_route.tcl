@@ -14,12 +14,10 @@ set reports $::env(SLICE_BUILD)/reports
 file mkdir $reports
 
 # GLOBAL ROUTE
-# M2 carries the pin access of every cell and the M1/M2 rails, so it gets
-# the largest reduction. M5 also holds the supply straps at 5.4 um pitch.
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4 0.25
-set_global_routing_layer_adjustment M5 0.25
+# Every layer keeps the platform's 25% in reserve. With half of M2 held back
+# the router found too few horizontal tracks over the read table, where the
+# clock gates' subtrees meet, and detoured short nets by up to 80 um.
+set_global_routing_layer_adjustment M2-M5 0.25
 pin_access
 if {[catch {global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose} message]} {
   write_db $::env(SLICE_BUILD)/global_route_failed.odb
@@ -30,10 +28,15 @@ estimate_parasitics -global_routing
 report_corners "after global route"
 
 # REPAIR
-# Each repair moves cells, so the nets that moved are routed again.
+# Each repair moves cells, so the nets that moved are routed again. The
+# scan controls are left free for repair_design, as in placement, so that
+# the test_mode and scan_en trees are held to the slew limit too. Slews are
+# repaired once more at the end, because rerouted nets can come back longer.
 set setup_margin 10
 set hold_margin 10
-repair_design
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
@@ -44,6 +47,14 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_slew.rpt
 check_placement -verbose
 global_connect
 

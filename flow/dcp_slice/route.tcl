@@ -12,9 +12,9 @@ set reports $::env(SLICE_BUILD)/reports
 file mkdir $reports
 
 # DETAILED ROUTE
-# M1 serves only for pin access, and nothing is routed above M5.
-detailed_route -bottom_routing_layer M1 -top_routing_layer M5 \
-  -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log \
+# The slice owns M1 to M5 only, so the router may not reach M6 even for
+# pin access.
+detailed_route -top_routing_layer M5 -output_drc $reports/route_drc.rpt \
   -drc_report_iter_step 10 -verbose 1
 
 set violations 0

@@ -140,3 +140,124 @@ proc scan_stitch {chains} {
     incr chain
   }
 }
+
+# RESTITCHING AFTER THE TREE
+# Registers on one clock leaf are clocked within a few ps of each other,
+# while neighbours on different leaves can be 50 ps apart at the fast
+# corner. Each chain keeps its registers and ports, but is walked leaf by
+# leaf, so that only the hops between leaves need hold buffers.
+proc scan_chain_members {chain} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set members {}
+  while {1} {
+    set pending [list $net]
+    set next {}
+    while {[llength $pending]} {
+      set pending [lassign $pending current]
+      foreach iterm [$current getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} { lappend pending $output }
+        } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+          lappend next $iterm
+        }
+      }
+    }
+    if {[llength $next] == 0} break
+    if {[llength $next] > 1} {
+      utl::error FLW 915 "chain $chain branches after [llength $members] registers"
+    }
+    set flop [[lindex $next 0] getInst]
+    lappend members $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+  return $members
+}
+
+proc scan_restitch {chains} {
+  set block [ord::get_db_block]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set members [scan_chain_members $chain]
+    set head [[[lindex $members 0] findITerm SI] getNet]
+
+    # tail: the pin that the last register drives towards scan_out
+    set tail [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set driver [$tail getFirstOutput]
+    set tail_pin [$block findBTerm "scan_out\[$chain\]"]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set tail_pin [[$driver getInst] findITerm A]
+    }
+
+    # leaves, ordered like registers in scan_order
+    set leaves [dict create]
+    foreach flop $members {
+      dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+    set centres {}
+    dict for {leaf flops} $leaves {
+      set x 0
+      set y 0
+      foreach flop $flops {
+        set box [$flop getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      lappend centres [list $leaf [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]]
+    }
+
+    # within a leaf, nearest neighbour from where the last leaf ended
+    set box [[lindex $members 0] getBBox]
+    set at [list [$box xMin] [$box yMin]]
+    set order {}
+    foreach leaf [scan_order $centres] {
+      set left [dict get $leaves $leaf]
+      while {[llength $left]} {
+        set best 0
+        set nearest 1e18
+        for {set i 0} {$i < [llength $left]} {incr i} {
+          lassign [[lindex $left $i] getLocation] x y
+          set distance [expr {abs($x - [lindex $at 0]) + abs($y - [lindex $at 1])}]
+          if {$distance < $nearest} {
+            set nearest $distance
+            set best $i
+          }
+        }
+        set flop [lindex $left $best]
+        set left [lreplace $left $best $best]
+        lappend order $flop
+        set at [$flop getLocation]
+      }
+    }
+
+    foreach flop $members { [$flop findITerm SI] disconnect }
+    $tail_pin disconnect
+    set previous $head
+    foreach flop $order {
+      [$flop findITerm SI] connect $previous
+      set previous [[$flop findITerm QN] getNet]
+    }
+    $tail_pin connect $previous
+    puts "scan_restitch: chain $chain of [llength $order] registers over [dict size $leaves] clock leaves"
+  }
+
+  # Buffers that fed only the old links are left without loads.
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL" || [llength [$output getBTerms]]} continue
+      if {[llength [$output getITerms]] > 1} continue
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+      set again 1
+    }
+  }
+  puts "scan_restitch: $removed buffers without loads removed"
+}

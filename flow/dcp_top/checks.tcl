@@ -91,3 +91,27 @@ proc check_supplies {block} {
   if {[llength $faults] > 0} { error "check_supplies: [llength $faults] faults" }
   puts "check_supplies: VDD and VSS pass check_power_grid, every supply pin connected"
 }
+
+# OpenSTA only warns when an SDC name matches nothing, so the warning is
+# caught and made fatal.
+proc read_sdc_strict {sdc} {
+  utl::teeStringBegin
+  set failed [catch {read_sdc $sdc} message]
+  set log [utl::teeStringEnd]
+  if {$failed} { error "read_sdc_strict: $sdc: $message" }
+  set unmatched [regexp -all -inline -line {^.*STA-\d+.*not found.*$} $log]
+  if {[llength $unmatched] > 0} {
+    error "read_sdc_strict: [llength $unmatched] names in $sdc match nothing:\n[join $unmatched \n]"
+  }
+  puts "read_sdc_strict: every name in [file tail $sdc] matches"
+}
+
+# Asynchronous inputs carry a set_max_delay rather than an input delay, so
+# check_setup runs without -no_input_delay.
+proc check_constrained {} {
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+  set log [string trim [utl::teeStringEnd]]
+  if {$log ne ""} { error "check_constrained: check_setup is not clean:\n$log" }
+  puts "check_constrained: no unconstrained endpoint, unclocked register or loop"
+}

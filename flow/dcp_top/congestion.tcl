@@ -8,8 +8,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # A look ahead from the placed database, which is not saved. It gives the
 # overflow by layer and the timing on the layers that the router chose. Ten
 # rounds of overflow repair are enough to show where the overflow stays.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+source $::env(PROJECT_ROOT)/flow/dcp_top/routing.tcl
 global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build/reports/congestion.rpt -verbose
 
 estimate_parasitics -global_routing

@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
     set indices [lsort -unique $indices]
     if {[llength $indices] != 1} { error "[$inst getName] reaches channel ports of '$indices'" }
     dict set slices $indices $inst
-  } elseif {[string match fakeregfile_128x64 $master]} {
+  } elseif {$master eq "fakeregfile_128x64"} {
     lappend regfiles $inst
   }
 }
@@ -141,6 +141,44 @@ foreach index {0 1} {
   place_macro -macro_name [[lindex $regfiles $index] getName] \
     -location [list [um $regfile_x] [um $regfile_y($index)]] -orientation R0 -exact
 }
+
+# LINK PORT REGISTERS
+# The link ports stand about 370 um from the tracker. Their registers are
+# fenced into the west band, so that the 610 ps port budget covers only the
+# band and the long wire falls inside a register-to-register cycle. A register
+# counts when a link input reaches it, or when every path from it ends at a
+# link output, which leaves out the reset synchronizer that gates the valids.
+set link_registers {}
+foreach port [get_ports link_*] {
+  if {[get_property $port direction] eq "input"} {
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      lappend link_registers [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    }
+    continue
+  }
+  foreach pin [get_fanin -to $port -startpoints_only -flat] {
+    if {[get_cells -quiet -of_objects $pin] eq ""} { continue }
+    set cell [get_cells -of_objects $pin]
+    set only_link 1
+    foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+      foreach endpoint [get_fanout -from $output -endpoints_only -flat] {
+        if {![string match link_* [get_name $endpoint]]} { set only_link 0 }
+      }
+    }
+    if {$only_link} { lappend link_registers [sta::sta_to_db_inst $cell] }
+  }
+}
+set link_registers [lsort -unique $link_registers]
+set west_region [odb::dbRegion_create $block link_registers]
+# The fence takes only the western half of the band. The legalizer keeps
+# other cells out of a fence, and the port buffers and repeaters of the link
+# need the eastern half.
+set fence_x1 [expr {$core_x0 + [snap_down [expr {($slice_x(0) - $halo - $core_x0) / 2}] $site_width]}]
+odb::dbBox_create $west_region $core_x0 $core_y0 $fence_x1 $core_y1
+$west_region setRegionType INCLUSIVE
+set west_group [odb::dbGroup_create $west_region link_registers]
+foreach inst $link_registers { $west_group addInst $inst }
+puts "floorplan: [llength $link_registers] link port registers fenced into the west band"
 
 # ROWS AND TAPS
 cut_rows -halo_width_x [um $halo] -halo_width_y [um $halo]
