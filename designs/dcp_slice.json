@@ -61,10 +61,20 @@
    "tb/dcp_tb.sv"
   ],
   "inc": [],
-  "seconds": 4,
+  "seconds": 20,
   "instance": "dut.u_slice0",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=latency",
+   "+test=dirwrite",
+   "+test=reset_ctrl",
+   "+test=reset_fabric",
+   "+test=conflicts",
+   "+test=backpressure",
+   "+test=region16",
+   "+test=ecc",
+   "+test=stale",
+   "+test=late_response"
   ],
   "timescale": "1ns/1ps"
  },

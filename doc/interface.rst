@@ -78,9 +78,11 @@ Clocks and resets
 ``rst_n`` resets the controller domain: slices, distributor, snoop tracker,
 completion arbiter and counters. The mesh stop, the channel schedulers and the
 link controller share it and are reset with the block. Everything in flight is
-discarded and credits restart at their reset counts. While ``rst_n`` is low and
-for two ``clk`` cycles after it rises, every ready output is 0, every valid
-output is 0, every credit output is 0 and every valid input is ignored. After
+discarded and credits restart at their reset counts. From the first rising
+edge of ``clk`` after ``rst_n`` falls until two ``clk`` cycles after it rises,
+every ready output is 0, every valid output is 0, every credit output is 0 and
+every valid input is ignored. The resets are synchronous inside the block, so
+outputs change at that first edge, not at the fall itself. After
 that each slice writes all 256 sets of its directory cache invalid, which takes
 256 cycles. Requests are taken into the four-entry slice input queues during
 this walk but are processed only after it. A request presented in the first

@@ -167,17 +167,17 @@ Results
    * - ``messages``
      - 2 + 2 requests, 3 tags
      - 5,303,367
-     - 39 s
+     - 34 s
      - pass
    * - ``messages_two_tags``
      - 2 + 2 requests, 2 tags, 1 snoop credit
      - 351,492
-     - 3 s
+     - 2 s
      - pass
    * - ``pipeline``
      - 2 + 1 requests, 3 tags
      - 21,371,207
-     - 180 s
+     - 183 s
      - pass
 
 A state is 348 bits in the message model and 417 bits in the pipeline model.
@@ -258,8 +258,9 @@ models or says nothing that they need.
 Counterexamples
 ---------------
 
-Each test case in tests/cases gives the events at the ports in the order
-that breaks the older rule, and what the block must do.
+Each variant has a test case, ``tests/cases/model_<variant>.txt``, that gives
+the events at the ports in the order that breaks the older rule, and what the
+block must do.
 
 .. list-table::
    :header-rows: 1
@@ -328,12 +329,11 @@ Narrower rules shown safe
 -------------------------
 
 - A request or snoop that meets a predicted read need not make it replay
-  (rule 2). The interface's wider rule passes too (``replay_on_meeting``),
-  but it makes a request of the other socket need a snoop slot, and so wait
-  on the link, which rule 7 must avoid. With the narrower rule an entry
-  replays only after its bits have returned, so it can never be freed with a
-  snoop out, and the generation bit is never needed. The models keep it and
-  treat a late response as an error.
+  (rule 2). The interface's wider rule passes too (``replay_on_meeting``), and
+  with replays sent from the table it needs no snoop slot, so it costs only
+  replays that the bits would not have asked for. With rule 5 no response can
+  arrive for a freed entry under either rule, so the generation bit is never
+  used. The models keep it and treat a late response as an error.
 - A writeback-queue entry need not block prediction of its line
   (``queue_not_blocking``), and a fill need not be dropped while the queue
   holds its line (``fill_over_queued_line``). Both only save a replay and keep
@@ -382,8 +382,9 @@ Limits
   model, one set and one way in the pipeline model. Cases that need more
   reads in flight than these sizes allow are not covered, except where a
   variant runs larger.
-- The pipeline model with two requests of the other socket did not finish in
-  300 s. It is not part of ``make model``.
+- The pipeline model with two requests of the other socket was stopped after
+  1,000 s and 112 million states, with no error found and the search not
+  finished (about 10 GB of memory). It is not part of ``make model``.
 - The models check safety and that every request completes. Throughput, hit
   latency and the port budget are measured by the testbench.
 - The RTL is not checked against the models. The test cases carry their

@@ -169,8 +169,11 @@ Tables of the slice, all in flops:
      - 256 x 3 bits
      - tree pseudo-LRU
    * - output queues
-     - 4 each
-     - read commands, snoops, completions
+     - 4, 4 and 8
+     - read commands, snoops, completions. The completion queue is deeper
+       because a completion waits for the arbiter and ``mesh_cpl_ready``,
+       which the workload showed holding issue below one request per cycle
+       with four places
 
 The conflict-table loop in D (compare with every valid entry, including the one
 allocated in the previous cycle, then allocate) closes in one cycle and is
@@ -302,8 +305,8 @@ doc/interface.rst, is larger:
      - 768
    * - entry buffer, 4 x (8 + 4 x 64)
      - 1,056
-   * - output queues, 4 x (42 + 109 + 78)
-     - 916
+   * - output queues, 4 x (42 + 109) + 8 x 78
+     - 1,228
    * - other control
      - about 200
    * - total

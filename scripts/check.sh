@@ -56,8 +56,8 @@ top_job=$!
 
 # LOCK AND FUNCTION
 run_check lock signoff lock
-run_check top_function taskset -c 12-14 signoff run signoff/dcp_top.toml --only lock,design,bench -j 3 --out "$logs/top_function"
-run_check slice_function taskset -c 12-14 signoff run signoff/dcp_slice.toml --only lock,design,bench -j 3 --out "$logs/slice_function"
+run_check top_function taskset -c 12-14 signoff run signoff/dcp_top.toml --only lock,design,bench,mutants -j 3 --out "$logs/top_function"
+run_check slice_function taskset -c 12-14 signoff run signoff/dcp_slice.toml --only lock,design,bench,mutants -j 3 --out "$logs/slice_function"
 
 wait "$slice_job" "$top_job"
 
