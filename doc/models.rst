@@ -323,7 +323,7 @@ block must do.
 
 ``entry_freed_early`` needs three reads of this socket, because a one-bit
 generation aliases only on the second reuse of an entry. It runs at that size
-in 238 s. ``replay_reserved`` needs two requests of the other socket.
+in 242 s. ``replay_reserved`` needs two requests of the other socket.
 
 Narrower rules shown safe
 -------------------------
