@@ -417,6 +417,16 @@ response credits after ``rst_n``, and the block returns one by a one-cycle
 pulse on ``link_rsp_credit`` each time it frees a response buffer entry.
 Responses are always taken and never wait for a request.
 
+The link controller of the other socket must keep two rules, which the
+protocol models show to be needed (doc/models.rst):
+
+- A snoop of a line on which its own ``RMT_RD_SHARED`` or ``RMT_RD_OWN`` is
+  open is held until that read's data has arrived, and is then answered from
+  the new state.
+- Dirty data is in DRAM before the request or response that reports it
+  arrives: written-back data before its ``RMT_WRITEBACK`` reaches
+  ``mesh_req_``, and forwarded data before its response reaches ``link_rsp_``.
+
 Protocol rules
 --------------
 
