@@ -55,6 +55,8 @@ module dcp_snoop_tracker
   logic [63:0]           store_read_high;
   logic                  response_in_valid;
   logic [RSP_W-1:0]      response_in_data;
+  logic                  response_near_valid;
+  logic [RSP_W-1:0]      response_near_data;
   logic [RSP_W-1:0]      response_entry [RESPONSE_DEPTH];
   logic [RESPONSE_DEPTH-1:0] response_live;
   logic                  response_in_live;
@@ -280,14 +282,28 @@ module dcp_snoop_tracker
     response_in_data <= link_rsp_data;
   end
 
+  // The port register sits in the west band, so a second register in the top core takes the
+  // response before the identifier lookup. Credits already count the response while it is here.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_near_valid <= 1'b0;
+    end else begin
+      response_near_valid <= response_in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    response_near_data <= response_in_data;
+  end
+
   // RESPONSE BUFFER
   // A response whose identifier is not in use is dropped and its credit returned. A late or repeated
   // response then never reaches a slice or frees an identifier twice. The check is made as the response
   // enters and kept as a flag, which the delivery of another response with that identifier clears. This
   // keeps the identifier lookup off the path to link_rsp_credit, a port register at the west edge.
-  assign response_push = response_in_valid && (response_count != 4'(RESPONSE_DEPTH));
-  assign response_in_live = !id_free[response_in_data[RSP_W-1:2]]
-                            && !(send && (stored_head_id == response_in_data[RSP_W-1:2]));
+  assign response_push = response_near_valid && (response_count != 4'(RESPONSE_DEPTH));
+  assign response_in_live = !id_free[response_near_data[RSP_W-1:2]]
+                            && !(send && (stored_head_id == response_near_data[RSP_W-1:2]));
   assign response_head = response_entry[response_read];
   assign response_head_id = response_head[RSP_W-1:2];
   assign response_head_live = response_live[response_read];
@@ -296,7 +312,7 @@ module dcp_snoop_tracker
 
   always_ff @(posedge clk) begin
     if (response_push) begin
-      response_entry[response_write] <= response_in_data;
+      response_entry[response_write] <= response_near_data;
     end
   end
 
