@@ -36,6 +36,42 @@ typical-only views are estimates. Overflow is the global router's total.
      - 0 (trial route)
      - not run
      - 47,963 cells, core 176.58 x 117.72 um, 49.8%
+   * - slice-synth-2
+     - ``dcp_slice``
+     - synthesis, final RTL of this landing, ``CT_ENTRIES = 16``
+     -
+     -
+     -
+     -
+     -
+     - 45,281 cells, 10,881 flops, 9,299 um2
+   * - slice-place-2
+     - ``dcp_slice``
+     - detailed placement, scan swapped and stitched
+     - +40.2
+     - 0
+     - +32.7
+     -
+     - not run
+     - 10,548 um2 of cells, 50%
+   * - slice-cts-1
+     - ``dcp_slice``
+     - clock tree, then setup and hold repair at SS and FF
+     - +13.6 (before repair -123.3)
+     - 0
+     - +30.6 SS, +8.0 FF
+     -
+     - not run
+     - 10,961 um2, 52%
+   * - slice-groute-1
+     - ``dcp_slice``
+     - global route and repair on routed parasitics
+     - +10.0 (before repair -26.3)
+     - 0
+     - +33.3 SS, +10.0 FF
+     - 0
+     - not run
+     - 10,975 um2, 52%, 414,351 um of wire
    * - top-place-1
      - ``dcp_top``
      - detailed placement
@@ -72,6 +108,24 @@ typical-only views are estimates. Overflow is the global router's total.
      - 28,905
      - not run
      - as above
+   * - top-place-7
+     - ``dcp_top``
+     - placement, scan nets and long buses repaired after legalization
+     - -106.5
+     - -769.4
+     -
+     - not run
+     - not run
+     - 3 slew violations left
+   * - top-place-9
+     - ``dcp_top``
+     - placement with the link port registers fenced in the west band
+     - -133.9
+     - -1,328.7
+     -
+     - not run
+     - not run
+     - link response register to identifier lookup, 575 ps of wire and 500 ps of logic
 
 Records:
 

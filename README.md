@@ -17,15 +17,40 @@ strip with the top level (`dcp_top`: request distributor, snoop tracker on two
 
 ![Placed dcp_slice](doc/pictures/dcp_slice_place.png)
 
-The placed slice after global and detailed placement (run `slice-place`,
-commit given below): the four SRAM ways stand in two columns at the west and
+The placed slice (run slice-place-2 in runs/, on the RTL of this landing): the
+four SRAM ways stand in two columns at the west and
 east core edges with their pin edges facing the logic, the top-facing pins are
 on the north edge and the channel pins on the south edge.
 
 Results
 -------
 
-FIGURES_TABLE
+Figures from the commit that carries this README unless a row says otherwise.
+Bench figures come from `make check` (the workload, latency and dirwrite runs at
+their default seeds). Placement and routing figures come from the runs named in
+the last column, recorded in runs/. Slack is at SS with 5% derates (10% on the
+SRAMs, whose views are typical only, so every timing figure is an estimate) and
+the specification's uncertainties.
+
+| target | specification | measured | run |
+| --- | --- | --- | --- |
+| throughput | at least 0.99 requests per cycle | 0.998 | bench workload |
+| hit latency | at most 7 cycles | 7 (the plan's spare cycle is used) | bench latency |
+| directory writes | one every 2 cycles per slice | 1.70 cycles | bench dirwrite |
+| slice setup at 1111 ps | WNS at least 0 | +10.0 ps after global route and repair, +13.6 ps after the clock tree | slice-groute-1 |
+| slice hold, A0 | 5 ps uncertainty, WNS at least 0 | +33.3 ps (SS), +10.0 ps (FF) after global route | slice-groute-1 |
+| top setup at 1111 ps | WNS at least 0 | -106.5 ps after placement, before the tracker fix | top-place-7 |
+| slice size | about 24,000 cells | 45,281 cells at synthesis (`CT_ENTRIES = 16`) | slice-synth-2 |
+| top size | about 15,000 cells | 25,090 cells at synthesis | top-place-1 |
+| slice outline | 1.5:1 at 52% | 178.2 x 118.8 um core, 1.500:1, 49.1% placed | CI slice flow |
+| top outline | about 7:1, channels at most 12 um | 864.2 x 133.4 um (6.48:1), channels 11.99 um | top-place-5 |
+| SLVT share | at most 32% per level | 8.5% of the slice's placed cells | slice-place-1 |
+| routing layers | slice M1 to M5, top to M7 | set in both flows; slice detailed routing running, top not routed | |
+| max transition | 125 ps signal, 75 ps clock | in the SDC of every mode; not yet measured after routing | |
+| port budgets | mesh 500, channel 445, link 610, AHB 835 ps | in the SDC; `signoff run --early` passes sdc and constrained at both levels | CI |
+| hold buffers | under 8% of cell area | not measured yet | |
+| static IR drop | 2.5% per rail (1.0% slice, 1.5% top) | not run | |
+| B0 (hold 10 ps, transition 95 ps) | ECO touching at most 5% of instances | not started | |
 
 Documents
 ---------
@@ -60,4 +85,33 @@ Only `SIGNOFF PASS` from `signoff run` is signed off. Open items stand in
 Status
 ------
 
-STATUS_TEXT
+Revision A0 is not signed off. No level has had a whole `signoff run` yet.
+What passes today, in CI: the lock, `design` and `bench` at both levels (eleven
+runs of the top's testbench, the slice tested where it stands), the slice's flow
+through global placement with its own checks (an unconstrained endpoint, a
+constraint that matches nothing, an illegal macro or an unconnected supply stop
+it), the floorplan and scan targets of the placed slice, and `signoff run
+--early` on the placed slice and on the top's netlist. `make model` passes both
+Murphi models. CI takes about 14 minutes.
+
+Open, each listed in `signoff/pending` where it is a miss:
+
+- Mutants do not run yet at either level: the bench fails on the RTL as Yosys
+  reads it (the workload run, from cycle 480), although it passes on the source
+  RTL from random starts. The suspected cause is a zero-delay race at the
+  slices' clock gates.
+- The slice is twice its planned size (45,281 cells against 24,000), mostly
+  flops: the read table that the fixes for stale data and tag reuse need, the
+  conflict table, the entry buffer and the pseudo-LRU state. The top is at
+  25,090 against 15,000. The locked planned sizes (48,000 and 30,000) are
+  twice the specification's.
+- The protocol models pass only with rules that the RTL does not have yet:
+  staleness judged by state instead of writeback marking, the other socket's
+  requests never waiting behind this socket's, and replays sent from the
+  conflict table. The testbench shows the first as one failing seed in a
+  hundred of the backpressure run.
+- The top misses setup after placement on the link response path (fixed in
+  the RTL since, not yet placed again) and overflows M6 over the inner
+  slices in a trial global route. It has no clock tree or routing yet.
+- Not started: scan shift simulation, the four-state simulation, flat timing,
+  IR drop, the hand-off views, B0.
