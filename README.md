@@ -34,9 +34,9 @@ the specification's uncertainties.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| throughput | at least 0.99 requests per cycle | 0.998 | bench workload |
+| throughput | at least 0.99 requests per cycle | 1.000 at the default seed (0.9965 the worst of 30 seeds on the RTL before the tracker change) | bench workload |
 | hit latency | at most 7 cycles | 7 (the plan's spare cycle is used) | bench latency |
-| directory writes | one every 2 cycles per slice | 1.70 cycles | bench dirwrite |
+| directory writes | one every 2 cycles per slice | 1.702 cycles | bench dirwrite |
 | slice setup at 1111 ps | WNS at least 0 | +10.0 ps after global route and repair, +13.6 ps after the clock tree | slice-groute-1 |
 | slice hold, A0 | 5 ps uncertainty, WNS at least 0 | +33.3 ps (SS), +10.0 ps (FF) after global route | slice-groute-1 |
 | top setup at 1111 ps | WNS at least 0 | -106.5 ps after placement, before the tracker fix | top-place-7 |
@@ -92,7 +92,7 @@ through global placement with its own checks (an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply stop
 it), the floorplan and scan targets of the placed slice, and `signoff run
 --early` on the placed slice and on the top's netlist. `make model` passes both
-Murphi models. CI takes about 14 minutes.
+Murphi models. CI took 19 minutes in a clean clone with an empty HOME.
 
 Open, each listed in `signoff/pending` where it is a miss:
 
