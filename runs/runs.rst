@@ -126,6 +126,15 @@ typical-only views are estimates. Overflow is the global router's total.
      - not run
      - not run
      - link response register to identifier lookup, 575 ps of wire and 500 ps of logic
+   * - top-place-12
+     - ``dcp_top``
+     - placement, tracker's second response register, link registers fenced in the west half of channel 0-1
+     - +3.5
+     - 0
+     -
+     - not run
+     - not run
+     - one slew violation, ``scan_out[4]`` at 126.2 ps
 
 Records:
 

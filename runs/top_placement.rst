@@ -50,6 +50,15 @@ slices 1 and 2 whose first repeaters fell over the slices and were pushed to
 the bands by legalization. The place stage now frees the two test inputs for
 repair and repairs slew and setup again on the legal placement.
 
+The input side then failed (run top-place-9, -133.9 ps): the link response
+register fed the identifier lookup in the same cycle as 370 um of wire to the
+tracker. A second register in the top core now takes each response before the
+lookup. Fencing all link registers into the west band stopped legalization
+(DPL-0036), because the band's port buffers and repeaters had nowhere to go.
+Run top-place-12 fences them into a 4.8 x 14.6 um region in the west half of
+the channel between slices 0 and 1 and gives +3.5 ps, TNS 0, with one slew
+violation left on ``scan_out[4]`` (126.2 ps).
+
 Open: the buses to slices 0 and 3 cross slices 1 and 2 on M6 and M7 with too
 few tracks at the inner edges. The top has not been routed. This is the first
 problem of the next pass, ahead of the clock tree.

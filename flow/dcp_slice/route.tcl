@@ -12,10 +12,7 @@ set reports $::env(SLICE_BUILD)/reports
 file mkdir $reports
 
 # DETAILED ROUTE
-# The slice owns M1 to M5 only, so the router may not reach M6 even for
-# pin access.
-detailed_route -top_routing_layer M5 -output_drc $reports/route_drc.rpt \
-  -drc_report_iter_step 10 -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1
 
 set violations 0
 if {[file exists $reports/route_drc.rpt]} {

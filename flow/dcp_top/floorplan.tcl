@@ -142,12 +142,13 @@ foreach index {0 1} {
     -location [list [um $regfile_x] [um $regfile_y($index)]] -orientation R0 -exact
 }
 
-# LINK PORT REGISTERS
-# The link ports stand about 370 um from the tracker. Their registers are
-# fenced into the west band, so that the 610 ps port budget covers only the
-# band and the long wire falls inside a register-to-register cycle. A register
-# counts when a link input reaches it, or when every path from it ends at a
-# link output, which leaves out the reset synchronizer that gates the valids.
+# LINK REGISTERS
+# The link ports stand about 370 um from the tracker, more wire than one cycle
+# holds beside the 610 ps port budget. The link's port registers are fenced
+# into the channel between slices 0 and 1, about half way, so the wire splits
+# between the port budget and the cycle behind it. A register counts when a
+# link input reaches it, or when it feeds a link output and has few other
+# loads, which leaves out the reset synchronizer that gates the valids.
 set link_registers {}
 foreach port [get_ports link_*] {
   if {[get_property $port direction] eq "input"} {
@@ -159,26 +160,36 @@ foreach port [get_ports link_*] {
   foreach pin [get_fanin -to $port -startpoints_only -flat] {
     if {[get_cells -quiet -of_objects $pin] eq ""} { continue }
     set cell [get_cells -of_objects $pin]
-    set only_link 1
+    set loads 0
     foreach output [get_pins -of_objects $cell -filter "direction==output"] {
-      foreach endpoint [get_fanout -from $output -endpoints_only -flat] {
-        if {![string match link_* [get_name $endpoint]]} { set only_link 0 }
-      }
+      incr loads [llength [get_fanout -from $output -endpoints_only -flat]]
     }
-    if {$only_link} { lappend link_registers [sta::sta_to_db_inst $cell] }
+    if {$loads <= 64} { lappend link_registers [sta::sta_to_db_inst $cell] }
   }
 }
 set link_registers [lsort -unique $link_registers]
-set west_region [odb::dbRegion_create $block link_registers]
-# The fence takes only the western half of the band. The legalizer keeps
-# other cells out of a fence, and the port buffers and repeaters of the link
-# need the eastern half.
-set fence_x1 [expr {$core_x0 + [snap_down [expr {($slice_x(0) - $halo - $core_x0) / 2}] $site_width]}]
-odb::dbBox_create $west_region $core_x0 $core_y0 $fence_x1 $core_y1
-$west_region setRegionType INCLUSIVE
-set west_group [odb::dbGroup_create $west_region link_registers]
-foreach inst $link_registers { $west_group addInst $inst }
-puts "floorplan: [llength $link_registers] link port registers fenced into the west band"
+
+# The fence takes the west half of the channel at the middle of the strip,
+# where the link pins are spread, and holds the registers at about 25%. The
+# legalizer keeps other cells out of a fence, and the channel's repeaters
+# need the rest.
+set register_area 0
+foreach inst $link_registers {
+  set master [$inst getMaster]
+  set register_area [expr {$register_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set channel_x0 [expr {$slice_x(0) + $slice_width + $halo}]
+set fence_x1 [expr {$channel_x0 + [snap_down [expr {($slice_x(1) - $halo - $channel_x0) / 2}] $site_width]}]
+set fence_height [snap_up [expr {int(4 * $register_area / ($fence_x1 - $channel_x0))}] $row_height]
+set fence_y0 [snap_down [expr {($core_y0 + $core_y1 - $fence_height) / 2}] $row_height]
+set fence_y1 [expr {$fence_y0 + $fence_height}]
+set link_region [odb::dbRegion_create $block link_registers]
+odb::dbBox_create $link_region $channel_x0 $fence_y0 $fence_x1 $fence_y1
+$link_region setRegionType INCLUSIVE
+set link_group [odb::dbGroup_create $link_region link_registers]
+foreach inst $link_registers { $link_group addInst $inst }
+puts "floorplan: [llength $link_registers] link registers fenced into the channel between slices 0 and 1,\
+  [um [expr {$fence_x1 - $channel_x0}]] x [um $fence_height] um"
 
 # ROWS AND TAPS
 cut_rows -halo_width_x [um $halo] -halo_width_y [um $halo]

@@ -17,10 +17,14 @@ strip with the top level (`dcp_top`: request distributor, snoop tracker on two
 
 ![Placed dcp_slice](doc/pictures/dcp_slice_place.png)
 
+![Placed dcp_top](doc/pictures/dcp_top_place.png)
+
 The placed slice (run slice-place-2 in runs/, on the RTL of this landing): the
 four SRAM ways stand in two columns at the west and
 east core edges with their pin edges facing the logic, the top-facing pins are
-on the north edge and the channel pins on the south edge.
+on the north edge and the channel pins on the south edge. Below it, the placed
+top (run top-place-12): slices 0 to 3 as abstracts with the top core and its
+two register files between slices 1 and 2.
 
 Results
 -------
@@ -39,7 +43,7 @@ the specification's uncertainties.
 | directory writes | one every 2 cycles per slice | 1.702 cycles | bench dirwrite |
 | slice setup at 1111 ps | WNS at least 0 | +10.0 ps after global route and repair, +13.6 ps after the clock tree | slice-groute-1 |
 | slice hold, A0 | 5 ps uncertainty, WNS at least 0 | +33.3 ps (SS), +10.0 ps (FF) after global route | slice-groute-1 |
-| top setup at 1111 ps | WNS at least 0 | -106.5 ps after placement, before the tracker fix | top-place-7 |
+| top setup at 1111 ps | WNS at least 0 | +3.5 ps after placement, TNS 0, one slew violation (`scan_out[4]`, 126.2 ps) | top-place-12 |
 | slice size | about 24,000 cells | 45,281 cells at synthesis (`CT_ENTRIES = 16`) | slice-synth-2 |
 | top size | about 15,000 cells | 25,090 cells at synthesis | top-place-1 |
 | slice outline | 1.5:1 at 52% | 178.2 x 118.8 um core, 1.500:1, 49.1% placed | CI slice flow |
@@ -110,8 +114,8 @@ Open, each listed in `signoff/pending` where it is a miss:
   requests never waiting behind this socket's, and replays sent from the
   conflict table. The testbench shows the first as one failing seed in a
   hundred of the backpressure run.
-- The top misses setup after placement on the link response path (fixed in
-  the RTL since, not yet placed again) and overflows M6 over the inner
-  slices in a trial global route. It has no clock tree or routing yet.
+- The top meets setup after placement (+3.5 ps) with one slew violation
+  left, but overflows M6 over the inner slices in a trial global route. It
+  has no clock tree or routing yet.
 - Not started: scan shift simulation, the four-state simulation, flat timing,
   IR drop, the hand-off views, B0.
