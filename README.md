@@ -100,10 +100,15 @@ Murphi models. CI took 19 minutes in a clean clone with an empty HOME.
 
 Open, each listed in `signoff/pending` where it is a miss:
 
-- Mutants do not run yet at either level: the bench fails on the RTL as Yosys
-  reads it (the workload run, from cycle 480), although it passes on the source
-  RTL from random starts. The suspected cause is a zero-delay race at the
-  slices' clock gates.
+- Mutants do not run yet at either level (a `tool:` row in
+  `signoff/pending`). The check simulates the RTL as Yosys writes it, and
+  Verilator 5.046 evaluates the negative-offset part-select that Yosys emits
+  for one variable-offset write in the decide stage as if its offset were 0.
+  The bench then fails with no mutant on, although it passes on the source
+  RTL from random starts. Writing that assignment with constant slices lets
+  the baseline pass, and the full draw is the next run. Until then the
+  testbench's own planted faults stand in: seven broken copies of the RTL,
+  each caught by the check meant for it.
 - The slice is twice its planned size (45,281 cells against 24,000), mostly
   flops: the read table that the fixes for stale data and tag reuse need, the
   conflict table, the entry buffer and the pseudo-LRU state. The top is at
