@@ -49,7 +49,7 @@ the specification's uncertainties.
 | slice outline | 1.5:1 at 52% | 178.2 x 118.8 um core, 1.500:1, 49.1% placed | CI slice flow |
 | top outline | about 7:1, channels at most 12 um | 864.2 x 133.4 um (6.48:1), channels 11.99 um | top-place-5 |
 | SLVT share | at most 32% per level | 8.5% of the slice's placed cells | slice-place-1 |
-| routing layers | slice M1 to M5, top to M7 | set in both flows; slice detailed routing running, top not routed | |
+| routing layers | slice M1 to M5, top to M7 | set in both flows; slice detailed routing started and not yet complete, top not routed | |
 | max transition | 125 ps signal, 75 ps clock | in the SDC of every mode; not yet measured after routing | |
 | port budgets | mesh 500, channel 445, link 610, AHB 835 ps | in the SDC; `signoff run --early` passes sdc and constrained at both levels | CI |
 | hold buffers | under 8% of cell area | not measured yet | |
