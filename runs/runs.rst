@@ -129,12 +129,12 @@ typical-only views are estimates. Overflow is the global router's total.
    * - top-place-12
      - ``dcp_top``
      - placement, tracker's second response register, link registers fenced in the west half of channel 0-1
-     - +3.5
+     - +3.5 (route -129.5)
      - 0
      -
+     - 19,865 (trial route)
      - not run
-     - not run
-     - one slew violation, ``scan_out[4]`` at 126.2 ps
+     - 32,852 cells placed, die 852.8 x 131.2 um; one slew violation, ``scan_out[4]`` at 126.2 ps
 
 Records:
 

@@ -43,11 +43,11 @@ the specification's uncertainties.
 | directory writes | one every 2 cycles per slice | 1.702 cycles | bench dirwrite |
 | slice setup at 1111 ps | WNS at least 0 | +10.0 ps after global route and repair, +13.6 ps after the clock tree | slice-groute-1 |
 | slice hold, A0 | 5 ps uncertainty, WNS at least 0 | +33.3 ps (SS), +10.0 ps (FF) after global route | slice-groute-1 |
-| top setup at 1111 ps | WNS at least 0 | +3.5 ps after placement, TNS 0, one slew violation (`scan_out[4]`, 126.2 ps) | top-place-12 |
+| top setup at 1111 ps | WNS at least 0 | +3.5 ps after placement, TNS 0, one slew violation (`scan_out[4]`, 126.2 ps); -129.5 ps in a trial global route | top-place-12 |
 | slice size | about 24,000 cells | 45,281 cells at synthesis (`CT_ENTRIES = 16`) | slice-synth-2 |
 | top size | about 15,000 cells | 25,090 cells at synthesis | top-place-1 |
 | slice outline | 1.5:1 at 52% | 178.2 x 118.8 um core, 1.500:1, 49.1% placed | CI slice flow |
-| top outline | about 7:1, channels at most 12 um | 864.2 x 133.4 um (6.48:1), channels 11.99 um | top-place-5 |
+| top outline | about 7:1, channels at most 12 um | 852.8 x 131.2 um (6.50:1), channels 11.77 um, top core 103.4 um at 27% | top-place-12 |
 | SLVT share | at most 32% per level | 8.5% of the slice's placed cells | slice-place-1 |
 | routing layers | slice M1 to M5, top to M7 | set in both flows; slice detailed routing started and not yet complete, top not routed | |
 | max transition | 125 ps signal, 75 ps clock | in the SDC of every mode; not yet measured after routing | |
@@ -120,7 +120,8 @@ Open, each listed in `signoff/pending` where it is a miss:
   conflict table. The testbench shows the first as one failing seed in a
   hundred of the backpressure run.
 - The top meets setup after placement (+3.5 ps) with one slew violation
-  left, but overflows M6 over the inner slices in a trial global route. It
-  has no clock tree or routing yet.
+  left, but a trial global route of the same placement reads -129.5 ps and
+  19,865 overflows, mostly on M6 over slices 1 and 2, where the router halves
+  M6 because the slices block M5. It has no clock tree or routing yet.
 - Not started: scan shift simulation, the four-state simulation, flat timing,
   IR drop, the hand-off views, B0.
