@@ -65,6 +65,7 @@ module dcp_snoop_tracker
   logic [3:0]            response_count;
   logic                  response_push;
   logic                  response_pop;
+  logic                  response_credit_near;
   logic [RSP_W-1:0]      response_head;
   logic [SNOOP_ID_W-1:0] response_head_id;
   logic                  response_head_live;
@@ -331,12 +332,23 @@ module dcp_snoop_tracker
       response_read <= 3'd0;
       response_write <= 3'd0;
       response_count <= 4'd0;
-      link_rsp_credit <= 1'b0;
     end else begin
       response_read <= response_read + 3'(response_pop);
       response_write <= response_write + 3'(response_push);
       response_count <= response_count + 4'(response_push) - 4'(response_pop);
-      link_rsp_credit <= response_pop;
+    end
+  end
+
+  // The credit leaves through a register in the top core and then the port
+  // register in the west band, so the pop decision and the wire across
+  // slice 0 each get a cycle of their own.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_credit_near <= 1'b0;
+      link_rsp_credit <= 1'b0;
+    end else begin
+      response_credit_near <= response_pop;
+      link_rsp_credit <= response_credit_near;
     end
   end
 
