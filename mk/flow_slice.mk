@@ -138,7 +138,7 @@ slice-signoff: $(SLICE_FINAL)/dcp_slice.gds
 
 # TARGETS
 .PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-cts slice-global-route slice-route slice-final
-.PHONY: slice-signoff slice-gpl-check slice-check
+.PHONY: slice-signoff slice-gpl-check slice-check slice-final-check
 slice-synth: $(SLICE_BUILD)/synth/dcp_slice.synth.odb
 slice-floorplan: $(SLICE_BUILD)/floorplan.odb
 slice-gpl: $(SLICE_BUILD)/global_place.odb
@@ -154,4 +154,8 @@ slice-gpl-check: $(SLICE_BUILD)/global_place.odb
 
 slice-check: $(SLICE_BUILD)/place.odb
 	CHECK_DB=$(SLICE_DIR)/place.odb PROJECT_ROOT=$(CURDIR) \
+		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+slice-final-check: $(SLICE_FINAL)/dcp_slice.odb
+	CHECK_DB=$(SLICE_DIR)/final/dcp_slice.odb PROJECT_ROOT=$(CURDIR) \
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl

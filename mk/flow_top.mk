@@ -90,7 +90,7 @@ $(TOP_BUILD)/pdn.hash: $(TOP_BUILD)/floorplan.hash top-force
 	$(call top_stamp,cat $<; sha256sum flow/dcp_top/pdn.tcl)
 
 $(TOP_BUILD)/place.hash: $(TOP_BUILD)/pdn.hash top-force
-	$(call top_stamp,cat $<; sha256sum flow/dcp_top/place.tcl flow/dcp_top/place_report.tcl $(TOP_SDC))
+	$(call top_stamp,cat $<; sha256sum flow/dcp_top/place.tcl flow/dcp_top/scan.tcl flow/dcp_top/place_report.tcl $(TOP_SDC))
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.hash $(TOP_BUILD)/synth/dcp_top.synth.v
 $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/pdn.hash $(TOP_BUILD)/floorplan.odb
@@ -132,3 +132,97 @@ top-congestion: $(TOP_BUILD)/place.odb
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	$(TOP_OPENROAD) flow/dcp_top/congestion.tcl > $(TOP_BUILD)/logs/congestion.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/congestion.log; exit 1; }
 	@grep -h "^congestion:" $(TOP_BUILD)/logs/congestion.log
+
+# ROUTED SLICE VIEWS
+# From the clock tree on, the top reads views of the routed slice with its
+# extracted parasitics, each corner written in a session of its own.
+SLICE_FINAL_VIEWS := $(SLICE_BUILD)/final_views
+SLICE_FINAL_VIEW_FILES := $(addprefix $(SLICE_FINAL_VIEWS)/dcp_slice.,lef slow.lib fast.lib typical.lib)
+
+$(SLICE_FINAL_VIEWS)/views.hash: top-force
+	@test -f $(SLICE_BUILD)/final/dcp_slice.odb || { echo "no routed slice under $(SLICE_BUILD)/final"; exit 1; }
+	$(call top_stamp,sha256sum $(SLICE_BUILD)/final/dcp_slice.odb $(SLICE_BUILD)/final/dcp_slice.spef $(SLICE_SDC) flow/dcp_slice/abstract.tcl; openroad -version)
+
+$(SLICE_FINAL_VIEW_FILES) &: $(SLICE_FINAL_VIEWS)/views.hash
+	@mkdir -p $(SLICE_FINAL_VIEWS)/logs
+	rm -f $(SLICE_FINAL_VIEW_FILES)
+	for view in lef slow fast typical; do \
+	  VIEW=$$view VIEWS_DIR=$(abspath $(SLICE_FINAL_VIEWS)) SLICE_ODB=$(abspath $(SLICE_BUILD)/final/dcp_slice.odb) \
+	  SLICE_SDC=$(abspath $(SLICE_SDC)) SLICE_STAGE=final SLICE_SPEF=$(abspath $(SLICE_BUILD)/final/dcp_slice.spef) \
+	  taskset -c $(TOP_CPUS) openroad -no_init -no_splash -threads 1 -exit flow/dcp_slice/abstract.tcl \
+	    > $(SLICE_FINAL_VIEWS)/logs/$$view.log 2>&1 \
+	    || { tail -20 $(SLICE_FINAL_VIEWS)/logs/$$view.log; rm -f $(SLICE_FINAL_VIEW_FILES); exit 1; }; \
+	done
+
+.PHONY: slice-final-views
+slice-final-views: $(SLICE_FINAL_VIEW_FILES)
+
+# CLOCK TREE, ROUTING AND FINAL VIEWS
+TOP_BACKEND_TCL := flow/dcp_top/corners.tcl flow/dcp_top/routing.tcl flow/dcp_top/checks.tcl
+TOP_BACKEND = $(subst SLICE_VIEWS=$(abspath $(SLICE_VIEWS)),SLICE_VIEWS=$(abspath $(SLICE_FINAL_VIEWS)),$(TOP_OPENROAD))
+
+$(TOP_BUILD)/cts.hash: $(TOP_BUILD)/place.hash $(SLICE_FINAL_VIEWS)/views.hash top-force
+	$(call top_stamp,cat $(TOP_BUILD)/place.hash $(SLICE_FINAL_VIEWS)/views.hash; sha256sum $(TOP_BACKEND_TCL) flow/dcp_top/scan.tcl flow/dcp_top/cts.tcl)
+
+$(TOP_BUILD)/global_route.hash: $(TOP_BUILD)/cts.hash top-force
+	$(call top_stamp,cat $<; sha256sum flow/dcp_top/global_route.tcl)
+
+$(TOP_BUILD)/route.hash: $(TOP_BUILD)/global_route.hash top-force
+	$(call top_stamp,cat $<; sha256sum flow/dcp_top/route.tcl)
+
+$(TOP_BUILD)/final.hash: $(TOP_BUILD)/route.hash top-force
+	$(call top_stamp,cat $<; sha256sum flow/dcp_top/finish.tcl)
+
+define top_backend
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	@echo "openroad $(1) -> $(TOP_BUILD)/logs/$(basename $(notdir $(1))).log"
+	@start=$$(date +%s); \
+	$(TOP_BACKEND) $(1) > $(TOP_BUILD)/logs/$(basename $(notdir $(1))).log 2>&1 \
+	  || { tail -30 $(TOP_BUILD)/logs/$(basename $(notdir $(1))).log; exit 1; }; \
+	echo "$(basename $(notdir $(1))): $$(( $$(date +%s) - start )) s" >> $(TOP_BUILD)/logs/$(basename $(notdir $(1))).log
+	@grep -h "^\(timing\|global_route\|route\|clock\|check_[a-z_]*\):" $(TOP_BUILD)/logs/$(basename $(notdir $(1))).log || true
+endef
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.hash $(TOP_BUILD)/place.odb $(SLICE_FINAL_VIEW_FILES)
+	rm -f $@
+	$(call top_backend,flow/dcp_top/cts.tcl)
+
+$(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/global_route.hash $(TOP_BUILD)/cts.odb
+	rm -f $@
+	$(call top_backend,flow/dcp_top/global_route.tcl)
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.hash $(TOP_BUILD)/global_route.odb
+	rm -f $@
+	$(call top_backend,flow/dcp_top/route.tcl)
+
+$(TOP_BUILD)/final/dcp_top.odb: $(TOP_BUILD)/final.hash $(TOP_BUILD)/route.odb
+	rm -f $@ $(TOP_BUILD)/final/dcp_top.gds
+	$(call top_backend,flow/dcp_top/finish.tcl)
+
+# The register files have no layout, so their cells stay empty in the GDS.
+# The slice's own GDS is merged in.
+TOP_PLATFORM = $(FLOW_HOME)/platforms/asap7
+TOP_LEFS = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(TOP_PLATFORM)/lef/fakeregfile_128x64.lef $(abspath $(SLICE_FINAL_VIEWS))/dcp_slice.lef
+TOP_GDS_CELLS = $(foreach vt,R L SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	$(abspath $(SLICE_BUILD))/final/dcp_slice.gds
+
+$(TOP_BUILD)/final/dcp_top.gds: $(TOP_BUILD)/final/dcp_top.odb $(SLICE_BUILD)/final/dcp_slice.gds
+	rm -f $@
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/KLayout/asap7.lyt \
+		--output $(TOP_BUILD)/final/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(abspath $(TOP_BUILD))/final
+	cd $(TOP_BUILD)/final && GDS_ALLOW_EMPTY='fake.*' taskset -c $(TOP_CPUS) klayout -zz \
+		-rd design_name=dcp_top -rd in_def=dcp_top.def -rd in_files="$(TOP_GDS_CELLS)" \
+		-rd seal_file= -rd out_file=dcp_top.gds.tmp -rd tech_file=klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > ../logs/gds.log 2>&1 || { tail -n 20 ../logs/gds.log; exit 1; }
+	mv $(TOP_BUILD)/final/dcp_top.gds.tmp $@
+
+.PHONY: top-cts top-global-route top-route top-final top-signoff
+top-cts: $(TOP_BUILD)/cts.odb
+top-global-route: $(TOP_BUILD)/global_route.odb
+top-route: $(TOP_BUILD)/route.odb
+top-final: $(TOP_BUILD)/final/dcp_top.gds
+
+top-signoff: $(TOP_BUILD)/final/dcp_top.gds
+	taskset -c $(TOP_CPUS) signoff run signoff/dcp_top.toml -j $(TOP_THREADS) --out $(TOP_BUILD)/signoff

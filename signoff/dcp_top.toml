@@ -67,9 +67,9 @@ model = ["models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "dcp_slice"
-lef = "build/dcp_slice/views/dcp_slice.lef"
+lef = "build/dcp_slice/final_views/dcp_slice.lef"
 gds = "build/dcp_slice/final/dcp_slice.gds"
-lib = { slow = "build/dcp_slice/views/dcp_slice.slow.lib", fast = "build/dcp_slice/views/dcp_slice.fast.lib", typical = "build/dcp_slice/views/dcp_slice.typical.lib" }
+lib = { slow = "build/dcp_slice/final_views/dcp_slice.slow.lib", fast = "build/dcp_slice/final_views/dcp_slice.fast.lib", typical = "build/dcp_slice/final_views/dcp_slice.typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -6,10 +6,11 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 # GLOBAL ROUTE
 # A look ahead from the placed database, which is not saved. It gives the
-# overflow by layer and the timing on the layers that the router chose. Ten
-# rounds of overflow repair are enough to show where the overflow stays.
+# overflow by layer and the timing on the layers that the router chose.
+# Thirty rounds of overflow repair show whether the overflow can spread
+# over the slices.
 source $::env(PROJECT_ROOT)/flow/dcp_top/routing.tcl
-global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build/reports/congestion.rpt -verbose
+global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $build/reports/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 set wns [sta::worst_slack -max]

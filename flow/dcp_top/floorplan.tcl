@@ -143,12 +143,13 @@ foreach index {0 1} {
 }
 
 # LINK REGISTERS
-# The link ports stand about 370 um from the tracker, more wire than one cycle
-# holds beside the 610 ps port budget. The link's port registers are fenced
-# into the channel between slices 0 and 1, about half way, so the wire splits
-# between the port budget and the cycle behind it. A register counts when a
-# link input reaches it, or when it feeds a link output and has few other
-# loads, which leaves out the reset synchronizer that gates the valids.
+# The link ports stand about 370 um from the tracker, and the wire between
+# them crosses slice 0, where no repeater can stand. The link's port
+# registers are fenced into the west band, so that the 610 ps port budget
+# covers only the band and the crossing gets a whole cycle between
+# registers. A register counts when a link input reaches it, or when it
+# feeds a link output and has few other loads, which leaves out the reset
+# synchronizer that gates the valids.
 set link_registers {}
 foreach port [get_ports link_*] {
   if {[get_property $port direction] eq "input"} {
@@ -169,27 +170,27 @@ foreach port [get_ports link_*] {
 }
 set link_registers [lsort -unique $link_registers]
 
-# The fence takes the west half of the channel at the middle of the strip,
-# where the link pins are spread, and holds the registers at about 25%. The
-# legalizer keeps other cells out of a fence, and the channel's repeaters
-# need the rest.
+# The fence takes the band's rows west of the row taps, at the middle of
+# the strip where the link pins are spread, and holds the registers at about
+# 25%. The legalizer keeps other cells out of a fence, so the taps, which
+# stand at the middle of each band row, and the port buffers stay east of it.
 set register_area 0
 foreach inst $link_registers {
   set master [$inst getMaster]
   set register_area [expr {$register_area + double([$master getWidth]) * [$master getHeight]}]
 }
-set channel_x0 [expr {$slice_x(0) + $slice_width + $halo}]
-set fence_x1 [expr {$channel_x0 + [snap_down [expr {($slice_x(1) - $halo - $channel_x0) / 2}] $site_width]}]
-set fence_height [snap_up [expr {int(4 * $register_area / ($fence_x1 - $channel_x0))}] $row_height]
+set fence_x0 $core_x0
+set fence_x1 [expr {$core_x0 + [snap_down [expr {($slice_x(0) - $halo - $core_x0) / 2}] $site_width] - $site_width}]
+set fence_height [snap_up [expr {int(4 * $register_area / ($fence_x1 - $fence_x0))}] $row_height]
 set fence_y0 [snap_down [expr {($core_y0 + $core_y1 - $fence_height) / 2}] $row_height]
 set fence_y1 [expr {$fence_y0 + $fence_height}]
 set link_region [odb::dbRegion_create $block link_registers]
-odb::dbBox_create $link_region $channel_x0 $fence_y0 $fence_x1 $fence_y1
+odb::dbBox_create $link_region $fence_x0 $fence_y0 $fence_x1 $fence_y1
 $link_region setRegionType INCLUSIVE
 set link_group [odb::dbGroup_create $link_region link_registers]
 foreach inst $link_registers { $link_group addInst $inst }
-puts "floorplan: [llength $link_registers] link registers fenced into the channel between slices 0 and 1,\
-  [um [expr {$fence_x1 - $channel_x0}]] x [um $fence_height] um"
+puts "floorplan: [llength $link_registers] link registers fenced into the west band,\
+  [um [expr {$fence_x1 - $fence_x0}]] x [um $fence_height] um"
 
 # ROWS AND TAPS
 cut_rows -halo_width_x [um $halo] -halo_width_y [um $halo]

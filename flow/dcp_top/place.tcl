@@ -1,5 +1,6 @@
 set build $::env(TOP_BUILD)
 source $::env(PROJECT_ROOT)/flow/dcp_top/checks.tcl
+source $::env(PROJECT_ROOT)/flow/dcp_top/scan.tcl
 read_db $build/pdn.odb
 source $::env(PROJECT_ROOT)/flow/dcp_top/libraries.tcl
 read_sdc_strict $::env(TOP_SDC)
@@ -20,12 +21,87 @@ set block [ord::get_db_block]
 # taken from M4 to M7.
 set_wire_rc -signal -layers {M4 M5 M6 M7}
 
+# RESET FAN-OUT
+# Synthesis merges the four slice reset registers of the RTL into one, which
+# then reaches every channel's port gates across the strip. The register is
+# split again, one per slice, each taking its slice's reset pin and its own
+# channel's port gates, under the names that the RTL gives them.
+set merged ""
+foreach inst [$block getInsts] {
+  if {[string match {slice_rst_n*_DFF_P_} [$inst getName]]} { lappend merged $inst }
+}
+if {[llength $merged] != 1} {
+  utl::error FLW 953 "expected one merged slice reset register, found [llength $merged]"
+}
+set merged [lindex $merged 0]
+# the nets behind the register's inverter, through any buffers
+set tree {}
+set pending {}
+foreach iterm [[[$merged findITerm QN] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  set output [[$iterm getInst] findITerm Y]
+  if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+}
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  lappend tree $net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    lappend pending [[$inst findITerm Y] getNet]
+  }
+}
+if {![llength $tree]} {
+  utl::error FLW 954 "no net found behind [$merged getName]"
+}
+set inverter_master [[ord::get_db] findMaster INVx2_ASAP7_75t_R]
+for {set index 1} {$index < 4} {incr index} {
+  set loads {}
+  foreach iterm [concat {*}[lmap net $tree {$net getITerms}]] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[$inst getName] eq "u_slice$index"} {
+      lappend loads $iterm
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [string match "ch${index}_*" [[$output getNet] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 4} {
+    utl::error FLW 955 "slice $index reset: expected the slice pin and 3 port gates, found [llength $loads] loads"
+  }
+  set register [odb::dbInst_create $block [$merged getMaster] "slice_rst_n\\\[$index\\\]\$_DFF_P_"]
+  [$register findITerm D] connect [[$merged findITerm D] getNet]
+  [$register findITerm CLK] connect [[$merged findITerm CLK] getNet]
+  set inverted [odb::dbNet_create $block "slice_rst_n_${index}_inverted"]
+  [$register findITerm QN] connect $inverted
+  set inverter [odb::dbInst_create $block $inverter_master "slice_rst_n_${index}_inverter"]
+  [$inverter findITerm A] connect $inverted
+  set net [odb::dbNet_create $block "slice_rst_n\\\[$index\\\]"]
+  [$inverter findITerm Y] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+global_connect
+puts "place: slice reset register split into four"
+
+# SCAN
+scan_swap
+
 # GLOBAL PLACEMENT
 repair_tie_fanout -separation 0 [get_lib_pins */TIELOx1_ASAP7_75t_R/L]
 repair_tie_fanout -separation 0 [get_lib_pins */TIEHIx1_ASAP7_75t_R/H]
 remove_buffers
 buffer_ports
 global_placement -timing_driven -density 0.60
+
+# The chains are stitched by location once the registers have their places.
+scan_stitch
 estimate_parasitics -placement
 
 # REPAIR AND LEGALIZATION

@@ -1,0 +1,65 @@
+set build $::env(TOP_BUILD)
+source $::env(PROJECT_ROOT)/flow/dcp_top/checks.tcl
+read_db $build/cts.odb
+source $::env(PROJECT_ROOT)/flow/dcp_top/corners.tcl
+set ::clock_tree_built 1
+read_sdc_strict $::env(TOP_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PROJECT_ROOT)/flow/dcp_top/routing.tcl
+set_dont_use $::env(TOP_DONT_USE)
+set block [ord::get_db_block]
+set reports $build/reports
+
+# GLOBAL ROUTE
+pin_access
+global_route -allow_congestion -congestion_iterations 50 -congestion_report_file $reports/global_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners "after global route"
+
+# REPAIR
+# As in the slice, the nets that repair moves are routed again. The scan
+# controls are free for slew and hold repair, as after the tree.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/global_route_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 10 -repair_tns 100
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/global_route_repair_timing.rpt
+check_placement -verbose
+global_connect
+
+# CHECKS
+check_macros $block
+check_supplies $block
+check_constrained
+
+# REPORTS
+estimate_parasitics -global_routing
+report_corners "after global route repair"
+report_top_paths global_route
+
+# DETAILED ROUTING GATE
+# Overflow left by the router is counted from its last report, since the
+# design then needs another floorplan rather than detailed routing.
+set channel [open $reports/global_route_repair_timing.rpt]
+set overflow 0
+foreach {match count} [regexp -all -inline {overflow:(\d+)} [read $channel]] { incr overflow $count }
+close $channel
+set setup [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
+set hold [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
+puts [format "global_route: overflow %d, setup WNS %.1f ps, hold WNS %.1f ps" $overflow $setup $hold]
+write_db $build/global_route.odb.tmp
+if {$setup < -20.0 || $hold < -5.0 || $overflow > 0} {
+  file rename -force $build/global_route.odb.tmp $build/global_route_failed.odb
+  utl::error FLW 961 "not ready for detailed routing: overflow $overflow, setup $setup ps, hold $hold ps"
+}
+file rename -force $build/global_route.odb.tmp $build/global_route.odb

@@ -1,0 +1,35 @@
+set build $::env(TOP_BUILD)
+source $::env(PROJECT_ROOT)/flow/dcp_top/checks.tcl
+read_db $build/global_route.odb
+source $::env(PROJECT_ROOT)/flow/dcp_top/corners.tcl
+set ::clock_tree_built 1
+read_sdc_strict $::env(TOP_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PROJECT_ROOT)/flow/dcp_top/routing.tcl
+set block [ord::get_db_block]
+set reports $build/reports
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1
+
+set violations 0
+if {[file exists $reports/route_drc.rpt]} {
+  set channel [open $reports/route_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+puts "route: $violations violations left by the router"
+check_antennas -report_file $reports/route_antennas.rpt
+
+# FILL
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+check_placement -verbose
+global_connect
+
+# CHECKS
+check_macros $block
+check_supplies $block
+report_design_area
+
+write_db $build/route.odb.tmp
+file rename -force $build/route.odb.tmp $build/route.odb
