@@ -43,7 +43,7 @@ slice_flow() {
 }
 
 top_flow() {
-    make --no-print-directory top-synth TOP_CPUS=8-11 &&
+    make --no-print-directory top-synth TOP_CPUS=8 &&
         signoff run signoff/dcp_top.toml --early build/dcp_top/synth/dcp_top.synth.v -j 4 --out "$logs/top_early"
 }
 
@@ -55,11 +55,13 @@ run_check top_flow top_flow &
 top_job=$!
 
 # LOCK AND FUNCTION
+# The mutant draws of the two levels run side by side, three cores each.
 run_check lock signoff lock
-run_check top_function taskset -c 12-14 signoff run signoff/dcp_top.toml --only lock,design,bench,mutants -j 3 --out "$logs/top_function"
+run_check top_function taskset -c 9-11 signoff run signoff/dcp_top.toml --only lock,design,bench,mutants -j 3 --out "$logs/top_function" &
+top_function_job=$!
 run_check slice_function taskset -c 12-14 signoff run signoff/dcp_slice.toml --only lock,design,bench,mutants -j 3 --out "$logs/slice_function"
 
-wait "$slice_job" "$top_job"
+wait "$slice_job" "$top_job" "$top_function_job"
 
 for name in lock top_function slice_function slice_flow top_flow; do
     report "$name"
