@@ -134,7 +134,7 @@ $(SLICE_FINAL)/dcp_slice.gds: $(SLICE_FINAL)/dcp_slice.odb
 
 # SIGN-OFF
 slice-signoff: $(SLICE_FINAL)/dcp_slice.gds
-	taskset -c $(SLICE_CPUS) signoff run signoff/dcp_slice.toml -j $(SLICE_THREADS) --out $(SLICE_BUILD)/signoff
+	taskset -c $(SLICE_CPUS) signoff run signoff/dcp_slice.toml -j $(SLICE_THREADS) --out build/signoff/dcp_slice
 
 # TARGETS
 .PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-cts slice-global-route slice-route slice-final

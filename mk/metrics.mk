@@ -98,11 +98,11 @@ metrics-slice:
 	$(call metrics_run,metrics_slice,openroad scripts/level_metrics.tcl $(METRICS_SLICE_ODB),\
 	  $(METRICS_ENV) $(SLICE_METRICS_LIMITS) METRICS_ODB=$(abspath $(METRICS_SLICE_ODB)) \
 	  METRICS_SDC=$(abspath $(SLICE_SDC)) METRICS_OUT=$(METRICS_DIR)/dcp_slice $(METRICS_OPENROAD) scripts/level_metrics.tcl,\
-	  ^\(PASS\|FAIL\|level_metrics\))
+	  ^\(PASS\|FAIL\|INFO\|level_metrics\))
 
 metrics-top:
 	$(call metrics_input,$(METRICS_TOP_ODB))
 	$(call metrics_run,metrics_top,openroad scripts/level_metrics.tcl $(METRICS_TOP_ODB),\
 	  $(METRICS_ENV) $(TOP_METRICS_LIMITS) METRICS_ODB=$(abspath $(METRICS_TOP_ODB)) \
 	  METRICS_SDC=$(abspath $(TOP_SDC)) METRICS_OUT=$(METRICS_DIR)/dcp_top $(METRICS_OPENROAD) scripts/level_metrics.tcl,\
-	  ^\(PASS\|FAIL\|level_metrics\))
+	  ^\(PASS\|FAIL\|INFO\|level_metrics\))

@@ -1,0 +1,96 @@
+Campion-DCP project checks
+==========================
+
+The ``signoff`` command judges function, logic, timing, layout and the decks
+of each level. We add the checks that it does not make, and ``make signoff``
+runs them after it on the final databases of both levels. Each check prints
+one PASS or FAIL line and fails when an input is missing or a figure cannot
+be computed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it checks
+   * - ``scan-shift-slice``, ``scan-shift-top``
+     - every scan chain of the laid-out netlist shifts a pattern through
+   * - ``four-state``
+     - no control output of either level is unknown after reset
+   * - ``flat-timing``
+     - setup and hold across the hierarchy, at SS and FF
+   * - ``metrics-slice``, ``metrics-top``
+     - SLVT share, hold-buffer area, utilization, aspect ratio, channel
+       widths, clock skew and insertion delay
+
+Scan shift
+----------
+
+The check writes a netlist from the level's database, without taps, fill and
+decaps, and traces every chain back from ``scan_out`` to ``scan_in`` through
+buffers, inverters and the QN to SI links of the ``SDFH`` registers. At the
+top, a chain that enters a slice continues through that slice's chain, so the
+slice's database is read too. Each register's clock is traced to its port
+through the tree and the clock gates. A chain fails when:
+
+- one of its ports is unconnected, or it ends on a constant, an undriven net
+  or another cell
+- it holds no register, or a register that another chain holds
+- it mixes ``clk`` and ``hclk`` registers, or holds one clocked on the falling
+  edge
+- its last register is the first stage of a ``dcp_sync_2ff`` or
+  ``dcp_reset_sync`` instance
+
+A scan register on no chain fails the check too. The netlist is then
+simulated in Icarus with cell models built from the SS Liberty of all three
+Vt, a functional model of the ICG cells and the SRAM models in models/. The
+shift SDC gives the period (10 ns) and the inputs held by case analysis
+(``scan_en`` and ``test_mode`` at 1). ``rst_n`` and ``hresetn`` are held high
+and every other input low. Every chain shifts the longest chain's length plus
+64 cycles. The pattern changes every 32 cycles and carries single flipped bits
+at positions that differ from chain to chain. A chain of L registers must
+return bit t after clock edge t + L - 1, inverted when it holds an odd number
+of inverting stages (registers and inverters).
+
+Cells other than buffers, hold buffers and inverters on a scan path fail the
+trace, so a lockup latch added later needs the script to know it. The SE
+wiring is checked by the simulation only.
+
+Four-state simulation
+---------------------
+
+``make four-state`` simulates the RTL of ``dcp_top``, and of ``dcp_slice``
+alone, in Icarus from an all-X state. Scan and test inputs are 0, every valid
+input is low and every ready input is high. All resets are asserted together
+for 20 ``hclk`` cycles and released, and the run goes on for 400 ``clk``
+cycles. From the tenth cycle of reset on, every control output is sampled on
+each falling edge of both clocks and must never be X or Z. A control output
+is any one-bit output and any output named ``*_valid``, ``*_ready``,
+``*credit``, ``*interrupt`` or ``*irq``: 18 at the top and 13 at the slice.
+
+Flat timing
+-----------
+
+``make flat-timing`` writes each level's netlist and SPEF from its final
+database (OpenRCX with the platform's rules), then times the whole design in
+``sta``, one corner per session. The slice netlist is read once and its SPEF
+once per copy (``read_spef -path u_sliceN``). The top SDC applies with
+propagated clocks, and the slices' SRAMs keep their 10% derate. The last line
+gives setup and hold WNS and TNS, and the worst paths through a slice pin, in
+ns so that they compare with the top's own sign-off figures.
+
+OpenSTA does not join SPEF pieces across a hierarchy boundary, so each of the
+boundary nets is annotated on its driver's side only. The script counts them
+and reports the count, and the wire beyond each slice pin is missing from
+the figure.
+
+Level figures
+-------------
+
+``make metrics-slice`` and ``make metrics-top`` read a database with its
+extracted parasitics. Their limits come from the specification: SLVT at most
+32% of the logic cells, hold buffers (the ``hold*`` cells that timing repair
+inserts) under 8% of the cell area, the slice at 52% and 1.5:1, the top at
+about 7:1 with channels of at most 12 um. The top core's utilization is held
+to the plan's 30%. Clock skew (the largest distance of a register or SRAM
+clock pin from the mean arrival, beside ``report_clock_skew``) and insertion
+delay are reported per clock without a bound.
