@@ -19,7 +19,7 @@ SLICE_VIEWS ?= $(SLICE_BUILD)/views
 SLICE_VIEW_STAGE ?= $(lastword $(foreach stage,floorplan global_place place,$(if $(wildcard $(SLICE_BUILD)/$(stage).odb),$(stage))))
 SLICE_VIEW_ODB ?= $(SLICE_BUILD)/$(SLICE_VIEW_STAGE).odb
 SLICE_VIEW_SPEF ?=
-SLICE_VIEW_FILES := $(addprefix $(SLICE_VIEWS)/dcp_slice.,lef slow.lib fast.lib typical.lib)
+SLICE_VIEW_FILES := $(addprefix $(SLICE_VIEWS)/dcp_slice.,lef top.lef slow.lib fast.lib typical.lib)
 
 TOP_DIR = $(abspath $(TOP_BUILD))
 TOP_ORFS_RESULTS = $(TOP_DIR)/orfs/results/asap7/dcp_top/base
@@ -83,8 +83,8 @@ top-synth: $(TOP_BUILD)/synth/dcp_top.synth.v
 # FLOORPLAN, GRID AND PLACEMENT
 # Each stage saves its database and restarts from the one before it.
 $(TOP_BUILD)/floorplan.hash: top-force
-	@test -f $(SLICE_VIEWS)/dcp_slice.lef || $(MAKE) --no-print-directory slice-views
-	$(call top_stamp,cat $(TOP_BUILD)/synth.hash; sha256sum flow/dcp_top/floorplan.tcl $(TOP_TCL) $(SLICE_VIEWS)/dcp_slice.lef $(SLICE_VIEWS)/dcp_slice.slow.lib)
+	@test -f $(SLICE_VIEWS)/dcp_slice.top.lef || $(MAKE) --no-print-directory slice-views
+	$(call top_stamp,cat $(TOP_BUILD)/synth.hash; sha256sum flow/dcp_top/floorplan.tcl $(TOP_TCL) $(SLICE_VIEWS)/dcp_slice.top.lef $(SLICE_VIEWS)/dcp_slice.slow.lib)
 
 $(TOP_BUILD)/pdn.hash: $(TOP_BUILD)/floorplan.hash top-force
 	$(call top_stamp,cat $<; sha256sum flow/dcp_top/pdn.tcl)
@@ -137,7 +137,7 @@ top-congestion: $(TOP_BUILD)/place.odb
 # From the clock tree on, the top reads views of the routed slice with its
 # extracted parasitics, each corner written in a session of its own.
 SLICE_FINAL_VIEWS := $(SLICE_BUILD)/final_views
-SLICE_FINAL_VIEW_FILES := $(addprefix $(SLICE_FINAL_VIEWS)/dcp_slice.,lef slow.lib fast.lib typical.lib)
+SLICE_FINAL_VIEW_FILES := $(addprefix $(SLICE_FINAL_VIEWS)/dcp_slice.,lef top.lef slow.lib fast.lib typical.lib)
 
 $(SLICE_FINAL_VIEWS)/views.hash: top-force
 	@test -f $(SLICE_BUILD)/final/dcp_slice.odb || { echo "no routed slice under $(SLICE_BUILD)/final"; exit 1; }
@@ -225,4 +225,4 @@ top-route: $(TOP_BUILD)/route.odb
 top-final: $(TOP_BUILD)/final/dcp_top.gds
 
 top-signoff: $(TOP_BUILD)/final/dcp_top.gds
-	taskset -c $(TOP_CPUS) signoff run signoff/dcp_top.toml -j $(TOP_THREADS) --out $(TOP_BUILD)/signoff
+	taskset -c $(TOP_CPUS) signoff run signoff/dcp_top.toml -j $(TOP_THREADS) --out build/signoff/dcp_top

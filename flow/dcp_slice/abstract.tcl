@@ -42,6 +42,21 @@ if {$view eq "lef"} {
     error "dcp_slice has no supply pin shapes on M5, so the top grid cannot reach it"
   }
   puts "abstract: [llength [$block getBTerms]] pins, $supply_pins supply shapes on M5"
+
+  # The top's global router halves M6 over any macro whose obstruction
+  # reaches M5, although nothing of the slice lies on M6. The top therefore
+  # reads a copy without the M5 obstruction and blocks M5 over each slice
+  # itself. The full abstract stays the hand-off view.
+  set channel [open $views_dir/dcp_slice.lef]
+  set text [read $channel]
+  close $channel
+  set removed [regsub {(\n  OBS\n(?:(?!  END\n).*\n)*?)    LAYER M5 ;\n(?:     RECT [^\n]*\n)+} $text {\1} top_text]
+  if {$removed != 1} {
+    error "no M5 obstruction found in dcp_slice.lef"
+  }
+  set channel [open $views_dir/dcp_slice.top.lef w]
+  puts -nonewline $channel $top_text
+  close $channel
   exit
 }
 

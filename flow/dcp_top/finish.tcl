@@ -7,6 +7,29 @@ read_sdc_strict $::env(TOP_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set final $build/final
 file mkdir $final
+set block [ord::get_db_block]
+
+# SLICE ABSTRACT
+# The M5 obstruction that the top's routers read as blockages goes back into
+# the slice master, taken from its M4 obstruction, which covers the same
+# outline. The final database then carries the hand-off abstract.
+set m5 [[ord::get_db_tech] findLayer M5]
+set master [[ord::get_db] findMaster dcp_slice]
+set outline ""
+foreach box [$master getObstructions] {
+  if {[[$box getTechLayer] getName] eq "M5"} { utl::error FLW 971 "dcp_slice already has an M5 obstruction" }
+  if {[[$box getTechLayer] getName] eq "M4"} { set outline [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+}
+if {$outline eq ""} { utl::error FLW 972 "dcp_slice has no M4 obstruction to copy" }
+odb::dbBox_create $master $m5 {*}$outline
+set removed 0
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M5"} {
+    odb::dbObstruction_destroy $obstruction
+    incr removed
+  }
+}
+puts "finish: M5 obstruction restored in dcp_slice, $removed blockages removed"
 
 # HAND-OFF VIEWS
 write_db $final/dcp_top.odb.tmp

@@ -6,7 +6,7 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 read_lef $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform_dir/lef/fakeregfile_128x64.lef
-read_lef $::env(SLICE_VIEWS)/dcp_slice.lef
+read_lef $::env(SLICE_VIEWS)/dcp_slice.top.lef
 source $::env(PROJECT_ROOT)/flow/dcp_top/libraries.tcl
 read_verilog $::env(TOP_NETLIST)
 link_design dcp_top

@@ -2,6 +2,7 @@ set build $::env(TOP_BUILD)
 source $::env(PROJECT_ROOT)/flow/dcp_top/checks.tcl
 read_db $build/floorplan.odb
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 
 # SUPPLY NETS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -75,6 +76,25 @@ pdngen
 
 # CHECKS
 check_supplies $block
+
+# SLICE M5 BLOCKAGES
+# The slices are read without their M5 obstruction (see the slice abstract),
+# so M5 is blocked over each slice here, once the grid has landed on the
+# slices' supply pins. The blockage stops 0.3 um short of the north edge,
+# where the slice pins lie.
+set m5 [$tech findLayer M5]
+set pin_strip [expr {round(0.3 * [$tech getDbUnitsPerMicron])}]
+set blocked 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "dcp_slice"} continue
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMax] - $pin_strip}]
+  incr blocked
+}
+if {$blocked != 4} {
+  utl::error FLW 956 "M5 blocked over $blocked slices, expected 4"
+}
+puts "pdn: M5 blocked over $blocked slices"
 
 write_db $build/pdn.odb.tmp
 file rename -force $build/pdn.odb.tmp $build/pdn.odb
