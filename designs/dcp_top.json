@@ -83,7 +83,8 @@
    "+test=region16",
    "+test=ecc",
    "+test=stale",
-   "+test=late_response"
+   "+test=late_response",
+   "+test=tables"
   ],
   "timescale": "1ns/1ps"
  },

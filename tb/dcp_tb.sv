@@ -576,6 +576,9 @@ module dcp_tb;
       channels[channel].apply_writes(1);
     board.closing_check();
     board.directory_check();
+    if (peer.response_credits != RESPONSE_CREDITS)
+      fail($sformatf("the link partner holds %0d of %0d response credits with the block idle", peer.response_credits,
+                     RESPONSE_CREDITS));
     check_counters();
     note($sformatf("%0d requests, %0d completions, %0d predicted, %0d replays, %0d reissues, %0d snoops, %0d directory writes",
                    board.count_requests, board.count_completions, board.count_predicted, board.count_replays,
@@ -1081,7 +1084,9 @@ module dcp_tb;
     ahb.expect_read(REG_STATUS, 32'h2, "STATUS armed");
   endtask
 
-  task automatic ecc_case(int slice, bit double_error, int position, bit [7:0] set);
+  // The probe reads the first warmed line (I, predicted unless the entry is lost), or with
+  // probe_shared the line that the injected write made S, which completes on its snoop.
+  task automatic ecc_case(int slice, bit double_error, int position, bit [7:0] set, bit probe_shared = 0);
     request_rec probe;
     line_t line;
     bit [31:0] data;
@@ -1105,9 +1110,9 @@ module dcp_tb;
     for (int flush = 0; flush < 8; flush++)
       void'(mesh.push(RD_SHARED, make_line(24'h6B0, set + 8'(100 + flush), slice, 0)));
     wait_idle();
-    probe = mesh.push(RD_SHARED, line);
+    probe = mesh.push(RD_SHARED, probe_shared ? line + 2 : line);
     probe.expect_ecc = 1;
-    probe.expect_predicted = double_error ? 0 : 1;
+    probe.expect_predicted = (double_error || probe_shared) ? 0 : 1;
     wait_idle();
   endtask
 
@@ -1158,6 +1163,9 @@ module dcp_tb;
     ecc_case(1, 0, 13, 8'd20);
     ecc_corrected_min = 1;
     ecc_corrected_max = 2;
+    ecc_case(2, 0, 40, 8'd150, 1);
+    ecc_corrected_min = 2;
+    ecc_corrected_max = 4;
     ecc_case(3, 1, 63, 8'd30);
     ecc_uncorrectable_min = 1;
     ecc_uncorrectable_max = 2;
@@ -1275,6 +1283,255 @@ module dcp_tb;
     close_run();
   endtask
 
+  // TABLE DEPTHS, SETS AND WAYS
+  // Five regions per set in every set of every slice. Sets one bit apart take different tags and
+  // lines, so a way that reads or writes another set's row loses a region instead of sharing it.
+  bit [23:0] table_tag[5];
+
+  function automatic line_t table_line(int channel, int set, int round);
+    return make_line(table_tag[round] ^ 24'(set), 8'(set), channel, (^8'(set)) ? 9 : 6);
+  endfunction
+
+  task automatic set_dram_delay(int low, int high);
+    foreach (channels[channel]) begin
+      channels[channel].delay_min = low;
+      channels[channel].delay_max = high;
+    end
+  endtask
+
+  // Reads of lines cached as I, each of which must be predicted. At most `depth` are open per
+  // slice, and the conflict table holds at least 16 entries.
+  task automatic predicted_sweep(line_t sweep[$], int depth);
+    request_rec open[CHANNELS][$];
+    line_t pending[CHANNELS][$];
+    request_rec request;
+    int left;
+    foreach (sweep[index])
+      pending[channel_of(sweep[index])].push_back(sweep[index]);
+    left = sweep.size();
+    while (left > 0) begin
+      @(tick);
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        for (int index = open[channel].size() - 1; index >= 0; index--)
+          if (open[channel][index].done)
+            open[channel].delete(index);
+        if (open[channel].size() < depth && pending[channel].size() > 0 && mesh.queue.size() < 4) begin
+          request = mesh.push(RD_SHARED, pending[channel].pop_front());
+          request.expect_predicted = 1;
+          open[channel].push_back(request);
+          left--;
+        end
+      end
+    end
+    wait_idle();
+  endtask
+
+  // Waits for every request of the list to complete, failing after `limit` cycles.
+  task automatic wait_all(request_rec requests[$], int limit, string what);
+    longint start;
+    bit open;
+    start = cycle;
+    do begin
+      @(tick);
+      open = 0;
+      foreach (requests[index])
+        if (!requests[index].done)
+          open = 1;
+    end while (open && cycle - start < limit);
+    foreach (requests[index])
+      if (!requests[index].done) begin
+        fail($sformatf("%s: no completion within %0d cycles for %s", what, limit, requests[index].text()));
+        break;
+      end
+  endtask
+
+  task automatic run_tables();
+    line_t sweep[$];
+    line_t line;
+    line_t base[CHANNELS];
+    request_rec request;
+    request_rec group[$];
+    request_rec reads[CHANNELS][$];
+    longint first_out;
+    longint last_out;
+    bit [2:0] changes[5] = '{RMT_RD_OWN, RMT_WRITEBACK, RMT_RD_SHARED, RMT_RD_OWN, RMT_WRITEBACK};
+    foreach (table_tag[round])
+      table_tag[round] = 24'h5C_0000 ^ spread_tag(round + 1);
+    set_dram_delay(20, 30);
+    peer.link_min = 2;
+    peer.link_max = 4;
+    peer.answer_min = 1;
+    peer.answer_max = 3;
+    peer.send_min = 1;
+    peer.send_max = 2;
+    start();
+
+    // five regions into every set, one round at a time
+    for (int round = 0; round < 5; round++) begin
+      for (int set = 0; set < 256; set++)
+        for (int channel = 0; channel < CHANNELS; channel++)
+          warm(table_line(channel, set, round));
+      wait_idle();
+    end
+
+    // the last four stay cached, two full conflict tables per slice first
+    set_dram_delay(200, 210);
+    for (int set = 0; set < 32; set++)
+      for (int channel = 0; channel < CHANNELS; channel++)
+        sweep.push_back(table_line(channel, set, 4));
+    predicted_sweep(sweep, 16);
+    sweep.delete();
+    set_dram_delay(20, 30);
+    for (int round = 4; round > 0; round--)
+      for (int set = round == 4 ? 32 : 0; set < 256; set++)
+        for (int channel = 0; channel < CHANNELS; channel++)
+          sweep.push_back(table_line(channel, set, round));
+    predicted_sweep(sweep, 16);
+
+    // the first region was the pseudo-LRU victim of the fifth
+    for (int set = 0; set < 256; set++)
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        request = mesh.push(RD_SHARED, table_line(channel, set, 0));
+        request.expect_predicted = 0;
+      end
+    wait_idle();
+
+    // every read tag of every slice through a reissue, twice
+    // A slice's 32 reads must all leave before its first directory bits return.
+    set_dram_delay(200, 210);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        reads[channel].delete();
+        for (int index = 0; index < TAGS; index++) begin
+          line = make_line(spread_tag(200 + pass), spread_set(index), channel, index % 16);
+          lines.preset(line, DIR_A, PEER_M);
+          request = mesh.push(RD_SHARED, line);
+          request.expect_predicted = 0;
+          request.expect_reissue = 1;
+          reads[channel].push_back(request);
+          void'(mesh.push(RMT_WRITEBACK, line));
+        end
+      end
+      wait_idle();
+      foreach (reads[channel]) begin
+        first_out = reads[channel][0].t_first_out;
+        last_out = first_out;
+        foreach (reads[channel][index]) begin
+          if (reads[channel][index].t_first_out < first_out)
+            first_out = reads[channel][index].t_first_out;
+          if (reads[channel][index].t_first_out > last_out)
+            last_out = reads[channel][index].t_first_out;
+        end
+        if (last_out - first_out >= 200)
+          fail($sformatf("slice %0d sent its 32 reads over %0d cycles, so a read tag was not free", channel,
+                         last_out - first_out + 1));
+      end
+    end
+    set_dram_delay(20, 30);
+
+    // the writeback queue merges a line's updates and blocks its prediction until drained
+    foreach (base[channel]) begin
+      base[channel] = make_line(spread_tag(300), spread_set(60 + channel), channel, 0);
+      warm(base[channel]);
+    end
+    wait_idle();
+    foreach (channels[channel]) begin
+      channels[channel].dw_hold = 1;
+      board.dir_write_data[channel].delete();
+    end
+    foreach (changes[step]) begin
+      group.delete();
+      for (int offset = 1; offset <= 8; offset++)
+        foreach (base[channel])
+          group.push_back(mesh.push(changes[step], base[channel] + line_t'(offset)));
+      wait_all(group, 600, $sformatf("%s of 8 lines per slice with chN_dw_ready at 0", op_name(changes[step])));
+    end
+    group.delete();
+    for (int offset = 1; offset <= 8; offset++)
+      foreach (base[channel]) begin
+        request = mesh.push(RD_SHARED, base[channel] + line_t'(offset));
+        request.expect_predicted = 0;
+        group.push_back(request);
+      end
+    wait_all(group, 600, "reads of lines held in the writeback queue");
+    foreach (channels[channel])
+      channels[channel].dw_hold = 0;
+    wait_idle();
+    // A word already on chN_dw_ keeps its data, so it cannot take a later change of its line.
+    foreach (base[channel]) begin
+      bit [1:0] newest[line_t];
+      if (board.dir_write_data[channel].size() > 16)
+        fail($sformatf("ch%0d wrote %0d directory updates for 40 changes of 8 held lines", channel,
+                       board.dir_write_data[channel].size()));
+      foreach (board.dir_write_data[channel][index])
+        newest[line_from_channel(channel, board.dir_write_data[channel][index][35:0])] =
+          board.dir_write_data[channel][index][37:36];
+      for (int offset = 1; offset <= 8; offset++)
+        if (!newest.exists(base[channel] + line_t'(offset)) || newest[base[channel] + line_t'(offset)] != DIR_I)
+          fail($sformatf("ch%0d last directory write of %s does not carry its newest state I", channel,
+                         line_text(base[channel] + line_t'(offset))));
+    end
+    for (int offset = 1; offset <= 8; offset++)
+      foreach (base[channel]) begin
+        request = mesh.push(RD_SHARED, base[channel] + line_t'(offset));
+        request.expect_predicted = 1;
+      end
+    wait_idle();
+
+    // sixteen held lines fill the writeback queue, and the seventeenth change waits at issue
+    foreach (channels[channel])
+      channels[channel].dw_hold = 1;
+    group.delete();
+    for (int offset = 0; offset < 16; offset++)
+      foreach (base[channel])
+        group.push_back(mesh.push(RMT_RD_OWN, make_line(spread_tag(301), spread_set(60 + channel), channel, offset)));
+    wait_all(group, 600, "RMT_RD_OWN of 16 lines per slice with chN_dw_ready at 0");
+    group.delete();
+    foreach (base[channel])
+      group.push_back(mesh.push(RMT_RD_OWN, make_line(spread_tag(302), spread_set(60 + channel), channel, 0)));
+    wait_cycles(150);
+    foreach (group[index])
+      if (group[index].t_first_out >= 0)
+        fail($sformatf("a seventeenth line entered a full writeback queue: %s", group[index].text()));
+    foreach (channels[channel])
+      channels[channel].dw_hold = 0;
+    wait_idle();
+
+    // a write of each way followed at once by lookups of its set, which repeat their tag compare
+    foreach (base[channel])
+      for (int region = 0; region < 4; region++)
+        warm(make_line(spread_tag(310 + region), spread_set(90 + channel), channel, 5));
+    wait_idle();
+    foreach (base[channel])
+      for (int region = 0; region < 4; region++)
+        void'(mesh.push(RMT_RD_SHARED, make_line(spread_tag(310 + region), spread_set(90 + channel), channel, 0)));
+    wait_idle();
+    for (int region = 0; region < 4; region++)
+      foreach (base[channel]) begin
+        line = make_line(spread_tag(310 + region), spread_set(90 + channel), channel, 0);
+        void'(mesh.push(RMT_RD_OWN, line + 1));
+        request = mesh.push(RD_SHARED, line);
+        request.expect_predicted = 0;
+        request = mesh.push(RD_SHARED, line + 5);
+        request.expect_predicted = 1;
+        wait_idle();
+      end
+
+    // after rst_n the walk has left no way valid, in sets that cover every index bit
+    assert_rst_n();
+    wait_cycles(4);
+    release_rst_n();
+    wait_cycles(300);
+    for (int round = 0; round < 5; round++)
+      for (int index = 0; index < 64; index++)
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+          request = mesh.push(RD_SHARED, table_line(channel, spread_set(index), round));
+          request.expect_predicted = 0;
+        end
+    wait_idle();
+    close_run();
+  endtask
+
   // TEST SELECTION
   initial begin
     int seed;
@@ -1301,6 +1558,7 @@ module dcp_tb;
       "ecc": run_ecc();
       "stale": run_stale();
       "late_response": run_late_response();
+      "tables": run_tables();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();

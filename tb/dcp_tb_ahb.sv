@@ -56,6 +56,8 @@ module dcp_tb_ahb (
       reset_edges <= 0;
     if (monitor_on && !data_phase && (hresetn || reset_edges >= 2) && (!hreadyout || hresp))
       fail($sformatf("AHB idle cycle shows hreadyout %0d hresp %0d with hresetn %0d", hreadyout, hresp, hresetn));
+    if (monitor_on && !hresetn && reset_edges >= 2 && hrdata != 0)
+      fail($sformatf("ahb_hrdata is %h while hresetn is low", hrdata));
   end
 
   // SINGLE TRANSFER

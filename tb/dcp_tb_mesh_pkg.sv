@@ -128,14 +128,14 @@ package dcp_tb_mesh_pkg;
       if (hot_lines > 0) begin
         if (hot_pool[channel].size() == 0)
           for (int index = 0; index < hot_lines; index++)
-            hot_pool[channel].push_back(make_line(tag_base + 24'(index % 2), set_base + 8'(index % 3),
+            hot_pool[channel].push_back(make_line(tag_base ^ spread_tag(index % 2), set_base + spread_set(index % 3),
                                                   channel, index));
         pick = $urandom_range(hot_pool[channel].size() - 1);
         return hot_pool[channel][pick];
       end
       if (region_left[channel] == 0) begin
-        region_line[channel] = make_line(tag_base + 24'($urandom_range(region_tags - 1)),
-                                         set_base + 8'($urandom_range(region_sets - 1)), channel, 0);
+        region_line[channel] = make_line(tag_base ^ spread_tag($urandom_range(region_tags - 1)),
+                                         set_base + spread_set($urandom_range(region_sets - 1)), channel, 0);
         region_left[channel] = 16;
       end
       region_left[channel]--;

@@ -120,6 +120,15 @@ package dcp_tb_pkg;
     return line;
   endfunction
 
+  // Odd multipliers scatter consecutive indices over every bit of the tag and set fields.
+  function automatic bit [23:0] spread_tag(int index);
+    return 24'(index) * 24'h9E3779;
+  endfunction
+
+  function automatic bit [7:0] spread_set(int index);
+    return 8'(index) * 8'd157;
+  endfunction
+
   function automatic string line_text(line_t line);
     return $sformatf("line %h (ch %0d set %0d off %0d)", line, channel_of(line), set_of(line), line[3:0]);
   endfunction

@@ -25,6 +25,7 @@ package dcp_tb_score_pkg;
     longint dir_writes_per_channel[CHANNELS];
     longint fills_per_channel[CHANNELS];
     longint dir_write_times[CHANNELS][$];
+    bit [37:0] dir_write_data[CHANNELS][$];
 
     // CONTROL AS WRITTEN OVER AHB
     bit predict_enable = 1;
@@ -223,6 +224,7 @@ package dcp_tb_score_pkg;
       count_dir_writes++;
       dir_writes_per_channel[channel]++;
       dir_write_times[channel].push_back(cycle);
+      dir_write_data[channel].push_back(data);
       if (data[37:36] == DIR_RESERVED)
         fail($sformatf("ch%0d directory write of code 3 to %s", channel, line_text(line)));
       if (data[37:36] == DIR_I)
