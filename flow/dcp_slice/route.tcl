@@ -22,12 +22,17 @@ if {[file exists $reports/route_drc.rpt]} {
 }
 puts "route: $violations violations left by the router"
 
+# The routed database is kept before fill, so a failure after the router
+# does not cost the routing.
+write_db $::env(SLICE_BUILD)/routed.odb
+
 check_antennas -report_file $reports/route_antennas.rpt
 
 # FILL
-# Plain fillers only, because decap cells placed after routing can break
-# spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Plain fillers of every Vt, because each Vt's implant needs its own and
+# decap cells placed after routing can break spacing to the wires.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 

@@ -1,8 +1,8 @@
 set build $::env(TOP_BUILD)
 source $::env(PROJECT_ROOT)/flow/dcp_top/checks.tcl
 source $::env(PROJECT_ROOT)/flow/dcp_top/scan.tcl
-read_db $build/place.odb
 source $::env(PROJECT_ROOT)/flow/dcp_top/corners.tcl
+read_db $build/place.odb
 read_sdc_strict $::env(TOP_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(PROJECT_ROOT)/flow/dcp_top/routing.tcl
@@ -25,12 +25,19 @@ set_wire_rc -clock -layers {M6 M7}
 set regfile_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
-  set pin [$inst findITerm clk]
-  $pin disconnect
-  lappend regfile_clocks $pin
+  set pins {}
+  foreach name {rclk wclk} {
+    set pin [$inst findITerm $name]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL" || [[$pin getNet] getName] ne "clk"} {
+      utl::error FLW 951 "[$inst getName]/$name is not on the clk net"
+    }
+    $pin disconnect
+    lappend pins $pin
+  }
+  lappend regfile_clocks $pins
 }
 if {[llength $regfile_clocks] != 2} {
-  utl::error FLW 951 "expected 2 register file clock pins, found [llength $regfile_clocks]"
+  utl::error FLW 951 "expected 2 register files, found [llength $regfile_clocks]"
 }
 
 # CLOCK TREES
@@ -60,7 +67,8 @@ foreach inst [$block getInsts] {
 if {![llength $leaves]} {
   utl::error FLW 952 "no clk leaf buffer found for the register file clock pins"
 }
-foreach pin $regfile_clocks {
+foreach pins $regfile_clocks {
+  set pin [lindex $pins 0]
   set box [$pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -81,7 +89,7 @@ foreach pin $regfile_clocks {
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
   [$buffer findITerm Y] connect $net
-  $pin connect $net
+  foreach clock_pin $pins { $clock_pin connect $net }
   $buffer setLocation [expr {$x - round(2.0 * $dbu)}] $y
   $buffer setPlacementStatus PLACED
   puts [format "clock: [$inst getName]/clk beside a copy of [$nearest getName], %.1f um from it" [expr {$best / double($dbu)}]]

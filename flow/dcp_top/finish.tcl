@@ -1,7 +1,7 @@
 set build $::env(TOP_BUILD)
 source $::env(PROJECT_ROOT)/flow/dcp_top/checks.tcl
-read_db $build/route.odb
 source $::env(PROJECT_ROOT)/flow/dcp_top/corners.tcl
+read_db $build/route.odb
 set ::clock_tree_built 1
 read_sdc_strict $::env(TOP_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl

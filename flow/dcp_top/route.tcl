@@ -1,7 +1,7 @@
 set build $::env(TOP_BUILD)
 source $::env(PROJECT_ROOT)/flow/dcp_top/checks.tcl
-read_db $build/global_route.odb
 source $::env(PROJECT_ROOT)/flow/dcp_top/corners.tcl
+read_db $build/global_route.odb
 set ::clock_tree_built 1
 read_sdc_strict $::env(TOP_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -19,10 +19,17 @@ if {[file exists $reports/route_drc.rpt]} {
   close $channel
 }
 puts "route: $violations violations left by the router"
+
+# The routed database is kept before fill, so a failure after the router
+# does not cost the routing.
+write_db $build/routed.odb
 check_antennas -report_file $reports/route_antennas.rpt
 
 # FILL
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Plain fillers of both Vt that the top uses, because each Vt's implant
+# needs its own and decap cells placed after routing can break spacing to
+# the wires.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 check_placement -verbose
 global_connect
 

@@ -58,7 +58,7 @@ proc scan_swap {} {
 # port that drives it.
 proc scan_clock_port {flop} {
   set net [[$flop findITerm CLK] getNet]
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
     }
@@ -70,7 +70,8 @@ proc scan_clock_port {flop} {
     if {$input eq "NULL"} break
     set net [$input getNet]
   }
-  utl::error FLW 924 "clock of [$flop getName] does not reach a clock port"
+  set last [expr {$net eq "NULL" ? "no net" : "net [$net getName]"}]
+  utl::error FLW 924 "clock of [$flop getName] does not reach a clock port, stopped at $last"
 }
 
 # COLUMN ORDER
