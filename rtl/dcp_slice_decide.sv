@@ -293,7 +293,13 @@ module dcp_slice_decide
     end else begin
       written_entry = {1'b1, tag, {(2 * REGION_LINES){1'b1}}};
     end
-    written_entry[2*line_index +: 2] = write_state;
+    // Constant slices keep the state write free of a variable-offset shift
+    // in the netlist.
+    for (int region_line = 0; region_line < REGION_LINES; region_line++) begin
+      if (line_index == 4'(region_line)) begin
+        written_entry[2*region_line +: 2] = write_state;
+      end
+    end
   end
 
   assign wbq_update = update && update_changes;
