@@ -5,6 +5,7 @@
   "rtl/dcp_sram_256x64.sv",
   "rtl/dcp_clock_gate.sv",
   "rtl/dcp_slice_input_fifo.sv",
+  "rtl/dcp_slice_request_queue.sv",
   "rtl/dcp_slice_secded_encode.sv",
   "rtl/dcp_slice_secded_decode.sv",
   "rtl/dcp_slice_tag_match.sv",

@@ -112,11 +112,9 @@ module dcp_slice
   logic                   ret_head_valid;
   logic [DIR_W-1:0]       ret_head_data;
   logic                   ret_pop;
-  logic                   req_ready_unused;
   logic                   rsp_ready_unused;
 
-  dcp_slice_input_fifo #(
-    .WIDTH(REQ_W),
+  dcp_slice_request_queue #(
     .DEPTH(SLICE_REQ_CREDITS)
   ) u_req_fifo (
     .clk       (clk),
@@ -124,7 +122,6 @@ module dcp_slice
     .scan_en   (gate_test_enable),
     .in_valid  (req_valid),
     .in_data   (req_data),
-    .in_ready  (req_ready_unused),
     .head_valid(req_head_valid),
     .head_data (req_head_data),
     .pop       (req_pop)
@@ -185,6 +182,7 @@ module dcp_slice
   logic [4:0]                         wbq_count;
 
   logic                               tag_free;
+  logic                               tag_spare;
   logic [RTAG_W-1:0]                  free_tag;
   logic                               tag_allocate;
   logic [LINE_W-1:0]                  allocate_line;
@@ -227,7 +225,6 @@ module dcp_slice
   logic                               m_lookup_ecc;
   logic                               m_table_predicted;
   logic                               m_table_reissued;
-  logic [SNOOP_ID_W-1:0]              m_table_snoop_id;
   logic                               m_table_ecc;
 
   logic                               d_valid;
@@ -252,7 +249,6 @@ module dcp_slice
   logic                               d_lookup_ecc;
   logic                               d_table_predicted;
   logic                               d_table_reissued;
-  logic [SNOOP_ID_W-1:0]              d_table_snoop_id;
   logic                               d_table_ecc;
 
   logic                               w_write;
@@ -313,6 +309,7 @@ module dcp_slice
     .m_needs          (m_needs),
     .d_needs          (d_needs),
     .tag_free         (tag_free),
+    .tag_spare        (tag_spare),
     .free_tag         (free_tag),
     .tag_allocate     (tag_allocate),
     .allocate_line    (allocate_line),
@@ -426,57 +423,78 @@ module dcp_slice
   logic                  table_predicted;
   logic [CT_INDEX_W-1:0] table_ct_index;
   logic                  table_reissued;
-  logic [SNOOP_ID_W-1:0] table_snoop_id;
+  logic                  table_release_waiting;
   logic                  table_ecc;
-  logic                  rt_writeback_met;
+  logic                  rt_stale;
   logic                  rt_superseded;
+  logic                  rt_bits_pending;
+  logic                  rt_release_waiting;
+  logic [SNOOP_ID_W-1:0] rt_snoop_id;
+  logic [1:0]            rt_final_state;
   logic                  rt_issued;
   logic                  rt_issued_predicted;
   logic                  rt_issued_snooped;
   logic                  rt_bits_returned;
+  logic                  rt_bits_owned;
+  logic                  rt_answered;
+  logic [1:0]            rt_answer_final_state;
   logic                  rt_reissue;
-  logic                  rt_mark_writeback;
+  logic                  rt_release_wait;
+  logic                  rt_release_done;
+  logic                  rt_mark_stale;
+  logic [RTAG_W-1:0]     rt_mark_stale_tag;
   logic                  rt_mark_supersede;
   logic [CT_INDEX_W-1:0] ct_free_index;
 
   dcp_slice_read_table u_read_table (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .scan_en          (gate_test_enable),
-    .has_free         (tag_free),
-    .free_tag         (free_tag),
-    .allocate         (tag_allocate),
-    .allocate_line    (allocate_line),
-    .allocate_opcode  (allocate_opcode),
-    .allocate_ids     (allocate_ids),
-    .read_tag         (r_tag),
-    .read_opcode      (table_opcode),
-    .read_ids         (table_ids),
-    .read_line        (table_line),
-    .read_predicted   (table_predicted),
-    .read_ct_index    (table_ct_index),
-    .read_reissued    (table_reissued),
-    .read_snoop_id    (table_snoop_id),
-    .read_ecc         (table_ecc),
-    .own_tag          (d_tag),
-    .own_writeback_met(rt_writeback_met),
-    .own_superseded   (rt_superseded),
-    .issued           (rt_issued),
-    .issued_predicted (rt_issued_predicted),
-    .issued_ct_index  (ct_free_index),
-    .issued_snooped   (rt_issued_snooped),
-    .issued_ecc       (d_lookup_ecc),
-    .bits_returned    (rt_bits_returned),
-    .reissue          (rt_reissue),
-    .reissue_snoop_id (d_snoop_id),
-    .compare_line     (channel_line),
-    .mark_writeback   (rt_mark_writeback),
-    .mark_supersede   (rt_mark_supersede),
-    .completion_sent  (sent_valid),
-    .completion_tag   (sent_tag),
-    .reissue_valid    (reissue_valid),
-    .reissue_tag      (reissue_tag),
-    .reissue_taken    (reissue_taken)
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .scan_en             (gate_test_enable),
+    .has_free            (tag_free),
+    .has_spare           (tag_spare),
+    .free_tag            (free_tag),
+    .allocate            (tag_allocate),
+    .allocate_line       (allocate_line),
+    .allocate_opcode     (allocate_opcode),
+    .allocate_ids        (allocate_ids),
+    .read_tag            (r_tag),
+    .read_opcode         (table_opcode),
+    .read_ids            (table_ids),
+    .read_line           (table_line),
+    .read_predicted      (table_predicted),
+    .read_ct_index       (table_ct_index),
+    .read_reissued       (table_reissued),
+    .read_release_waiting(table_release_waiting),
+    .read_ecc            (table_ecc),
+    .own_tag             (d_tag),
+    .own_stale           (rt_stale),
+    .own_superseded      (rt_superseded),
+    .own_bits_pending    (rt_bits_pending),
+    .own_release_waiting (rt_release_waiting),
+    .own_snoop_id        (rt_snoop_id),
+    .own_final_state     (rt_final_state),
+    .issued              (rt_issued),
+    .issued_predicted    (rt_issued_predicted),
+    .issued_ct_index     (ct_free_index),
+    .issued_snooped      (rt_issued_snooped),
+    .issued_ecc          (d_lookup_ecc),
+    .bits_returned       (rt_bits_returned),
+    .bits_owned          (rt_bits_owned),
+    .answered            (rt_answered),
+    .answer_snoop_id     (d_snoop_id),
+    .answer_final_state  (rt_answer_final_state),
+    .reissue             (rt_reissue),
+    .release_wait        (rt_release_wait),
+    .release_done        (rt_release_done),
+    .mark_stale          (rt_mark_stale),
+    .mark_stale_tag      (rt_mark_stale_tag),
+    .compare_line        (channel_line),
+    .mark_supersede      (rt_mark_supersede),
+    .completion_sent     (sent_valid),
+    .completion_tag      (sent_tag),
+    .reissue_valid       (reissue_valid),
+    .reissue_tag         (reissue_tag),
+    .reissue_taken       (reissue_taken)
   );
 
   // READ AND MATCH STAGES
@@ -504,7 +522,7 @@ module dcp_slice
     .table_predicted      (table_predicted),
     .table_ct_index       (table_ct_index),
     .table_reissued       (table_reissued),
-    .table_snoop_id       (table_snoop_id),
+    .table_release_waiting(table_release_waiting),
     .table_ecc            (table_ecc),
     .evt_ecc_corrected    (evt_ecc_corrected),
     .evt_ecc_uncorrectable(evt_ecc_uncorrectable),
@@ -525,7 +543,6 @@ module dcp_slice
     .m_lookup_ecc         (m_lookup_ecc),
     .m_table_predicted    (m_table_predicted),
     .m_table_reissued     (m_table_reissued),
-    .m_table_snoop_id     (m_table_snoop_id),
     .m_table_ecc          (m_table_ecc)
   );
 
@@ -549,7 +566,6 @@ module dcp_slice
     .m_lookup_ecc     (m_lookup_ecc),
     .m_table_predicted(m_table_predicted),
     .m_table_reissued (m_table_reissued),
-    .m_table_snoop_id (m_table_snoop_id),
     .m_table_ecc      (m_table_ecc),
     .w_write          (w_write),
     .w_set            (w_set),
@@ -578,7 +594,6 @@ module dcp_slice
     .d_lookup_ecc     (d_lookup_ecc),
     .d_table_predicted(d_table_predicted),
     .d_table_reissued (d_table_reissued),
-    .d_table_snoop_id (d_table_snoop_id),
     .d_table_ecc      (d_table_ecc)
   );
 
@@ -588,13 +603,11 @@ module dcp_slice
   logic                  ct_allocate;
   logic                  ct_allocate_replay;
   logic                  ct_match_replay;
-  logic                  ct_match_writeback;
   logic                  ct_match_supersede;
   logic                  ct_index_valid;
   logic                  ct_index_generation;
   logic                  ct_index_replayed;
   logic                  ct_index_snoop_outstanding;
-  logic                  ct_index_writeback_met;
   logic                  ct_index_superseded;
   logic                  ct_index_bits_returned;
   logic                  ct_index_replay;
@@ -620,14 +633,12 @@ module dcp_slice
     .allocate_tag           (d_tag),
     .allocate_replay        (ct_allocate_replay),
     .match_replay           (ct_match_replay),
-    .match_writeback        (ct_match_writeback),
     .match_supersede        (ct_match_supersede),
     .index                  (d_ct_index),
     .index_valid            (ct_index_valid),
     .index_generation       (ct_index_generation),
     .index_replayed         (ct_index_replayed),
     .index_snoop_outstanding(ct_index_snoop_outstanding),
-    .index_writeback_met    (ct_index_writeback_met),
     .index_superseded       (ct_index_superseded),
     .index_bits_returned    (ct_index_bits_returned),
     .index_replay           (ct_index_replay),
@@ -646,6 +657,7 @@ module dcp_slice
 
   // WRITEBACK QUEUE
   logic       wbq_match;
+  logic       wbq_match_owned;
   logic       wbq_update;
   logic [1:0] wbq_state;
 
@@ -655,6 +667,7 @@ module dcp_slice
     .scan_en     (gate_test_enable),
     .compare_line(channel_line),
     .match       (wbq_match),
+    .match_owned (wbq_match_owned),
     .update      (wbq_update),
     .update_state(wbq_state),
     .count       (wbq_count),
@@ -671,6 +684,12 @@ module dcp_slice
   ) u_decide (
     .clk                       (clk),
     .rst_n                     (rst_n),
+    .r_return                  (r_valid && (r_kind == KIND_RETURN)),
+    .r_tag                     (r_tag),
+    .r_code                    (r_code),
+    .m_return                  (m_valid && (m_kind == KIND_RETURN)),
+    .m_tag                     (m_tag),
+    .m_code                    (m_code),
     .predict_enable            (predict_enable),
     .walk_active               (walk_active),
     .walk_index                (walk_index),
@@ -694,20 +713,17 @@ module dcp_slice
     .d_lookup_ecc              (d_lookup_ecc),
     .d_table_predicted         (d_table_predicted),
     .d_table_reissued          (d_table_reissued),
-    .d_table_snoop_id          (d_table_snoop_id),
     .d_table_ecc               (d_table_ecc),
     .ct_match                  (ct_match),
     .ct_has_free               (ct_has_free),
     .ct_allocate               (ct_allocate),
     .ct_allocate_replay        (ct_allocate_replay),
     .ct_match_replay           (ct_match_replay),
-    .ct_match_writeback        (ct_match_writeback),
     .ct_match_supersede        (ct_match_supersede),
     .ct_index_valid            (ct_index_valid),
     .ct_index_generation       (ct_index_generation),
     .ct_index_replayed         (ct_index_replayed),
     .ct_index_snoop_outstanding(ct_index_snoop_outstanding),
-    .ct_index_writeback_met    (ct_index_writeback_met),
     .ct_index_superseded       (ct_index_superseded),
     .ct_index_bits_returned    (ct_index_bits_returned),
     .ct_index_replay           (ct_index_replay),
@@ -716,16 +732,27 @@ module dcp_slice
     .depart_valid              (depart_valid),
     .depart_line               (depart_line),
     .channel_line              (channel_line),
-    .rt_writeback_met          (rt_writeback_met),
+    .rt_stale                  (rt_stale),
     .rt_superseded             (rt_superseded),
+    .rt_bits_pending           (rt_bits_pending),
+    .rt_release_waiting        (rt_release_waiting),
+    .rt_snoop_id               (rt_snoop_id),
+    .rt_final_state            (rt_final_state),
     .rt_issued                 (rt_issued),
     .rt_issued_predicted       (rt_issued_predicted),
     .rt_issued_snooped         (rt_issued_snooped),
     .rt_bits_returned          (rt_bits_returned),
+    .rt_bits_owned             (rt_bits_owned),
+    .rt_answered               (rt_answered),
+    .rt_answer_final_state     (rt_answer_final_state),
     .rt_reissue                (rt_reissue),
-    .rt_mark_writeback         (rt_mark_writeback),
+    .rt_release_wait           (rt_release_wait),
+    .rt_release_done           (rt_release_done),
+    .rt_mark_stale             (rt_mark_stale),
+    .rt_mark_stale_tag         (rt_mark_stale_tag),
     .rt_mark_supersede         (rt_mark_supersede),
     .wbq_match                 (wbq_match),
+    .wbq_match_owned           (wbq_match_owned),
     .wbq_update                (wbq_update),
     .wbq_state                 (wbq_state),
     .rd_push                   (rd_fifo_push),

@@ -17,7 +17,6 @@ module dcp_slice_conflict_table
   input  logic [RTAG_W-1:0]     allocate_tag,
   input  logic                  allocate_replay,
   input  logic                  match_replay,
-  input  logic                  match_writeback,
   input  logic                  match_supersede,
 
   // ONE ENTRY BY INDEX IN DECIDE
@@ -26,7 +25,6 @@ module dcp_slice_conflict_table
   output logic                  index_generation,
   output logic                  index_replayed,
   output logic                  index_snoop_outstanding,
-  output logic                  index_writeback_met,
   output logic                  index_superseded,
   input  logic                  index_bits_returned,
   input  logic                  index_replay,
@@ -54,7 +52,6 @@ module dcp_slice_conflict_table
   logic [ENTRIES-1:0]   snoop_outstanding;
   logic [ENTRIES-1:0]   bits_returned;
   logic [ENTRIES-1:0]   done;
-  logic [ENTRIES-1:0]   writeback_met;
   logic [ENTRIES-1:0]   superseded;
   logic [CH_LINE_W-1:0] line [ENTRIES];
   logic [RTAG_W-1:0]    tag [ENTRIES];
@@ -106,7 +103,6 @@ module dcp_slice_conflict_table
     index_generation = 1'b0;
     index_replayed = 1'b0;
     index_snoop_outstanding = 1'b0;
-    index_writeback_met = 1'b0;
     index_superseded = 1'b0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (indexed[entry]) begin
@@ -114,7 +110,6 @@ module dcp_slice_conflict_table
         index_generation = generation[entry];
         index_replayed = replayed[entry];
         index_snoop_outstanding = snoop_outstanding[entry];
-        index_writeback_met = writeback_met[entry];
         index_superseded = superseded[entry];
       end
     end
@@ -183,7 +178,6 @@ module dcp_slice_conflict_table
       snoop_outstanding <= '0;
       bits_returned <= '0;
       done <= '0;
-      writeback_met <= '0;
       superseded <= '0;
     end else begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -194,7 +188,6 @@ module dcp_slice_conflict_table
           snoop_outstanding[entry] <= 1'b0;
           bits_returned[entry] <= 1'b0;
           done[entry] <= 1'b0;
-          writeback_met[entry] <= 1'b0;
           superseded[entry] <= 1'b0;
         end else begin
           if (freed[entry]) begin
@@ -206,7 +199,6 @@ module dcp_slice_conflict_table
           snoop_outstanding[entry] <= (snoop_outstanding[entry] & !(index_answered & indexed[entry])) | picked[entry];
           bits_returned[entry] <= bits_returned[entry] | (index_bits_returned & indexed[entry]);
           done[entry] <= done[entry] | (index_done & indexed[entry]);
-          writeback_met[entry] <= writeback_met[entry] | (match_writeback & match[entry]);
           superseded[entry] <= superseded[entry] | (match_supersede & match[entry]);
         end
       end

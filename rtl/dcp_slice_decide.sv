@@ -10,6 +10,14 @@ module dcp_slice_decide
   input  logic                         walk_active,
   input  logic [SET_W-1:0]             walk_index,
 
+  // DIRECTORY RETURNS IN R AND M
+  input  logic                         r_return,
+  input  logic [RTAG_W-1:0]            r_tag,
+  input  logic [1:0]                   r_code,
+  input  logic                         m_return,
+  input  logic [RTAG_W-1:0]            m_tag,
+  input  logic [1:0]                   m_code,
+
   // DECIDE STAGE REGISTER
   input  logic                         d_valid,
   input  logic [2:0]                   d_kind,
@@ -31,7 +39,6 @@ module dcp_slice_decide
   input  logic                         d_lookup_ecc,
   input  logic                         d_table_predicted,
   input  logic                         d_table_reissued,
-  input  logic [SNOOP_ID_W-1:0]        d_table_snoop_id,
   input  logic                         d_table_ecc,
 
   // CONFLICT TABLE
@@ -40,13 +47,11 @@ module dcp_slice_decide
   output logic                         ct_allocate,
   output logic                         ct_allocate_replay,
   output logic                         ct_match_replay,
-  output logic                         ct_match_writeback,
   output logic                         ct_match_supersede,
   input  logic                         ct_index_valid,
   input  logic                         ct_index_generation,
   input  logic                         ct_index_replayed,
   input  logic                         ct_index_snoop_outstanding,
-  input  logic                         ct_index_writeback_met,
   input  logic                         ct_index_superseded,
   output logic                         ct_index_bits_returned,
   output logic                         ct_index_replay,
@@ -57,18 +62,29 @@ module dcp_slice_decide
   output logic [CH_LINE_W-1:0]         channel_line,
 
   // READ TABLE
-  input  logic                         rt_writeback_met,
+  input  logic                         rt_stale,
   input  logic                         rt_superseded,
+  input  logic                         rt_bits_pending,
+  input  logic                         rt_release_waiting,
+  input  logic [SNOOP_ID_W-1:0]        rt_snoop_id,
+  input  logic [1:0]                   rt_final_state,
   output logic                         rt_issued,
   output logic                         rt_issued_predicted,
   output logic                         rt_issued_snooped,
   output logic                         rt_bits_returned,
+  output logic                         rt_bits_owned,
+  output logic                         rt_answered,
+  output logic [1:0]                   rt_answer_final_state,
   output logic                         rt_reissue,
-  output logic                         rt_mark_writeback,
+  output logic                         rt_release_wait,
+  output logic                         rt_release_done,
+  output logic                         rt_mark_stale,
+  output logic [RTAG_W-1:0]            rt_mark_stale_tag,
   output logic                         rt_mark_supersede,
 
   // WRITEBACK QUEUE
   input  logic                         wbq_match,
+  input  logic                         wbq_match_owned,
   output logic                         wbq_update,
   output logic [1:0]                   wbq_state,
 
@@ -123,16 +139,25 @@ module dcp_slice_decide
 
   logic                         response_matched;
   logic                         response_data;
-  logic                         response_writeback_met;
+  logic                         bits_in_r;
+  logic                         bits_in_m;
+  logic                         bits_in_flight;
+  logic                         bits_in_flight_owned;
+  logic                         response_stale;
   logic                         response_superseded;
   logic                         response_reissue;
+  logic                         response_wait;
   logic                         response_complete;
   logic [1:0]                   response_state;
 
   logic [1:0]                   fill_state;
   logic                         return_first_predicted;
   logic                         return_release;
+  logic                         return_waited;
+  logic                         return_reissue;
+  logic                         return_waited_release;
   logic                         return_complete;
+  logic                         lookup_owned;
 
   logic                         update;
   logic [1:0]                   update_state;
@@ -231,30 +256,46 @@ module dcp_slice_decide
   assign ct_allocate = predict;
   assign ct_allocate_replay = depart_valid && (depart_line == line);
   assign ct_match_replay = is_request && !reserved_op;
-  assign ct_match_writeback = remote_writeback;
   assign ct_match_supersede = remote_op;
 
   // RESPONSE
+  // A response without data releases the memory data only if the read never saw A. A stale
+  // read is sent again once its first bits are back, and while those bits are still out the
+  // outcome waits for them, since bits of A make the read stale too.
   assign response_matched = !d_replay || (ct_index_valid && (ct_index_generation == d_generation) && ct_index_snoop_outstanding);
   assign response_data = d_code[1];
   assign response_state = {1'b0, d_code[0]};
-  assign response_writeback_met = d_replay ? ct_index_writeback_met : rt_writeback_met;
   assign response_superseded = d_replay ? ct_index_superseded : rt_superseded;
-  assign response_reissue = is_response && response_matched && !response_data && response_writeback_met;
-  assign response_complete = is_response && response_matched && !response_reissue;
+
+  // Bits of the read that are already in R or M are taken here, so they never have to
+  // complete the read themselves and their completion slot can be given back.
+  assign bits_in_r = r_return && (r_tag == d_tag);
+  assign bits_in_m = m_return && (m_tag == d_tag);
+  assign bits_in_flight = bits_in_r | bits_in_m;
+  assign bits_in_flight_owned = (bits_in_r && r_code[1]) || (bits_in_m && m_code[1]);
+  assign response_stale = rt_stale | bits_in_flight_owned;
+
+  assign response_reissue = is_response && response_matched && !response_data && response_stale;
+  assign response_wait = is_response && response_matched && !response_data && !response_stale
+                         && rt_bits_pending && !bits_in_flight;
+  assign response_complete = is_response && response_matched && !response_reissue && !response_wait;
 
   // DIRECTORY RETURN
-  // Only the first return of a predicted read that has not replayed decides it.
-  // A reissued read completes on its return.
+  // The first return of a predicted read that has not replayed decides it, and so does the
+  // first return of a read whose response is waiting for it. A reissued read completes on its
+  // return.
   assign fill_state = (d_code == STATE_UNKNOWN) ? STATE_A : d_code;
   assign return_first_predicted = is_return && d_table_predicted && !d_table_reissued;
   assign return_release = return_first_predicted && !ct_index_replayed && (fill_state == STATE_I);
-  assign return_complete = return_release || (is_return && d_table_reissued);
+  assign return_waited = is_return && rt_release_waiting;
+  assign return_reissue = return_waited && (fill_state == STATE_A);
+  assign return_waited_release = return_waited && (fill_state != STATE_A);
+  assign return_complete = return_release || return_waited_release || (is_return && d_table_reissued);
 
   assign ct_index_bits_returned = return_first_predicted;
   assign ct_index_replay = return_first_predicted && (fill_state != STATE_I);
   assign ct_index_done = return_release
-                         || (is_return && d_table_predicted && d_table_reissued)
+                         || (is_return && d_table_predicted && (d_table_reissued || return_waited_release))
                          || (response_complete && d_replay);
   assign ct_index_answered = is_response && d_replay && response_matched;
 
@@ -263,9 +304,30 @@ module dcp_slice_decide
   assign rt_issued_predicted = predict;
   assign rt_issued_snooped = local_read & !predict;
   assign rt_bits_returned = is_return;
-  assign rt_reissue = response_reissue;
-  assign rt_mark_writeback = remote_writeback;
+  assign rt_bits_owned = (fill_state == STATE_A);
+  assign rt_answered = is_response && response_matched;
+  assign rt_answer_final_state = final_state;
+  assign rt_reissue = response_reissue | return_reissue;
+  assign rt_release_wait = response_wait;
+  assign rt_release_done = return_waited;
   assign rt_mark_supersede = remote_op;
+
+  // STALE STATE
+  // The lookup and the writeback queue are judged in a register of their own, so the compare
+  // stays off the conflict-table loop. The read's response is never within a cycle of its D.
+  assign lookup_owned = hit && (state == STATE_A);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rt_mark_stale <= 1'b0;
+    end else begin
+      rt_mark_stale <= local_read & (lookup_owned | wbq_match_owned);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rt_mark_stale_tag <= d_tag;
+  end
 
   // UPDATE AND FILL
   always_comb begin
@@ -353,9 +415,12 @@ module dcp_slice_decide
       cpl_item[2] = d_replay;
       cpl_item[0] = d_table_ecc;
     end else if (is_return) begin
-      cpl_item[10:4] = d_table_reissued ? d_table_snoop_id : '0;
+      if (d_table_reissued || return_waited) begin
+        cpl_item[12:11] = rt_final_state;
+        cpl_item[10:4] = rt_snoop_id;
+      end
       cpl_item[3] = d_table_predicted;
-      cpl_item[2] = d_table_predicted & d_table_reissued;
+      cpl_item[2] = d_table_predicted & (d_table_reissued | return_waited);
       cpl_item[1] = d_table_reissued;
       cpl_item[0] = d_table_ecc;
     end else begin

@@ -39,6 +39,7 @@ module dcp_slice_issue
   input  logic [3:0]             m_needs,
   input  logic [3:0]             d_needs,
   input  logic                   tag_free,
+  input  logic                   tag_spare,
   input  logic [RTAG_W-1:0]      free_tag,
   output logic                   tag_allocate,
   output logic [LINE_W-1:0]      allocate_line,
@@ -76,10 +77,12 @@ module dcp_slice_issue
 
   logic                  pick_response;
   logic                  pick_return;
+  logic                  replay_room;
   logic                  pick_replay;
   logic                  pick_reissue;
   logic                  pick_request;
   logic [2:0]            request_opcode;
+  logic                  request_remote_read;
   logic                  request_read;
   logic [2:0]            kind;
   logic [2:0]            opcode;
@@ -103,16 +106,21 @@ module dcp_slice_issue
 
   // PRIORITY
   // Responses go first and directory returns next, so neither ever waits behind
-  // an operation that is short of a snoop slot.
+  // an operation that is short of a snoop slot. A replay is taken only when the
+  // snoop queue has a place that nothing in flight holds. Otherwise it stays in
+  // its conflict-table entry and lets the other sources pass, because a request
+  // held behind it could close a loop through the link partner.
+  assign replay_room = 32'(snp_count) + 32'(r_needs[NEED_SNP]) + 32'(m_needs[NEED_SNP])
+                       + 32'(d_needs[NEED_SNP]) < SNP_DEPTH;
   assign pick_response = rsp_valid;
   assign pick_return = !rsp_valid & ret_valid;
-  assign pick_replay = !rsp_valid & !ret_valid & replay_valid;
-  assign pick_reissue = !rsp_valid & !ret_valid & !replay_valid & reissue_valid;
-  assign pick_request = !rsp_valid & !ret_valid & !replay_valid & !reissue_valid & req_valid;
+  assign pick_replay = !rsp_valid & !ret_valid & replay_valid & replay_room;
+  assign pick_reissue = !rsp_valid & !ret_valid & !pick_replay & reissue_valid;
+  assign pick_request = !rsp_valid & !ret_valid & !pick_replay & !reissue_valid & req_valid;
 
   assign request_opcode = req_data[REQ_OPCODE_LSB +: 3];
-  assign request_read = (request_opcode == OP_RD_SHARED) || (request_opcode == OP_RD_OWN)
-                        || (request_opcode == OP_RMT_RD_SHARED) || (request_opcode == OP_RMT_RD_OWN);
+  assign request_remote_read = (request_opcode == OP_RMT_RD_SHARED) || (request_opcode == OP_RMT_RD_OWN);
+  assign request_read = (request_opcode == OP_RD_SHARED) || (request_opcode == OP_RD_OWN) || request_remote_read;
 
   // FIELDS
   // Replays and reissues take their line and identifiers from the read table
@@ -200,7 +208,7 @@ module dcp_slice_issue
                       && (32'(snp_count) + 32'(inflight_snp) <= SNP_DEPTH)
                       && (32'(cpl_count) + 32'(inflight_cpl) <= CPL_DEPTH)
                       && (32'(wbq_count) + 32'(inflight_wbq) <= WBQ_ENTRIES)
-                      && (tag_free || !(pick_request && request_read));
+                      && ((request_remote_read ? tag_free : tag_spare) || !(pick_request && request_read));
 
   // SET SOURCE
   // The set comes from the W register or the entry buffer when either holds it.
@@ -210,7 +218,7 @@ module dcp_slice_issue
 
   // The entry buffer is locked for the candidate whether or not it issues,
   // which keeps the lock off the long issue decision.
-  assign head_valid = rsp_valid | ret_valid | replay_valid | reissue_valid | req_valid;
+  assign head_valid = rsp_valid | ret_valid | pick_replay | reissue_valid | req_valid;
   assign issue = head_valid && !walk_active && slots_free && !(from_sram && w_write);
 
   assign rsp_pop = issue & pick_response;

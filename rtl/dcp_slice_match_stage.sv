@@ -22,7 +22,6 @@ module dcp_slice_match_stage
   input  logic                         m_lookup_ecc,
   input  logic                         m_table_predicted,
   input  logic                         m_table_reissued,
-  input  logic [SNOOP_ID_W-1:0]        m_table_snoop_id,
   input  logic                         m_table_ecc,
 
   input  logic                         w_write,
@@ -53,7 +52,6 @@ module dcp_slice_match_stage
   output logic                         d_lookup_ecc,
   output logic                         d_table_predicted,
   output logic                         d_table_reissued,
-  output logic [SNOOP_ID_W-1:0]        d_table_snoop_id,
   output logic                         d_table_ecc
 );
 
@@ -120,7 +118,6 @@ module dcp_slice_match_stage
     d_lookup_ecc <= m_lookup_ecc;
     d_table_predicted <= m_table_predicted;
     d_table_reissued <= m_table_reissued;
-    d_table_snoop_id <= m_table_snoop_id;
     d_table_ecc <= m_table_ecc;
   end
 

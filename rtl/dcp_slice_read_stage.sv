@@ -27,7 +27,7 @@ module dcp_slice_read_stage
   input  logic                         table_predicted,
   input  logic [CT_INDEX_W-1:0]        table_ct_index,
   input  logic                         table_reissued,
-  input  logic [SNOOP_ID_W-1:0]        table_snoop_id,
+  input  logic                         table_release_waiting,
   input  logic                         table_ecc,
 
   output logic                         evt_ecc_corrected,
@@ -50,7 +50,6 @@ module dcp_slice_read_stage
   output logic                         m_lookup_ecc,
   output logic                         m_table_predicted,
   output logic                         m_table_reissued,
-  output logic [SNOOP_ID_W-1:0]        m_table_snoop_id,
   output logic                         m_table_ecc
 );
 
@@ -90,9 +89,10 @@ module dcp_slice_read_stage
 
   // RESERVED SLOTS
   // Issue reserves a completion slot for every directory return, but only the return of a
-  // predicted or reissued read can complete. The slot of any other return is given back here,
-  // so it does not hold up issue for the rest of the pipeline.
-  assign return_completes = table_predicted || table_reissued;
+  // predicted or reissued read, or of a read whose response is waiting for its bits, can
+  // complete. The slot of any other return is given back here, so it does not hold up issue for
+  // the rest of the pipeline. A response in D decides on bits that are in R or M by itself.
+  assign return_completes = table_predicted || table_reissued || table_release_waiting;
 
   always_comb begin
     needs = r_needs;
@@ -132,7 +132,6 @@ module dcp_slice_read_stage
     m_lookup_ecc <= found_corrected | found_uncorrectable;
     m_table_predicted <= table_predicted;
     m_table_reissued <= table_reissued;
-    m_table_snoop_id <= table_snoop_id;
     m_table_ecc <= table_ecc;
   end
 

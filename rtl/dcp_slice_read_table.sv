@@ -8,6 +8,7 @@ module dcp_slice_read_table
 
   // ALLOCATION IN ISSUE
   output logic                  has_free,
+  output logic                  has_spare,
   output logic [RTAG_W-1:0]     free_tag,
   input  logic                  allocate,
   input  logic [LINE_W-1:0]     allocate_line,
@@ -22,25 +23,37 @@ module dcp_slice_read_table
   output logic                  read_predicted,
   output logic [CT_INDEX_W-1:0] read_ct_index,
   output logic                  read_reissued,
-  output logic [SNOOP_ID_W-1:0] read_snoop_id,
+  output logic                  read_release_waiting,
   output logic                  read_ecc,
 
   // OWN TAG IN DECIDE
   input  logic [RTAG_W-1:0]     own_tag,
-  output logic                  own_writeback_met,
+  output logic                  own_stale,
   output logic                  own_superseded,
+  output logic                  own_bits_pending,
+  output logic                  own_release_waiting,
+  output logic [SNOOP_ID_W-1:0] own_snoop_id,
+  output logic [1:0]            own_final_state,
   input  logic                  issued,
   input  logic                  issued_predicted,
   input  logic [CT_INDEX_W-1:0] issued_ct_index,
   input  logic                  issued_snooped,
   input  logic                  issued_ecc,
   input  logic                  bits_returned,
+  input  logic                  bits_owned,
+  input  logic                  answered,
+  input  logic [SNOOP_ID_W-1:0] answer_snoop_id,
+  input  logic [1:0]            answer_final_state,
   input  logic                  reissue,
-  input  logic [SNOOP_ID_W-1:0] reissue_snoop_id,
+  input  logic                  release_wait,
+  input  logic                  release_done,
+
+  // STATE SEEN IN DECIDE, ONE CYCLE LATER
+  input  logic                  mark_stale,
+  input  logic [RTAG_W-1:0]     mark_stale_tag,
 
   // REMOTE REQUEST MARKING IN DECIDE
   input  logic [CH_LINE_W-1:0]  compare_line,
-  input  logic                  mark_writeback,
   input  logic                  mark_supersede,
 
   // COMPLETION LEAVING THE SLICE
@@ -59,8 +72,10 @@ module dcp_slice_read_table
   logic [RTAGS-1:0]      reissue_pending;
   logic [RTAGS-1:0]      reissued;
   logic [RTAGS-1:0]      snooped;
-  logic [RTAGS-1:0]      writeback_met;
+  logic [RTAGS-1:0]      stale;
   logic [RTAGS-1:0]      superseded;
+  logic [RTAGS-1:0]      release_waiting;
+  logic [1:0]            final_state [RTAGS];
   logic [RTAGS-1:0]      predicted;
   logic [RTAGS-1:0]      ecc;
   logic [CT_INDEX_W-1:0] ct_index [RTAGS];
@@ -73,6 +88,7 @@ module dcp_slice_read_table
   logic [RTAGS-1:0]      free_first;
   logic [RTAGS-1:0]      allocated;
   logic [RTAGS-1:0]      own;
+  logic [RTAGS-1:0]      stale_marked;
   logic [RTAGS-1:0]      marked;
   logic [RTAGS-1:0]      sent;
   logic [RTAGS-1:0]      freed;
@@ -96,6 +112,17 @@ module dcp_slice_read_table
   end
 
   assign has_free = !(&busy);
+
+  // At least two tags are free. The last one is kept for the other socket's reads.
+  always_comb begin
+    logic any_free;
+    any_free = 1'b0;
+    has_spare = 1'b0;
+    for (int entry = 0; entry < RTAGS; entry++) begin
+      has_spare = has_spare | (any_free & !busy[entry]);
+      any_free = any_free | !busy[entry];
+    end
+  end
   assign allocated = free_first & {RTAGS{allocate}};
 
   // READ PORTS
@@ -105,11 +132,15 @@ module dcp_slice_read_table
   assign read_predicted = predicted[read_tag];
   assign read_ct_index = ct_index[read_tag];
   assign read_reissued = reissued[read_tag];
-  assign read_snoop_id = snoop_id[read_tag];
+  assign read_release_waiting = release_waiting[read_tag];
   assign read_ecc = ecc[read_tag];
 
-  assign own_writeback_met = writeback_met[own_tag];
+  assign own_stale = stale[own_tag];
   assign own_superseded = superseded[own_tag];
+  assign own_bits_pending = bits_pending[own_tag];
+  assign own_release_waiting = release_waiting[own_tag];
+  assign own_snoop_id = snoop_id[own_tag];
+  assign own_final_state = final_state[own_tag];
 
   // ENTRY EVENTS
   // A tag is freed once its completion has left and no read under it is
@@ -118,6 +149,7 @@ module dcp_slice_read_table
     for (int entry = 0; entry < RTAGS; entry++) begin
       own[entry] = (own_tag == RTAG_W'(entry));
       sent[entry] = completion_sent && (completion_tag == RTAG_W'(entry));
+      stale_marked[entry] = mark_stale && (mark_stale_tag == RTAG_W'(entry));
       marked[entry] = busy[entry] && snooped[entry]
                       && ({line[entry][LINE_W-1:6], line[entry][3:0]} == compare_line);
       freed[entry] = busy[entry] && completion_left[entry] && !bits_pending[entry] && !reissue_pending[entry];
@@ -164,8 +196,9 @@ module dcp_slice_read_table
       reissue_pending <= '0;
       reissued <= '0;
       snooped <= '0;
-      writeback_met <= '0;
+      stale <= '0;
       superseded <= '0;
+      release_waiting <= '0;
       predicted <= '0;
       ecc <= '0;
     end else begin
@@ -177,8 +210,9 @@ module dcp_slice_read_table
           reissue_pending[entry] <= 1'b0;
           reissued[entry] <= 1'b0;
           snooped[entry] <= 1'b0;
-          writeback_met[entry] <= 1'b0;
+          stale[entry] <= 1'b0;
           superseded[entry] <= 1'b0;
+          release_waiting[entry] <= 1'b0;
           predicted[entry] <= 1'b0;
           ecc[entry] <= 1'b0;
         end else begin
@@ -190,8 +224,10 @@ module dcp_slice_read_table
           reissue_pending[entry] <= (reissue_pending[entry] | (reissue & own[entry])) & !picked[entry];
           reissued[entry] <= reissued[entry] | picked[entry];
           snooped[entry] <= snooped[entry] | (issued & issued_snooped & own[entry]);
-          writeback_met[entry] <= writeback_met[entry] | (mark_writeback & marked[entry]);
+          stale[entry] <= stale[entry] | stale_marked[entry] | (bits_returned & bits_owned & own[entry]);
           superseded[entry] <= superseded[entry] | (mark_supersede & marked[entry]);
+          release_waiting[entry] <= (release_waiting[entry] | (release_wait & own[entry]))
+                                    & !(release_done & own[entry]);
           if (issued && own[entry]) begin
             predicted[entry] <= issued_predicted;
             ecc[entry] <= issued_ecc;
@@ -206,8 +242,9 @@ module dcp_slice_read_table
       if (issued && own[entry]) begin
         ct_index[entry] <= issued_ct_index;
       end
-      if (reissue && own[entry]) begin
-        snoop_id[entry] <= reissue_snoop_id;
+      if (answered && own[entry]) begin
+        snoop_id[entry] <= answer_snoop_id;
+        final_state[entry] <= answer_final_state;
       end
     end
   end

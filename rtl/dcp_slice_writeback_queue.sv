@@ -7,6 +7,7 @@ module dcp_slice_writeback_queue
   input  logic                 scan_en,
   input  logic [CH_LINE_W-1:0] compare_line,
   output logic                 match,
+  output logic                 match_owned,
   input  logic                 update,
   input  logic [1:0]           update_state,
   output logic [4:0]           count,
@@ -49,6 +50,13 @@ module dcp_slice_writeback_queue
   end
 
   assign match = |line_hit;
+
+  always_comb begin
+    match_owned = 1'b0;
+    for (int entry = 0; entry < WBQ_ENTRIES; entry++) begin
+      match_owned = match_owned | (line_hit[entry] && (state[entry] == STATE_A));
+    end
+  end
   assign merge = update & (|mergeable);
   assign insert = update & !(|mergeable);
 
