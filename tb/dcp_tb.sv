@@ -590,6 +590,30 @@ module dcp_tb;
     void'(mesh.push(RD_SHARED, line));
   endtask
 
+  // Waits until the snoop of a read has been answered to the block.
+  task automatic wait_answered(request_rec request);
+    bit answered;
+    answered = 0;
+    while (!answered) begin
+      @(tick);
+      foreach (board.snoops[index])
+        if (board.snoops[index].line == request.line && board.snoops[index].t_sent > request.t_accept &&
+            board.snoops[index].delivered)
+          answered = 1;
+    end
+  endtask
+
+  // The other socket writes the line back once the read's DRAM read has been taken, and its
+  // RMT_WRITEBACK is offered only after the read's snoop has been answered without data.
+  task automatic overtaken_writeback(request_rec read);
+    request_rec writeback;
+    while (read.reads == 0)
+      @(tick);
+    writeback = mesh.make(RMT_WRITEBACK, read.line, 1);
+    wait_answered(read);
+    mesh.queue.push_back(writeback);
+  endtask
+
   // A read of a line cached as I with nothing in flight must be predicted.
   task automatic check_prediction(line_t line, bit expected);
     request_rec request;
@@ -950,25 +974,15 @@ module dcp_tb;
       wait_idle();
     end
 
-    // a writeback from the other socket during a replay: the read must be issued again
+    // a no-data response that overtakes the other socket's writeback: the bits are A, so the
+    // read is issued again (model case writeback_overtaken)
     line = make_line(24'h4A2, 8'd13, 2, 4);
-    warm(line);
-    wait_idle();
-    peer.answer_min = 150;
-    peer.answer_max = 160;
-    channels[2].extra_delay[line] = 120;
+    lines.preset(line, DIR_A, PEER_M);
     first = mesh.push(RD_SHARED, line);
-    first.expect_predicted = 1;
-    first.expect_replay = 1;
-    remote = mesh.push(RMT_RD_OWN, line);
-    wait_done(remote);
-    void'(mesh.push(RMT_WRITEBACK, line));
-    wait_done(first);
-    if (first.completion[14:13] == RELEASED && first.completion[1] != 1)
-      fail("replayed read crossed by a writeback was released without being issued again");
+    first.expect_predicted = 0;
+    first.expect_reissue = 1;
+    overtaken_writeback(first);
     wait_idle();
-    peer.answer_min = 2;
-    peer.answer_max = 40;
 
     // random traffic on a few hot lines with refused reads and writes
     peer.link_min = 3;
@@ -1241,6 +1255,27 @@ module dcp_tb;
     later = mesh.push(RD_SHARED, line);
     later.expect_predicted = 0;
     wait_idle();
+
+    // a lookup of A with bits of S: the no-data response still sends the read again
+    // (model case stale_from_bits_only)
+    line = make_line(24'h7A4, 8'd35, 0, 7);
+    lines.preset(line, DIR_S, PEER_S);
+    warm(line);
+    wait_idle();
+    channels[0].dw_hold = 1;
+    remote = mesh.push(RMT_RD_OWN, line);
+    wait_done(remote);
+    peer.link_min = 30;
+    peer.link_max = 30;
+    first = mesh.push(RD_SHARED, line);
+    first.expect_predicted = 0;
+    first.expect_reissue = 1;
+    overtaken_writeback(first);
+    wait_cycles(20);
+    channels[0].dw_hold = 0;
+    wait_idle();
+    peer.link_min = 3;
+    peer.link_max = 10;
 
     // random traffic with tags held across long DRAM reads
     mesh.hot_lines = 8;

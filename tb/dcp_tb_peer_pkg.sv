@@ -93,30 +93,29 @@ package dcp_tb_peer_pkg;
       endcase
     endfunction
 
+    // Written-back data is in memory before the RMT_WRITEBACK is offered, and the other socket
+    // holds no copy from then on.
     function void issue(request_rec request);
       line_rec record;
       record = lines.get(request.line);
       record.peer_pending = request.op;
       record.peer_request = request;
       if (request.op == RMT_WRITEBACK) begin
-        if (record.peer == PEER_E) begin
-          record.peer = PEER_M;
-          record.peer_version = record.memory_version + 1;
-        end
+        if (record.peer == PEER_E)
+          record.modify(record.memory_version + 1);
         record.writeback_version = record.peer_version;
+        if (record.memory_version < record.writeback_version)
+          record.memory_version = record.writeback_version;
+        record.peer = PEER_I;
+        record.peer_version = record.memory_version;
       end
     endfunction
 
-    // The writeback data reaches memory when the mesh takes the request.
     function void accepted(request_rec request);
       line_rec record;
       if (request.op != RMT_WRITEBACK)
         return;
       record = lines.get(request.line);
-      if (record.memory_version < record.writeback_version)
-        record.memory_version = record.writeback_version;
-      record.peer = PEER_I;
-      record.peer_version = record.memory_version;
       record.peer_pending = -1;
       record.peer_request = null;
     endfunction
@@ -142,33 +141,23 @@ package dcp_tb_peer_pkg;
         record.peer = PEER_I;
     endfunction
 
-    // A snoop that may belong to a read ordered after the other socket's own read of the line
-    // waits for that read's completion. A snoop of a read ordered before it is answered from
-    // the state held now.
-    function bit must_wait(snoop_rec snoop, line_rec record);
-      request_rec own;
-      own = record.peer_request;
-      if (record.peer_pending < 0 || own == null || !is_remote_read(own.op) || own.t_accept < 0)
-        return 0;
-      foreach (record.requests[index])
-        if (is_local_read(record.requests[index].op) && !record.requests[index].done &&
-            (record.requests[index].op == RD_OWN) == snoop.invalidating &&
-            record.requests[index].t_accept > own.t_accept && record.requests[index].t_accept < snoop.t_sent)
-          return 1;
-      return 0;
+    // A snoop of a line on which the other socket's own RMT_RD_SHARED or RMT_RD_OWN is open
+    // waits until that read has completed, and is then answered from the new copy.
+    function bit must_wait(line_rec record);
+      return record.peer_pending >= 0 && record.peer_request != null && is_remote_read(record.peer_request.op);
     endfunction
 
     // ANSWER
+    // Dirty data that is forwarded is written to memory before the response leaves.
     function bit [1:0] answer(snoop_rec snoop);
       line_rec record;
       record = lines.get(snoop.line);
-      if (record.peer == PEER_E && chance(modify_pct)) begin
-        record.peer = PEER_M;
-        record.peer_version = record.memory_version + 1;
-      end
+      if (record.peer == PEER_E && chance(modify_pct))
+        record.modify(record.memory_version + 1);
       case (record.peer)
         PEER_I: return NO_COPY;
         PEER_M: begin
+          record.memory_version = record.peer_version;
           record.peer = PEER_I;
           record.peer_version = record.memory_version;
           return FORWARDED;
@@ -204,7 +193,7 @@ package dcp_tb_peer_pkg;
 
       for (int index = 0; index < held.size(); index++) begin
         record = lines.get(held[index].snoop.line);
-        if (held[index].due > cycle || must_wait(held[index].snoop, record))
+        if (held[index].due > cycle || must_wait(record))
           continue;
         entry = held[index];
         held.delete(index);

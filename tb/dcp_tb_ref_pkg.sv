@@ -70,8 +70,33 @@ package dcp_tb_ref_pkg;
     request_rec peer_request = null;
     int writeback_version = 0;
     longint clear_time = -1;           // last event that may write I into the cache
+    longint owned_time = -1;           // first event that may put A in the cache, queue or DRAM
     bit known = 0;                     // the cache has been given a state for the line since reset
     request_rec requests[$];           // recent requests, oldest first
+    longint version_time[int];         // cycle in which each data version was made
+
+    // The other socket modifies its copy, which makes a new version.
+    function void modify(int version);
+      peer = PEER_M;
+      peer_version = version;
+      if (!version_time.exists(version))
+        version_time[version] = cycle;
+    endfunction
+
+    // Newest version that existed anywhere at the given cycle.
+    function int newest_at(longint moment);
+      int newest;
+      newest = 1;
+      foreach (version_time[version])
+        if (version_time[version] <= moment && version > newest)
+          newest = version;
+      return newest;
+    endfunction
+
+    function void may_own(longint moment);
+      if (owned_time < 0 || moment < owned_time)
+        owned_time = moment;
+    endfunction
   endclass
 
   // WORLD
@@ -102,7 +127,7 @@ package dcp_tb_ref_pkg;
         record.peer = chance(50) ? PEER_M : PEER_E;
         record.dram = chance(80) ? DIR_A : DIR_RESERVED;
         if (record.peer == PEER_M)
-          record.peer_version = record.memory_version + 1;
+          record.modify(record.memory_version + 1);
       end else if (pick < init_shared + init_owned + init_stale) begin
         record.dram = chance(50) ? DIR_S : DIR_A;
       end else if (pick < init_shared + init_owned + init_stale + init_reserved) begin
@@ -110,6 +135,8 @@ package dcp_tb_ref_pkg;
       end
       if (record.peer != PEER_M)
         record.peer_version = record.memory_version;
+      if (record.dram == DIR_A || record.dram == DIR_RESERVED)
+        record.may_own(cycle);
       lines[line] = record;
       return record;
     endfunction
@@ -118,9 +145,15 @@ package dcp_tb_ref_pkg;
     function void preset(line_t line, bit [1:0] dram, peer_state_e peer);
       line_rec record;
       record = get(line);
+      record.version_time.delete();
+      record.owned_time = -1;
       record.dram = dram;
       record.peer = peer;
-      record.peer_version = (peer == PEER_M) ? record.memory_version + 1 : record.memory_version;
+      record.peer_version = record.memory_version;
+      if (peer == PEER_M)
+        record.modify(record.memory_version + 1);
+      if (dram == DIR_A || dram == DIR_RESERVED)
+        record.may_own(cycle);
     endfunction
 
     function void remember(request_rec request);
@@ -157,11 +190,18 @@ package dcp_tb_ref_pkg;
     endfunction
 
     function void on_reset(longint now);
+      int lost[$];
       reset_time = now;
       foreach (lines[line]) begin
         lines[line].peer = PEER_I;
         lines[line].peer_pending = -1;
         lines[line].peer_version = lines[line].memory_version;
+        lost.delete();
+        foreach (lines[line].version_time[version])
+          if (version > lines[line].memory_version)
+            lost.push_back(version);
+        foreach (lost[index])
+          lines[line].version_time.delete(lost[index]);
         lines[line].known = 0;
         lines[line].requests.delete();
       end

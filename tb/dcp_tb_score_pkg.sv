@@ -100,16 +100,76 @@ package dcp_tb_score_pkg;
         record.known = 1;
       if (request.op == RMT_WRITEBACK)
         record.clear_time = cycle;
+      if (request.op == RMT_RD_OWN)
+        record.may_own(cycle);
       last_progress = cycle;
     endfunction
 
-    function bit writeback_after(line_t line, longint time_from);
+    // A read is sent again only after a response without data, and only if it is stale: its
+    // first bits were A, or the line could have been A in the cache or the writeback queue
+    // when the read passed decide.
+    function bit reissue_allowed(request_rec owner);
       line_rec record;
-      record = lines.get(line);
-      foreach (record.requests[index])
-        if (record.requests[index].op == RMT_WRITEBACK && record.requests[index].t_accept > time_from)
-          return 1;
-      return 0;
+      bit answered;
+      record = lines.get(owner.line);
+      answered = 0;
+      foreach (snoops[index])
+        if (snoops[index].line == owner.line && snoops[index].t_sent > owner.t_accept &&
+            snoops[index].invalidating == (owner.op == RD_OWN) && snoops[index].delivered &&
+            !snoops[index].claimed && (snoops[index].result == NO_COPY || snoops[index].result == CLEAN_KEPT))
+          answered = 1;
+      if (!answered || !owner.bits_back)
+        return 0;
+      if (owner.first_bits == DIR_A || owner.first_bits == DIR_RESERVED)
+        return 1;
+      return record.owned_time >= 0 && record.owned_time < owner.t_first_out;
+    endfunction
+
+    // Requests of one socket leave in order. A request of the other socket may leave ahead of
+    // older ones of this socket, never the other way round.
+    // A remote read still waiting whose read may have been paired with a local read of its line
+    // is taken as gone.
+    function bit may_leave(int channel, int position);
+      request_rec request;
+      request_rec older;
+      line_rec record;
+      bit gone;
+      request = read_wait[channel][position];
+      for (int index = 0; index < position; index++) begin
+        older = read_wait[channel][index];
+        gone = 0;
+        record = lines.get(older.line);
+        if (older.remote)
+          foreach (record.requests[other])
+            if (unsettled(record.requests[other], older.line, channel) && record.requests[other].reads == 1)
+              gone = 1;
+        if (!gone && (older.remote == request.remote || !request.remote))
+          return 0;
+      end
+      return 1;
+    endfunction
+
+    // The read's own request: one whose completion already named this tag, else the oldest that
+    // may leave now. A local read and a remote read of one line can leave in either order, so
+    // the pairing is corrected when the remote read's completion names its tag.
+    function int read_owner(int channel, line_t line, int tag, bit predicted);
+      int found;
+      request_rec candidate;
+      found = -1;
+      foreach (read_wait[channel][index]) begin
+        candidate = read_wait[channel][index];
+        if (candidate.line == line && candidate.done && candidate.cpl_tag == tag)
+          return index;
+      end
+      foreach (read_wait[channel][index]) begin
+        candidate = read_wait[channel][index];
+        if (candidate.line != line || (candidate.done && candidate.cpl_tag != tag) ||
+            (predicted && candidate.remote) || !may_leave(channel, index))
+          continue;
+        if (found < 0)
+          found = index;
+      end
+      return found;
     endfunction
 
     // READ COMMAND ACCEPTED
@@ -129,7 +189,7 @@ package dcp_tb_score_pkg;
       // reissue under a tag still held
       if (owner != null && (!owner.done || owner.read_out)) begin
         if (owner.line == line && !owner.read_out && owner.reads < 2 && is_local_read(owner.op) &&
-            writeback_after(line, owner.t_accept)) begin
+            reissue_allowed(owner)) begin
           owner.reads++;
           owner.read_version = lines.get(line).memory_version;
           owner.read_out = 1;
@@ -143,19 +203,20 @@ package dcp_tb_score_pkg;
       end
 
       // new read, in request order
-      found = -1;
-      foreach (read_wait[channel][index])
-        if (found < 0 && read_wait[channel][index].line == line)
-          found = index;
+      found = read_owner(channel, line, tag, predicted);
       if (found < 0) begin
-        fail($sformatf("ch%0d read of %s tag %0d matches no request waiting for a read", channel,
-                       line_text(line), tag));
-        return null;
+        foreach (read_wait[channel][index])
+          if (found < 0 && read_wait[channel][index].line == line)
+            found = index;
+        if (found < 0) begin
+          fail($sformatf("ch%0d read of %s tag %0d matches no request waiting for a read", channel,
+                         line_text(line), tag));
+          return null;
+        end
+        fail($sformatf("ch%0d read of %s leaves ahead of older %s", channel, read_wait[channel][found].text(),
+                       read_wait[channel][0].text()));
       end
       request = read_wait[channel][found];
-      if (found != 0)
-        fail($sformatf("ch%0d read of %s leaves ahead of older %s", channel, request.text(),
-                       read_wait[channel][0].text()));
       read_wait[channel].delete(found);
       request.tag = tag;
       request.predicted = predicted;
@@ -371,6 +432,8 @@ package dcp_tb_score_pkg;
       // READS
       if (channel != request.channel)
         fail($sformatf("completion names channel %0d: %s", channel, who));
+      if (is_remote_read(request.op) && channel == request.channel)
+        repair(request, tag);
       if (request.tag >= 0) begin
         if (tag != request.tag)
           fail($sformatf("completion names tag %0d, the read used tag %0d: %s", tag, request.tag, who));
@@ -417,7 +480,7 @@ package dcp_tb_score_pkg;
       end else begin
         if (replayed && !predicted)
           fail($sformatf("replayed bit on a read that was not predicted: %s", who));
-        snoop = find_snoop(request, snoop_id);
+        snoop = find_snoop(request, snoop_id, outcome);
         if (snoop == null) begin
           fail($sformatf("completion names snoop %0d, but no unclaimed snoop of this line went out under it: %s",
                          snoop_id, who));
@@ -439,7 +502,7 @@ package dcp_tb_score_pkg;
           if (reissued)
             fail($sformatf("reissued read completed with snoop data: %s", who));
         end else begin
-          required = snoop.version_at_decide;
+          required = record.newest_at(request.t_accept);
         end
         superseded = lines.remote_after(request.line, request.t_accept);
         if (!superseded && final_state != state_after(snoop))
@@ -460,14 +523,143 @@ package dcp_tb_score_pkg;
       return request;
     endfunction
 
+    // READ PAIRING
+    function void swap_reads(request_rec first, request_rec second);
+      request_rec keep;
+      keep = new();
+      keep.tag = first.tag;
+      keep.predicted = first.predicted;
+      keep.reads = first.reads;
+      keep.read_version = first.read_version;
+      keep.read_out = first.read_out;
+      keep.bits_back = first.bits_back;
+      keep.bits = first.bits;
+      keep.t_bits = first.t_bits;
+      keep.first_bits = first.first_bits;
+      keep.t_first_out = first.t_first_out;
+      first.tag = second.tag;
+      first.predicted = second.predicted;
+      first.reads = second.reads;
+      first.read_version = second.read_version;
+      first.read_out = second.read_out;
+      first.bits_back = second.bits_back;
+      first.bits = second.bits;
+      first.t_bits = second.t_bits;
+      first.first_bits = second.first_bits;
+      first.t_first_out = second.t_first_out;
+      second.tag = keep.tag;
+      second.predicted = keep.predicted;
+      second.reads = keep.reads;
+      second.read_version = keep.read_version;
+      second.read_out = keep.read_out;
+      second.bits_back = keep.bits_back;
+      second.bits = keep.bits;
+      second.t_bits = keep.t_bits;
+      second.first_bits = keep.first_bits;
+      second.t_first_out = keep.t_first_out;
+    endfunction
+
+    function void wait_again(request_rec request);
+      int position;
+      int channel;
+      channel = request.channel;
+      position = read_wait[channel].size();
+      foreach (read_wait[channel][index])
+        if (position == read_wait[channel].size() && read_wait[channel][index].t_accept > request.t_accept)
+          position = index;
+      read_wait[channel].insert(position, request);
+    endfunction
+
+    function void stop_waiting(request_rec request);
+      foreach (read_wait[request.channel][index])
+        if (read_wait[request.channel][index] == request) begin
+          read_wait[request.channel].delete(index);
+          return;
+        end
+    endfunction
+
+    // A local read of the line, not yet complete, whose read may belong to a remote read.
+    function bit unsettled(request_rec request, line_t line, int channel);
+      return is_local_read(request.op) && request.line == line && request.channel == channel && !request.done &&
+             !request.predicted && request.reads <= 1 && request.t_accept >= 0;
+    endfunction
+
+    // A remote read's completion names its tag. The reads of its line that were paired with it and
+    // with unsettled local reads are paired again: the named read to the remote read, the others
+    // to the local reads in their order.
+    function void repair(request_rec remote, int tag);
+      request_rec locals[$];
+      request_rec reads[$];
+      request_rec carrier;
+      line_rec record;
+      int channel;
+      bit found;
+      channel = remote.channel;
+      if (remote.tag == tag)
+        return;
+      record = lines.get(remote.line);
+      foreach (record.requests[index])
+        if (unsettled(record.requests[index], remote.line, channel))
+          locals.push_back(record.requests[index]);
+      if (tag_owner[channel][tag] == null && remote.tag < 0)
+        return;
+
+      // take every read off its request
+      foreach (locals[index]) begin
+        stop_waiting(locals[index]);
+        if (locals[index].reads == 1) begin
+          carrier = new();
+          tag_owner[channel][locals[index].tag] = null;
+          swap_reads(carrier, locals[index]);
+          reads.push_back(carrier);
+        end
+      end
+      stop_waiting(remote);
+      if (remote.reads == 1) begin
+        carrier = new();
+        tag_owner[channel][remote.tag] = null;
+        swap_reads(carrier, remote);
+        reads.push_back(carrier);
+      end
+
+      // the named read to the remote read
+      found = 0;
+      foreach (reads[index])
+        if (!found && reads[index].tag == tag) begin
+          swap_reads(remote, reads[index]);
+          tag_owner[channel][tag] = remote;
+          reads.delete(index);
+          found = 1;
+        end
+      if (!found)
+        wait_again(remote);
+
+      // the others in the order they left, to the local reads in their order
+      reads.sort(item) with (item.t_first_out);
+      locals.sort(item) with (item.t_accept);
+      foreach (locals[index]) begin
+        if (index < reads.size()) begin
+          swap_reads(locals[index], reads[index]);
+          tag_owner[channel][locals[index].tag] = locals[index];
+        end else begin
+          wait_again(locals[index]);
+        end
+      end
+      if (reads.size() > locals.size())
+        fail($sformatf("ch%0d read under tag %0d of %s belongs to no request", channel, reads[locals.size()].tag,
+                       line_text(remote.line)));
+    endfunction
+
     // The identifier may have been reused for another read of the same line, so a snoop that no
-    // other waiting read can own is preferred, then the earliest.
-    function snoop_rec find_snoop(request_rec request, int snoop_id);
+    // other waiting read can own is preferred, then the earliest whose result fits the outcome.
+    function snoop_rec find_snoop(request_rec request, int snoop_id, bit [1:0] outcome);
       snoop_rec candidate;
       snoop_rec earliest;
+      snoop_rec fitting;
       line_rec record;
       bit shared;
       earliest = null;
+      fitting = null;
       record = lines.get(request.line);
       foreach (snoop_history[snoop_id][index]) begin
         candidate = snoop_history[snoop_id][index];
@@ -484,8 +676,10 @@ package dcp_tb_score_pkg;
           return candidate;
         if (earliest == null)
           earliest = candidate;
+        if (fitting == null && (outcome == SNOOP_DATA) == (candidate.result == FORWARDED || candidate.result == FORWARDED_KEPT))
+          fitting = candidate;
       end
-      return earliest;
+      return fitting != null ? fitting : earliest;
     endfunction
 
     // Another snoop of the line left after the read was taken.
