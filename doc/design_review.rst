@@ -59,7 +59,8 @@ model or check that covers the row.
      - Output queues for read commands, snoops and completions, with every
        slot an operation may need reserved at I. Responses and directory
        returns are always sunk, go first at I, and never wait behind a request
-       that waits for a snoop slot or a link credit.
+       that waits for a snoop slot or a link credit. A replay waits in the
+       conflict table for a free snoop place and holds up nothing at I.
      - backpressure, model/dcp_pipeline.m, model/dcp_messages.m
    * - R5
      - The transfer from the distributor to a slice lost a request that I did
@@ -77,10 +78,10 @@ model or check that covers the row.
        request met an entry twice and completed it twice.
      - high
      - The memory data is held until the response: dropped on forwarded data,
-       released on none, and the read issued again when a writeback from the
-       other socket met the entry. An entry replays at most once and never
-       matches its own replay. A request is compared once, in D, and responses
-       carry a generation bit.
+       released on none, and the read issued again when it is stale (its bits
+       returned A). An entry replays at most once and never matches its own
+       replay. A request is compared once, in D, and responses carry a
+       generation bit.
      - conflicts, stale, late_response, model/dcp_messages.m
    * - R7
      - ``rst_n`` alone in mid-traffic broke the link. The partner kept sending
@@ -124,10 +125,12 @@ model or check that covers the row.
        snoop found no copy, but DRAM had served the read before the written
        data arrived, and the stale memory data was released.
      - high
-     - The read table keeps the line of every read that sent a snoop. A
-       writeback of the line that passes D after the snoop marks the read, and
-       a response without data to a marked read sends the read again.
-     - stale, model/dcp_messages.m
+     - A read is stale if its lookup or the writeback queue showed A in D, or
+       its first bits return A. A response without data to a stale read sends
+       the read again once those bits are back, and one that arrives before the
+       bits waits for them. Marking reads on the writeback failed when the
+       response overtook the ``RMT_WRITEBACK``.
+     - stale, conflicts, backpressure, model/dcp_messages.m
    * - R12
      - A late snoop response wrote its ownership state over a newer one set by
        a remote request on the same line, in the cache and through the

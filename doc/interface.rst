@@ -417,15 +417,17 @@ response credits after ``rst_n``, and the block returns one by a one-cycle
 pulse on ``link_rsp_credit`` each time it frees a response buffer entry.
 Responses are always taken and never wait for a request.
 
-The link controller of the other socket must keep two rules, which the
-protocol models show to be needed (doc/models.rst):
+The link controller of the other socket must keep these rules. Without
+them a local read can be released while the other socket takes M, and a
+response can lower the directory below the copy that the other socket holds.
 
 - A snoop of a line on which its own ``RMT_RD_SHARED`` or ``RMT_RD_OWN`` is
   open is held until that read's data has arrived, and is then answered from
-  the new state.
+  the new state. Snoops are not held for its ``RMT_WRITEBACK``.
 - Dirty data is in DRAM before the request or response that reports it
   arrives: written-back data before its ``RMT_WRITEBACK`` reaches
-  ``mesh_req_``, and forwarded data before its response reaches ``link_rsp_``.
+  ``mesh_req_``, and the data of ``FORWARDED`` or ``FORWARDED_KEPT`` from a
+  modified copy before its response reaches ``link_rsp_``.
 
 Protocol rules
 --------------
@@ -441,43 +443,50 @@ A predicted read leaves on ``chN_rd_`` with ``predicted`` set and no snoop, and
 takes a conflict-table entry. Every other local read sends its snoop beside the
 read and completes on the response. Remote reads and writebacks send no snoop.
 
+Stale reads. A local read is stale if its lookup or the writeback queue showed
+its line in A when it passed the decide stage, or if the directory bits of its
+first read return A (code 2 or 3). A predicted read can only become stale
+through its bits. The response to a read's snoop then completes it:
+
+- ``FORWARDED`` and ``FORWARDED_KEPT`` give ``SNOOP_DATA``.
+- ``NO_COPY`` and ``CLEAN_KEPT`` give ``RELEASED`` if the read is not stale.
+  A stale read is issued again under the same read tag once the directory bits
+  of its first read have returned, and completes with ``RELEASED`` and
+  ``reissued`` set when the bits of the second read return.
+- A response without data that arrives before the bits of the first read waits
+  for them. The bits then decide between ``RELEASED`` and a second read as
+  above, and the completion carries the snoop identifier of that response.
+
 Conflict table. Each entry holds a predicted read in flight: its line, read
-tag, identifiers and context, a replayed flag, a writeback-met flag and a
-generation bit.
+tag, a replayed flag, a superseded flag and a generation bit.
 
 - A request of any opcode whose line matches a valid entry in the decide stage
   makes that entry replay its snoop, once. The request itself is then not
   predicted.
 - A snoop leaving the slice for another read of the same line does the same. A
   replay never matches its own entry.
-- An ``RMT_WRITEBACK`` that matches an entry also sets its writeback-met flag.
 - An ``RMT_RD_SHARED``, ``RMT_RD_OWN`` or ``RMT_WRITEBACK`` that matches an
   entry marks it superseded, as for unpredicted reads below, so the response to
   its replay updates neither the cache nor DRAM.
 - Directory bits returning I for an entry that has not replayed complete it
   with ``RELEASED``. Bits returning S or A make it replay.
-- Once an entry has replayed, only its response completes it: ``FORWARDED``
-  and ``FORWARDED_KEPT`` give ``SNOOP_DATA``. ``NO_COPY`` and ``CLEAN_KEPT``
-  give ``RELEASED``, unless the writeback-met flag is set, in which case the
-  read is issued again under the same read tag and completes with
-  ``RELEASED`` when that read's bits return.
+- A replay waits in its entry until the slice's snoop queue has a place that
+  no operation in flight has reserved. It is then sent ahead of requests, but
+  no operation waits for it, and no snoop place is reserved for a replay
+  when directory bits or requests issue.
+- Once an entry has replayed, only its response completes it, by the stale
+  rule above.
 - An entry is freed only when its completion has been sent, its directory bits
   have returned and every snoop sent for it has been answered. Its generation
   bit then flips. Responses carry the generation, and one that does not match
   is dropped.
 
 Unpredicted reads. Each local read that sends a snoop keeps its line in the
-read table under its read tag until the tag is freed.
-
-- An ``RMT_WRITEBACK`` of the line that passes the decide stage after the snoop
-  was sent marks the read. A response without data to a marked read issues
-  the read again, as above.
-- An ``RMT_RD_SHARED``, ``RMT_RD_OWN`` or ``RMT_WRITEBACK`` of the line that
-  passes the decide stage after the snoop was sent also marks the read as
-  superseded. The directory update of a superseded read's response is
-  discarded, because the remote request's own update is newer.
-- The reissued read is sent once the first read's directory bits have
-  returned.
+read table under its read tag until the tag is freed. An ``RMT_RD_SHARED``,
+``RMT_RD_OWN`` or ``RMT_WRITEBACK`` of the line that passes the decide stage
+after the snoop was sent marks the read as superseded. The directory update of
+a superseded read's response is discarded, because the remote request's own
+update is newer.
 
 Directory updates. A request or response that changes a line's state writes
 the directory cache and enters the writeback queue. The queue holds 16 lines,
@@ -494,8 +503,16 @@ states are unknown. A lookup that misses takes no way.
 Order where requests meet
 -------------------------
 
-- Requests to one channel are processed in the order of arrival at
-  ``mesh_req_``. Requests to different channels have no order between them.
+- Requests of one socket to one channel are decided in their order of arrival
+  at ``mesh_req_``. Once in its slice's input queue, a request of the other
+  socket (``RMT_*``) never waits behind a request of this socket, and may be
+  decided ahead of one that arrived before it, also on the same line. A
+  request of this socket is never decided ahead of an earlier request of the
+  other socket to its channel. Requests to different channels have no order
+  between them.
+- ``mesh_req_`` and the distributor's queue for each slice keep arrival order,
+  so a request of the other socket can still wait there while the queue of its
+  channel is full of this socket's requests.
 - Completions for one channel leave in no fixed order: a completion is sent
   when its outcome is known.
 - Directory writes of one line leave on ``chN_dw_`` in the order of their
@@ -509,8 +526,10 @@ Order where requests meet
   cycle when no output is refused.
 - An operation waits at the issue stage while an output queue slot, a
   writeback queue entry or a read tag that it may need is taken (32 read tags
-  per slice). Later requests to that channel wait behind it. Nothing is
-  dropped.
+  per slice). A read of this socket also waits while only one read tag is
+  free, because the last one is kept for the other socket's reads. Later
+  requests to that channel wait behind it, except that a request of the other
+  socket passes a waiting request of this socket. Nothing is dropped.
 - A snoop waits in the tracker while no snoop identifier or snoop credit is
   free. Nothing is dropped.
 - A request that reaches its decide stage within 12 ``hclk`` cycles after a

@@ -7,8 +7,8 @@ slice, its DRAM channel and the other socket, with every decision of the slice
 taken at once. ``model/dcp_pipeline.m`` holds the slice pipeline cycle by
 cycle, stages I, R, M, D and W, with its tables, queues and credits. Both are
 checked by rumur at the smallest size at which requests collide, and both
-pass with the rules listed under `Rules as checked`_. Those rules differ from
-doc/interface.rst in the points listed under `Changes to the interface`_.
+pass with the rules listed under `Rules as checked`_. The interface took
+them over in the points listed under `Changes to the interface`_.
 
 Running the models
 ------------------
@@ -227,40 +227,48 @@ The models pass with these rules.
 Changes to the interface
 ------------------------
 
-These are the points where doc/interface.rst, as it stands, fails in the
-models or says nothing that they need.
+These are the points where the interface as first written failed in the
+models or said nothing that they needed. The interface now has each of them,
+and the slice RTL and the testbench's link partner follow it.
 
-- The link partner's answer to a snoop that meets its own open read is not
+- The link partner's answer to a snoop that meets its own open read was not
   specified. If it answers at once from its old copy, a local read is released
   while the other socket takes M, and a response writes S or I over the A of
   the other socket's read (``interface_as_written``,
-  ``partner_answers_at_once``). Rule 8 should be added to the link section.
-- The writeback-met flags do not keep stale memory data from being released.
+  ``partner_answers_at_once``). The link section now has rule 8.
+- The writeback-met flags did not keep stale memory data from being released.
   A no-data response can overtake the other socket's ``RMT_WRITEBACK``
   (``writeback_overtaken``), and a forward to another read writes the dirty
   data to DRAM with no writeback at all (``forward_unmarked``). Rule 3
-  replaces both writeback-met flags. Marking reads on writebacks and on
-  forwards, with the partner also holding snoops for its open writeback,
-  passes as well (``marks_instead_of_stale``) but needs two more line
-  compares and a further partner rule. The stale state must include the
-  lookup and the queue, not only the bits (``stale_from_bits_only``).
+  replaced both flags. Marking reads on writebacks and on forwards, with the
+  partner also holding snoops for its open writeback, passes as well
+  (``marks_instead_of_stale``) but needs two more line compares and a further
+  partner rule. The stale state includes the lookup and the queue, not only
+  the bits (``stale_from_bits_only``).
 - "Requests to one channel are processed in the order of arrival" deadlocks
   once the partner holds snoops: a request of the other socket waits behind a
   local read that waits for a tag or a snoop slot held by those snoops
-  (``remote_in_order``, ``no_remote_tag``). Rule 7 should replace it.
+  (``remote_in_order``, ``no_remote_tag``). Rule 7 replaced it for requests
+  in the slice's input queue. ``mesh_req_`` and the distributor's queue per
+  slice still keep arrival order, which the models do not hold.
 - Directory bits that reserve a snoop slot for a possible replay can wait for
   the link, and with them the other socket's read data
-  (``replay_reserved``). Rule 2 sends replays from the conflict table.
-- Where the dirty data of ``FORWARDED`` and ``FORWARDED_KEPT`` goes is not
+  (``replay_reserved``). Replays now wait in the conflict table for a free
+  snoop place and hold up nothing at issue (rule 2).
+- Where the dirty data of ``FORWARDED`` and ``FORWARDED_KEPT`` goes was not
   said. Rule 9 is the only reading under which directory states I and S
-  remain true of DRAM, and the testbench's link partner must follow it.
+  remain true of DRAM, and the interface now states it.
+
+The RTL keeps the wider replay rule (a request or snoop that meets a
+predicted read makes it replay), which the models show to be safe.
 
 Counterexamples
 ---------------
 
 Each variant has a test case, ``tests/cases/model_<variant>.txt``, that gives
 the events at the ports in the order that breaks the older rule, and what the
-block must do.
+block must do. The conflicts run of the testbench plays ``writeback_overtaken``
+and the stale run plays ``stale_from_bits_only``.
 
 .. list-table::
    :header-rows: 1
