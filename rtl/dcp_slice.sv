@@ -439,6 +439,7 @@ module dcp_slice
   logic                  rt_answered;
   logic [1:0]            rt_answer_final_state;
   logic                  rt_reissue;
+  logic                  rt_reissue_now;
   logic                  rt_release_wait;
   logic                  rt_release_done;
   logic                  rt_mark_stale;
@@ -484,6 +485,7 @@ module dcp_slice
     .answer_snoop_id     (d_snoop_id),
     .answer_final_state  (rt_answer_final_state),
     .reissue             (rt_reissue),
+    .reissue_now         (rt_reissue_now),
     .release_wait        (rt_release_wait),
     .release_done        (rt_release_done),
     .mark_stale          (rt_mark_stale),
@@ -678,6 +680,7 @@ module dcp_slice
 
   // DECIDE
   logic predicted;
+  logic reissued_now;
 
   dcp_slice_decide #(
     .CT_ENTRIES(CT_ENTRIES)
@@ -693,6 +696,7 @@ module dcp_slice
     .predict_enable            (predict_enable),
     .walk_active               (walk_active),
     .walk_index                (walk_index),
+    .d_needs                   (d_needs),
     .d_valid                   (d_valid),
     .d_kind                    (d_kind),
     .d_opcode                  (d_opcode),
@@ -746,6 +750,7 @@ module dcp_slice
     .rt_answered               (rt_answered),
     .rt_answer_final_state     (rt_answer_final_state),
     .rt_reissue                (rt_reissue),
+    .rt_reissue_now            (rt_reissue_now),
     .rt_release_wait           (rt_release_wait),
     .rt_release_done           (rt_release_done),
     .rt_mark_stale             (rt_mark_stale),
@@ -762,6 +767,7 @@ module dcp_slice
     .cpl_push                  (cpl_fifo_push),
     .cpl_item                  (cpl_push_item),
     .predicted                 (predicted),
+    .reissued_now              (reissued_now),
     .w_write                   (w_write),
     .w_lookup                  (w_lookup),
     .w_set                     (w_set),
@@ -824,7 +830,7 @@ module dcp_slice
     end else begin
       evt_predicted <= predicted;
       evt_replay <= replay_taken;
-      evt_reissue <= reissue_taken;
+      evt_reissue <= reissued_now;
     end
   end
 

@@ -19,6 +19,7 @@ module dcp_slice_decide
   input  logic [1:0]                   m_code,
 
   // DECIDE STAGE REGISTER
+  input  logic [3:0]                   d_needs,
   input  logic                         d_valid,
   input  logic [2:0]                   d_kind,
   input  logic [2:0]                   d_opcode,
@@ -76,6 +77,7 @@ module dcp_slice_decide
   output logic                         rt_answered,
   output logic [1:0]                   rt_answer_final_state,
   output logic                         rt_reissue,
+  output logic                         rt_reissue_now,
   output logic                         rt_release_wait,
   output logic                         rt_release_done,
   output logic                         rt_mark_stale,
@@ -96,6 +98,7 @@ module dcp_slice_decide
   output logic                         cpl_push,
   output logic [SLICE_CPL_W-1:0]       cpl_item,
   output logic                         predicted,
+  output logic                         reissued_now,        // a read sent again leaves D
 
   // W REGISTER
   output logic                         w_write,
@@ -146,6 +149,7 @@ module dcp_slice_decide
   logic                         response_stale;
   logic                         response_superseded;
   logic                         response_reissue;
+  logic                         response_reissue_now;
   logic                         response_wait;
   logic                         response_complete;
   logic [1:0]                   response_state;
@@ -280,6 +284,10 @@ module dcp_slice_decide
                          && rt_bits_pending && !bits_in_flight;
   assign response_complete = is_response && response_matched && !response_reissue && !response_wait;
 
+  // With its first bits back and a read command place held, a stale read is sent again here.
+  assign response_reissue_now = response_reissue && d_needs[NEED_RD] && !rt_bits_pending && !bits_in_flight;
+  assign reissued_now = is_reissue | response_reissue_now;
+
   // DIRECTORY RETURN
   // The first return of a predicted read that has not replayed decides it, and so does the
   // first return of a read whose response is waiting for it. A reissued read completes on its
@@ -307,7 +315,8 @@ module dcp_slice_decide
   assign rt_bits_owned = (fill_state == STATE_A);
   assign rt_answered = is_response && response_matched;
   assign rt_answer_final_state = final_state;
-  assign rt_reissue = response_reissue | return_reissue;
+  assign rt_reissue = (response_reissue & !response_reissue_now) | return_reissue;
+  assign rt_reissue_now = response_reissue_now;
   assign rt_release_wait = response_wait;
   assign rt_release_done = return_waited;
   assign rt_mark_supersede = remote_op;
@@ -382,7 +391,7 @@ module dcp_slice_decide
     end
   end
 
-  assign rd_push = local_read | remote_read | is_reissue;
+  assign rd_push = local_read | remote_read | is_reissue | response_reissue_now;
   assign rd_item = {predict, d_tag, line};
   assign snp_push = (local_read & !predict) | is_replay;
 

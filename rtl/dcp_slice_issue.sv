@@ -78,6 +78,7 @@ module dcp_slice_issue
   logic                  pick_response;
   logic                  pick_return;
   logic                  replay_room;
+  logic                  response_read_room;
   logic                  pick_replay;
   logic                  pick_reissue;
   logic                  pick_request;
@@ -112,6 +113,10 @@ module dcp_slice_issue
   // held behind it could close a loop through the link partner.
   assign replay_room = 32'(snp_count) + 32'(r_needs[NEED_SNP]) + 32'(m_needs[NEED_SNP])
                        + 32'(d_needs[NEED_SNP]) < SNP_DEPTH;
+  // A response also takes a read command place when one is free, so that a stale read can be
+  // sent again from its D without an operation of its own. It never waits for that place.
+  assign response_read_room = 32'(rd_count) + 32'(r_needs[NEED_RD]) + 32'(m_needs[NEED_RD])
+                              + 32'(d_needs[NEED_RD]) < RD_DEPTH;
   assign pick_response = rsp_valid;
   assign pick_return = !rsp_valid & ret_valid;
   assign pick_replay = !rsp_valid & !ret_valid & replay_valid & replay_room;
@@ -169,6 +174,7 @@ module dcp_slice_issue
   always_comb begin
     needs = '0;
     if (pick_response) begin
+      needs[NEED_RD] = response_read_room;
       needs[NEED_CPL] = 1'b1;
       needs[NEED_WBQ] = 1'b1;
     end else if (pick_return) begin

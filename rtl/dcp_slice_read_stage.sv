@@ -94,10 +94,14 @@ module dcp_slice_read_stage
   // the rest of the pipeline. A response in D decides on bits that are in R or M by itself.
   assign return_completes = table_predicted || table_reissued || table_release_waiting;
 
+  // A response with data never sends its read again, so its read command place is given back.
   always_comb begin
     needs = r_needs;
     if ((r_kind == KIND_RETURN) && !return_completes) begin
       needs[NEED_CPL] = 1'b0;
+    end
+    if ((r_kind == KIND_RESPONSE) && r_code[1]) begin
+      needs[NEED_RD] = 1'b0;
     end
   end
 

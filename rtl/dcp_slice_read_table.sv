@@ -45,6 +45,7 @@ module dcp_slice_read_table
   input  logic [SNOOP_ID_W-1:0] answer_snoop_id,
   input  logic [1:0]            answer_final_state,
   input  logic                  reissue,
+  input  logic                  reissue_now,
   input  logic                  release_wait,
   input  logic                  release_done,
 
@@ -220,9 +221,10 @@ module dcp_slice_read_table
             busy[entry] <= 1'b0;
           end
           completion_left[entry] <= completion_left[entry] | sent[entry];
-          bits_pending[entry] <= (bits_pending[entry] & !(bits_returned & own[entry])) | picked[entry];
+          bits_pending[entry] <= (bits_pending[entry] & !(bits_returned & own[entry])) | picked[entry]
+                                 | (reissue_now & own[entry]);
           reissue_pending[entry] <= (reissue_pending[entry] | (reissue & own[entry])) & !picked[entry];
-          reissued[entry] <= reissued[entry] | picked[entry];
+          reissued[entry] <= reissued[entry] | picked[entry] | (reissue_now & own[entry]);
           snooped[entry] <= snooped[entry] | (issued & issued_snooped & own[entry]);
           stale[entry] <= stale[entry] | stale_marked[entry] | (bits_returned & bits_owned & own[entry]);
           superseded[entry] <= superseded[entry] | (mark_supersede & marked[entry]);
