@@ -429,6 +429,8 @@ module dcp_slice
   logic                  rt_superseded;
   logic                  rt_bits_pending;
   logic                  rt_release_waiting;
+  logic                  rt_reissue_pending;
+  logic                  table_reissue_pending;
   logic [SNOOP_ID_W-1:0] rt_snoop_id;
   logic [1:0]            rt_final_state;
   logic                  rt_issued;
@@ -466,12 +468,14 @@ module dcp_slice
     .read_ct_index       (table_ct_index),
     .read_reissued       (table_reissued),
     .read_release_waiting(table_release_waiting),
+    .read_reissue_pending(table_reissue_pending),
     .read_ecc            (table_ecc),
     .own_tag             (d_tag),
     .own_stale           (rt_stale),
     .own_superseded      (rt_superseded),
     .own_bits_pending    (rt_bits_pending),
     .own_release_waiting (rt_release_waiting),
+    .own_reissue_pending (rt_reissue_pending),
     .own_snoop_id        (rt_snoop_id),
     .own_final_state     (rt_final_state),
     .issued              (rt_issued),
@@ -525,6 +529,7 @@ module dcp_slice
     .table_ct_index       (table_ct_index),
     .table_reissued       (table_reissued),
     .table_release_waiting(table_release_waiting),
+    .table_reissue_pending(table_reissue_pending),
     .table_ecc            (table_ecc),
     .evt_ecc_corrected    (evt_ecc_corrected),
     .evt_ecc_uncorrectable(evt_ecc_uncorrectable),
@@ -740,6 +745,7 @@ module dcp_slice
     .rt_superseded             (rt_superseded),
     .rt_bits_pending           (rt_bits_pending),
     .rt_release_waiting        (rt_release_waiting),
+    .rt_reissue_pending        (rt_reissue_pending),
     .rt_snoop_id               (rt_snoop_id),
     .rt_final_state            (rt_final_state),
     .rt_issued                 (rt_issued),

@@ -67,6 +67,7 @@ module dcp_slice_decide
   input  logic                         rt_superseded,
   input  logic                         rt_bits_pending,
   input  logic                         rt_release_waiting,
+  input  logic                         rt_reissue_pending,
   input  logic [SNOOP_ID_W-1:0]        rt_snoop_id,
   input  logic [1:0]                   rt_final_state,
   output logic                         rt_issued,
@@ -159,6 +160,7 @@ module dcp_slice_decide
   logic                         return_release;
   logic                         return_waited;
   logic                         return_reissue;
+  logic                         return_reissue_now;
   logic                         return_waited_release;
   logic                         return_complete;
   logic                         lookup_owned;
@@ -286,7 +288,7 @@ module dcp_slice_decide
 
   // With its first bits back and a read command place held, a stale read is sent again here.
   assign response_reissue_now = response_reissue && d_needs[NEED_RD] && !rt_bits_pending && !bits_in_flight;
-  assign reissued_now = is_reissue | response_reissue_now;
+  assign reissued_now = is_reissue | response_reissue_now | return_reissue_now;
 
   // DIRECTORY RETURN
   // The first return of a predicted read that has not replayed decides it, and so does the
@@ -299,6 +301,11 @@ module dcp_slice_decide
   assign return_reissue = return_waited && (fill_state == STATE_A);
   assign return_waited_release = return_waited && (fill_state != STATE_A);
   assign return_complete = return_release || return_waited_release || (is_return && d_table_reissued);
+
+  // The first bits of a read that is marked to be sent again, or that turn out stale now, send
+  // it from here when a read command place is held. Only the first read's bits can find a mark.
+  assign return_reissue_now = is_return && d_needs[NEED_RD] && !d_table_reissued
+                              && (return_reissue || rt_reissue_pending);
 
   assign ct_index_bits_returned = return_first_predicted;
   assign ct_index_replay = return_first_predicted && (fill_state != STATE_I);
@@ -315,8 +322,8 @@ module dcp_slice_decide
   assign rt_bits_owned = (fill_state == STATE_A);
   assign rt_answered = is_response && response_matched;
   assign rt_answer_final_state = final_state;
-  assign rt_reissue = (response_reissue & !response_reissue_now) | return_reissue;
-  assign rt_reissue_now = response_reissue_now;
+  assign rt_reissue = (response_reissue & !response_reissue_now) | (return_reissue & !return_reissue_now);
+  assign rt_reissue_now = response_reissue_now | return_reissue_now;
   assign rt_release_wait = response_wait;
   assign rt_release_done = return_waited;
   assign rt_mark_supersede = remote_op;
@@ -391,7 +398,7 @@ module dcp_slice_decide
     end
   end
 
-  assign rd_push = local_read | remote_read | is_reissue | response_reissue_now;
+  assign rd_push = local_read | remote_read | is_reissue | response_reissue_now | return_reissue_now;
   assign rd_item = {predict, d_tag, line};
   assign snp_push = (local_read & !predict) | is_replay;
 

@@ -113,8 +113,9 @@ module dcp_slice_issue
   // held behind it could close a loop through the link partner.
   assign replay_room = 32'(snp_count) + 32'(r_needs[NEED_SNP]) + 32'(m_needs[NEED_SNP])
                        + 32'(d_needs[NEED_SNP]) < SNP_DEPTH;
-  // A response also takes a read command place when one is free, so that a stale read can be
-  // sent again from its D without an operation of its own. It never waits for that place.
+  // A response or a directory return also takes a read command place when one is free, so that
+  // a stale read can be sent again from its D without an operation of its own. Neither ever
+  // waits for that place.
   assign response_read_room = 32'(rd_count) + 32'(r_needs[NEED_RD]) + 32'(m_needs[NEED_RD])
                               + 32'(d_needs[NEED_RD]) < RD_DEPTH;
   assign pick_response = rsp_valid;
@@ -178,6 +179,7 @@ module dcp_slice_issue
       needs[NEED_CPL] = 1'b1;
       needs[NEED_WBQ] = 1'b1;
     end else if (pick_return) begin
+      needs[NEED_RD] = response_read_room;
       needs[NEED_CPL] = 1'b1;
     end else if (pick_replay) begin
       needs[NEED_SNP] = 1'b1;

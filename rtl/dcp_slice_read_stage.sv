@@ -28,6 +28,7 @@ module dcp_slice_read_stage
   input  logic [CT_INDEX_W-1:0]        table_ct_index,
   input  logic                         table_reissued,
   input  logic                         table_release_waiting,
+  input  logic                         table_reissue_pending,
   input  logic                         table_ecc,
 
   output logic                         evt_ecc_corrected,
@@ -94,13 +95,17 @@ module dcp_slice_read_stage
   // the rest of the pipeline. A response in D decides on bits that are in R or M by itself.
   assign return_completes = table_predicted || table_reissued || table_release_waiting;
 
-  // A response with data never sends its read again, so its read command place is given back.
+  // A response with data never sends its read again, and a return sends one only for a read
+  // that is already marked or waiting, so their read command places are given back otherwise.
   always_comb begin
     needs = r_needs;
     if ((r_kind == KIND_RETURN) && !return_completes) begin
       needs[NEED_CPL] = 1'b0;
     end
     if ((r_kind == KIND_RESPONSE) && r_code[1]) begin
+      needs[NEED_RD] = 1'b0;
+    end
+    if ((r_kind == KIND_RETURN) && !table_release_waiting && !table_reissue_pending) begin
       needs[NEED_RD] = 1'b0;
     end
   end

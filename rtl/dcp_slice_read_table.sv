@@ -24,6 +24,7 @@ module dcp_slice_read_table
   output logic [CT_INDEX_W-1:0] read_ct_index,
   output logic                  read_reissued,
   output logic                  read_release_waiting,
+  output logic                  read_reissue_pending,
   output logic                  read_ecc,
 
   // OWN TAG IN DECIDE
@@ -32,6 +33,7 @@ module dcp_slice_read_table
   output logic                  own_superseded,
   output logic                  own_bits_pending,
   output logic                  own_release_waiting,
+  output logic                  own_reissue_pending,
   output logic [SNOOP_ID_W-1:0] own_snoop_id,
   output logic [1:0]            own_final_state,
   input  logic                  issued,
@@ -134,12 +136,14 @@ module dcp_slice_read_table
   assign read_ct_index = ct_index[read_tag];
   assign read_reissued = reissued[read_tag];
   assign read_release_waiting = release_waiting[read_tag];
+  assign read_reissue_pending = reissue_pending[read_tag];
   assign read_ecc = ecc[read_tag];
 
   assign own_stale = stale[own_tag];
   assign own_superseded = superseded[own_tag];
   assign own_bits_pending = bits_pending[own_tag];
   assign own_release_waiting = release_waiting[own_tag];
+  assign own_reissue_pending = reissue_pending[own_tag];
   assign own_snoop_id = snoop_id[own_tag];
   assign own_final_state = final_state[own_tag];
 
@@ -223,7 +227,8 @@ module dcp_slice_read_table
           completion_left[entry] <= completion_left[entry] | sent[entry];
           bits_pending[entry] <= (bits_pending[entry] & !(bits_returned & own[entry])) | picked[entry]
                                  | (reissue_now & own[entry]);
-          reissue_pending[entry] <= (reissue_pending[entry] | (reissue & own[entry])) & !picked[entry];
+          reissue_pending[entry] <= (reissue_pending[entry] | (reissue & own[entry])) & !picked[entry]
+                                    & !(reissue_now & own[entry]);
           reissued[entry] <= reissued[entry] | picked[entry] | (reissue_now & own[entry]);
           snooped[entry] <= snooped[entry] | (issued & issued_snooped & own[entry]);
           stale[entry] <= stale[entry] | stale_marked[entry] | (bits_returned & bits_owned & own[entry]);
