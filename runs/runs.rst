@@ -135,8 +135,72 @@ typical-only views are estimates. Overflow is the global router's total.
      - 19,865 (trial route)
      - not run
      - 32,852 cells placed, die 852.8 x 131.2 um; one slew violation, ``scan_out[4]`` at 126.2 ps
+   * - slice-groute-2
+     - ``dcp_slice``
+     - global route and repair, RTL with the constant-slice state write
+     - +11.7 (before repair -26.6)
+     - 0
+     - +31.2 SS, +6.4 FF
+     - 0
+     - not run
+     - 52,193 cells, 10,988 um2, 52%; SLVT 8.6%, hold buffers 0.99% of cell area
+   * - slice-route-1
+     - ``dcp_slice``
+     - detailed route, 64 iterations, 7 threads
+     -
+     -
+     -
+     -
+     - 2 left by the router
+     - lost: fill stopped on DPL-0050 (no LVT filler named) before the database was written
+   * - top-place-13
+     - ``dcp_top``
+     - placement with scan swapped and stitched
+     - -30.4 (trial route -199.3)
+     - -30.8
+     -
+     - 21,637 (trial route, 10 rounds)
+     - not run
+     - 6 slew violations
+   * - top-place-14
+     - ``dcp_top``
+     - link port registers fenced in the west band
+     - -65.7
+     - -180.3
+     -
+     -
+     - not run
+     - credit decision to the west-band credit register
+   * - top-place-15
+     - ``dcp_top``
+     - credit register in the top core, scan chains by column
+     - -48.6
+     - -48.6
+     -
+     -
+     - not run
+     - merged slice reset register to ``ch0_dir_ready``
+   * - top-place-16
+     - ``dcp_top``
+     - slice reset register split per slice
+     - +6.8 (trial route -237.0)
+     - 0
+     -
+     - 211 (trial route, 30 rounds, M5 as blockage)
+     - not run
+     - 33,259 cells, no slew violation
+   * - top-cts-trial-1
+     - ``dcp_top``
+     - clock tree on the slice's global-route views, then repair
+     - -40.3 (before repair -169.5)
+     - -354.8
+     - +31.1 SS, +9.9 FF
+     -
+     - not run
+     - 103 slew violations; hold buffers on the link inputs, lone sinks on long leaf wires
 
 Records:
 
 - slice_sizing.rst: the first synthesis and the choice of ``CT_ENTRIES``
 - top_placement.rst: the top's port paths and its congestion over the slices
+- top_scan_and_link.rst: scan at the top, the link registers in the west band and M6 over the slices
