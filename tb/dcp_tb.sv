@@ -1387,6 +1387,10 @@ module dcp_tb;
     request_rec request;
     request_rec group[$];
     request_rec reads[CHANNELS][$];
+    request_rec remote[CHANNELS];
+    request_rec waiting[CHANNELS][$];
+    int forward_clean;
+    longint pushed;
     longint first_out;
     longint last_out;
     bit [2:0] changes[5] = '{RMT_RD_OWN, RMT_WRITEBACK, RMT_RD_SHARED, RMT_RD_OWN, RMT_WRITEBACK};
@@ -1431,37 +1435,100 @@ module dcp_tb;
       end
     wait_idle();
 
-    // every read tag of every slice through a reissue, twice
-    // A slice's 32 reads must all leave before its first directory bits return.
-    set_dram_delay(200, 210);
+    // every read tag of every slice, twice, and every read of this socket sent again
+    // The bits come back A (or code 3) while the other socket holds no dirty copy, so each snoop is
+    // answered without data and the read is stale. Reads of this socket leave the last free tag
+    // to the other socket, so the 32nd local read waits and the remote read behind it takes the
+    // kept tag. The first 31 reads then free their tags in order, 20 cycles apart, and the other
+    // socket's read frees its tag last. Each waiting read must leave only once two tags were free,
+    // so the single free tag walks through every tag once.
+    set_dram_delay(200, 200);
+    forward_clean = peer.forward_clean_pct;
+    peer.forward_clean_pct = 0;
     for (int pass = 0; pass < 2; pass++) begin
       for (int channel = 0; channel < CHANNELS; channel++) begin
         reads[channel].delete();
+        waiting[channel].delete();
         for (int index = 0; index < TAGS; index++) begin
-          line = make_line(spread_tag(200 + pass), spread_set(index), channel, index % 16);
-          lines.preset(line, DIR_A, PEER_M);
+          line = make_line(spread_tag(200 + 2 * pass), spread_set(index), channel, index % 16);
+          if (index % 2 == 0)
+            lines.preset(line, DIR_A, PEER_S);
+          else
+            lines.preset(line, DIR_RESERVED, PEER_I);
+          channels[channel].extra_delay[line] = index < TAGS - 1 ? 20 * index : 1000;
           request = mesh.push(RD_SHARED, line);
           request.expect_predicted = 0;
           request.expect_reissue = 1;
-          reads[channel].push_back(request);
-          void'(mesh.push(RMT_WRITEBACK, line));
+          if (index < TAGS - 1)
+            reads[channel].push_back(request);
+          else
+            waiting[channel].push_back(request);
         end
       end
+      pushed = cycle;
+      foreach (reads[channel])
+        while (reads[channel][TAGS-2].t_first_out < 0 && cycle - pushed < 400)
+          @(tick);
+      foreach (remote[channel]) begin
+        line = make_line(spread_tag(210 + pass), spread_set(40), channel, 0);
+        channels[channel].extra_delay[line] = 20 * TAGS + 300;
+        remote[channel] = mesh.push(RMT_RD_SHARED, line);
+      end
+      for (int index = TAGS; index < 2 * TAGS - 2; index++)
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+          line = make_line(spread_tag(201 + 2 * pass), spread_set(index % TAGS), channel, index % 16);
+          if (index % 2 == 0)
+            lines.preset(line, DIR_A, PEER_S);
+          else
+            lines.preset(line, DIR_RESERVED, PEER_I);
+          channels[channel].extra_delay[line] = 1000;
+          request = mesh.push(RD_SHARED, line);
+          request.expect_predicted = 0;
+          request.expect_reissue = 1;
+          waiting[channel].push_back(request);
+        end
       wait_idle();
+
       foreach (reads[channel]) begin
+        bit [TAGS-1:0] used;
+        longint freed[$];
+        used = '0;
         first_out = reads[channel][0].t_first_out;
         last_out = first_out;
         foreach (reads[channel][index]) begin
+          if (reads[channel][index].tag >= 0)
+            used[reads[channel][index].tag] = 1;
           if (reads[channel][index].t_first_out < first_out)
             first_out = reads[channel][index].t_first_out;
           if (reads[channel][index].t_first_out > last_out)
             last_out = reads[channel][index].t_first_out;
+          freed.push_back(reads[channel][index].t_bits);
         end
+        freed.push_back(remote[channel].t_bits);
+        freed.sort();
         if (last_out - first_out >= 200)
-          fail($sformatf("slice %0d sent its 32 reads over %0d cycles, so a read tag was not free", channel,
+          fail($sformatf("slice %0d sent its first 31 reads over %0d cycles, so a read tag was not free", channel,
                          last_out - first_out + 1));
+        if (remote[channel].tag < 0 || used[remote[channel].tag])
+          fail($sformatf("the other socket's read took tag %0d, not the one kept for it: %s", remote[channel].tag,
+                         remote[channel].text()));
+        else
+          used[remote[channel].tag] = 1;
+        if (!(&used))
+          fail($sformatf("slice %0d held only %0d of its 32 read tags at once", channel, $countones(used)));
+        if (waiting[channel][0].t_first_out <= remote[channel].t_first_out)
+          fail($sformatf("the other socket's read did not pass a waiting read of this socket: %s",
+                         remote[channel].text()));
+        // A tag is freed after the last bits of its read, and the waiting reads hold theirs to the end.
+        foreach (waiting[channel][index])
+          if (waiting[channel][index].t_first_out <= freed[index + 1]) begin
+            fail($sformatf("slice %0d sent a read of this socket at cycle %0d while only one read tag was free: %s",
+                           channel, waiting[channel][index].t_first_out, waiting[channel][index].text()));
+            break;
+          end
       end
     end
+    peer.forward_clean_pct = forward_clean;
     set_dram_delay(20, 30);
 
     // the writeback queue merges a line's updates and blocks its prediction until drained

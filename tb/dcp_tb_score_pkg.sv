@@ -468,10 +468,13 @@ package dcp_tb_score_pkg;
         if (!request.bits_back || request.bits != DIR_I || request.t_bits >= cycle)
           fail($sformatf("predicted read released before its bits returned I (bits back %0d, bits %0d): %s",
                          request.bits_back, request.bits, who));
+        // A later request of the other socket may be decided ahead of the read, so it counts only
+        // once it was taken after the read command had left.
         foreach (record.requests[index]) begin
           request_rec other;
           other = record.requests[index];
           if (other != request && other.op <= RMT_WRITEBACK && other.t_accept > request.t_accept &&
+              (!other.remote || other.t_accept > request.t_first_out) &&
               other.t_first_out >= 0 && request.t_bits >= 0 && other.t_first_out <= request.t_bits)
             fail($sformatf("predicted read did not replay, though %s passed decide while it was in flight: %s",
                            other.text(), who));
