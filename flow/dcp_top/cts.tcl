@@ -94,6 +94,7 @@ foreach pins $regfile_clocks {
   $buffer setPlacementStatus PLACED
   puts [format "clock: [$inst getName]/clk beside a copy of [$nearest getName], %.1f um from it" [expr {$best / double($dbu)}]]
 }
+
 global_connect
 detailed_placement
 
@@ -107,13 +108,15 @@ report_corners "after the tree"
 # REPAIR
 # Setup and hold at both corners, with the scan controls free so that the
 # chains' hops get hold repair too. The 10 ps hold margin covers the
-# difference between this model of the slices and flat timing.
+# difference between this model of the slices and flat timing. Slews are
+# repaired once more at the end, since timing repair leaves some over.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 10
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 check_placement -verbose
