@@ -128,9 +128,9 @@ $(SLICE_FINAL)/dcp_slice.gds: $(SLICE_FINAL)/dcp_slice.odb
 		--output $(SLICE_FINAL)/klayout.lyt --lef-files $(SLICE_LEFS) --reference-dir $(SLICE_FINAL)
 	cd $(SLICE_FINAL) && GDS_ALLOW_EMPTY=fakeram_256x64 taskset -c $(SLICE_CPUS) klayout -zz \
 		-rd design_name=dcp_slice -rd in_def=dcp_slice.def -rd in_files="$(SLICE_GDS_CELLS)" \
-		-rd seal_file= -rd out_file=dcp_slice.gds.tmp -rd tech_file=klayout.lyt -rd layer_map= \
+		-rd seal_file= -rd out_file=dcp_slice.tmp.gds -rd tech_file=klayout.lyt -rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py > ../logs/gds.log 2>&1 || { tail -n 20 ../logs/gds.log; exit 1; }
-	mv $(SLICE_FINAL)/dcp_slice.gds.tmp $@
+	mv $(SLICE_FINAL)/dcp_slice.tmp.gds $@
 
 # SIGN-OFF
 slice-signoff: $(SLICE_FINAL)/dcp_slice.gds

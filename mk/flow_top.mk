@@ -214,9 +214,9 @@ $(TOP_BUILD)/final/dcp_top.gds: $(TOP_BUILD)/final/dcp_top.odb $(SLICE_BUILD)/fi
 		--output $(TOP_BUILD)/final/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(abspath $(TOP_BUILD))/final
 	cd $(TOP_BUILD)/final && GDS_ALLOW_EMPTY='fake.*' taskset -c $(TOP_CPUS) klayout -zz \
 		-rd design_name=dcp_top -rd in_def=dcp_top.def -rd in_files="$(TOP_GDS_CELLS)" \
-		-rd seal_file= -rd out_file=dcp_top.gds.tmp -rd tech_file=klayout.lyt -rd layer_map= \
+		-rd seal_file= -rd out_file=dcp_top.tmp.gds -rd tech_file=klayout.lyt -rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py > ../logs/gds.log 2>&1 || { tail -n 20 ../logs/gds.log; exit 1; }
-	mv $(TOP_BUILD)/final/dcp_top.gds.tmp $@
+	mv $(TOP_BUILD)/final/dcp_top.tmp.gds $@
 
 .PHONY: top-cts top-global-route top-route top-final top-signoff
 top-cts: $(TOP_BUILD)/cts.odb
