@@ -198,9 +198,28 @@ typical-only views are estimates. Overflow is the global router's total.
      -
      - not run
      - 103 slew violations; hold buffers on the link inputs, lone sinks on long leaf wires
+   * - slice-route-2
+     - ``dcp_slice``
+     - detailed route (7 threads, 1 h 46 min), fill, extraction, GDS
+     - +18.9
+     - 0
+     - +28.1 SS, +4.8 FF
+     - 0
+     - 2 (M4 spacing at the stacked ways)
+     - 52,193 cells, 8,179 um2 of cells, 52%; 330,611 um of wire
+   * - slice-signoff-1
+     - ``dcp_slice``
+     - whole ``signoff run`` on slice-route-2
+     - +18.9
+     - 0
+     - +4.8 (FF)
+     -
+     - routing 2, drc pass
+     - SIGNOFF FAIL: 24 pass; structure, clocks, routing and record fail; IR 0.196%, 35.8 mW
 
 Records:
 
 - slice_sizing.rst: the first synthesis and the choice of ``CT_ENTRIES``
 - top_placement.rst: the top's port paths and its congestion over the slices
 - top_scan_and_link.rst: scan at the top, the link registers in the west band and M6 over the slices
+- slice_full_pass.rst: the slice's first route, GDS and sign-off run

@@ -53,3 +53,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into four chains after placement, so the chain ports carry no function in the RTL"
+
+[[allow]]
+what = "unread_input"
+names = ["rsp_data[55]", "rsp_data[72]", "rsp_data[73]"]
+reason = "each response brings back the whole snoop record, and the slice needs neither its snoop type bit (55) nor the two line address bits that select the channel (72 and 73), which are the slice's own index"
