@@ -129,12 +129,16 @@ detailed route, GDS or sign-off run yet.
 
 The project's checks: the four-state run passes at both levels (18 control
 outputs at the top, 13 at the slice, none unknown after reset). The scan
-shift simulation passes on the slice after global route (4 chains of 2,720
-and 2,721 registers) and on the placed top with that slice (17 chains).
-Flat timing ran only on estimated parasitics (slice after global route, top
-placed before the reset split): -48.6 ps setup at SS, -2.6 ps hold at FF.
-The mutant draws pass at the slice (26 of 30, 16 of 20) and 25 of 30 (bar 26) over all modules, its control-logic draw passing, at
-the top.
+shift simulation passes on the routed slice (4 chains of 2,720 and 2,721
+registers) and on the placed top with the slice after global route (17
+chains). Flat timing ran only on estimated parasitics (slice after global
+route, top placed before the reset split): -48.6 ps setup at SS, -2.6 ps
+hold at FF. `make signoff` has not yet run end to end.
+
+On the merged RTL, the slice's mutant draw catches 26 of 30 over all modules
+and 16 of 20 in control logic, and passes. The top's catches 25 of 30 against
+a bar of 26, with its control-logic draw passing, and stands open in
+`signoff/pending` with the survivors that still need a test.
 
 Open, each listed in `signoff/pending` where it is a miss:
 
@@ -151,4 +155,7 @@ Open, each listed in `signoff/pending` where it is a miss:
   with the merged rules), mostly flops. The top is at 25,173 against 15,000.
   The locked planned sizes (48,000 and 30,000) are twice the
   specification's.
-- Not started: IR drop at the top, the hand-off views for the top, B0.
+- The slice's hand-off views (GDS, netlist, SPEF and DEF from `make
+  slice-final`, LEF and Liberty per corner from `make slice-final-views`)
+  exist for the pre-merge RTL only. Not started: the top's views, IR drop at
+  the top, B0.
