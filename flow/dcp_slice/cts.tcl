@@ -37,9 +37,12 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREE
+# Leaf clusters are kept within 30 um. At 40 um the leaves under the read
+# table's clock gates drove up to 19 sinks over long wires and reached
+# 67 ps at TT, over the 60 ps clock pin limit there.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
   -repair_clock_nets
 
 # CLOCK PORT

@@ -40,7 +40,7 @@ set row_height 0.27
 set site_width 0.054
 set core_height [expr {2 * $row_height * ceil(sqrt($core_area / $core_aspect) / (2 * $row_height))}]
 set core_width [expr {$site_width * round($core_aspect * $core_height / $site_width)}]
-if {$core_height < 2 * $sram_height} {
+if {$core_height < 2 * $sram_height + $sram_gap} {
   utl::error FLW 921 "core height $core_height um cannot hold two SRAMs of $sram_height um"
 }
 puts [format "core: cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um" \
@@ -57,6 +57,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # SRAMS
 # Two columns of two, flush with the west and east core edges. Their pins
 # are on the left edge, so the west column is mirrored to face the centre.
+# Abutting ways left no room beside the pins next to the seam, and the
+# router broke M4 spacing to the upper way there, so the ways of a column
+# stand $sram_gap um apart.
 set names {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend names [$inst getName] }
@@ -65,12 +68,12 @@ set srams [lmap name [lsort $names] {$block findInst $name}]
 if {[llength $srams] != 4} {
   utl::error FLW 922 "expected 4 SRAMs, found [llength $srams]"
 }
-set column_bottom [expr {$die_margin + $row_height * round(($core_height - 2 * $sram_height) / 2 / $row_height)}]
+set column_bottom [expr {$die_margin + $row_height * round(($core_height - 2 * $sram_height - $sram_gap) / 2 / $row_height)}]
 set west_x $die_margin
 set east_x [expr {$die_margin + $core_width - $sram_width}]
 foreach inst $srams x [list $west_x $west_x $east_x $east_x] \
         orient {MY MY R0 R0} level {1 0 1 0} {
-  set y [expr {$column_bottom + $level * $sram_height}]
+  set y [expr {$column_bottom + $level * ($sram_height + $sram_gap)}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
   set halo [expr {round($macro_halo * $dbu)}]

@@ -7,6 +7,7 @@ set core_aspect 1.5
 set repair_growth 1.15            ;# cell area added by repair through routing
 set die_margin 1.08
 set macro_halo 2.0
+set sram_gap 1.08                 ;# between the two ways of a column
 set short_row_limit 14.0
 
 # TAPS
