@@ -82,7 +82,7 @@ top-synth: $(TOP_BUILD)/synth/dcp_top.synth.v
 
 # FLOORPLAN, GRID AND PLACEMENT
 # Each stage saves its database and restarts from the one before it.
-$(TOP_BUILD)/floorplan.hash: top-force
+$(TOP_BUILD)/floorplan.hash: $(TOP_BUILD)/synth.hash top-force
 	@test -f $(SLICE_VIEWS)/dcp_slice.top.lef || $(MAKE) --no-print-directory slice-views
 	$(call top_stamp,cat $(TOP_BUILD)/synth.hash; sha256sum flow/dcp_top/floorplan.tcl $(TOP_TCL) $(SLICE_VIEWS)/dcp_slice.top.lef $(SLICE_VIEWS)/dcp_slice.slow.lib)
 
@@ -162,7 +162,7 @@ TOP_BACKEND_TCL := flow/dcp_top/corners.tcl flow/dcp_top/routing.tcl flow/dcp_to
 TOP_BACKEND = $(subst SLICE_VIEWS=$(abspath $(SLICE_VIEWS)),SLICE_VIEWS=$(abspath $(SLICE_FINAL_VIEWS)),$(TOP_OPENROAD))
 
 $(TOP_BUILD)/cts.hash: $(TOP_BUILD)/place.hash $(SLICE_FINAL_VIEWS)/views.hash top-force
-	$(call top_stamp,cat $(TOP_BUILD)/place.hash $(SLICE_FINAL_VIEWS)/views.hash; sha256sum $(TOP_BACKEND_TCL) flow/dcp_top/scan.tcl flow/dcp_top/cts.tcl)
+	$(call top_stamp,cat $(TOP_BUILD)/place.hash $(SLICE_FINAL_VIEWS)/views.hash; sha256sum $(TOP_BACKEND_TCL) flow/dcp_top/scan.tcl flow/dcp_top/cts.tcl flow/dcp_top/far_leaves.tcl)
 
 $(TOP_BUILD)/global_route.hash: $(TOP_BUILD)/cts.hash top-force
 	$(call top_stamp,cat $<; sha256sum flow/dcp_top/global_route.tcl)

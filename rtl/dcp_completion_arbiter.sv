@@ -44,9 +44,11 @@ module dcp_completion_arbiter
     end
   end
 
+  // The free place at the write pointer takes the slice's data in every cycle, valid or not, so
+  // cpl_valid, which arrives late from the far slices, moves only the pointer and the count.
   always_ff @(posedge clk) begin
     for (int slice = 0; slice < 4; slice++) begin
-      if (slice_push[slice]) begin
+      if (slice_count[slice] != 2'd2) begin
         slice_entry[slice][slice_write[slice]] <= cpl_data[slice];
       end
     end

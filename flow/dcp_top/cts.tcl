@@ -105,6 +105,11 @@ check_constrained
 estimate_parasitics -placement
 report_corners "after the tree"
 
+# FAR LEAVES
+source $::env(PROJECT_ROOT)/flow/dcp_top/far_leaves.tcl
+balance_far_leaves $block 25.0 50.0
+report_corners "after the far leaves"
+
 # REPAIR
 # Setup and hold at both corners, with the scan controls free so that the
 # chains' hops get hold repair too. The 10 ps hold margin covers the
