@@ -88,7 +88,14 @@ that each slice writes all 256 sets of its directory cache invalid, which takes
 this walk but are processed only after it. A request presented in the first
 cycle after ``rst_n`` rises waits until ``mesh_req_ready`` is 1. No credit
 pulse is sent for the reset counts, because both sides start from them.
-Counters are cleared by ``rst_n`` only.
+
+The link port registers take ``rst_n`` through one more register than the
+tracker behind them. ``link_rsp_valid`` and ``link_snp_credit`` are therefore
+ignored up to and including the third rising edge of ``clk`` after ``rst_n``
+rises, and are taken from the fourth. The counters also take ``rst_n``
+through a register of their own, so they are cleared from the second rising
+edge of ``clk`` after ``rst_n`` falls and count again one cycle after the rest
+of the controller domain. ``hresetn`` does not clear them.
 
 ``hresetn`` resets only the AHB-Lite slave and its registers. The controller
 domain keeps running, and its copies of the control registers keep their
@@ -416,6 +423,24 @@ returns one by a one-cycle pulse on ``link_snp_credit``. The partner holds 8
 response credits after ``rst_n``, and the block returns one by a one-cycle
 pulse on ``link_rsp_credit`` each time it frees a response buffer entry.
 Responses are always taken and never wait for a request.
+
+Both directions pass a register at the link pins and a second one next to the
+tracker, which gives these latencies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event in cycle ``n``
+     - result
+   * - the tracker grants a snoop and spends a snoop credit
+     - the snoop is valid on ``link_snp_`` in cycle ``n + 3``
+   * - ``link_snp_credit`` pulses
+     - a snoop waiting for the credit is granted in cycle ``n + 3`` and
+       leaves in cycle ``n + 6``
+   * - ``link_rsp_valid`` is 1
+     - the tracker takes the response in cycle ``n + 2``. The
+       ``link_rsp_credit`` pulse that returns its entry comes in cycle
+       ``n + 5`` at the earliest
 
 The link controller of the other socket must keep these rules. Without
 them a local read can be released while the other socket takes M, and a

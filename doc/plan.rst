@@ -61,7 +61,8 @@ Top
   record across both register files, which act as one 128 x 128 two-port
   store. Snoops leave on ``link_snp_`` against link credits. A response reads
   its record and is sent to its slice against four response credits per
-  slice.
+  slice. Every link signal passes a register in the top core and a port
+  register in the west band.
 - Completion arbiter. Round-robin over the four slices into a small output
   queue, one completion per cycle.
 - AHB-Lite slave with its registers on ``hclk``, event counters on ``clk``,
@@ -212,11 +213,14 @@ block.
 two-stage reset synchronizers built from ``DFFASRHQNx1``, the kit's flop with
 asynchronous set and reset. Every other flop has a synchronous reset or none,
 because no ASAP7 scan flop has an asynchronous one. The synchronized
-``rst_n`` drives one register in the top core and the ``rst_n`` input register
-of each slice. Every controller-domain register therefore sees the reset end
-on the same edge, three ``clk`` edges after ``rst_n`` rises (two synchronizer
-stages and one fan-out register). The ``hclk`` domain sees it two ``hclk``
-edges after ``hresetn`` rises.
+``rst_n`` resets the top core's own logic, which runs from the third ``clk``
+edge after ``rst_n`` rises. It also feeds a fan-out register for each slice,
+one for the link port registers and one for the counters, so that no single
+register drives the reset across the strip. These copies run from the fourth
+edge. Each copy sits with its loads, the link one in the west band. The
+channel and link outputs that carry a valid, ready or credit are gated by
+their copy, so they are 0 from the first edge after ``rst_n`` falls. The ``hclk`` domain sees its
+reset end two ``hclk`` edges after ``hresetn`` rises.
 
 Each reset is also taken into the other domain through a reset synchronizer
 and then two ordinary flops, so the receiving logic sees it as a synchronous
@@ -676,9 +680,11 @@ what the top keeps inside, after the 33 ps uncertainty.
      - slave registers near the north edge
 
 The link ports are registered in the west band because 468 ps leaves no room
-for the 330 um to the tracker. The register-to-register trip between the west
-band and the tracker, about 330 um, takes about 400 ps (estimate), well inside
-a cycle.
+for the 380 um to the tracker. That trip runs from register to register with
+no logic at either end, and takes about 480 ps of repeated wire (estimate),
+well inside a cycle. The tracker registers each snoop and each response
+credit once more in the top core before the west band, and takes each
+response and returned snoop credit through a second register there.
 
 Port delays count from the mean clock arrival at the registers, and the port
 registers are clocked within the skew that sign-off allows around that mean.

@@ -4,6 +4,7 @@ module dcp_snoop_tracker
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      link_rst_n,               // link port registers
   input  logic [3:0]                snp_valid,
   output logic [3:0]                snp_ready,
   input  logic [3:0][RECORD_W-1:0]  snp_data,
@@ -37,6 +38,7 @@ module dcp_snoop_tracker
   logic                  can_allocate;
   logic [LINK_CREDIT_W-1:0] link_credits;
   logic                  link_credit_return;
+  logic                  link_credit_near;
   logic [SNOOP_IDS-1:0]  id_free;
   logic [SNOOP_IDS-1:0]  id_pool;
   logic [SNOOP_ID_W-1:0] next_id;
@@ -49,6 +51,8 @@ module dcp_snoop_tracker
   logic [SNOOP_ID_W-1:0] allocate_id;
   logic [1:0]            allocate_slice;
   logic [RECORD_W-1:0]   allocate_record;
+  logic                  snoop_near_valid;
+  logic [SNP_W-1:0]      snoop_near_data;
   logic [63:0]           store_write_low;
   logic [63:0]           store_write_high;
   logic [63:0]           store_read_low;
@@ -202,13 +206,23 @@ module dcp_snoop_tracker
   end
 
   // LINK CREDITS
+  // A returned credit passes the port register in the west band and a second register in the top core
+  // before the count uses it, so the wire across slice 0 runs between registers.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!link_rst_n) begin
       link_credit_return <= 1'b0;
-      link_credits <= LINK_CREDIT_W'(LINK_SNP_CREDITS);
     end else begin
       link_credit_return <= link_snp_credit;
-      link_credits <= link_credits + LINK_CREDIT_W'(link_credit_return) - LINK_CREDIT_W'(granted);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_credit_near <= 1'b0;
+      link_credits <= LINK_CREDIT_W'(LINK_SNP_CREDITS);
+    end else begin
+      link_credit_near <= link_credit_return;
+      link_credits <= link_credits + LINK_CREDIT_W'(link_credit_near) - LINK_CREDIT_W'(granted);
     end
   end
 
@@ -254,25 +268,39 @@ module dcp_snoop_tracker
   );
 
   // LINK SNOOP PORT
+  // The snoop is registered once more in the top core, and the port register in the west band copies
+  // that register with nothing between, so the wire across slice 0 has the whole cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      link_snp_valid <= 1'b0;
+      snoop_near_valid <= 1'b0;
     end else begin
-      link_snp_valid <= allocate_valid;
+      snoop_near_valid <= allocate_valid;
     end
   end
 
-  // The port register sits at the west edge, far from the tracker, so it loads in every cycle and its data
-  // path stays a plain register-to-register wire.
   always_ff @(posedge clk) begin
-    link_snp_data <= {allocate_id, allocate_record[RECORD_LINE_LSB +: LINE_W], allocate_record[RECORD_TYPE_BIT]};
+    snoop_near_data <= {allocate_id, allocate_record[RECORD_LINE_LSB +: LINE_W], allocate_record[RECORD_TYPE_BIT]};
   end
 
-  assign snoop_sent = link_snp_valid;
+  always_ff @(posedge clk) begin
+    if (!link_rst_n) begin
+      link_snp_valid <= 1'b0;
+    end else begin
+      link_snp_valid <= snoop_near_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    link_snp_data <= snoop_near_data;
+  end
+
+  // The counter takes the snoop a cycle before the port does, which keeps the west-band register off
+  // the long wire back to the counters.
+  assign snoop_sent = snoop_near_valid;
 
   // LINK RESPONSE PORT
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!link_rst_n) begin
       response_in_valid <= 1'b0;
     end else begin
       response_in_valid <= link_rsp_valid;
@@ -345,9 +373,15 @@ module dcp_snoop_tracker
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       response_credit_near <= 1'b0;
-      link_rsp_credit <= 1'b0;
     end else begin
       response_credit_near <= response_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!link_rst_n) begin
+      link_rsp_credit <= 1'b0;
+    end else begin
       link_rsp_credit <= response_credit_near;
     end
   end

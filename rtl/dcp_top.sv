@@ -74,6 +74,8 @@ module dcp_top
 
   logic                        core_rst_n;
   logic [3:0]                  slice_rst_n;
+  logic                        link_rst_n;
+  logic                        counter_rst_n;
   logic                        ahb_rst_n;
   logic                        hresetn_clk_sync;
   logic [1:0]                  hresetn_clk_stage;
@@ -132,17 +134,26 @@ module dcp_top
   logic [3:0]                  slice_rd_valid;
   logic [3:0]                  slice_dw_valid;
   logic [3:0]                  slice_dir_ready;
+  logic                        tracker_snp_valid;
+  logic                        tracker_rsp_credit;
 
   // CONTROLLER RESET
-  // The slices leave reset one cycle after the top core, behind one register each.
+  // The slices, the link port registers and the counters leave reset one cycle after the top core,
+  // each behind a register of its own, so no one register drives the reset across the strip.
   dcp_reset_sync u_reset_sync_clk (
     .clk        (clk),
     .async_rst_n(rst_n),
     .rst_n      (core_rst_n)
   );
 
+  // Synthesis merges registers with the same input. The keep attribute holds the slice, link and
+  // counter copies apart, but the four slice bits still become one register, which the place stage
+  // splits again.
+  (* keep *)
   always_ff @(posedge clk) begin
     slice_rst_n <= {4{core_rst_n}};
+    link_rst_n <= core_rst_n;
+    counter_rst_n <= core_rst_n;
   end
 
   // FABRIC RESET
@@ -212,18 +223,19 @@ module dcp_top
   dcp_snoop_tracker u_snoop_tracker (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .link_rst_n     (link_rst_n),
     .snp_valid      (slice_snp_valid),
     .snp_ready      (slice_snp_ready),
     .snp_data       (slice_snp_data),
     .rsp_valid      (slice_rsp_valid),
     .rsp_data       (slice_rsp_data),
     .rsp_credit     (slice_rsp_credit),
-    .link_snp_valid (link_snp_valid),
+    .link_snp_valid (tracker_snp_valid),
     .link_snp_data  (link_snp_data),
     .link_snp_credit(link_snp_credit),
     .link_rsp_valid (link_rsp_valid),
     .link_rsp_data  (link_rsp_data),
-    .link_rsp_credit(link_rsp_credit),
+    .link_rsp_credit(tracker_rsp_credit),
     .snoop_sent     (snoop_sent)
   );
 
@@ -247,7 +259,7 @@ module dcp_top
 
   dcp_counters u_counters (
     .clk                  (clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (counter_rst_n),
     .request_accepted     (request_accepted),
     .snoop_sent           (snoop_sent),
     .evt_predicted        (evt_predicted),
@@ -337,6 +349,12 @@ module dcp_top
   assign ch1_dir_ready = slice_dir_ready[1] & slice_rst_n[1];
   assign ch2_dir_ready = slice_dir_ready[2] & slice_rst_n[2];
   assign ch3_dir_ready = slice_dir_ready[3] & slice_rst_n[3];
+
+  // LINK PORT GATING
+  // The link port registers also clear one edge late, behind link_rst_n, and are gated by it in the
+  // same way.
+  assign link_snp_valid = tracker_snp_valid & link_rst_n;
+  assign link_rsp_credit = tracker_rsp_credit & link_rst_n;
 
   // SLICES
   // Chains 0 to 15 run through the slices. Chain 16 passes straight through until the top's own
