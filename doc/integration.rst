@@ -59,9 +59,10 @@ Link controller
   protocol error and taken as S.
 - Responses are always taken and never wait for a request.
 - To carry one snoop per cycle the link controller must return each snoop
-  credit within about 13 cycles of the snoop leaving the port. The block's own
-  share of the 16-credit loop is about three cycles, for the west-band
-  registers and the trip to the tracker.
+  credit within about 11 cycles of the snoop leaving the port. The block's own
+  share of the 16-credit loop is about five cycles, for the west-band
+  registers, the register stage in the top core on each way and the credit
+  count.
 - The external delay on these ports is 610 ps. The link ports are registered
   in the block's west band.
 
@@ -109,8 +110,9 @@ with the block. On that reset they must:
 - drop, in the link controller, every response from the other socket to a
   snoop sent before the reset.
 
-The block's own logic leaves reset three ``clk`` edges after ``rst_n`` rises
-and then spends 256 cycles clearing its directory cache. Requests are accepted
+The top core runs from the third ``clk`` edge after ``rst_n`` rises, and the
+slices, the link port registers and the counters from the fourth. The slices
+then spend 256 cycles clearing their directory caches. Requests are accepted
 during this walk and processed after it. ``hresetn`` resets only the AHB slave
 and its registers, and the controller domain keeps running through it. No
 clock is divided inside the block.
@@ -194,6 +196,6 @@ Open items
   to be measured.
 - Timing through the SRAMs rests on their typical-only view in every corner.
 - The link controller's credit return time has to be confirmed against the
-  13 cycles above.
+  11 cycles above.
 - The B0 touch count is known once the B0 script has run on the first routed
   A0 database.
