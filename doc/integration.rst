@@ -150,40 +150,58 @@ Placement and power
 Hand-off views
 --------------
 
-The Makefile builds every view from the routed databases, for both A0 and B0.
+``make handoff`` collects the views of both levels into
+``build/handoff/dcp_slice/`` and ``build/handoff/dcp_top/``, and
+``make slice-handoff`` or ``make top-handoff`` does one level. A level's
+final database and views are rebuilt first where their inputs have changed.
+Each folder holds the files below, named after its level (``dcp_slice.gds``,
+``dcp_top.gds`` and so on). Every one must be present and not empty, or the
+target fails and copies nothing.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - for
+   * - file
+     - written from
      - note
-   * - GDS
-     - ``dcp_top`` with the slices, and ``dcp_slice``
+   * - ``.gds``
+     - the final DEF, streamed by KLayout with the kit's cell layouts (the
+       top's GDS takes in the slice's)
      - the kit has no layout for its SRAM macros, so they are empty cells of
        their LEF size, and the chip must supply their layout
-   * - LEF
-     - ``dcp_top`` and ``dcp_slice``
-     - pins and obstructions up to M9
-   * - Liberty
-     - each level, at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
-       (0.77 V, 0 C)
-     - SRAM arcs come from the kit's typical view, so the SS and FF arcs
-       through an SRAM are estimates
-   * - netlist
-     - each level, with scan
-     - Verilog
-   * - SPEF
-     - each level
+   * - ``.lef``
+     - the final database, by ``write_abstract_lef`` with every occupied
+       layer blocked
+     - supply pins on M5 in the slice and on M9 in the top
+   * - ``.slow.lib``, ``.fast.lib``, ``.typical.lib``
+     - the final database and its SPEF, by ``write_timing_model`` (the top
+       reads the slice's model of the same corner)
+     - SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT (0.70 V, 25 C). SRAM arcs
+       come from the kit's typical view, so the SS and FF arcs through an
+       SRAM are estimates
+   * - ``.v``
+     - the final database
+     - Verilog, with scan
+   * - ``.spef``
+     - extraction of the final database
      - ASAP7 has one RC set
-   * - SDC
-     - ``func`` and ``shift``, each level
-     - port delays count from the mean clock arrival
+   * - ``.func.sdc``, ``.shift.sdc``
+     - the committed constraints of each mode
+     - port delays count from the mean clock arrival, through the sign-off
+       command's SDC procedures, which each file sources from its
+       installation
 
-Each Liberty view is written in a session with one corner, from an SDC that
-puts no driving cell on the clock ports. With several corners loaded every
-view would get the slow clock to output, and a driving cell on the clock port
-would be counted into every arc.
+Each Liberty model is written in an openroad session of its own
+(``flow/dcp_slice/abstract.tcl`` and ``flow/dcp_top/abstract.tcl``), with the
+cell libraries of that corner only. With several corners loaded, the fast
+model gets the slow corner's clock-to-output and hides hold misses at the
+level above. The session reads a copy of the functional SDC without
+``set_driving_cell``, because ``write_timing_model`` would count the driving
+cell into every arc, and without case analysis, so that the same model
+carries the scan arcs of ``shift``. Derates and clock uncertainty are
+removed, since the level that reads the model applies its own, and the
+clocks are propagated. The top's models carry arcs on both ``clk`` and
+``hclk``.
 
 Open items
 ----------
@@ -199,3 +217,5 @@ Open items
   11 cycles above.
 - The B0 touch count is known once the B0 script has run on the first routed
   A0 database.
+- ``make handoff`` builds the views of the A0 databases. B0's views follow
+  once its ECO databases exist.
