@@ -78,6 +78,14 @@ set_input_delay {*}$hclk_outside -min 0 [get_ports scan_in[16]]
 set_output_delay {*}$hclk_outside -max 500 [get_ports scan_out[16]]
 set_output_delay {*}$hclk_outside -min 0 [get_ports scan_out[16]]
 
+# With scan_en at 0 the chain inputs reach only scan muxes that take D, but
+# the slices' timing models keep their scan arcs for shift mode and time
+# scan_in into the slices' first scan flops. The chain outputs carry no
+# function here. Sign-off's equivalence check holds scan_en at 0 and proves
+# that the chains change no function, so both are cut in this mode.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]
+
 # CROSSINGS
 # clk and hclk are asynchronous and meet only in handshake synchronizers.
 # One clk period keeps each request and its data within a cycle of each

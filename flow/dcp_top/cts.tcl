@@ -40,6 +40,10 @@ if {[llength $regfile_clocks] != 2} {
   utl::error FLW 951 "expected 2 register files, found [llength $regfile_clocks]"
 }
 
+# FAR REGISTERS
+source $::env(PROJECT_ROOT)/flow/dcp_top/far_leaves.tcl
+set far_registers [far_take_registers $block]
+
 # CLOCK TREES
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
@@ -95,6 +99,7 @@ foreach pins $regfile_clocks {
   puts [format "clock: [$inst getName]/clk beside a copy of [$nearest getName], %.1f um from it" [expr {$best / double($dbu)}]]
 }
 
+set far_leaves [far_hang_registers $block $far_registers]
 global_connect
 detailed_placement
 
@@ -106,8 +111,7 @@ estimate_parasitics -placement
 report_corners "after the tree"
 
 # FAR LEAVES
-source $::env(PROJECT_ROOT)/flow/dcp_top/far_leaves.tcl
-balance_far_leaves $block 25.0 50.0
+balance_far_leaves $block 25.0 50.0 $far_leaves
 report_corners "after the far leaves"
 
 # REPAIR

@@ -97,7 +97,73 @@ proc far_prune {net} {
   }
 }
 
-proc balance_far_leaves {block tolerance max_leaf_wire} {
+proc far_slices {block} {
+  set slices {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "dcp_slice"} { lappend slices $inst }
+  }
+  lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $slices
+}
+
+# Registers outside the top core leave the clk net before the tree is
+# built, because the builder spreads its branch points over the bounding box
+# of all sinks. With them on the net, branch buffers stood over the slices,
+# 200 um from the core leaves that they fed (218 ps of slew at those
+# leaves' inputs).
+proc far_take_registers {block} {
+  set slices [far_slices $block]
+  set core_x0 [[[lindex $slices 1] getBBox] xMax]
+  set core_x1 [[[lindex $slices 2] getBBox] xMin]
+  set taken {}
+  foreach iterm [[$block findNet clk] getITerms] {
+    if {[[$iterm getMTerm] getName] ne "CLK"} continue
+    set inst [$iterm getInst]
+    if {![string match {*DFF*} [[$inst getMaster] getName]] && ![string match {SDF*} [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    if {$x > $core_x0 && $x < $core_x1} continue
+    $iterm disconnect
+    lappend taken $iterm
+  }
+  puts "far leaves: [llength $taken] registers outside the top core taken off the clk net"
+  return $taken
+}
+
+# Taken registers are clustered on a 40 um grid, at most 16 to a leaf, and
+# hung on the clk net until they are balanced.
+proc far_hang_registers {block iterms} {
+  set dbu [$block getDbUnitsPerMicron]
+  set step [expr {40 * $dbu}]
+  set cells {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    dict lappend cells "[expr {$x / $step}] [expr {$y / $step}]" $iterm
+  }
+  set leaves {}
+  set index 0
+  dict for {cell members} $cells {
+    set count [expr {int(ceil([llength $members] / 16.0))}]
+    set size [expr {int(ceil([llength $members] / double($count)))}]
+    for {set first 0} {$first < [llength $members]} {incr first $size} {
+      set group [lrange $members $first [expr {$first + $size - 1}]]
+      set leaf [far_new_buffer $block BUFx8_ASAP7_75t_L clkbuf_far_leaf_[incr index]]
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $group {
+        $iterm connect [[$leaf findITerm Y] getNet]
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      far_place $leaf [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      [$leaf findITerm A] connect [$block findNet clk]
+      lappend leaves $leaf
+    }
+  }
+  puts "far leaves: [llength $iterms] registers on [llength $leaves] new leaves"
+  return $leaves
+}
+
+proc balance_far_leaves {block tolerance max_leaf_wire new_leaves} {
   set dbu [$block getDbUnitsPerMicron]
   estimate_parasitics -placement
 
@@ -115,17 +181,24 @@ proc balance_far_leaves {block tolerance max_leaf_wire} {
     set pins [far_leaf_sinks $inst $register_pins]
     if {![llength $pins]} continue
     dict set leaves $inst $pins
-    lappend all_pins {*}$pins
+    if {$inst ni $new_leaves} { lappend all_pins {*}$pins }
   }
   lassign [far_mean_arrival $all_pins] mean_slow mean_fast
   puts [format "far leaves: %d clk leaves, mean arrival %.1f ps slow, %.1f ps fast" \
     [dict size $leaves] $mean_slow $mean_fast]
 
-  # A register far from its leaf buffer, or late on an otherwise timely
-  # leaf, gets a leaf buffer of its own. Late leaves move as a whole.
-  set far {}
+  # The top core between slices 1 and 2 keeps the tree as built. Elsewhere a
+  # register far from its leaf buffer, or late on an otherwise timely leaf,
+  # gets a leaf buffer of its own, and late leaves move as a whole.
+  set slices [far_slices $block]
+  set core_x0 [[[lindex $slices 1] getBBox] xMax]
+  set core_x1 [[[lindex $slices 2] getBBox] xMin]
+  set far $new_leaves
   set lone 0
   dict for {leaf pins} $leaves {
+    if {$leaf in $new_leaves} continue
+    lassign [far_centroid $pins] x
+    if {$x > $core_x0 && $x < $core_x1} continue
     set arrivals [far_arrivals $pins]
     lassign [$leaf getLocation] leaf_x leaf_y
     set late {}
@@ -169,10 +242,6 @@ proc balance_far_leaves {block tolerance max_leaf_wire} {
   }
 
   # the nearest slice clock pin of each far leaf
-  set slices {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "dcp_slice"} { lappend slices $inst }
-  }
   set groups {}
   foreach leaf $far {
     lassign [far_centroid [dict get $leaves $leaf]] x y
