@@ -57,9 +57,9 @@ top_job=$!
 # LOCK AND FUNCTION
 # The mutant draws of the two levels run side by side, three cores each.
 run_check lock signoff lock
-run_check top_function taskset -c 9-11 signoff run signoff/dcp_top.toml --only lock,design,bench,mutants -j 3 --out "$logs/top_function" &
+run_check top_function taskset -c 9-11 signoff run signoff/dcp_top.toml --only lock,design,bench,mutants,coverage -j 3 --out "$logs/top_function" &
 top_function_job=$!
-run_check slice_function taskset -c 12-14 signoff run signoff/dcp_slice.toml --only lock,design,bench,mutants -j 3 --out "$logs/slice_function"
+run_check slice_function taskset -c 12-14 signoff run signoff/dcp_slice.toml --only lock,design,bench,mutants,coverage -j 3 --out "$logs/slice_function"
 
 wait "$slice_job" "$top_job" "$top_function_job"
 
