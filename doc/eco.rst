@@ -1,0 +1,192 @@
+B0 by ECO
+=========
+
+Revision B0 of Campion-DCP is the A0 layout of each level with a raised hold
+margin and a tighter transition limit, reached by an ECO on the routed A0
+database. Function, clock tree, macros, outlines and pins stay as in A0, and
+both revisions are delivered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit
+     - A0
+     - B0
+   * - hold uncertainty
+     - 5 ps
+     - 10 ps
+   * - setup uncertainty
+     - 33 ps
+     - 33 ps
+   * - max transition, signal nets
+     - 125 ps
+     - 95 ps
+   * - max transition, clock nets
+     - 75 ps
+     - 75 ps
+   * - setup WNS at SS
+     - at least 0
+     - at least 0
+   * - instances touched by the ECO
+     - none
+     - at most 5% of the level's
+
+Constraints
+-----------
+
+Each B0 SDC (``constraints/LEVEL.b0.MODE.sdc``) reads the A0 SDC of the same
+level and mode unchanged and then sets the hold uncertainty and the signal
+transition limit again. Every other constraint has one source, and the A0
+files are byte for byte as before, so the content stamps of the A0 flow do
+not rebuild anything.
+
+The ECO script
+--------------
+
+``flow/eco/b0.tcl`` serves both levels. ``ECO_LEVEL`` names the level,
+``ECO_START`` and ``ECO_SPEF`` the A0 database and its parasitics,
+``ECO_SDC`` the B0 functional SDC and ``ECO_OUT`` the B0 folder. The script
+runs these steps in one session with both corners loaded:
+
+- It reads the A0 database, the B0 SDC and the A0 SPEF for each corner, and
+  reports setup, hold and slew at the B0 limits.
+- It takes the fill out, noting its masters, and records every instance's
+  master, place and connections.
+- It marks the clock nets and the cells whose inputs are all clocks (tree
+  buffers, inverters and dummy loads) don't-touch. Clock gates, registers and
+  SRAMs cannot take that mark, because the resizer then refuses buffers on
+  their data pins. They are don't-use or fixed, and the touch count checks
+  that none changed.
+- At the top it lifts the slices' M5 obstruction and blocks M5 over them, as
+  the top's own flow does, and restores the abstract at the end.
+- Global routing runs incrementally. Nets that keep their SPEF stay as
+  extracted, while nets that the resizer changes get placement estimates.
+- ``repair_design`` meets 95 ps with a 10% margin, with the scan controls
+  free as in A0. ``repair_timing`` then restores setup to 5 ps where the slew
+  buffers took it, without removing A0 buffers, and repairs hold with a
+  5 ps margin in func mode, where the scan inputs are timed too. A second
+  ``repair_design`` pass picks up loads that the timing repair left over the
+  limit.
+- Every A0 cell that kept its master is locked during
+  ``detailed_placement``, so only new and resized cells move.
+- The touch count is printed and written to ``reports/touched.txt``. The run
+  stops if any clocked cell or macro changed, or if more than 5% of the A0
+  instances (fill excluded) were added, resized, moved, removed or had like
+  pins swapped. A load that only moved onto a new buffer's net is not
+  counted.
+- The wires of every net on a changed cell, and of every net that gained or
+  lost a pin, are destroyed. Global routing ends, and ``global_route.odb`` is
+  written.
+- Detailed routing follows. If it stops with DRT-1231 on a pin of an
+  untouched net, that net's wires are destroyed too and the router runs
+  again. The routed database is written before fill.
+- Fill goes back with the A0 masters, then the checks of the A0 flow run.
+  The database, DEF and Verilog are written before extraction, then the SPEF,
+  and the B0 figures are reported from it. A result with negative setup or
+  hold or any slew violation is renamed ``LEVEL_failed.odb`` and the run
+  fails.
+
+``make slice-b0`` and ``make top-b0`` build the B0 database and GDS under
+``build/dcp_slice/b0/`` and ``build/dcp_top/b0/``, the slice from its A0
+final database and the top from its own and the B0 slice's views and GDS.
+``make slice-b0-signoff`` and ``make top-b0-signoff`` run sign-off on them.
+``B0_CPUS`` and ``B0_THREADS`` set the cores, and the ``B0_*_START`` and
+``B0_*_SPEF`` variables point the script at another start.
+
+Note that detailed routing is the costly step. Its first pass on the slice
+grows to the memory of a full route (17.8 GB for A0 at seven threads)
+whatever the thread count, because the router keeps a whole batch of its
+workers until the batch ends. A B0 run therefore needs a machine that can
+hold an A0 route.
+
+Sign-off configuration
+----------------------
+
+``signoff/dcp_slice.b0.toml`` and ``signoff/dcp_top.b0.toml`` include the
+same locked limits as A0 and differ from the A0 files in these points:
+
+- ``[files]`` names the B0 database and GDS, and ``files.synth`` stays the
+  A0 synthesised netlist, so that ``equiv`` proves B0 against A0.
+- Both modes read the B0 SDCs.
+- At the top, the ``dcp_slice`` macro takes the B0 slice's views and GDS.
+- ``[vars]`` holds the A0 and B0 folders, which ``-D`` can point elsewhere.
+- ``[frozen]`` starts from the A0 final database and keeps ports, pins, pin
+  order, outline, clock tree and logic.
+
+``placement`` is left out of ``[frozen]``. It holds every A0 cell in its
+place, and a cell that the ECO resizes past its free sites must move, while
+an ``except`` list would have to name those cells for each run and fails
+when a name matches nothing. Macros are fixed in the database, and the
+script stops if one moves.
+
+The configurations cannot tighten B0's own limits. ``max_slew_ns`` is
+already set by the locked file, and the locked ``[[timing.clock]]`` entries
+match first, so a second entry for the same clock never binds (a trial with
+the A0 SDCs in the B0 modes still passed ``sdc``). The ``sdc`` check
+therefore holds B0 to A0's bars, while ``slack`` times B0 at 10 ps of hold
+uncertainty and ``electrical`` holds it to 95 ps, both from the B0 SDC.
+
+Trial on the routed slice
+-------------------------
+
+The script was tried on the routed A0 slice of an earlier RTL (the layout of
+commit b9a3607, from before the protocol rules were merged), with two threads.
+This is a trial of the script, not a B0 result. Equivalence and the RTL
+check cannot pass on this layout and were not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A0 at B0 limits
+     - B0 after legalization
+   * - setup WNS at SS
+     - +18.9 ps
+     - +11.1 ps
+   * - hold WNS at FF
+     - -0.2 ps
+     - +5.1 ps
+   * - hold endpoints below zero
+     - 1
+     - 0
+   * - slew violations (pins)
+     - 1,118 (worst 121.7 ps)
+     - 7 (worst 97.3 ps)
+   * - cells (fill and SRAMs excluded)
+     - 52,193
+     - 53,154
+
+The first column is timed with A0's extracted SPEF. The second keeps that
+SPEF on unchanged nets and uses placement estimates on the 648 changed ones,
+so it is an estimate. The ECO touched 1,003 of 52,197 instances (1.92%,
+against the 5% cap):
+
+- 961 added: 507 wire buffers and 427 load buffers from ``repair_design``, 26
+  hold buffers and one setup buffer
+- 41 resized, 17 of which moved to a legal place
+- one gate with swapped pins
+
+After the ECO, hold buffers are 1.00% of cell area and SLVT cells 8.5% of all cells.
+
+The slew fixes, not hold, make most of the count. The violations sit on the
+QN outputs of ``SDFHx1`` registers and on long nets, and no scan register
+can be resized. The 7 pins left over the limit are loads of one net driven
+by a ``BUFx24`` (``place12628``, 32 loads). ``repair_design`` does not act
+on them, and they must be checked again after extraction.
+
+The script reached the global-route database in 3 min 27 s with a peak of
+2.8 GB. Detailed routing was started and stopped at 20% of its first pass,
+where the router counted 16.8 GB (19.1 GB resident) after 16 minutes, so the routed figures, fill, GDS and
+the timing checks on extracted parasitics are open.
+
+The sign-off checks that judge the unrouted B0 database were run on it:
+
+- ``--early``: lock, sdc, constrained, exceptions and taps pass in both
+  modes, so sign-off reads the B0 SDCs as written.
+- ``frozen``: ports, pins, pin order, outline, clock tree and logic pass,
+  with 961 cells added, 41 resized, 17 moved and 648 nets rerouted. With
+  ``placement`` kept it failed on the 17 moved cells, as described above.
+
+The script's own checks were seen to fail on bad inputs: a clock-tree buffer
+swapped after repair stopped the run with FLW-988, and a cap lowered to 1%
+stopped it with FLW-984.

@@ -1,0 +1,368 @@
+set level $::env(ECO_LEVEL)
+set flow_dir $::env(PROJECT_ROOT)/flow
+set platform_dir $::env(PLATFORM_DIR)
+set out $::env(ECO_OUT)
+set reports $out/reports
+file mkdir $out $reports
+
+# LEVEL
+switch $level {
+  dcp_slice {
+    source $flow_dir/common/corners.tcl
+    source $flow_dir/common/checks.tcl
+    source $flow_dir/common/reports.tcl
+    source $flow_dir/dcp_slice/settings.tcl
+  }
+  dcp_top {
+    source $flow_dir/dcp_top/checks.tcl
+    source $flow_dir/dcp_top/corners.tcl
+  }
+  default {
+    utl::error FLW 981 "ECO_LEVEL must be dcp_slice or dcp_top, not '$level'"
+  }
+}
+
+read_db $::env(ECO_START)
+set block [ord::get_db_block]
+if {[$block getName] ne $level} {
+  utl::error FLW 982 "$::env(ECO_START) holds [$block getName], not $level"
+}
+set ::clock_tree_built 1
+if {$level eq "dcp_slice"} {
+  read_checked_sdc $::env(ECO_SDC)
+} else {
+  read_sdc_strict $::env(ECO_SDC)
+}
+source $platform_dir/setRC.tcl
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
+set started [clock seconds]
+
+# B0 FIGURES
+# Hold is counted in endpoints below zero at the fast corner, slew in pins
+# over the SDC or Liberty limit, and setup is the slow corner's WNS.
+proc report_b0 {when} {
+  report_corners $when
+  set hold_endpoints [sta::endpoint_violation_count min]
+  set setup [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
+  set hold [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
+  puts [format "b0 %s: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF, %d hold endpoints and %d slew violations" \
+    $when $setup $hold $hold_endpoints [sta::max_slew_violation_count]]
+  set file $::reports/[string map {" " _} $when]
+  report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 1 > $file.setup.rpt
+  report_checks -path_delay min -scenes fast -group_path_count 10 -fields {slew cap fanout} -digits 1 > $file.hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $file.electrical.rpt
+  return [list $setup $hold $hold_endpoints [sta::max_slew_violation_count]]
+}
+
+report_b0 "A0 at B0 limits"
+
+# FILL
+# Fill comes out first and goes back with the same masters once routing is done.
+set fillers {}
+set fill_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    lappend fillers [$master getName]
+    incr fill_count
+  }
+}
+set fillers [lsort -unique $fillers]
+if {$fill_count > 0} {
+  remove_fillers
+}
+puts "b0: $fill_count fill cells removed, masters $fillers"
+
+# A0 STATE
+proc connections {inst} {
+  set pairs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend pairs [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return $pairs
+}
+
+set a0 [dict create]
+foreach inst [$block getInsts] {
+  dict set a0 [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [connections $inst]]
+}
+set a0_count [dict size $a0]
+
+# FROZEN OBJECTS
+# Clock nets and the cells whose every input is a clock (tree buffers,
+# inverters and dummy loads) are kept out of the resizer's reach. Clock
+# gates, registers and macros can't take that mark, because it refuses
+# buffers on their data pins. They are don't-use cells or fixed macros, so
+# the resizer can neither swap nor move them, and the touch count below
+# stops the run if any of them changed.
+set clock_nets {}
+set clock_cells {}
+set guarded {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  lappend clock_nets $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend guarded [$inst getName]
+    set data_input 0
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] ne "CLOCK"} {
+        set data_input 1
+      }
+    }
+    if {!$data_input} { lappend clock_cells $inst }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend guarded [$inst getName] }
+}
+set guarded [lsort -unique $guarded]
+set clock_cells [lsort -unique $clock_cells]
+set frozen {}
+foreach object [concat $clock_nets $clock_cells] {
+  if {[$object isDoNotTouch]} continue
+  $object setDoNotTouch 1
+  lappend frozen $object
+}
+puts "b0: dont_touch on [llength $clock_nets] clock nets and [llength $clock_cells] clock cells, [llength $guarded] clocked cells and macros guarded"
+
+# SLICE M5 OBSTRUCTION
+# The top's routers read the slices without their M5 obstruction and with
+# a blockage over each, as in its own flow. The abstract is restored before
+# the B0 database is written.
+if {$level eq "dcp_top"} {
+  set m5 [[ord::get_db_tech] findLayer M5]
+  set slice [[ord::get_db] findMaster dcp_slice]
+  set slice_m5 ""
+  foreach box [$slice getObstructions] {
+    if {[[$box getTechLayer] getName] eq "M5"} {
+      set slice_m5 [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      odb::dbBox_destroy $box
+    }
+  }
+  if {$slice_m5 eq ""} { utl::error FLW 983 "dcp_slice has no M5 obstruction to lift" }
+  set pin_strip [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "dcp_slice"} continue
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMax] - $pin_strip}]
+  }
+}
+
+# INCREMENTAL GLOBAL ROUTE
+if {$level eq "dcp_slice"} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_global_routing_layer_adjustment M2-M5 0.25
+} else {
+  source $flow_dir/dcp_top/routing.tcl
+}
+global_route -start_incremental
+
+# The nets that keep their SPEF values stay as extracted. Nets that the
+# resizer changes get placement estimates, because without a source it
+# falls back to wire load models and leaves about a hundred slews unseen.
+est::set_parasitics_src placement
+set_dont_use $::env(ECO_DONT_USE)
+
+# SLEW REPAIR
+# The scan controls are free here, as in the A0 flow, so that their trees
+# meet the new limit too.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# SETUP AND HOLD REPAIR
+# Setup gets back what the slew buffers took, without removing A0's buffers.
+# Hold repair keeps setup slack and is run in func mode, where the
+# scan inputs are timed too.
+set setup_margin 5
+set hold_margin 5
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin
+
+# The slew pass is repeated once, because setup and hold repair leave a few
+# loads just over the limit.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+report_b0 "after repair"
+
+# LEGALIZATION
+# A0 cells that kept their master are locked, so only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $a0 $name] || [$inst isFixed]} continue
+  if {[lindex [dict get $a0 $name] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# TOUCH COUNT
+# The share counts against the instances of the A0 database without fill.
+# A swap of like pins counts as a touch, while a load that moved to a new
+# buffer's net does not. Every net on a changed cell and every net that
+# gained or lost a pin is routed again.
+set added {}
+set resized {}
+set moved {}
+set swapped {}
+set touched_nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set pairs [connections $inst]
+  if {![dict exists $a0 $name]} {
+    lappend added $name
+    lappend touched_nets {*}[dict values $pairs]
+    continue
+  }
+  lassign [dict get $a0 $name] master location orient a0_pairs
+  set changed 0
+  if {$master ne [[$inst getMaster] getName]} {
+    lappend resized $name
+    set changed 1
+  }
+  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+    lappend moved $name
+    set changed 1
+  }
+  if {$changed} {
+    lappend touched_nets {*}[dict values $pairs] {*}[dict values $a0_pairs]
+  } elseif {$pairs ne $a0_pairs} {
+    if {[lsort [dict values $pairs]] eq [lsort [dict values $a0_pairs]]} { lappend swapped $name }
+    foreach mterm [lsort -unique [concat [dict keys $pairs] [dict keys $a0_pairs]]] {
+      set now [expr {[dict exists $pairs $mterm] ? [dict get $pairs $mterm] : ""}]
+      set before [expr {[dict exists $a0_pairs $mterm] ? [dict get $a0_pairs $mterm] : ""}]
+      if {$now ne $before} { lappend touched_nets $now $before }
+    }
+  }
+}
+set removed {}
+dict for {name state} $a0 {
+  if {[$block findInst $name] eq "NULL"} {
+    lappend removed $name
+    lappend touched_nets {*}[dict values [lindex $state 3]]
+  }
+}
+set touched [llength [lsort -unique [concat $added $resized $moved $swapped $removed]]]
+set share [expr {100.0 * $touched / $a0_count}]
+set touch_cap 5.0
+puts [format "b0: touched %d of %d instances (%.2f%%, cap %.0f%%): %d added, %d resized, %d moved, %d with swapped pins, %d removed" \
+  $touched $a0_count $share $touch_cap [llength $added] [llength $resized] [llength $moved] [llength $swapped] [llength $removed]]
+set channel [open $reports/touched.txt w]
+foreach {kind names} [list added $added resized $resized moved $moved swapped $swapped removed $removed] {
+  foreach name $names { puts $channel "$kind $name" }
+}
+close $channel
+set broken {}
+foreach name [concat $resized $moved $swapped $removed] {
+  if {[lsearch -sorted -exact $guarded $name] >= 0} { lappend broken $name }
+}
+if {[llength $broken]} {
+  utl::error FLW 988 "clocked cells or macros changed: [lrange $broken 0 9]"
+}
+if {$share > $touch_cap} {
+  utl::error FLW 984 [format "B0 touches %.2f%% of the instances, over the %.0f%% cap" $share $touch_cap]
+}
+
+# REROUTE
+set destroyed 0
+foreach name [lsort -unique $touched_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr destroyed
+}
+puts "b0: wires of $destroyed nets destroyed"
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+
+# The placed and globally routed state is kept, so that a router failure
+# can be resumed from it.
+write_db $out/global_route.odb
+
+# DETAILED ROUTE
+# The router's first pass grows to the size of a full route (the A0 slice
+# route took 17.8 GB at seven threads) whatever the thread count. It can
+# also stop with DRT-1231 on a pin of an untouched net whose access the new
+# cells took. That net's wires go too and the router runs again.
+set attempts 0
+while {[catch {detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1} message]} {
+  if {![regexp {Pin (\S+) does not have access point} $message -> pin] || [incr attempts] > 5} {
+    utl::error FLW 985 "detailed route failed: $message"
+  }
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+    utl::error FLW 986 "detailed route failed on $pin, which has no wire to remove: $message"
+  }
+  puts "b0: no access to $pin, wires of [[$iterm getNet] getName] destroyed"
+  odb::dbWire_destroy [[$iterm getNet] getWire]
+}
+
+set violations 0
+if {[file exists $reports/route_drc.rpt]} {
+  set channel [open $reports/route_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+puts "b0: $violations violations left by the router"
+check_antennas -report_file $reports/antennas.rpt
+
+# The routed database is kept before fill.
+write_db $out/routed.odb
+
+# FILL
+filler_placement $fillers
+check_placement -verbose
+global_connect
+
+# CHECKS
+if {$level eq "dcp_slice"} {
+  check_macros
+  check_supplies
+} else {
+  check_macros $block
+  check_supplies $block
+}
+foreach object $frozen {
+  $object setDoNotTouch 0
+}
+
+# SLICE ABSTRACT
+if {$level eq "dcp_top"} {
+  odb::dbBox_create $slice $m5 {*}$slice_m5
+  foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq "M5"} { odb::dbObstruction_destroy $obstruction }
+  }
+}
+
+# B0 VIEWS
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches.
+write_db $out/$level.odb.tmp
+write_def $out/$level.def
+write_verilog $out/$level.v
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/$level.spef
+read_spef -corner slow $out/$level.spef
+read_spef -corner fast $out/$level.spef
+lassign [report_b0 "B0 routed"] setup hold hold_endpoints slews
+puts [format "b0: %d s" [expr {[clock seconds] - $started}]]
+
+# B0 GATE
+# A result that misses a B0 timing target is kept under a name of its own,
+# so that make builds no GDS from it. Router markers are left to sign-off,
+# as in the A0 flow.
+if {$setup < 0.0 || $hold < 0.0 || $slews > 0} {
+  file rename -force $out/$level.odb.tmp $out/${level}_failed.odb
+  utl::error FLW 987 [format "B0 missed: setup %.1f ps, hold %.1f ps, %d slew violations" $setup $hold $slews]
+}
+file rename -force $out/$level.odb.tmp $out/$level.odb

@@ -1,0 +1,97 @@
+# B0 ECO SETTINGS
+# B0 is built by flow/eco/b0.tcl on each level's A0 database. This file is
+# read ahead of the flow files, so the build folders are named here too.
+SLICE_BUILD ?= build/dcp_slice
+TOP_BUILD ?= build/dcp_top
+B0_CPUS ?= 0-7
+B0_THREADS ?= $(or $(THREADS),8)
+B0_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+B0_PLATFORM = $(FLOW_HOME)/platforms/asap7
+
+B0_SLICE_DIR ?= $(SLICE_BUILD)/b0
+B0_SLICE_START ?= $(SLICE_BUILD)/final/dcp_slice.odb
+B0_SLICE_SPEF ?= $(SLICE_BUILD)/final/dcp_slice.spef
+B0_TOP_DIR ?= $(TOP_BUILD)/b0
+B0_TOP_START ?= $(TOP_BUILD)/final/dcp_top.odb
+B0_TOP_SPEF ?= $(TOP_BUILD)/final/dcp_top.spef
+B0_SLICE_VIEWS = $(B0_SLICE_DIR)/views
+B0_SLICE_VIEW_FILES := $(addprefix $(B0_SLICE_VIEWS)/dcp_slice.,lef top.lef slow.lib fast.lib typical.lib)
+
+# One openroad run of the ECO script. Its log is kept in the B0 folder, and
+# its last lines are shown when it fails.
+define b0_openroad
+	@mkdir -p $(1)/logs
+	@echo "openroad flow/eco/b0.tcl ($(2)) -> $(1)/logs/b0.log"
+	@ECO_LEVEL=$(2) ECO_START=$(abspath $(3)) ECO_SPEF=$(abspath $(4)) ECO_OUT=$(abspath $(1)) \
+	ECO_SDC=$(abspath constraints/$(2).b0.func.sdc) ECO_DONT_USE='$(B0_DONT_USE)' \
+	PROJECT_ROOT=$(CURDIR) PLATFORM_DIR=$(B0_PLATFORM) SLICE_VIEWS=$(abspath $(B0_SLICE_VIEWS)) \
+	taskset -c $(B0_CPUS) openroad -no_init -no_splash -threads $(B0_THREADS) -exit flow/eco/b0.tcl \
+	  > $(1)/logs/b0.log 2>&1 || { tail -n 30 $(1)/logs/b0.log; exit 1; }
+	@grep -h "^b0" $(1)/logs/b0.log
+endef
+
+# GDS as for A0. The technology file lists its LEFs relative to the DEF, so
+# it is written beside it, and memories without a layout stay empty.
+define b0_gds
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(B0_PLATFORM)/KLayout/asap7.lyt \
+		--output $(1)/klayout.lyt --lef-files $(3) --reference-dir $(abspath $(1))
+	cd $(1) && GDS_ALLOW_EMPTY='$(5)' taskset -c $(B0_CPUS) klayout -zz \
+		-rd design_name=$(2) -rd in_def=$(2).def -rd in_files="$(4)" \
+		-rd seal_file= -rd out_file=$(2).tmp.gds -rd tech_file=klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > logs/gds.log 2>&1 || { tail -n 20 logs/gds.log; exit 1; }
+	mv $(1)/$(2).tmp.gds $(1)/$(2).gds
+endef
+
+# SLICE B0
+B0_SLICE_LEFS = $(B0_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(B0_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(B0_PLATFORM)/lef/fakeram_256x64.lef
+B0_SLICE_GDS_CELLS = $(foreach vt,R L SL,$(B0_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(B0_SLICE_DIR)/dcp_slice.odb: $(B0_SLICE_START) flow/eco/b0.tcl constraints/dcp_slice.b0.func.sdc constraints/dcp_slice.func.sdc
+	rm -f $@ $(B0_SLICE_DIR)/dcp_slice.gds
+	$(call b0_openroad,$(B0_SLICE_DIR),dcp_slice,$(B0_SLICE_START),$(B0_SLICE_SPEF))
+
+$(B0_SLICE_DIR)/dcp_slice.gds: $(B0_SLICE_DIR)/dcp_slice.odb
+	rm -f $@
+	$(call b0_gds,$(B0_SLICE_DIR),dcp_slice,$(B0_SLICE_LEFS),$(B0_SLICE_GDS_CELLS),fakeram_256x64)
+
+# The top reads views of the B0 slice, one corner per session as for A0.
+$(B0_SLICE_VIEW_FILES) &: $(B0_SLICE_DIR)/dcp_slice.odb
+	@mkdir -p $(B0_SLICE_VIEWS)/logs
+	rm -f $(B0_SLICE_VIEW_FILES)
+	for view in lef slow fast typical; do \
+	  VIEW=$$view VIEWS_DIR=$(abspath $(B0_SLICE_VIEWS)) SLICE_ODB=$(abspath $<) \
+	  SLICE_SDC=$(abspath constraints/dcp_slice.b0.func.sdc) SLICE_STAGE=final \
+	  SLICE_SPEF=$(abspath $(B0_SLICE_DIR)/dcp_slice.spef) \
+	  taskset -c $(B0_CPUS) openroad -no_init -no_splash -threads 1 -exit flow/dcp_slice/abstract.tcl \
+	    > $(B0_SLICE_VIEWS)/logs/$$view.log 2>&1 \
+	    || { tail -20 $(B0_SLICE_VIEWS)/logs/$$view.log; rm -f $(B0_SLICE_VIEW_FILES); exit 1; }; \
+	done
+
+# TOP B0
+B0_TOP_LEFS = $(B0_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(B0_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(B0_PLATFORM)/lef/fakeregfile_128x64.lef $(abspath $(B0_SLICE_VIEWS))/dcp_slice.lef
+B0_TOP_GDS_CELLS = $(foreach vt,R L SL,$(B0_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	$(abspath $(B0_SLICE_DIR))/dcp_slice.gds
+
+$(B0_TOP_DIR)/dcp_top.odb: $(B0_TOP_START) $(B0_SLICE_VIEW_FILES) flow/eco/b0.tcl constraints/dcp_top.b0.func.sdc constraints/dcp_top.func.sdc
+	rm -f $@ $(B0_TOP_DIR)/dcp_top.gds
+	$(call b0_openroad,$(B0_TOP_DIR),dcp_top,$(B0_TOP_START),$(B0_TOP_SPEF))
+
+$(B0_TOP_DIR)/dcp_top.gds: $(B0_TOP_DIR)/dcp_top.odb $(B0_SLICE_DIR)/dcp_slice.gds
+	rm -f $@
+	$(call b0_gds,$(B0_TOP_DIR),dcp_top,$(B0_TOP_LEFS),$(B0_TOP_GDS_CELLS),fake.*)
+
+# TARGETS
+.PHONY: slice-b0 top-b0 slice-b0-views slice-b0-signoff top-b0-signoff
+slice-b0: $(B0_SLICE_DIR)/dcp_slice.gds
+slice-b0-views: $(B0_SLICE_VIEW_FILES)
+top-b0: $(B0_TOP_DIR)/dcp_top.gds
+
+slice-b0-signoff: $(B0_SLICE_DIR)/dcp_slice.gds
+	taskset -c $(B0_CPUS) signoff run signoff/dcp_slice.b0.toml -j $(B0_THREADS) --out build/signoff/dcp_slice.b0
+
+top-b0-signoff: $(B0_TOP_DIR)/dcp_top.gds
+	taskset -c $(B0_CPUS) signoff run signoff/dcp_top.b0.toml -j $(B0_THREADS) --out build/signoff/dcp_top.b0
