@@ -43,7 +43,7 @@ not rebuild anything.
 The ECO script
 --------------
 
-``flow/eco/b0.tcl`` serves both levels. ``ECO_LEVEL`` names the level,
+``flow/eco/eco.tcl`` serves both levels. ``ECO_LEVEL`` names the level,
 ``ECO_START`` and ``ECO_SPEF`` the A0 database and its parasitics,
 ``ECO_SDC`` the B0 functional SDC and ``ECO_OUT`` the B0 folder. The script
 runs these steps in one session with both corners loaded:

@@ -1,5 +1,5 @@
 # B0 ECO SETTINGS
-# B0 is built by flow/eco/b0.tcl on each level's A0 database. This file is
+# B0 is built by flow/eco/eco.tcl on each level's A0 database. This file is
 # read ahead of the flow files, so the build folders are named here too.
 SLICE_BUILD ?= build/dcp_slice
 TOP_BUILD ?= build/dcp_top
@@ -21,13 +21,13 @@ B0_SLICE_VIEW_FILES := $(addprefix $(B0_SLICE_VIEWS)/dcp_slice.,lef top.lef slow
 # its last lines are shown when it fails.
 define b0_openroad
 	@mkdir -p $(1)/logs
-	@echo "openroad flow/eco/b0.tcl ($(2)) -> $(1)/logs/b0.log"
+	@echo "openroad flow/eco/eco.tcl ($(2)) -> $(1)/logs/b0.log"
 	@ECO_LEVEL=$(2) ECO_START=$(abspath $(3)) ECO_SPEF=$(abspath $(4)) ECO_OUT=$(abspath $(1)) \
 	ECO_SDC=$(abspath constraints/$(2).b0.func.sdc) ECO_DONT_USE='$(B0_DONT_USE)' \
 	PROJECT_ROOT=$(CURDIR) PLATFORM_DIR=$(B0_PLATFORM) SLICE_VIEWS=$(abspath $(B0_SLICE_VIEWS)) \
-	taskset -c $(B0_CPUS) openroad -no_init -no_splash -threads $(B0_THREADS) -exit flow/eco/b0.tcl \
+	taskset -c $(B0_CPUS) openroad -no_init -no_splash -threads $(B0_THREADS) -exit flow/eco/eco.tcl \
 	  > $(1)/logs/b0.log 2>&1 || { tail -n 30 $(1)/logs/b0.log; exit 1; }
-	@grep -h "^b0" $(1)/logs/b0.log
+	@grep -h "^eco" $(1)/logs/b0.log
 endef
 
 # GDS as for A0. The technology file lists its LEFs relative to the DEF, so
@@ -48,7 +48,7 @@ B0_SLICE_LEFS = $(B0_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(B0_PLATFORM)/lef/fakeram_256x64.lef
 B0_SLICE_GDS_CELLS = $(foreach vt,R L SL,$(B0_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(B0_SLICE_DIR)/dcp_slice.odb: $(B0_SLICE_START) flow/eco/b0.tcl constraints/dcp_slice.b0.func.sdc constraints/dcp_slice.func.sdc
+$(B0_SLICE_DIR)/dcp_slice.odb: $(B0_SLICE_START) flow/eco/eco.tcl constraints/dcp_slice.b0.func.sdc constraints/dcp_slice.func.sdc
 	rm -f $@ $(B0_SLICE_DIR)/dcp_slice.gds
 	$(call b0_openroad,$(B0_SLICE_DIR),dcp_slice,$(B0_SLICE_START),$(B0_SLICE_SPEF))
 
@@ -76,7 +76,7 @@ B0_TOP_LEFS = $(B0_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 B0_TOP_GDS_CELLS = $(foreach vt,R L SL,$(B0_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	$(abspath $(B0_SLICE_DIR))/dcp_slice.gds
 
-$(B0_TOP_DIR)/dcp_top.odb: $(B0_TOP_START) $(B0_SLICE_VIEW_FILES) flow/eco/b0.tcl constraints/dcp_top.b0.func.sdc constraints/dcp_top.func.sdc
+$(B0_TOP_DIR)/dcp_top.odb: $(B0_TOP_START) $(B0_SLICE_VIEW_FILES) flow/eco/eco.tcl constraints/dcp_top.b0.func.sdc constraints/dcp_top.func.sdc
 	rm -f $@ $(B0_TOP_DIR)/dcp_top.gds
 	$(call b0_openroad,$(B0_TOP_DIR),dcp_top,$(B0_TOP_START),$(B0_TOP_SPEF))
 

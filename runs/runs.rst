@@ -217,9 +217,29 @@ typical-only views are estimates. Overflow is the global router's total.
      - routing 2, drc pass
      - SIGNOFF FAIL: 24 pass; structure, clocks, routing and record fail; IR 0.196%, 35.8 mW
 
+   * - slice-route-3
+     - ``dcp_slice``
+     - merged RTL, ways 1.08 um apart, leaf clusters of 16 within 30 um; detailed route (8 threads, 1 h 27 min, 21.5 GB peak), fill, extraction, GDS
+     - +15.5
+     - 0
+     - +30.8 SS, +6.8 FF
+     - 0
+     - 0
+     - 53,483 cells, SLVT 9.2%, 52%
+   * - slice-signoff-2
+     - ``dcp_slice``
+     - whole ``signoff run --record`` on slice-route-3
+     - +15.5
+     - 0
+     - +6.0 (FF)
+     -
+     - routing and drc pass
+     - SIGNOFF FAIL: 24 pass; electrical fails (6 pins at 127 ps on a scan-enable net); 36.4 mW
+
 Records:
 
 - slice_sizing.rst: the first synthesis and the choice of ``CT_ENTRIES``
 - top_placement.rst: the top's port paths and its congestion over the slices
 - top_scan_and_link.rst: scan at the top, the link registers in the west band and M6 over the slices
 - slice_full_pass.rst: the slice's first route, GDS and sign-off run
+- slice_merged_route.rst: the merged slice's route and sign-off run

@@ -16,7 +16,7 @@ gds = "$b0/dcp_top.gds"
 [frozen]
 start = "$a0/dcp_top.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
-reason = "placement is not kept, because it holds every A0 cell in place, and a cell that B0 resizes past its free sites must move; macros are fixed in the database, and flow/eco/b0.tcl stops if a macro, clock gate or clock-tree cell is moved or changed"
+reason = "placement is not kept, because it holds every A0 cell in place, and a cell that B0 resizes past its free sites must move; macros are fixed in the database, and flow/eco/eco.tcl stops if a macro, clock gate or clock-tree cell is moved or changed"
 
 # Shift mode keeps the functional budgets of each interface, and every other port (scan, clocks,
 # resets) is held to half a functional period.

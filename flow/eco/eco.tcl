@@ -38,15 +38,15 @@ read_spef -corner slow $::env(ECO_SPEF)
 read_spef -corner fast $::env(ECO_SPEF)
 set started [clock seconds]
 
-# B0 FIGURES
+# FIGURES
 # Hold is counted in endpoints below zero at the fast corner, slew in pins
 # over the SDC or Liberty limit, and setup is the slow corner's WNS.
-proc report_b0 {when} {
+proc report_eco {when} {
   report_corners $when
   set hold_endpoints [sta::endpoint_violation_count min]
   set setup [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
   set hold [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
-  puts [format "b0 %s: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF, %d hold endpoints and %d slew violations" \
+  puts [format "eco %s: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF, %d hold endpoints and %d slew violations" \
     $when $setup $hold $hold_endpoints [sta::max_slew_violation_count]]
   set file $::reports/[string map {" " _} $when]
   report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 1 > $file.setup.rpt
@@ -55,7 +55,7 @@ proc report_b0 {when} {
   return [list $setup $hold $hold_endpoints [sta::max_slew_violation_count]]
 }
 
-report_b0 "A0 at B0 limits"
+report_eco "before"
 
 # FILL
 # Fill comes out first and goes back with the same masters once routing is done.
@@ -72,7 +72,7 @@ set fillers [lsort -unique $fillers]
 if {$fill_count > 0} {
   remove_fillers
 }
-puts "b0: $fill_count fill cells removed, masters $fillers"
+puts "eco: $fill_count fill cells removed, masters $fillers"
 
 # A0 STATE
 proc connections {inst} {
@@ -128,12 +128,12 @@ foreach object [concat $clock_nets $clock_cells] {
   $object setDoNotTouch 1
   lappend frozen $object
 }
-puts "b0: dont_touch on [llength $clock_nets] clock nets and [llength $clock_cells] clock cells, [llength $guarded] clocked cells and macros guarded"
+puts "eco: dont_touch on [llength $clock_nets] clock nets and [llength $clock_cells] clock cells, [llength $guarded] clocked cells and macros guarded"
 
 # SLICE M5 OBSTRUCTION
 # The top's routers read the slices without their M5 obstruction and with
 # a blockage over each, as in its own flow. The abstract is restored before
-# the B0 database is written.
+# the database is written.
 if {$level eq "dcp_top"} {
   set m5 [[ord::get_db_tech] findLayer M5]
   set slice [[ord::get_db] findMaster dcp_slice]
@@ -189,7 +189,7 @@ repair_timing -hold -hold_margin $hold_margin
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-report_b0 "after repair"
+report_eco "after repair"
 
 # LEGALIZATION
 # A0 cells that kept their master are locked, so only new and resized cells move.
@@ -256,7 +256,7 @@ dict for {name state} $a0 {
 set touched [llength [lsort -unique [concat $added $resized $moved $swapped $removed]]]
 set share [expr {100.0 * $touched / $a0_count}]
 set touch_cap 5.0
-puts [format "b0: touched %d of %d instances (%.2f%%, cap %.0f%%): %d added, %d resized, %d moved, %d with swapped pins, %d removed" \
+puts [format "eco: touched %d of %d instances (%.2f%%, cap %.0f%%): %d added, %d resized, %d moved, %d with swapped pins, %d removed" \
   $touched $a0_count $share $touch_cap [llength $added] [llength $resized] [llength $moved] [llength $swapped] [llength $removed]]
 set channel [open $reports/touched.txt w]
 foreach {kind names} [list added $added resized $resized moved $moved swapped $swapped removed $removed] {
@@ -271,7 +271,7 @@ if {[llength $broken]} {
   utl::error FLW 988 "clocked cells or macros changed: [lrange $broken 0 9]"
 }
 if {$share > $touch_cap} {
-  utl::error FLW 984 [format "B0 touches %.2f%% of the instances, over the %.0f%% cap" $share $touch_cap]
+  utl::error FLW 984 [format "the ECO touches %.2f%% of the instances, over the %.0f%% cap" $share $touch_cap]
 }
 
 # REROUTE
@@ -282,7 +282,7 @@ foreach name [lsort -unique $touched_nets] {
   odb::dbWire_destroy [$net getWire]
   incr destroyed
 }
-puts "b0: wires of $destroyed nets destroyed"
+puts "eco: wires of $destroyed nets destroyed"
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 
 # The placed and globally routed state is kept, so that a router failure
@@ -303,7 +303,7 @@ while {[catch {detailed_route -output_drc $reports/route_drc.rpt -drc_report_ite
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
     utl::error FLW 986 "detailed route failed on $pin, which has no wire to remove: $message"
   }
-  puts "b0: no access to $pin, wires of [[$iterm getNet] getName] destroyed"
+  puts "eco: no access to $pin, wires of [[$iterm getNet] getName] destroyed"
   odb::dbWire_destroy [[$iterm getNet] getWire]
 }
 
@@ -313,7 +313,7 @@ if {[file exists $reports/route_drc.rpt]} {
   set violations [regexp -all -line {^\s*violation type:} [read $channel]]
   close $channel
 }
-puts "b0: $violations violations left by the router"
+puts "eco: $violations violations left by the router"
 check_antennas -report_file $reports/antennas.rpt
 
 # The routed database is kept before fill.
@@ -344,7 +344,7 @@ if {$level eq "dcp_top"} {
   }
 }
 
-# B0 VIEWS
+# VIEWS
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.
 write_db $out/$level.odb.tmp
@@ -354,15 +354,15 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/$level.spef
 read_spef -corner slow $out/$level.spef
 read_spef -corner fast $out/$level.spef
-lassign [report_b0 "B0 routed"] setup hold hold_endpoints slews
-puts [format "b0: %d s" [expr {[clock seconds] - $started}]]
+lassign [report_eco "routed"] setup hold hold_endpoints slews
+puts [format "eco: %d s" [expr {[clock seconds] - $started}]]
 
-# B0 GATE
-# A result that misses a B0 timing target is kept under a name of its own,
+# GATE
+# A result that misses a timing target is kept under a name of its own,
 # so that make builds no GDS from it. Router markers are left to sign-off,
 # as in the A0 flow.
 if {$setup < 0.0 || $hold < 0.0 || $slews > 0} {
   file rename -force $out/$level.odb.tmp $out/${level}_failed.odb
-  utl::error FLW 987 [format "B0 missed: setup %.1f ps, hold %.1f ps, %d slew violations" $setup $hold $slews]
+  utl::error FLW 987 [format "ECO missed: setup %.1f ps, hold %.1f ps, %d slew violations" $setup $hold $slews]
 }
 file rename -force $out/$level.odb.tmp $out/$level.odb
