@@ -744,6 +744,64 @@ module dcp_tb;
     close_run();
   endtask
 
+  // Three lines change while chN_dw_ready is 0, and the third changes again behind the two front
+  // entries, so it must merge. Reserved opcodes pass the decide stage in between and change nothing.
+  // Every write then carries its own line and newest state, in update order. Each round moves the
+  // queue on by three or more entries, so the merged and waiting entries take many places in it.
+  task automatic held_queue_rounds();
+    line_t held[CHANNELS][3];
+    request_rec group[$];
+    int first_write[CHANNELS];
+    bit [37:0] expected[3];
+    int written;
+    for (int round = 0; round < 16; round++) begin
+      foreach (held[channel, index])
+        held[channel][index] = make_line(spread_tag(400 + round), spread_set(90 + channel), channel, index);
+      foreach (held[channel])
+        warm(held[channel][0]);
+      wait_idle();
+
+      // the first reads leave lines 1 and 2 unknown, so each RMT_RD_OWN below changes its line
+      foreach (channels[channel]) begin
+        channels[channel].dw_hold = 1;
+        first_write[channel] = board.dir_write_data[channel].size();
+      end
+      group.delete();
+      for (int index = 0; index < 3; index++)
+        foreach (held[channel])
+          group.push_back(mesh.push(RMT_RD_OWN, held[channel][index]));
+      wait_all(group, 600, $sformatf("round %0d: RMT_RD_OWN of three lines per slice with chN_dw_ready at 0", round));
+
+      group.delete();
+      foreach (held[channel]) begin
+        group.push_back(mesh.push(3'd5, held[channel][0]));
+        group.push_back(mesh.push(RMT_WRITEBACK, held[channel][2]));
+        group.push_back(mesh.push(3'd6, held[channel][1]));
+      end
+      wait_all(group, 600, $sformatf("round %0d: changes behind a held writeback queue", round));
+      foreach (channels[channel])
+        channels[channel].dw_hold = 0;
+      wait_idle();
+
+      // line 0 A, line 1 A, line 2 merged to I
+      foreach (held[channel]) begin
+        expected[0] = {DIR_A, channel_line(held[channel][0])};
+        expected[1] = {DIR_A, channel_line(held[channel][1])};
+        expected[2] = {DIR_I, channel_line(held[channel][2])};
+        written = board.dir_write_data[channel].size() - first_write[channel];
+        if (written != 3) begin
+          fail($sformatf("round %0d: ch%0d wrote %0d directory updates for three held lines, one changed twice",
+                         round, channel, written));
+          continue;
+        end
+        for (int index = 0; index < 3; index++)
+          if (board.dir_write_data[channel][first_write[channel] + index] != expected[index])
+            fail($sformatf("round %0d: ch%0d directory write %0d is %h, expected %h", round, channel, index,
+                           board.dir_write_data[channel][first_write[channel] + index], expected[index]));
+      end
+    end
+  endtask
+
   task automatic run_dirwrite();
     real worst;
     real mean;
@@ -782,6 +840,7 @@ module dcp_tb;
           worst = mean;
       end
     end
+    held_queue_rounds();
     $display("FIGURE dir_write_interval_cycles %.3f", worst);
     close_run();
   endtask
@@ -1295,8 +1354,46 @@ module dcp_tb;
     close_run();
   endtask
 
+  // One read per slice misses and snoops a line that the other socket does not hold. Fixed link
+  // and DRAM delays step the NO_COPY response across the return of the read's bits, one cycle at
+  // a time, with bits of I (released) and of A (issued again).
+  task automatic response_meets_bits();
+    request_rec group[$];
+    line_t line;
+    int link_min;
+    int link_max;
+    int send_max;
+    link_min = peer.link_min;
+    link_max = peer.link_max;
+    send_max = peer.send_max;
+    peer.link_min = 2;
+    peer.link_max = 2;
+    peer.answer_min = 1;
+    peer.answer_max = 1;
+    peer.send_min = 1;
+    peer.send_max = 1;
+    for (int stale = 0; stale < 2; stale++)
+      for (int delay = 2; delay <= 30; delay++) begin
+        set_dram_delay(delay, delay);
+        group.delete();
+        foreach (channels[channel]) begin
+          line = make_line(spread_tag(500 + 2 * delay + stale), spread_set(20 + channel), channel, delay % 16);
+          lines.preset(line, stale ? DIR_A : DIR_I, PEER_I);
+          group.push_back(mesh.push(RD_SHARED, line));
+        end
+        wait_all(group, 600, $sformatf("NO_COPY response against bits of %s returned after %0d cycles",
+                                       stale ? "A" : "I", delay));
+        wait_idle();
+      end
+    peer.link_min = link_min;
+    peer.link_max = link_max;
+    peer.send_max = send_max;
+  endtask
+
   // Snoop responses slower than two DRAM round trips while predicted reads come and go.
   task automatic run_late_response();
+    start();
+    response_meets_bits();
     traffic_defaults();
     lines.init_shared = 5;
     lines.init_owned = 5;
@@ -1312,7 +1409,6 @@ module dcp_tb;
     mesh.region_sets = 4;
     mesh.remote_pct = 20;
     mesh.rate_pct = 35;
-    start();
     mesh.generate_on = 1;
     wait_cycles(3000);
     close_run();
