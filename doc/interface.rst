@@ -515,8 +515,10 @@ update is newer.
 
 Directory updates. A request or response that changes a line's state writes
 the directory cache and enters the writeback queue. The queue holds 16 lines,
-merges a new state into an entry of the same line, and drains oldest first on
-``chN_dw_``. An entry stays in the queue, and blocks prediction of its line,
+merges a new state into a waiting entry of the same line, and drains oldest
+first on ``chN_dw_``. The oldest entry, and while ``chN_dw_valid`` is 1 also
+the entry behind it, may already be loaded for the port, so an update of
+their line takes a new entry. An entry stays in the queue, and blocks prediction of its line,
 until ``chN_dw_`` accepts it.
 
 Fills. Directory bits returning from DRAM write the line's state into the
