@@ -38,6 +38,9 @@ canvas = layout.create_cell("picture")
 layers = {kind: layout.layer(number, 0) for number, kind in enumerate(("cell", "tap", "macro", "die"), start=1)}
 missing = set()
 for name, master, x, y, orient in placed:
+    # Fill would cover the rows of a finished layout, so it is left out.
+    if master.startswith("FILLER"):
+        continue
     if master not in sizes:
         missing.add(master)
         continue

@@ -15,7 +15,7 @@ channel slices (`dcp_slice`, each with four `fakeram_256x64` ways) sit in a
 strip with the top level (`dcp_top`: request distributor, snoop tracker on two
 `fakeregfile_128x64`, completion arbiter, AHB-Lite registers and counters).
 
-![Placed dcp_slice](doc/pictures/dcp_slice_place.png)
+![Routed dcp_slice](doc/pictures/dcp_slice_route.png)
 
 ![Placed dcp_top](doc/pictures/dcp_top_place.png)
 
