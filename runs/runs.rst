@@ -217,6 +217,33 @@ typical-only views are estimates. Overflow is the global router's total.
      - routing 2, drc pass
      - SIGNOFF FAIL: 24 pass; structure, clocks, routing and record fail; IR 0.196%, 35.8 mW
 
+   * - top-cts-1 to top-cts-5
+     - ``dcp_top``
+     - far leaves fed from the slice pins, on the placement of top-place-16 and on the merged RTL with the link stages (runs/top_clock_tree.rst)
+     - -34.2 to -43.4
+     -
+     - +17.1 to +35.8 SS, +3.9 to +9.8 FF
+     -
+     - not run
+     - 6 to 80 slew violations
+   * - top-place-17
+     - ``dcp_top``
+     - merged RTL with the link register stages and the arbiter change, scan chain pins at 100 ps in func mode
+     - +88.3
+     - 0
+     -
+     -
+     - not run
+     - 25,159 cells at synthesis, 33,538 placed, 6 slew violations
+   * - top-cts-6
+     - ``dcp_top``
+     - far registers off the clk net before the tree, routed slice views of slice-route-3
+     - -33.6
+     - -103.6
+     - +34.9 SS, +9.7 FF
+     -
+     - not run
+     - 6 slew violations; port registers within 36.6 ps of the mean
    * - slice-route-3
      - ``dcp_slice``
      - merged RTL, ways 1.08 um apart, leaf clusters of 16 within 30 um; detailed route (8 threads, 1 h 27 min, 21.5 GB peak), fill, extraction, GDS
@@ -243,3 +270,4 @@ Records:
 - top_scan_and_link.rst: scan at the top, the link registers in the west band and M6 over the slices
 - slice_full_pass.rst: the slice's first route, GDS and sign-off run
 - slice_merged_route.rst: the merged slice's route and sign-off run
+- top_clock_tree.rst: the top's far clock leaves, the link stages and the first route

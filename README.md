@@ -19,44 +19,45 @@ strip with the top level (`dcp_top`: request distributor, snoop tracker on two
 
 ![Placed dcp_top](doc/pictures/dcp_top_place.png)
 
-The placed slice (run slice-place-2 in runs/): the four SRAM ways stand in two
-columns at the west and east core edges with their pin edges facing the
-logic, the top-facing pins are on the north edge and the channel pins on the
-south edge. Below it, the placed top (run top-place-16): slices 0 to 3 as
-abstracts with the top core and its two register files between slices 1 and
-2, the link port registers in the west band.
+The routed slice (run slice-route-3 in runs/, fill not drawn): the four SRAM
+ways stand in two columns at the west and east core edges with their pin
+edges facing the logic, the top-facing pins are on the north edge and the
+channel pins on the south edge. Below it, the placed top (run top-place-16):
+slices 0 to 3 as abstracts with the top core and its two register files
+between slices 1 and 2, the link port registers in the west band.
 
 Results
 -------
 
 Bench figures come from `make check` on the commit that carries this README
 (the workload, latency and dirwrite runs at their default seeds). Layout
-figures come from the runs named in the last column, recorded in runs/, on
-the RTL of commit b9a3607, before the protocol rules were merged (see
-Status). Slack is at SS with 5% derates (10% on the SRAMs, whose views are
-typical only, so every timing figure is an estimate) and the specification's
-uncertainties.
+figures come from the runs named in the last column, recorded in runs/. The
+slice's runs are on the RTL of this landing; the top's on the RTL of this
+landing with the flow of the commit that each record names. Slack is at SS
+with 5% derates (10% on the SRAMs, whose views are typical only, so every
+timing figure is an estimate) and the specification's uncertainties.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| throughput | at least 0.99 requests per cycle | 0.9953 at the default seed; 2 of 12 Verilator seeds fall below 0.99 (0.9872 the lowest) | bench workload |
-| hit latency | at most 7 cycles | 7 (the plan's spare cycle is used) | bench latency |
-| directory writes | one every 2 cycles per slice | 1.702 cycles | bench dirwrite |
-| slice setup at 1111 ps | WNS at least 0 | +18.9 ps routed and extracted, TNS 0 (+11.7 ps after global route) | slice-route-2 |
-| slice hold, A0 | 5 ps uncertainty, WNS at least 0 | +28.1 ps (SS), +4.8 ps (FF) routed and extracted | slice-route-2 |
-| top setup at 1111 ps | WNS at least 0 | +6.8 ps after placement, TNS 0, no slew violation; -40.3 ps after a trial clock tree on the slice's global-route views; its trial global route did not clear the overflow at the north edge in 50 rounds | top-place-16, top-cts-trial-1 |
-| top hold, A0 | 5 ps uncertainty, WNS at least 0 | +31.1 ps (SS), +9.9 ps (FF) after the trial clock tree | top-cts-trial-1 |
-| slice size | about 24,000 cells | 45,281 cells at synthesis (`CT_ENTRIES = 16`); 46,892 with the protocol rules | slice-synth-2 |
-| top size | about 15,000 cells | 25,173 cells at synthesis, 33,259 placed | top-place-16 |
-| slice outline | 1.5:1 at 52% | 180.4 x 121.0 um die, core 1.500:1, 51.9% routed | slice-route-2 |
-| top outline | about 7:1, channels at most 12 um | 858.7 x 132.3 um (6.49:1), channels 11.88 um, top core 31.4% | top-place-16 |
-| SLVT share | at most 32% per level | 8.98% of the slice's logic cells, 0% at the top | slice-route-2, top-place-16 |
-| hold buffers | under 8% of cell area | 1.00% of the slice's cell area (1,109 buffers) | slice-route-2 |
-| routing layers | slice M1 to M5, top to M7 | slice routed on M1 to M5 with 2 M4 spacing violations left by the router; top not routed | slice-route-2 |
-| max transition | 125 ps signal, 75 ps clock | slice: no signal slew or capacitance violation after routing; 10 clock pins at 67.1 ps at TT against sign-off's 60 ps for ASAP7 clock pins; top: 103 slew violations after its trial clock tree | slice-route-2, top-cts-trial-1 |
+| throughput | at least 0.99 requests per cycle | 0.9905 at the default seed; 1 of 12 Verilator seeds falls below 0.99 (0.9878) | bench workload |
+| hit latency | at most 7 cycles | 7 | bench latency |
+| directory writes | one every 2 cycles per slice | 1.723 cycles | bench dirwrite |
+| slice setup at 1111 ps | WNS at least 0 | +15.5 ps routed and extracted, TNS 0; sign-off slack passes 36 of 36 | slice-route-3, slice-signoff-2 |
+| slice hold, A0 | 5 ps uncertainty, WNS at least 0 | +30.8 ps (SS), +6.0 ps (FF) in sign-off | slice-signoff-2 |
+| top setup at 1111 ps | WNS at least 0 | +88.3 ps after placement; -33.6 ps after the clock tree and repair | top-cts-6 |
+| top hold, A0 | 5 ps uncertainty, WNS at least 0 | +34.9 ps (SS), +9.7 ps (FF) after the clock tree | top-cts-6 |
+| slice size | about 24,000 cells | 46,888 cells at synthesis, 53,483 routed | slice-signoff-2 |
+| top size | about 15,000 cells | 25,159 cells at synthesis, 33,538 placed | top-place-17 |
+| slice outline | 1.5:1 at 52% | 182.0 x 122.0 um die, core 1.500:1, 51.8% | slice-route-3 |
+| top outline | about 7:1, channels at most 12 um | 859.1 x 132.3 um (6.49:1), channels 11.88 um, top core 28.0% | top-place-17 |
+| SLVT share | at most 32% per level | 9.54% of the slice's logic cells, 0% at the top | slice-route-3 |
+| hold buffers | under 8% of cell area | 0.97% of the slice's cell area (1,103 buffers) | slice-route-3 |
+| routing layers | slice M1 to M5, top to M7 | slice routed on M1 to M5, no router marker, drc and lvs pass; top not routed | slice-signoff-2 |
+| max transition | 125 ps signal, 75 ps clock | slice: 6 pins at 127 ps on one scan-enable net, clock pins within 60 ps at TT; top: 6 violations after the clock tree | slice-signoff-2, top-cts-6 |
+| clock skew and insertion | reported | slice: 50.9 ps from the mean, 352.4 ps insertion at SS; top: port registers within 36.6 ps of the mean at both corners | slice-route-3, top-cts-6 |
 | port budgets | mesh 500, channel 445, link 610, AHB 835 ps | in the SDC; `signoff run --early` passes sdc and constrained at both levels | CI |
-| static IR drop | 2.5% per rail (1.0% slice, 1.5% top) | slice: 0.196% (1.4 mV) static drop at the sign-off run's 35.8 mW; top: not run | slice sign-off run |
-| B0 (hold 10 ps, transition 95 ps) | ECO touching at most 5% of instances | not started | |
+| static IR drop | 2.5% per rail (1.0% slice, 1.5% top) | slice: 0.289% (2.0 mV) at 36.4 mW; top: not run | slice-signoff-2 |
+| B0 (hold 10 ps, transition 95 ps) | ECO touching at most 5% of instances | script written; on the earlier slice layout it touched 1.92% before detailed routing | doc/eco.rst |
 
 Documents
 ---------
@@ -69,6 +70,7 @@ Documents
 | doc/integration.rst | what chip integration must provide and receive |
 | doc/models.rst | the Murphi models of the protocol and the slice pipeline |
 | doc/checks.rst | the project's own checks that `make signoff` runs |
+| doc/eco.rst | revision B0 by ECO on the routed A0 databases |
 | runs/ | the table of runs and a record of each run that decided something |
 
 Building and testing
@@ -82,9 +84,11 @@ Python module in `$PYTHON_EXE`, and Debian's `rumur` for the protocol models.
 
 | command | what it does |
 | --- | --- |
-| `make check` | the landing test that CI runs (`.ci/run`): the lock, the testbench and the mutant draws on the RTL at both levels, the slice through global placement with the flow's own checks, `signoff run --early` on both levels, and the floorplan and scan targets |
+| `make check` | the landing test that CI runs (`.ci/run`): the lock, the testbench, the mutant draws and coverage on the RTL at both levels, the slice through global placement with the flow's own checks, `signoff run --early` on both levels, and the floorplan and scan targets |
 | `make model` | the Murphi models, outside CI |
 | `make slice-final`, `make top-final` | each level to its GDS (the top reads the routed slice's views) |
+| `make handoff` | the hand-off views of both levels under build/handoff/: GDS, LEF, Liberty per corner, netlist, SPEF and SDC |
+| `make slice-b0`, `make top-b0`, `make slice-b0-signoff`, `make top-b0-signoff` | revision B0 by the ECO script on the routed A0 databases, and its sign-off |
 | `make signoff` | both levels from the committed files, then `signoff run` at each level and the project's checks (doc/checks.rst) |
 | `make scan-shift-slice`, `make scan-shift-top`, `make four-state`, `make flat-timing`, `make metrics-slice`, `make metrics-top` | the project's checks one by one |
 
@@ -95,67 +99,67 @@ Status
 ------
 
 Revision A0 is not signed off, and RTL freeze is not declared: the top's
-link crossing still needs an RTL stage (below).
+link crossing and its far slices still need register stages (below).
 
-This landing merges the protocol rules that the Murphi models asked for into
-the RTL: staleness judged by state, replays sent from the conflict table
-without a held snoop slot, the other socket's requests ahead of this socket's
-in the slice with the last read tag kept for them, and the link partner's
-rules 8 and 9 in the testbench. `make model` passes both models, and every
-testbench run passes at both levels. The layout runs of this landing were
-made on the RTL before that merge (commit b9a3607): the merged slice has
-1,611 more cells at synthesis, and its layout is the next run.
+The slice on the RTL of this landing is routed, extracted and written to GDS
+(run slice-route-3). Its whole `signoff run` (slice-signoff-2, recorded in
+runs/signoff.csv) gives SIGNOFF FAIL with 24 checks passing, among them
+slack (36 of 36 items, both modes at SS, TT and FF), drc, lvs, equiv, rtl,
+gatesim, crossings, coverage, mutants, power (36.4 mW) and ir (0.289%). The
+ways of each SRAM column now stand 1.08 um apart, which removed the router's
+M4 markers, and smaller leaf clusters brought every clock pin under 60 ps at
+TT. The one check that fails on the design is electrical: 6 pins on one
+scan-enable net reach 127 ps against 125 ps after extraction. The project's
+checks pass on this layout: scan shift through the 4 chains (2,739 to 2,740
+registers), the four-state run and the level figures (`make
+metrics-slice`).
 
-The slice is routed and has had its first whole `signoff run` (on commit
-b9a3607): SIGNOFF FAIL with 24 checks passing (among them equiv, lvs, drc,
-slack at both corners in both modes, gatesim, coverage, mutants, ir and
-power) and four failing. Structure listed three response bits that the
-slice never reads, which now stand under `[[allow]]` with their reason and
-pass. Routing has 2 M4 spacing markers left by the router at the meeting
-point of the two stacked SRAM ways of each column. Clocks has 10 of 10,881
-clock pins at 67.1 ps at TT against sign-off's 60 ps. Record has no row in
-runs/signoff.csv yet. The scan shift simulation and the level figures pass
-on the routed slice (runs/slice_full_pass.rst).
+The top was placed again on the RTL with two register stages that its trial
+route asked for: the link's snoop, credit and response paths get a register
+in the top core beside their port registers in the west band, and the link
+port registers and the counters take registered copies of the controller
+reset. The completion arbiter now writes the free place at its write
+pointer in every cycle, so the far slices' `cpl_valid` no longer drives a
+write enable per data bit. Placement meets setup with 88.3 ps to spare.
 
-The top is placed (+6.8 ps, TNS 0, no slew violation) with scan stitched
-into 17 chains, the link port registers in the west band, the slice reset
-register split per slice and the slices read without their M5 obstruction,
-which lets the global router see M6 over the slices (runs/
-top_scan_and_link.rst). A trial clock tree on the slice's global-route views
-leaves -40.3 ps after repair, 103 slew violations and lone sinks on long
-leaf wires. Its trial global route did not clear the overflow at the north
-edge east of the top core within 50 rounds and was stopped. The top has no
-detailed route, GDS or sign-off run yet.
+The top's clock tree now keeps the registers outside the top core off the
+tree builder's net and feeds them from the nearest slice clock pin through a
+chain of buffers sized to the mean arrival at both corners
+(runs/top_clock_tree.rst). The west band's port registers, 200 ps late with
+the stock tree, are within 36.6 ps of the mean. After repair the top reads
+-33.6 ps at SS, with +34.9 ps and +9.7 ps of hold. The worst paths are the
+380 um from the west band's response registers to the core (-20.3 ps) and
+slice 0's outputs into the tracker. A global route of this database is
+running into the landing (see runs/top_clock_tree.rst for its outcome).
 
-The project's checks: the four-state run passes at both levels (18 control
-outputs at the top, 13 at the slice, none unknown after reset). The scan
-shift simulation passes on the routed slice (4 chains of 2,720 and 2,721
-registers) and on the placed top with the slice after global route (17
-chains). Flat timing ran only on estimated parasitics (slice after global
-route, top placed before the reset split): -48.6 ps setup at SS, -2.6 ps
-hold at FF. `make signoff` has not yet run end to end.
+The B0 script (`flow/eco/eco.tcl`, doc/eco.rst) and its sign-off variants
+are written. On the earlier slice layout it touched 1.92% of the instances
+before detailed routing. The same script with the A0 constraints is the
+planned fix for the slice's 6 transitions.
 
-On the merged RTL, the slice's mutant draw catches 26 of 30 over all modules
-and 16 of 20 in control logic, and passes. The top's catches 25 of 30 against
-a bar of 26, with its control-logic draw passing, and stands open in
-`signoff/pending` with the survivors that still need a test.
+Two testbench cases were added for the top's mutant survivors (held
+writeback-queue rounds on every slice, a response stepped across its read's
+returning bits). The other survivors are equivalent at the ports or change
+an order that the interface leaves free. Coverage (lines and branches) now
+runs in CI at both levels.
 
 Open, each listed in `signoff/pending` where it is a miss:
 
-- The top's routing (above) and its link crossing: the trial global route
-  reads -127.4 ps from the allocation registers to the link port registers
-  (380 um across slice 0 with no repeater) and -237.0 ps on the synchronized
-  reset to the west band. Both need an RTL register stage.
-- Throughput with the merged rules: 0.9953 at the default seed, but 2 of 12
-  seeds below 0.99, since about one request in six is now reissued.
+- The top has no detailed route, GDS or sign-off run. The trial global
+  route after placement read -42.2 ps on the plain register-to-register
+  crossing of 380 um to the west band, since nothing can be repeated over
+  the slices, and -111.1 ps from the tracker's ready to slice 3. Both call
+  for a register stage in the channel between slices (top_link_crossing,
+  top_routing).
+- The slice's 6 transitions on one scan-enable net (dcp_slice:electrical).
+- The top's mutant draw, 25 of 30 before the new cases (dcp_top:mutants).
+- Throughput: 0.9905 at the default seed, 1 of 12 seeds below 0.99.
 - Rule 7 at the top: `mesh_req_` and the distributor's queue per slice keep
   arrival order, so a request of the other socket can still wait behind this
   socket's (message model case `remote_in_order`).
-- The slice is twice its planned size (45,281 cells against 24,000, 46,892
-  with the merged rules), mostly flops. The top is at 25,173 against 15,000.
-  The locked planned sizes (48,000 and 30,000) are twice the
-  specification's.
-- The slice's hand-off views (GDS, netlist, SPEF and DEF from `make
-  slice-final`, LEF and Liberty per corner from `make slice-final-views`)
-  exist for the pre-merge RTL only. Not started: the top's views, IR drop at
-  the top, B0.
+- The slice is twice its planned size (46,888 cells at synthesis against
+  24,000), mostly flops, and the top is at 25,159 against 15,000. The locked
+  planned sizes (48,000 and 30,000) are twice the specification's.
+- Flat timing on extracted parasitics, the top's IR drop, the top's hand-off
+  views (the `make handoff` targets are written), B0 runs and `make signoff`
+  end to end.
