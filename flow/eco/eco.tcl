@@ -294,9 +294,15 @@ write_db $out/global_route.odb
 # route took 17.8 GB at seven threads) whatever the thread count. It can
 # also stop with DRT-1231 on a pin of an untouched net whose access the new
 # cells took. That net's wires go too and the router runs again.
+# The error that catch returns holds only the message code, so the pin is
+# read from the router's log.
 set attempts 0
-while {[catch {detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1} message]} {
-  if {![regexp {Pin (\S+) does not have access point} $message -> pin] || [incr attempts] > 5} {
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} break
+  if {![regexp {Pin (\S+) does not have access point} $log -> pin] || [incr attempts] > 5} {
     utl::error FLW 985 "detailed route failed: $message"
   }
   set iterm [$block findITerm $pin]
