@@ -112,7 +112,9 @@ TT. The one check that fails on the design is electrical: 6 pins on one
 scan-enable net reach 127 ps against 125 ps after extraction. The project's
 checks pass on this layout: scan shift through the 4 chains (2,739 to 2,740
 registers), the four-state run and the level figures (`make
-metrics-slice`).
+metrics-slice`). The scan shift simulation also passes through the top's
+17 chains (48,792 registers with the slices) on the top's clock-tree
+database.
 
 The top was placed again on the RTL with two register stages that its trial
 route asked for: the link's snoop, credit and response paths get a register
@@ -152,7 +154,9 @@ Open, each listed in `signoff/pending` where it is a miss:
   for a register stage in the channel between slices (top_link_crossing,
   top_routing).
 - The slice's 6 transitions on one scan-enable net (dcp_slice:electrical).
-- The top's mutant draw, 25 of 30 before the new cases (dcp_top:mutants).
+- The top's mutant draw: 25 of 30 with the new cases (bar 26), 18 of 20 in
+  control logic. The return kind compare in slice 1 still survives a case
+  written for it (dcp_top:mutants).
 - Throughput: 0.9905 at the default seed, 1 of 12 seeds below 0.99.
 - Rule 7 at the top: `mesh_req_` and the distributor's queue per slice keep
   arrival order, so a request of the other socket can still wait behind this
