@@ -244,6 +244,15 @@ typical-only views are estimates. Overflow is the global router's total.
      -
      - not run
      - 6 slew violations; port registers within 36.6 ps of the mean
+   * - top-global-route-1
+     - ``dcp_top``
+     - global route of top-cts-6, 50 rounds of overflow repair
+     - 
+     - 
+     - 
+     - not converged, stopped after 1 h 50 min; a 5-round route reads 4,154 (3,820 over slice 2 next to the core, 2,928 on M6)
+     - not run
+     - 
    * - slice-route-3
      - ``dcp_slice``
      - merged RTL, ways 1.08 um apart, leaf clusters of 16 within 30 um; detailed route (8 threads, 1 h 27 min, 21.5 GB peak), fill, extraction, GDS

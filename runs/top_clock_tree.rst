@@ -1,5 +1,5 @@
-Top: clock tree with far leaves, link stages and the first route
-================================================================
+Top: clock tree with far leaves, link stages and global route
+=============================================================
 
 The top's clock tree was built again on the routed slice's views (run
 slice-route-3) after the trial of the last landing, which left lone sinks on
@@ -93,3 +93,40 @@ every data bit (-35.9 ps from slice 3). That path is gone from the worst
 list. The scan chain pins get 100 ps outside in func mode (their budget was
 500 ps, and a chain's last register may stand a slice away from its pin:
 -286.9 ps to scan_out in a trial global route).
+
+Global route
+------------
+
+The global route of run top-cts-6 (run top-global-route-1, 50 rounds of
+overflow repair, 10% reserve on M6 and M7) did not converge. After its 50
+rounds the router dropped the clock root's non-default rule and started
+another 50::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_clk
+
+It was stopped in that second series after 1 h 50 min, so no overflow count,
+repaired timing or detailed route came from it. The trial route of the
+placed database in the last landing had left its overflow in the north band
+east of the top core, and the placement report of run top-place-17 puts
+8,375 cells (975 um2, a quarter of the top's cells) in the north band, mostly
+repeaters on the nets between the top core and the slices' north pins.
+
+A short global route of the same database (5 rounds of repair, 4 min) shows
+where the router runs out::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              722847        204075           28.23%             3 /  0 / 72
+    M4              702484        177552           25.27%             4 /  0 / 101
+    M5              650745         64381            9.89%             1 /  4 / 195
+    M6             2700449        399063           14.78%             7 /  0 / 2928
+    M7             2745050        192446            7.01%             1 /  4 / 856
+    Total          8420516       1209028           14.36%            17 /  8 / 4154
+
+Of the 4,154 overflows, 3,820 lie between x = 500 and 600 um, over the west
+half of slice 2 next to the top core, and 3,104 are horizontal, so M6 there is
+short. Only 324 lie in the north band. The nets that leave the top core
+eastwards for the 442 north pins of each of slices 2 and 3 pass there, and
+the west side, with the same slices' pins, shows only 249. The next runs
+look at M6's capacity over slice 2 (the via stacks from the M8 and M9 mesh
+down to the slices' M5 straps, the register files at the core's east edge)
+before detailed routing is tried.

@@ -131,8 +131,10 @@ chain of buffers sized to the mean arrival at both corners
 the stock tree, are within 36.6 ps of the mean. After repair the top reads
 -33.6 ps at SS, with +34.9 ps and +9.7 ps of hold. The worst paths are the
 380 um from the west band's response registers to the core (-20.3 ps) and
-slice 0's outputs into the tracker. A global route of this database is
-running into the landing (see runs/top_clock_tree.rst for its outcome).
+slice 0's outputs into the tracker. The global route of this database did
+not converge in 50 rounds of overflow repair and was stopped. A short route
+puts 3,820 of its 4,154 overflows over the west half of slice 2 next to the
+top core, mostly on M6, where the nets to slices 2 and 3 leave the core.
 
 The B0 script (`flow/eco/eco.tcl`, doc/eco.rst) and its sign-off variants
 are written. On the earlier slice layout it touched 1.92% of the instances
@@ -147,7 +149,8 @@ runs in CI at both levels.
 
 Open, each listed in `signoff/pending` where it is a miss:
 
-- The top has no detailed route, GDS or sign-off run. The trial global
+- The top has no detailed route, GDS or sign-off run, and its global route
+  does not converge over slice 2 (top_routing). The trial global
   route after placement read -42.2 ps on the plain register-to-register
   crossing of 380 um to the west band, since nothing can be repeated over
   the slices, and -111.1 ps from the tracker's ready to slice 3. Both call
