@@ -126,7 +126,13 @@ Of the 4,154 overflows, 3,820 lie between x = 500 and 600 um, over the west
 half of slice 2 next to the top core, and 3,104 are horizontal, so M6 there is
 short. Only 324 lie in the north band. The nets that leave the top core
 eastwards for the 442 north pins of each of slices 2 and 3 pass there, and
-the west side, with the same slices' pins, shows only 249. The next runs
-look at M6's capacity over slice 2 (the via stacks from the M8 and M9 mesh
-down to the slices' M5 straps, the register files at the core's east edge)
-before detailed routing is tried.
+the west side, with the same slices' pins, shows only 249. Within that
+area 2,668 of the horizontal overflows lie between y = 80 and 100 um, level
+with the upper register file (y = 69.1 to 102.7 um), which stands at the
+core's east edge and blocks M1 to M4 there. The same route with the power
+grid taken out of the database reads 1,506 overflows (871 on M6), still
+1,479 of them between x = 500 and 600 um, so the via stacks from the M8 and
+M9 mesh down to the slices' M5 straps add to the shortage but do not cause
+it. The next runs move the register files away from the core's east edge
+and spread the nets that leave the core eastwards before detailed routing is
+tried.
