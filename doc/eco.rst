@@ -190,3 +190,20 @@ The sign-off checks that judge the unrouted B0 database were run on it:
 The script's own checks were seen to fail on bad inputs: a clock-tree buffer
 swapped after repair stopped the run with FLW-988, and a cap lowered to 1%
 stopped it with FLW-984.
+
+A0 transitions on the slice
+---------------------------
+
+The same script with the A0 functional SDC is the fix for the 6 transitions
+that the routed slice of run slice-route-3 misses (127 ps against 125 ps on
+one scan-enable net). On that database it repaired them in the estimate and
+touched 25 of 53,487 instances (24 buffers added, one cell resized), with
+setup at +15.5 ps and hold at +6.8 ps unchanged. Its first detailed route
+stopped with DRT-1231 on the scan input of a register beside a new buffer::
+
+    [ERROR DRT-1231] Pin u_cpl_queue.g_entry\[2\].stored\[1\]$_DFF_P_/SI does not have access point
+
+The caught error holds only the message code, so the script now reads the
+pin from the router's log, destroys that net's wires and routes again. That
+second route had not finished when these notes were written, so no routed
+figure stands for it yet, and the fix is not yet a stage of the A0 flow.

@@ -168,5 +168,5 @@ Open, each listed in `signoff/pending` where it is a miss:
   24,000), mostly flops, and the top is at 25,159 against 15,000. The locked
   planned sizes (48,000 and 30,000) are twice the specification's.
 - Flat timing on extracted parasitics, the top's IR drop, the top's hand-off
-  views (the `make handoff` targets are written), B0 runs and `make signoff`
-  end to end.
+  views, B0 runs and `make signoff` end to end. The slice's hand-off views
+  are built by `make slice-handoff` (9 files under build/handoff/dcp_slice).
