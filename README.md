@@ -32,8 +32,8 @@ Results
 Bench figures come from `make check` on the commit that carries this README
 (the workload, latency and dirwrite runs at their default seeds). Layout
 figures come from the runs named in the last column, recorded in runs/. The
-slice's runs are on the RTL of this landing; the top's on the RTL of this
-landing with the flow of the commit that each record names. Slack is at SS
+slice's runs were made at commit 8ac89f9 and the top's at commit d474e30;
+the RTL, flow and constraints of either level have not changed since. Slack is at SS
 with 5% derates (10% on the SRAMs, whose views are typical only, so every
 timing figure is an estimate) and the specification's uncertainties.
 
