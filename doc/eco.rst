@@ -204,6 +204,12 @@ stopped with DRT-1231 on the scan input of a register beside a new buffer::
     [ERROR DRT-1231] Pin u_cpl_queue.g_entry\[2\].stored\[1\]$_DFF_P_/SI does not have access point
 
 The caught error holds only the message code, so the script now reads the
-pin from the router's log, destroys that net's wires and routes again. That
-second route had not finished when these notes were written, so no routed
-figure stands for it yet, and the fix is not yet a stage of the A0 flow.
+pin from the router's log, destroys that net's wires and routes again. The
+second route stopped the same way, in its third iteration after 35 minutes,
+on the scan input of another register beside a new buffer
+(``u_snp_queue.g_entry[0].stored[48]``), and the trial was stopped there.
+Each route starts from about 800 violations over the whole slice, not only
+on the rerouted nets, so a retry costs a full route. The new cells need
+room beside the registers' pins (placement padding) or the pins' access
+checked before routing. No routed figure stands for this trial, and the fix
+is not yet a stage of the A0 flow.

@@ -139,7 +139,9 @@ top core, mostly on M6, where the nets to slices 2 and 3 leave the core.
 The B0 script (`flow/eco/eco.tcl`, doc/eco.rst) and its sign-off variants
 are written. On the earlier slice layout it touched 1.92% of the instances
 before detailed routing. The same script with the A0 constraints is the
-planned fix for the slice's 6 transitions.
+planned fix for the slice's 6 transitions: it repairs them by touching 25
+instances, but its detailed route stopped twice on DRT-1231 at registers'
+scan inputs beside the new buffers (doc/eco.rst).
 
 Two testbench cases were added for the top's mutant survivors (held
 writeback-queue rounds on every slice, a response stepped across its read's
