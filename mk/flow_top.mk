@@ -9,10 +9,11 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 TOP_TCL := flow/dcp_top/checks.tcl flow/dcp_top/libraries.tcl
 
 # Views are written from the latest slice stage before its clock tree, since
-# the top is placed with an ideal clock too. From the top's own clock tree on,
-# SLICE_VIEW_STAGE names the routed slice and SLICE_VIEW_SPEF its parasitics.
-# The top stages read the views that stand and write them only when they are
-# missing, so a slice run in progress never starts a top rerun.
+# the top is placed with an ideal clock too. They are written again whenever
+# that database changes, and the floorplan follows them: a top once placed
+# and routed on the pins of an older slice floorplan failed lvs at 1,789 slice
+# pins. From the top's own clock tree on, the routed slice's views are read,
+# and the clock tree stage stops if the two abstracts differ.
 SLICE_BUILD ?= build/dcp_slice
 SLICE_SDC ?= constraints/dcp_slice.func.sdc
 SLICE_VIEWS ?= $(SLICE_BUILD)/views
@@ -82,8 +83,7 @@ top-synth: $(TOP_BUILD)/synth/dcp_top.synth.v
 
 # FLOORPLAN, GRID AND PLACEMENT
 # Each stage saves its database and restarts from the one before it.
-$(TOP_BUILD)/floorplan.hash: $(TOP_BUILD)/synth.hash top-force
-	@test -f $(SLICE_VIEWS)/dcp_slice.top.lef || $(MAKE) --no-print-directory slice-views
+$(TOP_BUILD)/floorplan.hash: $(TOP_BUILD)/synth.hash $(SLICE_VIEW_FILES) top-force
 	$(call top_stamp,cat $(TOP_BUILD)/synth.hash; sha256sum flow/dcp_top/floorplan.tcl $(TOP_TCL) $(SLICE_VIEWS)/dcp_slice.top.lef $(SLICE_VIEWS)/dcp_slice.slow.lib)
 
 $(TOP_BUILD)/pdn.hash: $(TOP_BUILD)/floorplan.hash top-force

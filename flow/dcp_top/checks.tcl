@@ -32,6 +32,55 @@ proc check_macros {block} {
   puts "check_macros: [llength $macros] macros inside the die, on grid, without overlap"
 }
 
+# The slice master in the database must be the abstract of the slice that the
+# routed views describe: the top was once routed on the pins of an older,
+# smaller slice floorplan.
+proc check_slice_abstract {block lef} {
+  set channel [open $lef]
+  set text [read $channel]
+  close $channel
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster dcp_slice]
+  if {$master eq "NULL"} { error "check_slice_abstract: no dcp_slice master" }
+  if {![regexp {SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $text -> width height]} {
+    error "check_slice_abstract: no SIZE in $lef"
+  }
+  set faults {}
+  if {[$master getWidth] != round($width * $dbu) || [$master getHeight] != round($height * $dbu)} {
+    lappend faults "size [ord::dbu_to_microns [$master getWidth]] by [ord::dbu_to_microns [$master getHeight]], LEF $width by $height"
+  }
+  set pins 0
+  set name ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin_name]} {
+      set name $pin_name
+      incr pins
+      continue
+    }
+    if {$name eq "" || ![regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} continue
+    set mterm [$master findMTerm $name]
+    set pin $name
+    set name ""
+    if {$mterm eq "NULL"} {
+      lappend faults "pin $pin missing"
+      continue
+    }
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set box [$mterm getBBox]
+    if {[$box xMin] != round($x0 * $dbu) || [$box yMin] != round($y0 * $dbu) ||
+        [$box xMax] != round($x1 * $dbu) || [$box yMax] != round($y1 * $dbu)} {
+      lappend faults "pin $pin at [$box xMin] [$box yMin] [$box xMax] [$box yMax], LEF $x0 $y0 $x1 $y1"
+    }
+  }
+  if {$pins == 0} { lappend faults "no pin read from $lef" }
+  if {$pins != [llength [$master getMTerms]]} {
+    lappend faults "$pins pins in the LEF, [llength [$master getMTerms]] in the database"
+  }
+  foreach fault [lrange $faults 0 9] { puts "check_slice_abstract: $fault" }
+  if {[llength $faults] > 0} { error "check_slice_abstract: [llength $faults] differences from $lef" }
+  puts "check_slice_abstract: dcp_slice matches $lef ($pins pins)"
+}
+
 proc check_pin_sides {block sides} {
   set die [$block getDieArea]
   set faults {}
