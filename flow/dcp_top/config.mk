@@ -29,5 +29,7 @@ export CORNER = WC
 export ASAP7_USE_VT = RVT LVT
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 export ADDER_MAP_FILE :=
-export SYNTH_ARGS = -noabc
+# FSM extraction is off, so the AHB slave's state register keeps the encoding
+# and the name that the RTL gives it.
+export SYNTH_ARGS = -noabc -nofsm
 export SYNTH_HIERARCHICAL = 0
