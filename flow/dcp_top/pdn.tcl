@@ -22,8 +22,10 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 # M8 AND M9 MESH
 # One M8 pair lies over each band, because the bands' short M5 straps have
 # no other way up, and the pairs between them cross the slices' M5 straps.
-# M8 stays under 1 um wide to keep the 0.5 um spacing of the width table.
-# The offset is to the centre of the first strap of a pair.
+# M8 stays at 0.6 um, because the stacked via from M5 leaves an M6 pad as
+# tall as the strap is wide, and M6 may be at most 0.64 um wide (0.96 um
+# straps gave 781 M6.W.2 markers in run top-final-1). Twice as many pairs
+# make up the width. The offset is to the centre of the first strap of a pair.
 set core [$block getCoreArea]
 set core_height [ord::dbu_to_microns [$core dy]]
 set slice_bottom [$core yMax]
@@ -44,9 +46,9 @@ foreach row [$block getRows] {
   }
 }
 set band_middle [ord::dbu_to_microns [expr {($band_top - [$core yMin]) / 2}]]
-set m8_width 0.96
+set m8_width 0.6
 set m8_spacing 0.5
-set m8_pitch [expr {($core_height - 2 * $band_middle) / 8}]
+set m8_pitch [expr {($core_height - 2 * $band_middle) / 16}]
 set m8_offset [expr {$band_middle - ($m8_width + $m8_spacing) / 2}]
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
   -offset $m8_offset
@@ -67,10 +69,14 @@ define_pdn_grid -name slices -voltage_domains CORE -macro -cells dcp_slice -halo
 add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch {0.078 0.078}
 
 # REGISTER FILES
-# Their M4 rails run east-west under the top M5 straps.
+# Their M4 rails run east-west under M5 straps of their own, three times as
+# dense as the top's: on the top's straps alone, a register file read 1.93%
+# of static drop (run top-signoff-1).
 define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells fakeregfile_128x64 \
   -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.6
 add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M8} -cut_pitch {0.078 0.078}
 
 pdngen
 
