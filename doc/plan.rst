@@ -858,6 +858,11 @@ always settles before the toggle that announces it is used.
      - port to ``clk``
      - reset synchronizer, then two ordinary flops
      - 2 + 2
+   * - clear of the ``clk`` halves into the ``hclk`` halves
+     - ``clk`` to ``hclk``
+     - reset synchronizer, then two ordinary flops, so the ``hclk`` halves
+       are released after the ``clk`` halves
+     - 2 + 2
 
 The reset ports keep the same 1111 ps bound to the synchronizers' reset pins.
 Either reset clears both halves of every handshake. A handshake takes at most
