@@ -90,6 +90,19 @@ runs these steps in one session with both corners loaded:
   hold or any slew violation is renamed ``LEVEL_failed.odb`` and the run
   fails.
 
+On the slice B0 takes two rounds of the script. The first, from the A0
+final database, clears every wire and routes the slice again from the
+guides, which changes the parasitics of every net. It keeps its result
+whatever the routed figures (``ECO_GATE=0``) in ``build/dcp_slice/b0/first/``.
+The second starts from that result and its SPEF, keeps the wires
+(``ECO_KEEP_WIRES=1``) and routes only the nets of the cells it adds or
+changes, and its result must meet every B0 figure. On the signed-off A0
+slice the first round ended at -3.8 ps of setup and 10 transitions over
+95 ps (run slice-b0-1).
+
+Note that the script is an input of the slice's A0 final stage, so an edit
+to it rebuilds the A0 slice as well.
+
 ``make slice-b0`` and ``make top-b0`` build the B0 database and GDS under
 ``build/dcp_slice/b0/`` and ``build/dcp_top/b0/``, the slice from its A0
 final database and the top from its own and the B0 slice's views and GDS.

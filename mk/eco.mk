@@ -22,7 +22,7 @@ B0_SLICE_VIEW_FILES := $(addprefix $(B0_SLICE_VIEWS)/dcp_slice.,lef top.lef slow
 define b0_openroad
 	@mkdir -p $(1)/logs
 	@echo "openroad flow/eco/eco.tcl ($(2)) -> $(1)/logs/b0.log"
-	@ECO_LEVEL=$(2) ECO_START=$(abspath $(3)) ECO_SPEF=$(abspath $(4)) ECO_OUT=$(abspath $(1)) \
+	@$(5) ECO_LEVEL=$(2) ECO_START=$(abspath $(3)) ECO_SPEF=$(abspath $(4)) ECO_OUT=$(abspath $(1)) \
 	ECO_SDC=$(abspath constraints/$(2).b0.func.sdc) ECO_DONT_USE='$(B0_DONT_USE)' \
 	PROJECT_ROOT=$(CURDIR) PLATFORM_DIR=$(B0_PLATFORM) SLICE_VIEWS=$(abspath $(B0_SLICE_VIEWS)) \
 	taskset -c $(B0_CPUS) openroad -no_init -no_splash -threads $(B0_THREADS) -exit flow/eco/eco.tcl \
@@ -48,9 +48,17 @@ B0_SLICE_LEFS = $(B0_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(B0_PLATFORM)/lef/fakeram_256x64.lef
 B0_SLICE_GDS_CELLS = $(foreach vt,R L SL,$(B0_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(B0_SLICE_DIR)/dcp_slice.odb: $(B0_SLICE_START) flow/eco/eco.tcl constraints/dcp_slice.b0.func.sdc constraints/dcp_slice.func.sdc
+# The slice takes two rounds. The first clears every wire and routes the
+# slice again from the guides, which moves every wire's parasitics: on the
+# signed-off A0 slice it ended at -3.8 ps and 10 transitions over the limit
+# (run slice-b0-1). The second repairs that result, keeping its wires.
+$(B0_SLICE_DIR)/first/dcp_slice.odb: $(B0_SLICE_START) flow/eco/eco.tcl constraints/dcp_slice.b0.func.sdc constraints/dcp_slice.func.sdc
+	rm -f $@ $(B0_SLICE_DIR)/dcp_slice.odb $(B0_SLICE_DIR)/dcp_slice.gds
+	$(call b0_openroad,$(B0_SLICE_DIR)/first,dcp_slice,$(B0_SLICE_START),$(B0_SLICE_SPEF),ECO_GATE=0)
+
+$(B0_SLICE_DIR)/dcp_slice.odb: $(B0_SLICE_DIR)/first/dcp_slice.odb
 	rm -f $@ $(B0_SLICE_DIR)/dcp_slice.gds
-	$(call b0_openroad,$(B0_SLICE_DIR),dcp_slice,$(B0_SLICE_START),$(B0_SLICE_SPEF))
+	$(call b0_openroad,$(B0_SLICE_DIR),dcp_slice,$<,$(B0_SLICE_DIR)/first/dcp_slice.spef,ECO_KEEP_WIRES=1)
 
 $(B0_SLICE_DIR)/dcp_slice.gds: $(B0_SLICE_DIR)/dcp_slice.odb
 	rm -f $@

@@ -307,7 +307,9 @@ global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 # with DRT-1231 on untouched registers' scan inputs, then stalled at about
 # 940 markers. Every wire goes there, and the router works from the guides
 # as in the A0 route, which ended clean.
-if {$level eq "dcp_slice" && !$unchanged} {
+# A second round on the slice (ECO_KEEP_WIRES set) has only a few cells to
+# place, and routes just their nets.
+if {$level eq "dcp_slice" && !$unchanged && ![info exists ::env(ECO_KEEP_WIRES)]} {
   set cleared 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
@@ -400,8 +402,15 @@ puts [format "eco: %d s" [expr {[clock seconds] - $started}]]
 # A result that misses a timing target is kept under a name of its own,
 # so that make builds no GDS from it. Router markers are left to sign-off,
 # as in the A0 flow.
+# A first round (ECO_GATE=0) keeps its result for the second whatever it
+# missed.
+set gate [expr {[info exists ::env(ECO_GATE)] ? $::env(ECO_GATE) : 1}]
 if {$setup < 0.0 || $hold < 0.0 || $slews > 0} {
-  file rename -force $out/$level.odb.tmp $out/${level}_failed.odb
-  utl::error FLW 987 [format "ECO missed: setup %.1f ps, hold %.1f ps, %d slew violations" $setup $hold $slews]
+  if {!$gate} {
+    puts [format "eco: first round left setup %.1f ps, hold %.1f ps, %d slew violations" $setup $hold $slews]
+  } else {
+    file rename -force $out/$level.odb.tmp $out/${level}_failed.odb
+    utl::error FLW 987 [format "ECO missed: setup %.1f ps, hold %.1f ps, %d slew violations" $setup $hold $slews]
+  }
 }
 file rename -force $out/$level.odb.tmp $out/$level.odb
