@@ -487,6 +487,105 @@ typical-only views are estimates. Overflow is the global router's total.
      - 0
      - 115 M5 bends, 4 M5 spacings, 781 M6 widths
      - SIGNOFF FAIL: 17 pass; rtl, structure, crossings, macros, routing, ir (1.93%), drc, lvs, slack, clocks, electrical (1,829), levels and record fail
+   * - top-place-30
+     - ``dcp_top``
+     - placement on the current slice abstract (181.98 by 122.04 um), with the new grid; earlier synthesis
+     - +117.4
+     - 0
+     -
+     -
+     -
+     - 1,051 slew violations; 29,540 cells
+   * - top-cts-10
+     - ``dcp_top``
+     - clock tree of top-place-30 on the slice's final views
+     - +18.6
+     - 0
+     - +23.9 SS, -10.9 FF
+     -
+     -
+     - 1,070 slew violations; its global route was stopped in repair to free the cores
+   * - slice-b0-1
+     - ``dcp_slice``
+     - B0 script, first round, on the signed-off A0 slice (8 threads, 2 h 31 min); touched 1,123 of 53,511 (2.10%)
+     - -3.8
+     -
+     - +1.0 FF
+     -
+     - 0
+     - 10 slew violations over 95 ps (worst 121.0 ps); kept as b0/first/
+   * - slice-signoff-6
+     - ``dcp_slice``
+     - ``signoff run`` on the A0 slice with its GDS written again from the same DEF (7 threads, 29 min)
+     - +13.9
+     - 0
+     - +28.1 SS, +4.9 FF
+     - 0
+     - 0
+     - SIGNOFF PASS: 28 checks
+   * - top-place-31
+     - ``dcp_top``
+     - placement with register names kept in synthesis (memories mapped before the synthesis script, no FSM recoding)
+     - +114.2
+     - 0
+     -
+     -
+     -
+     - 1,033 slew violations; 29,756 cells
+   * - top-cts-11
+     - ``dcp_top``
+     - clock tree of top-place-31
+     - -9.9
+     - -9.9
+     - +23.0 SS, -7.3 FF
+     -
+     -
+     - 1,049 slew violations
+   * - top-global-route-11
+     - ``dcp_top``
+     - global route and repair of top-cts-11 (6 threads, 52 min)
+     - -1.5
+     - -1.5
+     - +29.7 SS, +10.1 FF
+     - 0
+     -
+     - 1,779 slew violations; -92.1 ps and 2,572 before repair
+   * - top-route-3
+     - ``dcp_top``
+     - detailed route of top-global-route-11 (7 threads, 65 min)
+     -
+     -
+     -
+     -
+     - 0 after 10 iterations
+     -
+   * - top-final-2
+     - ``dcp_top``
+     - extraction and GDS of top-route-3, on the slice of slice-eco-4
+     - -31.4
+     - -1,021.9
+     - +31.8 SS, -34.0 FF
+     -
+     - 0
+     - 1,819 slew violations at SS
+   * - slice-b0-2
+     - ``dcp_slice``
+     - B0 script, second round on slice-b0-1, keeping its wires; touched 136 of 54,590 (0.25%)
+     - +5.4 (estimate)
+     -
+     - +5.1 FF (estimate)
+     -
+     - 1,034 in the third pass when stopped
+     - its router stopped once on DRT-1231 at a scan input and ran again on the whole slice; stopped to leave memory for the landing
+   * - top-signoff-2
+     - ``dcp_top``
+     - ``signoff run`` on top-final-2, func and shift, SS, TT and FF (7 threads)
+     - -34.0
+     - -1,094
+     - -30.6 FF, -3.5 TT
+     - 0
+     - 36 M5 bends
+     - SIGNOFF FAIL: 19 pass; rtl, macros, ir and levels fail only on their stale pending rows, record on the old figures; routing (300 M5), drc, lvs (3 shorts), slack, clocks and electrical (1,819) open
 
 Records:
 
@@ -498,3 +597,4 @@ Records:
 - top_clock_tree.rst: the top's far clock leaves, the link stages and the first route
 - top_north_band.rst: repeaters out of the north band, and the top's first detailed route
 - top_chains.rst: hops off the bands' edges, and chains collapsed in the channels
+- top_abstract.rst: the top rebuilt on the current slice abstract, register names kept in synthesis, the grid over the register files, and the slice's B0

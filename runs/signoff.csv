@@ -17,15 +17,16 @@ dcp_slice,wire_length_um,338011
 dcp_top,bench_dir_write_interval_cycles,1.723
 dcp_top,bench_hit_latency_cycles,7
 dcp_top,bench_requests_per_cycle,0.9905
-dcp_top,cell_area_um2,5389.07
-dcp_top,core_area_um2,112552
-dcp_top,die_area_um2,113664
+dcp_top,cell_area_um2,5613.2
+dcp_top,core_area_um2,1.1426e+05
+dcp_top,die_area_um2,1.1538e+05
 dcp_top,excepted_endpoints,280
 dcp_top,exceptions,14
-dcp_top,hold_slack_ns,-0.018447
+dcp_top,hold_slack_ns,-0.030616
+dcp_top,max_delays_ns,1.111
 dcp_top,period_ns,1.111
-dcp_top,power_mw,30.8041
-dcp_top,setup_slack_ns,-0.059865
-dcp_top,synth_cells,25153
-dcp_top,timed_endpoints,23446
-dcp_top,wire_length_um,723173
+dcp_top,power_mw,177
+dcp_top,setup_slack_ns,-0.034048
+dcp_top,synth_cells,25123
+dcp_top,timed_endpoints,23434
+dcp_top,wire_length_um,7.7112e+05

@@ -22,7 +22,7 @@ strip with the top level (`dcp_top`: request distributor, snoop tracker on two
 The signed-off slice (run slice-eco-4 in runs/, fill not drawn): the four SRAM
 ways stand in two columns at the west and east core edges with their pin
 edges facing the logic, the top-facing pins are on the north edge and the
-channel pins on the south edge. Below it, the routed top (run top-final-1, drawn by
+channel pins on the south edge. Below it, the routed top (run top-final-2, drawn by
 scripts/layout_picture.py): slices 0 to 3 as abstracts, the top core and its
 two register files between slices 1 and 2, repeater columns in the channels
 and the west band, and no cells in the north band over the slices. The
@@ -36,9 +36,8 @@ Bench figures come from `make check` on the commit that carries this README
 figures come from the runs named in the last column, recorded in runs/. The
 slice's route was made at commit 8ac89f9 and its A0 ECO (slice-eco-4) with
 the ECO script of commit b6413d9; neither its RTL nor its constraints have
-changed since. The top's runs top-place-29 to top-signoff-1
-were made with the flow files of commits 759b0b2 and df31a57, on the RTL of
-commit d474e30. Slack is at SS
+changed since. The top's runs top-place-31 to top-signoff-2 were made
+with the flow files of commit d19fe54, on the RTL of commit d474e30. Slack is at SS
 with 5% derates (10% on the SRAMs, whose views are typical only, so every
 timing figure is an estimate) and the specification's uncertainties.
 
@@ -49,20 +48,20 @@ timing figure is an estimate) and the specification's uncertainties.
 | directory writes | one every 2 cycles per slice | 1.723 cycles | bench dirwrite |
 | slice setup at 1111 ps | WNS at least 0 | +13.9 ps routed and extracted, TNS 0; sign-off slack passes 36 of 36 | slice-eco-4, slice-signoff-4 |
 | slice hold, A0 | 5 ps uncertainty, WNS at least 0 | +28.1 ps (SS), +4.9 ps (FF) in sign-off | slice-signoff-4 |
-| top setup at 1111 ps | WNS at least 0 | +155.4 ps after placement, +19.5 ps after the clock tree, -4.9 ps after global route; -59.9 ps routed and extracted (90 endpoints); flat -38.7 ps | top-place-29, top-cts-9, top-global-route-10, top-signoff-1, `make flat-timing` |
-| top hold, A0 | 5 ps uncertainty, WNS at least 0 | -18.4 ps (FF) in sign-off, 46 endpoints; flat -37.1 ps (SS) and -25.0 ps (FF) | top-signoff-1, `make flat-timing` |
+| top setup at 1111 ps | WNS at least 0 | +114.2 ps after placement, -9.9 ps after the clock tree, -1.5 ps after global route; -34.0 ps routed and extracted in sign-off (71 endpoints); flat -82.5 ps (SS, 44 endpoints) | top-place-31, top-cts-11, top-global-route-11, top-signoff-2, `make flat-timing` |
+| top hold, A0 | 5 ps uncertainty, WNS at least 0 | -30.6 ps (FF) in sign-off, 66 endpoints; flat -49.9 ps (SS, 198 endpoints) and -28.9 ps (FF, 146) | top-signoff-2, `make flat-timing` |
 | slice size | about 24,000 cells | 46,888 cells at synthesis, 51,381 placed in sign-off's count | slice-signoff-4 |
-| top size | about 15,000 cells | 25,153 cells at synthesis, 30,760 routed | top-signoff-1 |
+| top size | about 15,000 cells | 25,129 cells at synthesis, 29,756 placed | top-place-31 |
 | slice outline | 1.5:1 at 52% | 182.0 x 122.0 um die, core 1.500:1, 51.8% | slice-signoff-4 |
-| top outline | about 7:1, channels at most 12 um | 859.1 x 132.3 um (6.49:1), channels 11.88 um, top core 38.1% after routing (30% planned) | top-final-1 (`make metrics-top`) |
-| SLVT share | at most 32% per level | 9.53% of the slice's cells, 0% at the top | slice-eco-4 (`make metrics-slice`) |
-| hold buffers | under 8% of cell area | 0.97% of the slice's cell area (1,103 buffers) | slice-eco-4 (`make metrics-slice`) |
-| routing layers | slice M1 to M5, top to M7 | slice routed on M1 to M5, no router marker, drc and lvs pass; top routed on M2 to M7 with no router marker, but drc and lvs fail at the slice pins | slice-signoff-4, top-signoff-1 |
-| max transition | 125 ps signal, 75 ps clock | slice: none over the limit; top: 1,829 pins over at SS | slice-signoff-4, top-signoff-1 |
-| clock skew and insertion | reported | slice: 48.9 ps from the mean, 350.9 ps insertion at SS; top: port registers spread 199 ps at SS, 755.7 ps insertion | slice-eco-4, top-signoff-1 (`make metrics-slice`, `make metrics-top`) |
+| top outline | about 7:1, channels at most 12 um | 865.1 x 133.4 um (6.49:1), channels 11.99 um, top core 41.5% after routing (30% planned) | top-final-2 (`make metrics-top`) |
+| SLVT share | at most 32% per level | 9.53% of the slice's cells, 0% at the top | slice-eco-4, top-final-2 (`make metrics-slice`, `make metrics-top`) |
+| hold buffers | under 8% of cell area | 0.97% of the slice's cell area (1,103 buffers), 2.31% at the top (851) | slice-eco-4, top-final-2 (`make metrics-slice`, `make metrics-top`) |
+| routing layers | slice M1 to M5, top to M7 | slice routed on M1 to M5, no router marker, drc and lvs pass; top routed on M2 to M7 with no router marker, lvs with no open and 3 shorts, 300 M5 markers along the slices' north edges | slice-signoff-6, top-signoff-2 |
+| max transition | 125 ps signal, 75 ps clock | slice: none over the limit; top: 1,819 pins over at SS | slice-signoff-6, top-signoff-2 |
+| clock skew and insertion | reported | slice: 48.9 ps from the mean, 350.9 ps insertion at SS; top: port registers spread 187 ps at SS, 734.3 ps insertion | slice-eco-4, top-signoff-2, top-final-2 (`make metrics-slice`, `make metrics-top`) |
 | port budgets | mesh 500, channel 445, link 610, AHB 835 ps | in the SDC; `signoff run --early` passes sdc and constrained at both levels | CI |
-| static IR drop | 2.5% per rail (1.0% slice, 1.5% top) | slice: 0.289% (2.0 mV) at 36.4 mW; top: 1.93% (13.5 mV) at 30.8 mW | slice-signoff-4, top-signoff-1 |
-| B0 (hold 10 ps, transition 95 ps) | ECO touching at most 5% of instances | slice: 2.16% touched on the slice before its A0 ECO, every transition repaired in the estimate, detailed route not run to its end; top: not run | doc/eco.rst |
+| static IR drop | 2.5% per rail (1.0% slice, 1.5% top) | slice: 0.289% (2.0 mV) at 36.4 mW; top: 1.08% on VDD and 1.23% on VSS | slice-signoff-6, top-signoff-2 |
+| B0 (hold 10 ps, transition 95 ps) | ECO touching at most 5% of instances | slice: first round 2.10% touched, routed with no marker, -3.8 ps and 10 transitions over 95 ps after extraction; second round stopped in detailed routing; top: not run | slice-b0-1 |
 
 Documents
 ---------
@@ -104,107 +103,104 @@ Status
 ------
 
 The slice is signed off for revision A0. The top is not, and RTL freeze is
-not declared, because the top may still need register stages in its
-channels (below).
+not declared, because the wires across the slices still break the
+transition limit and need repeaters under the slices or a register stage
+in the channels (below).
 
-The slice's last stage is now the ECO script with the A0 constraints
+The slice's last stage is the ECO script with the A0 constraints
 (doc/eco.rst). On the routed slice of run slice-route-3 it added 24 buffers,
 resized one cell, cleared every wire and routed the slice again from the
 guides with no router marker (run slice-eco-4, 2 h 14 min at eight threads).
-Its whole `signoff run` (slice-signoff-4, func and shift at SS, TT and FF,
-recorded in runs/signoff.csv) gives SIGNOFF PASS with 28 checks, among them
-slack (setup +13.9 ps, hold +28.1 ps at SS and +4.9 ps at FF), electrical
-(no transition over the limit), drc, lvs, equiv, gatesim, crossings,
-mutants, power (36.4 mW) and ir (0.289%). The project's checks pass on the
-same database: scan shift through the 4 chains (2,739 to 2,740 registers),
-the four-state run and the level figures (`make metrics-slice`). These runs
-read the database from build/dcp_slice/a0_eco/, where the earlier make
-target wrote it. Under this landing's flow the same database is the slice's
-final/, from which the hand-off views and the top's views of the slice are
-made, and `signoff run` on it there gives SIGNOFF PASS again
-(slice-signoff-5).
+Its `signoff run` (func and shift at SS, TT and FF) gives SIGNOFF PASS with
+28 checks: setup +13.9 ps, hold +28.1 ps at SS and +4.9 ps at FF, no
+transition over the limit, drc, lvs, equiv, gatesim, crossings, mutants,
+power (36.4 mW) and ir (0.289%). The latest run, slice-signoff-6, judges
+the database under build/dcp_slice/final/ and its GDS as written again from
+the same DEF (only the GDS header's time differs), which is the GDS the top
+merges. The project's checks pass on the same database: scan shift through
+the 4 chains (2,739 to 2,740 registers), the four-state run and the level
+figures (`make metrics-slice`).
 
-The top's RTL carries the register stages that its earlier trial route
-asked for (the link's snoop, credit and response paths get a register in the
-top core beside their port registers in the west band, and the link port
-registers and counters take registered copies of the controller reset).
+The top was rebuilt from synthesis in this landing (runs/top_abstract.rst):
 
-The top's earlier global route did not converge, because every slice pin
-that the top core drives or reads lies on the slice's north edge and repair
-strung each slice bus along the north band (runs/top_north_band.rst). The
-floorplan has no rows in the north band over the slices, and repeaters that
-repair puts over a slice are moved to its nearer side as chains. This
-landing finished that work (runs/top_chains.rst):
+- Its floorplan had read the views of an older slice floorplan (180.36 by
+  120.96 um, pins in another order), which the make rule wrote only when
+  they were missing, while the routed slice is 181.98 by 122.04 um. That one
+  cause gave top-signoff-1's 1,789 lvs opens, its M5 markers at y = 126.6 um
+  and its 584 macro differences. The floorplan now follows the slice's
+  views, and the clock-tree stage stops if the database's slice master
+  differs from the routed slice's abstract in size or in any pin.
+- Synthesis keeps every register's RTL name (memories are mapped to
+  registers before the synthesis script can widen the counter arrays or
+  fold the tracker's read pointers into read ports, and FSM recoding is
+  off). The rtl check now passes on the routed top.
+- The M8 straps are 0.6 um wide in pairs at half the pitch, so the M6 pads
+  of the stacked vias stay under the 0.64 um M6 width limit, and the
+  register files get M5 straps of their own at 1.8 um.
+- The configuration lists the top's 70 crossings and names the unread
+  ahb_hwdata bits one by one.
 
-- The router had taken slice-crossing hops on M2 in the strips between the
-  core and the die's edge and in the south band. M2 to M4 are now blocked
-  over each slice up to the die's edge, north and south, and the south band
-  under the slices keeps no east-west capacity on M2 and M4.
-- Chain buffers are removed by database edits, and each legalization
-  collapses buffers in series within one column beside a slice to one
-  BUFx24 (hold buffers stay). A slice-to-core path had run up and down one
-  channel through eight buffers (-154.1 ps after the tree, run top-cts-8).
-- Placement +155.4 ps with 29,512 cells (top-place-29). Clock tree and
-  repair +19.5 ps, hold +22.5 ps at SS and -0.9 ps at FF (top-cts-9). Global
-  route and repair -4.9 ps (TNS -34.1 ps), hold +6.5 ps at FF, no overflow
-  (top-global-route-10).
-- Detailed route with no router marker after ten iterations (top-route-2,
-  42 min at 14 threads), extracted and written to GDS (top-final-1):
-  -59.9 ps (TNS -3,064 ps, 90 endpoints), hold +35.7 ps at SS and -23.7 ps
-  at FF, 1,829 transition violations at SS.
+Figures (all at SS with the specification's uncertainties): placement
++114.2 ps with 29,756 cells (top-place-31), clock tree -9.9 ps with hold
++23.0 ps at SS and -7.3 ps at FF (top-cts-11), global route and repair
+-1.5 ps with hold +10.1 ps at FF and no overflow (top-global-route-11, 52
+min), detailed route with no router marker (top-route-3, 65 min at seven
+threads), extracted -31.4 ps (TNS -1,022 ps) with hold -34.0 ps at FF and
+1,819 transition violations (top-final-2).
 
-The transitions have one cause. A slice is 182 um wide, and 500 to 630 nets
-cross slice 1 or slice 2 whole. A hop from one channel to the next on
-single-width M6 reaches the 125 ps limit at about 185 um with a BUFx24 at
-SS, and the hops also climb to the slice pins on the north edge. A repeater
-halfway over each slice (rows and an access path in the north band) or the
-next legal M6 width (0.16 um, three tracks a net) on the longest hops are
-the remedies; neither has been tried.
+The top's `signoff run` on that layout (top-signoff-2, func and shift at SS,
+TT and FF) gives SIGNOFF FAIL. 19 checks pass, among them crossings, structure,
+equiv, gatesim, mutants and power (177 mW with the four slices' own runs).
+rtl (every register paired and proved), macros, ir (1.08% on VDD and
+1.23% on VSS) and levels find nothing wrong and fail only because their
+rows still stood in `signoff/pending`; those rows are removed. record failed
+on the earlier run's figures, which runs/signoff.csv now replaces. Open,
+each with its row in `signoff/pending`:
 
-The top's whole `signoff run` on that layout (top-signoff-1, func and
-shift at SS, TT and FF) gives SIGNOFF FAIL with 17 checks passing (among
-them design, placement, grid, bench, gatesim, equiv, sdc, exceptions,
-coverage, power at 30.8 mW and mutants). It fails rtl, structure,
-crossings, macros, routing, ir, drc, lvs, slack, clocks, electrical, levels
-and record, each listed in `signoff/pending` with its figure. Besides timing
-and transitions, the main classes are these:
+- slack: setup -34.0 ps (71 endpoints, TNS -1.094 ns, the link's response
+  data into the tracker first) and hold -30.6 ps at FF (66 endpoints,
+  channel inputs into the slices). No post-route ECO has been run on the
+  top.
+- electrical: 1,819 pins over 125 ps at SS. About 1,500 lie on single-width
+  M6 hops of 175 to 200 um across one slice (about 190 ps each), about 260
+  add tens of um of M3 or M5 in a channel because the hop's driver stands at
+  another height than its chain, and 22 run on M2 in the strip between the
+  south band's rows and the slices. A repeater halfway across each slice, in
+  the south band's rows under it, would halve the hops. A first trial of that
+  step in the top's legalization stopped on a script error and has not been
+  judged.
+- routing and lvs: 300 M5 markers along the slices' north edges and 3 lvs
+  shorts. The top's routers see M5 open in a 0.3 um strip at each slice's
+  north edge, while the slice has wires of its own there and its restored
+  abstract covers the strip. The slice abstract must show those wires and
+  leave the rest of the strip open. There are also 8 supply shorts to the
+  slices' M5 obstruction, one of each rail per slice, at y = 10 to 11 um.
+- clocks: the port registers' clock arrivals spread 187 ps against 55.6 ps.
+- drc: 36 M5 bends over slice 2, away from the slice pins, in the windows
+  the deck ran. They are new with the 0.6 um M8 straps, which removed the
+  781 M6 width markers, and are not yet traced.
 
-- The slice abstract and the slice's layout disagree where the top's wires
-  meet the slice pins on the north edge. The top routes to the pins through
-  a 0.3 um strip that it leaves open on M5, and the slice's restored M5
-  obstruction covers it, which gives 270 router-rule markers, 115 M5 bends
-  and 1,789 nets open at slice pins in lvs.
-- The rtl check finds 424 of 4,877 registers whose next states differ from
-  the RTL on the routed top (the counter data handshake first), and 20
-  register-file inputs. This has not been traced, and until it is the top's
-  routed netlist is functionally unproven.
-- 70 crossings of the top have no entry in the configuration, and 22 unread
-  bits of ahb_hwdata are not listed by name.
-- IR drop 1.93% against 1.5% at the snoop tracker's register file, and the
-  port registers' clock arrivals spread 199 ps against 55.6 ps.
+Project checks on the routed top (top-final-2): the scan shift simulation
+passes through the top's 17 chains (48,789 registers with the slices), and
+`make metrics-top` fails on the top core's utilization (41.5% against
+30% +/- 5) and on the hclk skew and insertion, which its script cannot
+compute (the propagated clock reaches 138 of 142 hclk pins). Flat timing
+across the hierarchy (`make flat-timing`, both netlists and each copy's
+extracted SPEF) reads -82.5 ps of setup at SS (44 endpoints, channel 2's
+directory data into slice 2 among the worst) and -49.9 ps of hold over 198
+endpoints, and +254.3 ps of setup and -28.9 ps of hold over 146 endpoints
+at FF, against -34.0 ps and -30.6 ps in the top's own sign-off.
 
-Flat timing across the hierarchy (`make flat-timing`, both netlists and
-each copy's extracted SPEF) reads -38.7 ps of setup at SS (7 endpoints,
-all from the top core into slice 0), and -37.1 ps (SS) and -25.0 ps (FF)
-of hold over 124 and 130 endpoints, against -59.9 ps and -18.4 ps in the
-top's own sign-off. The scan shift simulation passes through the top's 17
-chains (48,792 registers with the slices) on the routed top, and `make
-metrics-top` fails on the top core's utilization (38.1% against 30% +/- 5)
-and on the hclk skew, which its script cannot compute (the propagated clock
-reaches 140 of 144 hclk pins).
-
-The top was built on the views of the slice of run slice-route-3 (the slice
-before its ECO), since the ECO result became the slice's final database
-after the top's run. The top's runs in this landing were made with the flow
-files of commit df31a57 (global route and later) and 759b0b2 (up to the
-clock tree).
-
-The B0 script (`flow/eco/eco.tcl`, doc/eco.rst) and its sign-off variants
-are written. On the routed slice of run slice-route-3 with the B0
-constraints it repaired every transition in the estimate (setup +5.3 ps,
-hold +5.1 ps) by touching 1,154 of 53,487 instances (2.16%). Its detailed
-route was stopped after its first pass in an earlier session, and it has
-not been run on the signed-off A0 slice, so no B0 layout stands.
+Revision B0 of the slice now takes two rounds of the ECO script. The first,
+on the signed-off A0 slice, touched 1,123 of 53,511 instances (2.10%),
+cleared every wire and routed again from the guides with no marker, and
+ended at -3.8 ps of setup and 10 transitions over 95 ps (slice-b0-1, 2 h 31
+min at eight threads). The second round (136 cells touched, setup +5.4 ps
+and hold +5.1 ps in the estimate, one transition left) keeps the first
+round's wires. Its router stopped once on a scan input without an access
+point, cleared that net and ran again, and it was stopped at 1,034 markers
+in its third pass to leave memory for the top's sign-off and the landing
+test. No B0 layout stands at either level.
 
 A testbench case was added for the top's surviving mutant in slice 1 (the
 return kind compare): completions are held full while a no-copy response
@@ -220,20 +216,16 @@ inside timing that the interface leaves free.
 Open, each listed in `signoff/pending` where it is a miss:
 
 - The top is routed to GDS but not signed off (top_routing and the
-  dcp_top rows): setup -59.9 ps, hold -18.4 ps at FF and 1,829 transition
-  violations after extraction, with the hops across the slices as the
-  cause; the slice abstract against the slice layout at the pins; the rtl
-  mismatch on the routed top; the top's crossings and unread bits in the
-  configuration; IR drop at the register files; port-register clock spread.
-  A register stage in the channels (top_link_crossing) would shorten the
-  crossings. The top must also be rebuilt on the signed-off slice's views.
+  dcp_top rows): the transitions of the hops across the slices and the
+  setup and hold misses that come with them, the slice abstract at the
+  slices' north edges, and the port registers' clock spread.
 - Throughput: 0.9905 at the default seed, 1 of 12 seeds below 0.99.
 - Rule 7 at the top: `mesh_req_` and the distributor's queue per slice keep
   arrival order, so a request of the other socket can still wait behind this
   socket's (message model case `remote_in_order`).
 - The slice is twice its planned size (46,888 cells at synthesis against
-  24,000), mostly flops, and the top is at 25,153 against 15,000. The locked
+  24,000), mostly flops, and the top is at 25,129 against 15,000. The locked
   planned sizes (48,000 and 30,000) are twice the specification's.
-- B0 runs at both levels, the top's hand-off views and `make signoff` end
-  to end. The slice's hand-off views are built by `make slice-handoff`
-  (from the signed-off database; not rebuilt since it became final/).
+- B0 at both levels, the top's hand-off views and `make signoff` end to
+  end. The slice's hand-off views are built by `make slice-handoff` (from
+  the signed-off database; not rebuilt since it became final/).
