@@ -43,20 +43,128 @@ if {$view eq "lef"} {
   }
   puts "abstract: [llength [$block getBTerms]] pins, $supply_pins supply shapes on M5"
 
-  # The top's global router halves M6 over any macro whose obstruction
-  # reaches M5, although nothing of the slice lies on M6. The top therefore
-  # reads a copy without the M5 obstruction and blocks M5 over each slice
-  # itself. The full abstract stays the hand-off view.
+  # PIN STRIP
+  # The top reaches the slice's north-edge pins on M5 through a strip of
+  # 0.3 um along that edge, where it leaves M5 open. write_abstract_lef covers
+  # the whole slice with one M5 obstruction, the pins included, so every top
+  # wire on a pin overlapped it (280 shorts to the obstruction in run
+  # top-signoff-2), and the top's routers, which saw the strip empty, laid
+  # wires against the slice's own M5 wires there (3 lvs shorts). The M5
+  # obstruction therefore stops at the strip, and inside the strip the
+  # abstract carries the slice's real M5 shapes: a pin's own net's shapes
+  # join the pin, and every other net's shapes are obstructions.
+  set dbu [$block getDbUnitsPerMicron]
+  set strip [expr {round(0.3 * $dbu)}]
+  set die [$block getDieArea]
+  set strip_y0 [expr {[$die yMax] - $strip}]
+  set m5 [[ord::get_db_tech] findLayer M5]
+  # A wire segment gives its exact shape. A via gives its whole outline,
+  # which is never narrower than its M5 cover, and so only serves as an
+  # obstruction.
+  proc strip_boxes {shape layer y0 y1} {
+    set boxes {}
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+        set layers [list [$via getBottomLayer] [$via getTopLayer]]
+      } else {
+        set layers [list [$via getBottomLayer] [$via getTopLayer]]
+      }
+      if {$layer in $layers} { lappend boxes [list via [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] }
+    } elseif {[$shape getTechLayer] eq $layer} {
+      lappend boxes [list wire [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+    set clipped {}
+    foreach box $boxes {
+      lassign $box kind x0 by0 x1 by1
+      if {$by1 <= $y0 || $by0 >= $y1} continue
+      lappend clipped [list $kind $x0 [expr {max($by0, $y0)}] $x1 [expr {min($by1, $y1)}]]
+    }
+    return $clipped
+  }
+  set pin_extra {}
+  set obstructions {}
+  set itr [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set pin_names {}
+    foreach bterm [$net getBTerms] { lappend pin_names [$bterm getName] }
+    set boxes {}
+    odb::dbWirePathItr_begin $itr [$net getWire]
+    while {[odb::dbWirePathItr_getNextPath $itr $path]} {
+      while {[odb::dbWirePathItr_getNextShape $itr $path_shape]} {
+        lappend boxes {*}[strip_boxes [odb::dbWirePathShape_shape_get $path_shape] $m5 $strip_y0 [$die yMax]]
+      }
+    }
+    foreach box $boxes {
+      set rect [lrange $box 1 end]
+      if {[llength $pin_names] && [lindex $box 0] eq "wire"} {
+        foreach pin $pin_names { dict lappend pin_extra $pin $rect }
+      } else {
+        lappend obstructions $rect
+      }
+    }
+  }
+  odb::delete_dbWirePathItr $itr
+  proc lef_rect {box dbu} {
+    lassign $box x0 y0 x1 y1
+    return [format "RECT  %s %s %s %s ;" {*}[lmap v [list $x0 $y0 $x1 $y1] {expr {double($v) / $dbu}}]]
+  }
+
   set channel [open $views_dir/dcp_slice.lef]
   set text [read $channel]
   close $channel
-  set removed [regsub {(\n  OBS\n(?:(?!  END\n).*\n)*?)    LAYER M5 ;\n(?:     RECT [^\n]*\n)+} $text {\1} top_text]
-  if {$removed != 1} {
+  # the obstruction that write_abstract_lef gives M5
+  if {![regexp {\n  OBS\n(?:(?!  END\n).*\n)*?    LAYER M5 ;\n((?:     RECT [^\n]*\n)+)} $text -> m5_rects]} {
     error "no M5 obstruction found in dcp_slice.lef"
+  }
+  if {![regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$} $m5_rects -> ox0 oy0 ox1 oy1]} {
+    error "the M5 obstruction of dcp_slice.lef is not one rectangle: $m5_rects"
+  }
+  set body_rect [format "     RECT  %s %s %s %s ;\n" $ox0 $oy0 $ox1 [expr {double($strip_y0) / $dbu}]]
+  set strip_rects ""
+  foreach box $obstructions { append strip_rects "     [lef_rect $box $dbu]\n" }
+  # pins: the extra shapes go into the pin's port
+  set lines {}
+  set pin ""
+  set pin_shapes 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^  PIN (\S+)$} $line -> name]} { set pin $name }
+    if {$line eq "    END" && $pin ne "" && [dict exists $pin_extra $pin]} {
+      lappend lines "      LAYER M5 ;"
+      foreach box [dict get $pin_extra $pin] {
+        lappend lines "        [lef_rect $box $dbu]"
+        incr pin_shapes
+      }
+      set pin ""
+    }
+    if {[regexp {^  END } $line]} { set pin "" }
+    lappend lines $line
+  }
+  set text [join $lines "\n"]
+  # The hand-off abstract: the body and the strip's obstructions.
+  set count [regsub {(\n  OBS\n(?:(?!  END\n).*\n)*?    LAYER M5 ;\n)(?:     RECT [^\n]*\n)+} $text "\\1$body_rect$strip_rects" full_text]
+  if {$count != 1} { error "M5 obstruction of dcp_slice.lef not replaced" }
+  set channel [open $views_dir/dcp_slice.lef w]
+  puts -nonewline $channel $full_text
+  close $channel
+  # The top's global router halves M6 over any macro whose obstruction
+  # reaches M5, although nothing of the slice lies on M6. The top therefore
+  # reads a copy without the body obstruction, blocks M5 over each slice up
+  # to the strip itself, and puts the body back at its finish.
+  set count [regsub {(\n  OBS\n(?:(?!  END\n).*\n)*?    LAYER M5 ;\n)(?:     RECT [^\n]*\n)+} $text "\\1$strip_rects" top_text]
+  if {$count != 1} { error "M5 obstruction of dcp_slice.top.lef not replaced" }
+  if {$strip_rects eq ""} {
+    regsub {\n    LAYER M5 ;\n(?=    LAYER|  END)} $top_text "\n" top_text
   }
   set channel [open $views_dir/dcp_slice.top.lef w]
   puts -nonewline $channel $top_text
   close $channel
+  puts [format "abstract: M5 obstruction ends %.2f um below the north edge; %d pin shapes and %d obstructions in the strip" \
+    [expr {double($strip) / $dbu}] $pin_shapes [llength $obstructions]]
   exit
 }
 

@@ -378,3 +378,54 @@ proc legalize {} {
     detailed_placement -max_displacement {60 120}
   }
 }
+
+# The slice master comes into the top with the floorplan, from the views of
+# the placed slice. The routed slice's abstract adds the slice's own M5
+# shapes in the pin strip along its north edge: further shapes of the pins'
+# own nets, and obstructions. They go into the master here, so that the
+# top's routers keep clear of them.
+proc load_slice_strip {lef} {
+  set channel [open $lef]
+  set text [read $channel]
+  close $channel
+  set db [ord::get_db]
+  set master [$db findMaster dcp_slice]
+  set dbu [[$db getTech] getDbUnitsPerMicron]
+  set m5 [[$db getTech] findLayer M5]
+  foreach box [$master getObstructions] {
+    if {[[$box getTechLayer] getName] eq "M5"} { error "load_slice_strip: dcp_slice already has M5 obstructions" }
+  }
+  set pin ""
+  set layer ""
+  set in_obs 0
+  set pin_shapes 0
+  set obstructions 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^  PIN (\S+)$} $line -> name]} { set pin $name; continue }
+    if {[regexp {^  OBS$} $line]} { set in_obs 1; set pin ""; continue }
+    if {[regexp {^\s*LAYER (\S+) ;} $line -> layer]} continue
+    if {![regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} continue
+    set box [lmap v [list $x0 $y0 $x1 $y1] {expr {round($v * $dbu)}}]
+    if {$pin ne ""} {
+      # shapes that the master's pin already has are skipped
+      set mterm [$master findMTerm $pin]
+      if {$mterm eq "NULL"} { error "load_slice_strip: no pin $pin in the master" }
+      set mpins [$mterm getMPins]
+      set known 0
+      foreach mpin $mpins {
+        foreach shape [$mpin getGeometry] {
+          if {[list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] eq $box} { set known 1 }
+        }
+      }
+      if {$known} continue
+      if {$layer ne "M5"} { error "load_slice_strip: pin $pin has a further shape on $layer" }
+      if {[llength $mpins] != 1} { error "load_slice_strip: pin $pin has [llength $mpins] ports" }
+      odb::dbBox_create [lindex $mpins 0] $m5 {*}$box
+      incr pin_shapes
+    } elseif {$in_obs && $layer eq "M5"} {
+      odb::dbBox_create $master $m5 {*}$box
+      incr obstructions
+    }
+  }
+  puts "load_slice_strip: $pin_shapes pin shapes and $obstructions M5 obstructions added to dcp_slice"
+}

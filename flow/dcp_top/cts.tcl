@@ -4,6 +4,7 @@ source $::env(PROJECT_ROOT)/flow/dcp_top/scan.tcl
 source $::env(PROJECT_ROOT)/flow/dcp_top/corners.tcl
 read_db $build/place.odb
 check_slice_abstract [ord::get_db_block] $::env(SLICE_VIEWS)/dcp_slice.top.lef
+load_slice_strip $::env(SLICE_VIEWS)/dcp_slice.top.lef
 read_sdc_strict $::env(TOP_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(PROJECT_ROOT)/flow/dcp_top/routing.tcl

@@ -10,17 +10,24 @@ file mkdir $final
 set block [ord::get_db_block]
 
 # SLICE ABSTRACT
-# The M5 obstruction that the top's routers read as blockages goes back into
-# the slice master, taken from its M4 obstruction, which covers the same
-# outline. The final database then carries the hand-off abstract.
+# The body of the slice's M5 obstruction, which the top's routers read as
+# blockages, goes back into the slice master. It is taken from the M4
+# obstruction, which covers the same outline, and ends 0.3 um below the
+# north edge, as in the slice abstract; the slice's own shapes in that strip
+# came in with the routers' view. The final database then carries the
+# hand-off abstract.
 set m5 [[ord::get_db_tech] findLayer M5]
 set master [[ord::get_db] findMaster dcp_slice]
+set pin_strip [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
 set outline ""
 foreach box [$master getObstructions] {
-  if {[[$box getTechLayer] getName] eq "M5"} { utl::error FLW 971 "dcp_slice already has an M5 obstruction" }
+  if {[[$box getTechLayer] getName] eq "M5" && [$box yMax] - [$box yMin] > $pin_strip} {
+    utl::error FLW 971 "dcp_slice already has an M5 body obstruction"
+  }
   if {[[$box getTechLayer] getName] eq "M4"} { set outline [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
 }
 if {$outline eq ""} { utl::error FLW 972 "dcp_slice has no M4 obstruction to copy" }
+lset outline 3 [expr {[lindex $outline 3] - $pin_strip}]
 odb::dbBox_create $master $m5 {*}$outline
 set removed 0
 foreach obstruction [$block getObstructions] {

@@ -138,14 +138,16 @@ if {$level eq "dcp_top"} {
   set m5 [[ord::get_db_tech] findLayer M5]
   set slice [[ord::get_db] findMaster dcp_slice]
   set slice_m5 ""
+  set pin_strip [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
+  # Only the body goes; the slice's own shapes in the pin strip stay.
   foreach box [$slice getObstructions] {
-    if {[[$box getTechLayer] getName] eq "M5"} {
+    if {[[$box getTechLayer] getName] eq "M5" && [$box yMax] - [$box yMin] > $pin_strip} {
+      if {$slice_m5 ne ""} { utl::error FLW 989 "dcp_slice has more than one M5 body obstruction" }
       set slice_m5 [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       odb::dbBox_destroy $box
     }
   }
   if {$slice_m5 eq ""} { utl::error FLW 983 "dcp_slice has no M5 obstruction to lift" }
-  set pin_strip [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "dcp_slice"} continue
     set box [$inst getBBox]
