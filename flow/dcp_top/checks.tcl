@@ -181,7 +181,7 @@ proc collapse_side_chains {slices} {
     foreach inst [$block getInsts] {
       set master [[$inst getMaster] getName]
       if {![string match BUF* $master] || [$inst isDoNotTouch] || [$inst isFixed]} continue
-      if {[string match hold* [$inst getName]]} continue
+      if {[string match hold* [$inst getName]] || [string match rise* [$inst getName]]} continue
       set input [$inst findITerm A]
       set output [$inst findITerm Y]
       if {$input eq "NULL" || $output eq "NULL"} continue
@@ -193,6 +193,7 @@ proc collapse_side_chains {slices} {
       set driver ""
       foreach iterm [$source getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
       if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [$driver isDoNotTouch]} continue
+      if {[string match rise* [$driver getName]]} continue
       set x [lindex [$inst getLocation] 0]
       set driver_x [lindex [$driver getLocation] 0]
       if {abs($x - $driver_x) > $column} continue
@@ -216,6 +217,59 @@ proc collapse_side_chains {slices} {
     }
   }
   puts "legalize: $removed buffers in series beside the slices removed"
+}
+
+# A chain that runs low for its band repeater can begin or end at a slice
+# pin on the north edge. A repeater that stands beside a slice, more than
+# LIMIT below or above such a pin, gets a second one on the pin's side of
+# the net at the pin's height, so that the rise runs up the channel as a hop
+# of its own.
+set ::rise_count 0
+proc rise_to_slice_pins {slices limit} {
+  set block [ord::get_db_block]
+  set strong [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch] || [$inst isFixed]} continue
+    set name [$inst getName]
+    if {[string match hold* $name] || [string match rise* $name]} continue
+    lassign [$inst getLocation] x y
+    set beside 1
+    foreach slice $slices { if {$x > [$slice xMin] && $x < [$slice xMax]} { set beside 0 } }
+    if {!$beside} continue
+    foreach pin_name {A Y} {
+      set iterm [$inst findITerm $pin_name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} continue
+      set other ""
+      foreach candidate [$net getITerms] { if {[$candidate getInst] ne $inst} { set other $candidate } }
+      if {[[[$other getInst] getMaster] getName] ne "dcp_slice"} continue
+      set pin_y [[$other getBBox] yMin]
+      if {abs($pin_y - $y) <= $limit} continue
+      # the new buffer takes the pin's side of the net
+      set rise [odb::dbInst_create $block $strong "rise_$::rise_count"]
+      set new_net [odb::dbNet_create $block "rise_net_$::rise_count"]
+      incr ::rise_count
+      $other disconnect
+      if {$pin_name eq "A"} {
+        # pin -> rise -> inst
+        $other connect $new_net
+        [$rise findITerm A] connect $new_net
+        [$rise findITerm Y] connect $net
+      } else {
+        # inst -> rise -> pin
+        [$rise findITerm A] connect $net
+        [$rise findITerm Y] connect $new_net
+        $other connect $new_net
+      }
+      $rise setLocation $x [expr {$pin_y - 2000}]
+      $rise setPlacementStatus PLACED
+      incr added
+    }
+  }
+  global_connect
+  puts "legalize: $added repeaters added where a chain meets a slice pin more than [expr {$limit / [$block getDbUnitsPerMicron]}] um away in height"
 }
 
 # LEGALIZATION
@@ -251,7 +305,9 @@ proc legalize {} {
     if {[$inst isFixed] || ![[$inst getMaster] isCore]} continue
     set box [$inst getBBox]
     set width [$box getDX]
+    set slice_index -1
     foreach slice $slices {
+      incr slice_index
       if {[$box xMax] <= [$slice xMin] - $halo || [$box xMin] >= [$slice xMax] + $halo} continue
       if {[$box yMax] <= [$slice yMin] - $halo} continue
       set west [expr {[$slice xMin] - $halo - $width}]
@@ -264,12 +320,20 @@ proc legalize {} {
         if {$net eq "NULL"} continue
         if {[$net getSigType] eq "CLOCK"} { set clock 1 }
       }
+      set centre [expr {double([$box xMin] + [$box xMax]) / 2 - [$slice xMin]}]
+      set share [expr {$centre / [$slice getDX]}]
+      set name [$inst getName]
       if {$clock} {
         # clock buffers keep their height, which the tree was balanced on
         $inst setLocation $target [expr {min([$box yMin], [$slice yMax] - [$box getDY])}]
         incr clock_cells
+      } elseif {$share >= 0.3 && $share <= 0.7 && [string match BUF* [[$inst getMaster] getName]] &&
+                ![string match hold* $name] && ![$inst isDoNotTouch]} {
+        # a repeater in the middle of the slice goes down into the south band
+        set x [expr {max([$slice xMin], min([$box xMin], [$slice xMax] - $width))}]
+        dict set targets $name [list $inst "band$slice_index" $slice_index $x]
       } else {
-        dict set targets [$inst getName] [list $inst $target]
+        dict set targets $name [list $inst $target $slice_index]
       }
       break
     }
@@ -301,25 +365,87 @@ proc legalize {} {
     dict lappend chains [chain_root parent $name] $name
   }
 
-  # one height a chain, spread in the order of the chains' mean heights
-  set order {}
+  # BAND REPEATERS AND HEIGHTS
+  # A hop over a whole slice reached about 190 ps of transition after
+  # extraction (run top-final-2), and the slice leaves no room for a
+  # repeater. The south band runs under every slice, so a repeater that
+  # repair put in the middle 40% of a slice goes down into the band at its
+  # own x, and the chain's hop is cut in two. Its wire must come down to the
+  # band and back up, so over each slice the chains with a band repeater take
+  # the lowest heights, two M6 tracks apart, and the other chains are spread
+  # over the height above them, in the order of their mean heights.
+  set band_rows_y1 0
+  set band_rows_y0 ""
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] > $bottom} continue
+    set band_rows_y1 [expr {max($band_rows_y1, [$row_box yMax])}]
+    if {$band_rows_y0 eq "" || [$row_box yMin] < $band_rows_y0} { set band_rows_y0 [$row_box yMin] }
+  }
+  if {$band_rows_y0 eq ""} { utl::error FLW 959 "legalize: no band row under the slices" }
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set band_y [expr {$band_rows_y0 + (($band_rows_y1 - $band_rows_y0) / $row_height / 2) * $row_height}]
+  set band_chains {}
   dict for {root names} $chains {
-    set sum 0.0
-    foreach name $names { set sum [expr {$sum + [lindex [[lindex [dict get $targets $name] 0] getLocation] 1]}] }
-    lappend order [list [expr {$sum / [llength $names]}] $root]
-  }
-  set order [lsort -real -index 0 $order]
-  set count [llength $order]
-  set index 0
-  foreach item $order {
-    set y [expr {$bottom + int(($top - $bottom - 1000) * ($index + 0.5) / $count)}]
-    foreach name [dict get $chains [lindex $item 1]] {
+    foreach name $names {
       lassign [dict get $targets $name] inst target
-      $inst setLocation $target $y
+      if {[string match band* $target]} { dict set band_chains $root 1 }
     }
-    incr index
   }
-  puts "legalize: [dict size $targets] cells in $count chains and $clock_cells clock cells moved off the slices"
+  set band_pitch [expr {2 * 64 * [$block getDbUnitsPerMicron] / 1000}]
+  set band_cells 0
+  for {set index 0} {$index < [llength $slices]} {incr index} {
+    set low {}
+    set high {}
+    dict for {root names} $chains {
+      set sum 0.0
+      set count 0
+      foreach name $names {
+        lassign [dict get $targets $name] inst target slice_index
+        if {$slice_index != $index} continue
+        set sum [expr {$sum + [lindex [$inst getLocation] 1]}]
+        incr count
+      }
+      if {!$count} continue
+      if {[dict exists $band_chains $root]} {
+        lappend low [list [expr {$sum / $count}] $root]
+      } else {
+        lappend high [list [expr {$sum / $count}] $root]
+      }
+    }
+    set low [lsort -real -index 0 $low]
+    set high [lsort -real -index 0 $high]
+    set heights {}
+    set position 0
+    foreach item $low {
+      dict set heights [lindex $item 1] [expr {$bottom + $band_pitch * $position + $band_pitch / 2}]
+      incr position
+    }
+    set floor [expr {$bottom + $band_pitch * [llength $low]}]
+    set span [expr {max(0, $top - 1000 - $floor)}]
+    set position 0
+    foreach item $high {
+      dict set heights [lindex $item 1] [expr {$floor + int($span * ($position + 0.5) / [llength $high])}]
+      incr position
+    }
+    dict for {root names} $chains {
+      if {![dict exists $heights $root]} continue
+      set y [expr {min([dict get $heights $root], $top - 1000)}]
+      foreach name $names {
+        lassign [dict get $targets $name] inst target slice_index x
+        if {$slice_index != $index} continue
+        if {[string match band* $target]} {
+          $inst setLocation $x $band_y
+          incr band_cells
+        } else {
+          $inst setLocation $target $y
+        }
+      }
+    }
+  }
+  set count [dict size $chains]
+  puts "legalize: [dict size $targets] cells in $count chains and $clock_cells clock cells moved off the slices,\
+    $band_cells into the south band on [dict size $band_chains] chains"
 
   # A chain's buffers that land on one side do the work of one, so the
   # others go. Left in, they took a core-to-slice path through 22 buffers.
@@ -372,6 +498,7 @@ proc legalize {} {
   }
   set removed [lrange $removed 0 [expr {$gone - 1}]]
   puts "legalize: [llength $removed] buffers removed from chains"
+  rise_to_slice_pins $slices [expr {40 * [$block getDbUnitsPerMicron]}]
   collapse_side_chains $slices
   if {[catch {detailed_placement}]} {
     puts "legalize: a second pass with a reach of 60 um along x and 120 um along y"
