@@ -248,8 +248,13 @@ proc rise_to_slice_pins {slices limit} {
       set pin_y [[$other getBBox] yMin]
       if {abs($pin_y - $y) <= $limit} continue
       # the new buffer takes the pin's side of the net
+      # names stay unique across sessions, which start counting afresh
+      while {[$block findInst "rise_$::rise_count"] ne "NULL" || [$block findNet "rise_net_$::rise_count"] ne "NULL"} {
+        incr ::rise_count
+      }
       set rise [odb::dbInst_create $block $strong "rise_$::rise_count"]
       set new_net [odb::dbNet_create $block "rise_net_$::rise_count"]
+      if {$rise eq "NULL" || $new_net eq "NULL"} { utl::error FLW 960 "legalize: repeater rise_$::rise_count not created" }
       incr ::rise_count
       $other disconnect
       if {$pin_name eq "A"} {
