@@ -586,6 +586,78 @@ typical-only views are estimates. Overflow is the global router's total.
      - 0
      - 36 M5 bends
      - SIGNOFF FAIL: 19 pass; rtl, macros, ir and levels fail only on their stale pending rows, record on the old figures; routing (300 M5), drc, lvs (3 shorts), slack, clocks and electrical (1,819) open
+   * - slice-route-4
+     - ``dcp_slice``
+     - rebuild of slice-route-3 from the committed files on a new machine (8 threads, route 40 min)
+     - +15.5
+     - 0
+     - +30.8 SS, +6.8 FF
+     - 0
+     - 0
+     - the figures of slice-route-3
+   * - top-place-32
+     - ``dcp_top``
+     - rebuild of top-place-31 on slice-route-4's placed views
+     - +114.2
+     - 0
+     -
+     -
+     -
+     - 1,033 slew violations; 29,756 cells, as top-place-31
+   * - top-congestion-1
+     - ``dcp_top``
+     - probe: global route of top-place-32 with a three-spacing rule on M6 and M7 for the 1,434 hops over 120 um of a slice
+     -
+     -
+     -
+     - 21,546 on M6 in the first pass, against 5,674 without the rule (top-congestion-2)
+     -
+     - the router dropped the rule on 448 congested nets in four rounds of recovery and was stopped; not kept
+   * - top-place-33
+     - ``dcp_top``
+     - trial: mid-slice repeaters into the south band, band chains lowest
+     - +84.4
+     - 0
+     -
+     -
+     -
+     - 467 slew violations; 31,511 cells, HPWL 882,690 um
+   * - top-place-34
+     - ``dcp_top``
+     - trial: as top-place-33 with the slice's own nets kept beside it, band chains lowest only over their slice
+     - +86.6
+     - 0
+     -
+     -
+     -
+     - 698 slew violations; 31,119 cells, HPWL 844,790 um
+   * - top-place-35
+     - ``dcp_top``
+     - trial: as top-place-34, band chains lowest everywhere, a second repeater where a low chain meets a slice pin
+     - +37.7
+     - 0
+     -
+     -
+     -
+     - 553 slew violations; 31,635 cells, HPWL 831,938 um
+   * - top-place-36
+     - ``dcp_top``
+     - trial: as top-place-33 with the second repeater of top-place-35; landed as the flow, whose placement gave the same figures
+     - +59.7
+     - 0
+     -
+     -
+     -
+     - 444 slew violations; 31,914 cells, HPWL 889,910 um
+   * - top-cts-12
+     - ``dcp_top``
+     - trial: clock tree of top-place-36 on the views of the slice's finish database (4 threads, 12 min)
+     - -175.9
+     - -14,512
+     - +22.5 SS, -9.0 FF
+     -
+     -
+     - 369 slew violations; the worst path has twelve BUFx24, two of them pin-height repeaters; the trial is kept off by default
 
 Records:
 
@@ -598,3 +670,4 @@ Records:
 - top_north_band.rst: repeaters out of the north band, and the top's first detailed route
 - top_chains.rst: hops off the bands' edges, and chains collapsed in the channels
 - top_abstract.rst: the top rebuilt on the current slice abstract, register names kept in synthesis, the grid over the register files, and the slice's B0
+- top_strip_and_band.rst: the rebuild on a new machine, the slice's pin strip in its abstract, and the hops over the slices (a spacing rule, repeaters in the south band)

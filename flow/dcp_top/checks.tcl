@@ -293,6 +293,7 @@ proc rise_to_slice_pins {slices limit} {
 # beside it.
 proc legalize {} {
   set block [ord::get_db_block]
+  set band [expr {[info exists ::env(TOP_BAND_REPEATERS)] && $::env(TOP_BAND_REPEATERS)}]
   set halo [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
   set rows_x1 0
   foreach row [$block getRows] { set rows_x1 [expr {max($rows_x1, [[$row getBBox] xMax])}] }
@@ -332,7 +333,7 @@ proc legalize {} {
         # clock buffers keep their height, which the tree was balanced on
         $inst setLocation $target [expr {min([$box yMin], [$slice yMax] - [$box getDY])}]
         incr clock_cells
-      } elseif {$share >= 0.3 && $share <= 0.7 && [string match BUF* [[$inst getMaster] getName]] &&
+      } elseif {$band && $share >= 0.3 && $share <= 0.7 && [string match BUF* [[$inst getMaster] getName]] &&
                 ![string match hold* $name] && ![$inst isDoNotTouch]} {
         # a repeater in the middle of the slice goes down into the south band
         set x [expr {max([$slice xMin], min([$box xMin], [$slice xMax] - $width))}]
@@ -370,87 +371,116 @@ proc legalize {} {
     dict lappend chains [chain_root parent $name] $name
   }
 
-  # BAND REPEATERS AND HEIGHTS
-  # A hop over a whole slice reached about 190 ps of transition after
-  # extraction (run top-final-2), and the slice leaves no room for a
-  # repeater. The south band runs under every slice, so a repeater that
-  # repair put in the middle 40% of a slice goes down into the band at its
-  # own x, and the chain's hop is cut in two. Its wire must come down to the
-  # band and back up, so over each slice the chains with a band repeater take
-  # the lowest heights, two M6 tracks apart, and the other chains are spread
-  # over the height above them, in the order of their mean heights.
-  set band_rows_y1 0
-  set band_rows_y0 ""
-  foreach row [$block getRows] {
-    set row_box [$row getBBox]
-    if {[$row_box yMax] > $bottom} continue
-    set band_rows_y1 [expr {max($band_rows_y1, [$row_box yMax])}]
-    if {$band_rows_y0 eq "" || [$row_box yMin] < $band_rows_y0} { set band_rows_y0 [$row_box yMin] }
-  }
-  if {$band_rows_y0 eq ""} { utl::error FLW 959 "legalize: no band row under the slices" }
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set band_y [expr {$band_rows_y0 + (($band_rows_y1 - $band_rows_y0) / $row_height / 2) * $row_height}]
-  set band_chains {}
-  dict for {root names} $chains {
-    foreach name $names {
-      lassign [dict get $targets $name] inst target
-      if {[string match band* $target]} { dict set band_chains $root 1 }
-    }
-  }
-  set band_pitch [expr {2 * 64 * [$block getDbUnitsPerMicron] / 1000}]
-  set band_cells 0
-  for {set index 0} {$index < [llength $slices]} {incr index} {
-    set low {}
-    set high {}
+  # HEIGHTS
+  # TOP_BAND_REPEATERS=1 selects the band repeaters below, a trial that is
+  # not the flow's default: at placement it halved the transition
+  # violations, but after the clock tree it read -175.9 ps of setup against
+  # -9.9 ps (runs/top_strip_and_band.rst).
+  if {!$band} {
+    # one height a chain, spread in the order of the chains' mean heights
+    set order {}
     dict for {root names} $chains {
       set sum 0.0
-      set count 0
-      foreach name $names {
-        lassign [dict get $targets $name] inst target slice_index
-        if {$slice_index != $index} continue
-        set sum [expr {$sum + [lindex [$inst getLocation] 1]}]
-        incr count
+      foreach name $names { set sum [expr {$sum + [lindex [[lindex [dict get $targets $name] 0] getLocation] 1]}] }
+      lappend order [list [expr {$sum / [llength $names]}] $root]
+    }
+    set order [lsort -real -index 0 $order]
+    set count [llength $order]
+    set index 0
+    foreach item $order {
+      set y [expr {$bottom + int(($top - $bottom - 1000) * ($index + 0.5) / $count)}]
+      foreach name [dict get $chains [lindex $item 1]] {
+        lassign [dict get $targets $name] inst target
+        $inst setLocation $target $y
       }
-      if {!$count} continue
-      if {[dict exists $band_chains $root]} {
-        lappend low [list [expr {$sum / $count}] $root]
-      } else {
-        lappend high [list [expr {$sum / $count}] $root]
-      }
+      incr index
     }
-    set low [lsort -real -index 0 $low]
-    set high [lsort -real -index 0 $high]
-    set heights {}
-    set position 0
-    foreach item $low {
-      dict set heights [lindex $item 1] [expr {$bottom + $band_pitch * $position + $band_pitch / 2}]
-      incr position
+    puts "legalize: [dict size $targets] cells in $count chains and $clock_cells clock cells moved off the slices"
+
+  } else {
+    # BAND REPEATERS AND HEIGHTS
+    # A hop over a whole slice reached about 190 ps of transition after
+    # extraction (run top-final-2), and the slice leaves no room for a
+    # repeater. The south band runs under every slice, so a repeater that
+    # repair put in the middle 40% of a slice goes down into the band at its
+    # own x, and the chain's hop is cut in two. Its wire must come down to the
+    # band and back up, so over each slice the chains with a band repeater take
+    # the lowest heights, two M6 tracks apart, and the other chains are spread
+    # over the height above them, in the order of their mean heights.
+    set band_rows_y1 0
+    set band_rows_y0 ""
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box yMax] > $bottom} continue
+      set band_rows_y1 [expr {max($band_rows_y1, [$row_box yMax])}]
+      if {$band_rows_y0 eq "" || [$row_box yMin] < $band_rows_y0} { set band_rows_y0 [$row_box yMin] }
     }
-    set floor [expr {$bottom + $band_pitch * [llength $low]}]
-    set span [expr {max(0, $top - 1000 - $floor)}]
-    set position 0
-    foreach item $high {
-      dict set heights [lindex $item 1] [expr {$floor + int($span * ($position + 0.5) / [llength $high])}]
-      incr position
-    }
+    if {$band_rows_y0 eq ""} { utl::error FLW 959 "legalize: no band row under the slices" }
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set band_y [expr {$band_rows_y0 + (($band_rows_y1 - $band_rows_y0) / $row_height / 2) * $row_height}]
+    set band_chains {}
     dict for {root names} $chains {
-      if {![dict exists $heights $root]} continue
-      set y [expr {min([dict get $heights $root], $top - 1000)}]
       foreach name $names {
-        lassign [dict get $targets $name] inst target slice_index x
-        if {$slice_index != $index} continue
-        if {[string match band* $target]} {
-          $inst setLocation $x $band_y
-          incr band_cells
+        lassign [dict get $targets $name] inst target
+        if {[string match band* $target]} { dict set band_chains $root 1 }
+      }
+    }
+    set band_pitch [expr {2 * 64 * [$block getDbUnitsPerMicron] / 1000}]
+    set band_cells 0
+    for {set index 0} {$index < [llength $slices]} {incr index} {
+      set low {}
+      set high {}
+      dict for {root names} $chains {
+        set sum 0.0
+        set count 0
+        foreach name $names {
+          lassign [dict get $targets $name] inst target slice_index
+          if {$slice_index != $index} continue
+          set sum [expr {$sum + [lindex [$inst getLocation] 1]}]
+          incr count
+        }
+        if {!$count} continue
+        if {[dict exists $band_chains $root]} {
+          lappend low [list [expr {$sum / $count}] $root]
         } else {
-          $inst setLocation $target $y
+          lappend high [list [expr {$sum / $count}] $root]
+        }
+      }
+      set low [lsort -real -index 0 $low]
+      set high [lsort -real -index 0 $high]
+      set heights {}
+      set position 0
+      foreach item $low {
+        dict set heights [lindex $item 1] [expr {$bottom + $band_pitch * $position + $band_pitch / 2}]
+        incr position
+      }
+      set floor [expr {$bottom + $band_pitch * [llength $low]}]
+      set span [expr {max(0, $top - 1000 - $floor)}]
+      set position 0
+      foreach item $high {
+        dict set heights [lindex $item 1] [expr {$floor + int($span * ($position + 0.5) / [llength $high])}]
+        incr position
+      }
+      dict for {root names} $chains {
+        if {![dict exists $heights $root]} continue
+        set y [expr {min([dict get $heights $root], $top - 1000)}]
+        foreach name $names {
+          lassign [dict get $targets $name] inst target slice_index x
+          if {$slice_index != $index} continue
+          if {[string match band* $target]} {
+            $inst setLocation $x $band_y
+            incr band_cells
+          } else {
+            $inst setLocation $target $y
+          }
         }
       }
     }
+    set count [dict size $chains]
+    puts "legalize: [dict size $targets] cells in $count chains and $clock_cells clock cells moved off the slices,\
+      $band_cells into the south band on [dict size $band_chains] chains"
+
   }
-  set count [dict size $chains]
-  puts "legalize: [dict size $targets] cells in $count chains and $clock_cells clock cells moved off the slices,\
-    $band_cells into the south band on [dict size $band_chains] chains"
 
   # A chain's buffers that land on one side do the work of one, so the
   # others go. Left in, they took a core-to-slice path through 22 buffers.
@@ -503,7 +533,7 @@ proc legalize {} {
   }
   set removed [lrange $removed 0 [expr {$gone - 1}]]
   puts "legalize: [llength $removed] buffers removed from chains"
-  rise_to_slice_pins $slices [expr {40 * [$block getDbUnitsPerMicron]}]
+  if {$band} { rise_to_slice_pins $slices [expr {40 * [$block getDbUnitsPerMicron]}] }
   collapse_side_chains $slices
   if {[catch {detailed_placement}]} {
     puts "legalize: a second pass with a reach of 60 um along x and 120 um along y"

@@ -107,6 +107,36 @@ not declared, because the wires across the slices still break the
 transition limit and need repeaters under the slices or a register stage
 in the channels (below).
 
+This landing (runs/top_strip_and_band.rst) rebuilt every result from the
+committed files on a new machine, at the earlier runs' thread counts. The
+slice's route (slice-route-4) repeats slice-route-3 to the tenth of a
+picosecond (+15.5 ps setup, +30.8 ps and +6.8 ps of hold at SS and FF, no
+router marker), and the top's placement on the landed flow (top-place-32)
+repeats top-place-31 (+114.2 ps, 29,756 cells, 1,033 transition
+violations). Two changes aim at the top's open checks; neither has been
+through a top route yet:
+
+- The slice abstract's M5 obstruction now ends 0.3 um below the north
+  edge, and inside that pin strip the abstract carries the slice's own M5
+  shapes from its routed database: a pin's own net's wires as further
+  shapes of that pin, every other shape as an obstruction (457 and 76 on
+  the rebuilt slice). The top's clock-tree stage adds them to the slice
+  master, and its finish stage restores only the obstruction's body. This
+  is aimed at the 280 shorts to the slice obstruction and the 3 lvs shorts
+  of top-signoff-2.
+- A trial in the top's legalization, off by default (TOP_BAND_REPEATERS=1
+  selects it), sends a repeater that repair left in the middle 40% of a
+  slice down into the south band's rows under that slice, so that the hop
+  over the slice is cut in two, gives those chains the lowest heights over
+  the slices, and adds a second repeater where such a chain meets a slice
+  pin more than 40 um away in height. At placement it halves the
+  transition violations (444 against 1,033, top-place-36) for +59.7 ps of
+  slack against +114.2 ps and 25% more wire, but after the clock tree it
+  reads -175.9 ps of setup against -9.9 ps (top-cts-12), because the
+  pin-height repeaters pile up along the chains. A spacing rule on the hops
+  instead, which would halve their capacitance, does not fit in the M6
+  tracks over slices 1 and 2 (probe, same record).
+
 The slice's last stage is the ECO script with the A0 constraints
 (doc/eco.rst). On the routed slice of run slice-route-3 it added 24 buffers,
 resized one cell, cleared every wire and routed the slice again from the
@@ -165,15 +195,14 @@ each with its row in `signoff/pending`:
   M6 hops of 175 to 200 um across one slice (about 190 ps each), about 260
   add tens of um of M3 or M5 in a channel because the hop's driver stands at
   another height than its chain, and 22 run on M2 in the strip between the
-  south band's rows and the slices. A repeater halfway across each slice, in
-  the south band's rows under it, would halve the hops. A first trial of that
-  step in the top's legalization stopped on a script error and has not been
-  judged.
+  south band's rows and the slices. Repeaters in the south band under each
+  slice halve the violations at placement but cost setup after the clock
+  tree as tried so far (above).
 - routing and lvs: 300 M5 markers along the slices' north edges and 3 lvs
-  shorts. The top's routers see M5 open in a 0.3 um strip at each slice's
+  shorts. The top's routers saw M5 open in a 0.3 um strip at each slice's
   north edge, while the slice has wires of its own there and its restored
-  abstract covers the strip. The slice abstract must show those wires and
-  leave the rest of the strip open. There are also 8 supply shorts to the
+  abstract covered the strip. The slice abstract now shows those wires and
+  leaves the rest of the strip open (above), not yet routed. There are also 8 supply shorts to the
   slices' M5 obstruction, one of each rail per slice, at y = 10 to 11 um.
 - clocks: the port registers' clock arrivals spread 187 ps against 55.6 ps.
 - drc: 36 M5 bends over slice 2, away from the slice pins, in the windows
