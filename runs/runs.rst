@@ -658,6 +658,24 @@ typical-only views are estimates. Overflow is the global router's total.
      -
      -
      - 369 slew violations; the worst path has twelve BUFx24, two of them pin-height repeaters; the trial is kept off by default
+   * - slice-eco-5
+     - ``dcp_slice``
+     - rebuild of slice-eco-4: A0 ECO on slice-route-4, every wire cleared and routed from the guides (8 threads, 2 h 27 min)
+     - +13.9
+     - 0
+     - +4.9 FF
+     - 0
+     - 0
+     - 25 of 53,487 instances touched, as slice-eco-4; database read back from its own DEF after a second make run removed it
+   * - slice-signoff-7
+     - ``dcp_slice``
+     - ``signoff run`` on slice-eco-5, func and shift, SS, TT and FF (8 threads, 25 min)
+     - +13.9
+     - 0
+     - +4.9 FF
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 checks; 36.4 mW; the record check finds the figures of runs/signoff.csv
 
 Records:
 

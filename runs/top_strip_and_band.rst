@@ -9,7 +9,20 @@ the thread counts of the earlier runs (eight for the slice, six for the
 top). The slice's route (slice-route-4) gave the figures of slice-route-3
 to the tenth of a picosecond: +15.5 ps setup, +30.8 ps hold at SS and
 +6.8 ps at FF, no router marker. It took 40 minutes where slice-route-3 took
-87. The top's placement (top-place-32) gave the figures of top-place-31:
+87. The A0 ECO on it (slice-eco-5) touched the same 25 instances as
+slice-eco-4 and ended at the same +13.9 ps of setup, +4.9 ps of hold at FF
+and no transition over the limit (2 h 27 min at eight threads, beside the
+top's trials).
+
+A second make run then found the ECO stage's input stamp changed, because
+make writes every stage's stamp when it starts and the ECO script had been
+edited (in its top-level part only) while the first run waited for the
+route; it removed the ECO's database and started the ECO again. That run
+was stopped, and the database was read back from the DEF that the first
+ECO run had written beside it (same 51,419 nets; 400,337 instances with
+fill). Its log was overwritten; the figures above are the ones it printed.
+The sign-off run slice-signoff-7 judges that database and a GDS written
+again from the same DEF. The top's placement (top-place-32) gave the figures of top-place-31:
 +114.2 ps, 29,756 cells and 1,033 transition violations.
 
 The slice's pin strip

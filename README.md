@@ -36,8 +36,12 @@ Bench figures come from `make check` on the commit that carries this README
 figures come from the runs named in the last column, recorded in runs/. The
 slice's route was made at commit 8ac89f9 and its A0 ECO (slice-eco-4) with
 the ECO script of commit b6413d9; neither its RTL nor its constraints have
-changed since. The top's runs top-place-31 to top-signoff-2 were made
-with the flow files of commit d19fe54, on the RTL of commit d474e30. Slack is at SS
+changed since; it was rebuilt on a new machine with the flow of commit
+4012d72 (slice-route-4, slice-eco-5, slice-signoff-7) with the same figures.
+The top's runs top-place-31 to top-signoff-2 were made with the top flow
+files as they stand in commit dbc0f13, on the RTL of commit d474e30; the
+top's trials of this landing (top-place-32 to top-place-36, top-cts-12)
+with those of commits c41a684 to ac6be6f. Slack is at SS
 with 5% derates (10% on the SRAMs, whose views are typical only, so every
 timing figure is an estimate) and the specification's uncertainties.
 
@@ -46,7 +50,7 @@ timing figure is an estimate) and the specification's uncertainties.
 | throughput | at least 0.99 requests per cycle | 0.9905 at the default seed; 1 of 12 Verilator seeds falls below 0.99 (0.9878) | bench workload |
 | hit latency | at most 7 cycles | 7 | bench latency |
 | directory writes | one every 2 cycles per slice | 1.723 cycles | bench dirwrite |
-| slice setup at 1111 ps | WNS at least 0 | +13.9 ps routed and extracted, TNS 0; sign-off slack passes 36 of 36 | slice-eco-4, slice-signoff-4 |
+| slice setup at 1111 ps | WNS at least 0 | +13.9 ps routed and extracted, TNS 0; sign-off slack passes 36 of 36 | slice-eco-4, slice-signoff-4; rebuilt as slice-eco-5, slice-signoff-7 |
 | slice hold, A0 | 5 ps uncertainty, WNS at least 0 | +28.1 ps (SS), +4.9 ps (FF) in sign-off | slice-signoff-4 |
 | top setup at 1111 ps | WNS at least 0 | +114.2 ps after placement, -9.9 ps after the clock tree, -1.5 ps after global route; -34.0 ps routed and extracted in sign-off (71 endpoints); flat -82.5 ps (SS, 44 endpoints) | top-place-31, top-cts-11, top-global-route-11, top-signoff-2, `make flat-timing` |
 | top hold, A0 | 5 ps uncertainty, WNS at least 0 | -30.6 ps (FF) in sign-off, 66 endpoints; flat -49.9 ps (SS, 198 endpoints) and -28.9 ps (FF, 146) | top-signoff-2, `make flat-timing` |
@@ -111,9 +115,13 @@ This landing (runs/top_strip_and_band.rst) rebuilt every result from the
 committed files on a new machine, at the earlier runs' thread counts. The
 slice's route (slice-route-4) repeats slice-route-3 to the tenth of a
 picosecond (+15.5 ps setup, +30.8 ps and +6.8 ps of hold at SS and FF, no
-router marker), and the top's placement on the landed flow (top-place-32)
-repeats top-place-31 (+114.2 ps, 29,756 cells, 1,033 transition
-violations). Two changes aim at the top's open checks; neither has been
+router marker), its A0 ECO (slice-eco-5) repeats slice-eco-4 (25 instances
+touched, +13.9 ps, +4.9 ps of hold at FF, no transition over the limit),
+and `signoff run` on it gives SIGNOFF PASS with 28 checks and the recorded
+figures (slice-signoff-7). The top's placement on the landed flow
+(top-place-32) repeats top-place-31 (+114.2 ps, 29,756 cells, 1,033
+transition violations). The top was not routed again in this landing, so
+its figures below are still those of top-final-2 and top-signoff-2. Two changes aim at the top's open checks; neither has been
 through a top route yet:
 
 - The slice abstract's M5 obstruction now ends 0.3 um below the north
