@@ -67,8 +67,18 @@ runs these steps in one session with both corners loaded:
   5 ps margin in func mode, where the scan inputs are timed too. A second
   ``repair_design`` pass picks up loads that the timing repair left over the
   limit.
+- ``ECO_SETUP_MARGIN`` (ps) and ``ECO_SLEW_MARGIN`` (%) widen those margins
+  for a round whose wires are all routed again afterwards.
+- At the top, ``repair_design`` keeps the top flow's long-wire limit of
+  300 um and leaves alone the nets whose pins span 40% or more of a slice's
+  width (don't-touch while it runs), since their repeaters could only land
+  beside the slice, where the hop's driver already stands. A new cell that stands over a slice goes to the nearer side of
+  it at its own height before legalization (``flow/dcp_top/eco_place.tcl``),
+  since the top has no rows over the slices.
 - Every A0 cell that kept its master is locked during
-  ``detailed_placement``, so only new and resized cells move.
+  ``detailed_placement``, so only new and resized cells move. If the
+  legalizer finds no place within its reach, it runs again with a reach of
+  60 um along x and 120 um along y, as the top flow's legalization does.
 - The touch count is printed and written to ``reports/touched.txt``. The run
   stops if any clocked cell or macro changed, or if more than 5% of the A0
   instances (fill excluded) were added, resized, moved, removed or had like
@@ -93,7 +103,10 @@ runs these steps in one session with both corners loaded:
 On the slice B0 takes two rounds of the script. The first, from the A0
 final database, clears every wire and routes the slice again from the
 guides, which changes the parasitics of every net. It keeps its result
-whatever the routed figures (``ECO_GATE=0``) in ``build/dcp_slice/b0/first/``.
+whatever the routed figures (``ECO_GATE=0``) in ``build/dcp_slice/b0/first/``,
+and repairs setup with a margin of 15 ps (``ECO_SETUP_MARGIN``), since the
+new wires cost slice-b0-1 10.4 ps. A slew margin of 20% as well touched
+5.32% of the instances and stopped on the cap (run slice-b0-3).
 The second starts from that result and its SPEF, keeps the wires
 (``ECO_KEEP_WIRES=1``) and routes only the nets of the cells it adds or
 changes, and its result must meet every B0 figure. On the signed-off A0

@@ -51,10 +51,13 @@ B0_SLICE_GDS_CELLS = $(foreach vt,R L SL,$(B0_PLATFORM)/gds/asap7sc7p5t_28_$(vt)
 # The slice takes two rounds. The first clears every wire and routes the
 # slice again from the guides, which moves every wire's parasitics: on the
 # signed-off A0 slice it ended at -3.8 ps and 10 transitions over the limit
-# (run slice-b0-1). The second repairs that result, keeping its wires.
+# (run slice-b0-1). The first round therefore repairs setup with a margin
+# of 15 ps. A slew margin of 20% touched 5.32% of the instances, over the
+# cap (run slice-b0-3), so its slew margin stays at 10%. The second round
+# repairs the first's result, keeping its wires, with the usual margins.
 $(B0_SLICE_DIR)/first/dcp_slice.odb: $(B0_SLICE_START) flow/eco/eco.tcl constraints/dcp_slice.b0.func.sdc constraints/dcp_slice.func.sdc
 	rm -f $@ $(B0_SLICE_DIR)/dcp_slice.odb $(B0_SLICE_DIR)/dcp_slice.gds
-	$(call b0_openroad,$(B0_SLICE_DIR)/first,dcp_slice,$(B0_SLICE_START),$(B0_SLICE_SPEF),ECO_GATE=0)
+	$(call b0_openroad,$(B0_SLICE_DIR)/first,dcp_slice,$(B0_SLICE_START),$(B0_SLICE_SPEF),ECO_GATE=0 ECO_SETUP_MARGIN=15)
 
 $(B0_SLICE_DIR)/dcp_slice.odb: $(B0_SLICE_DIR)/first/dcp_slice.odb
 	rm -f $@ $(B0_SLICE_DIR)/dcp_slice.gds
@@ -84,7 +87,7 @@ B0_TOP_LEFS = $(B0_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 B0_TOP_GDS_CELLS = $(foreach vt,R L SL,$(B0_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	$(abspath $(B0_SLICE_DIR))/dcp_slice.gds
 
-$(B0_TOP_DIR)/dcp_top.odb: $(B0_TOP_START) $(B0_SLICE_VIEW_FILES) flow/eco/eco.tcl constraints/dcp_top.b0.func.sdc constraints/dcp_top.func.sdc
+$(B0_TOP_DIR)/dcp_top.odb: $(B0_TOP_START) $(B0_SLICE_VIEW_FILES) flow/eco/eco.tcl flow/dcp_top/eco_place.tcl constraints/dcp_top.b0.func.sdc constraints/dcp_top.func.sdc
 	rm -f $@ $(B0_TOP_DIR)/dcp_top.gds
 	$(call b0_openroad,$(B0_TOP_DIR),dcp_top,$(B0_TOP_START),$(B0_TOP_SPEF))
 

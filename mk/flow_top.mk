@@ -170,8 +170,11 @@ $(TOP_BUILD)/global_route.hash: $(TOP_BUILD)/cts.hash top-force
 $(TOP_BUILD)/route.hash: $(TOP_BUILD)/global_route.hash top-force
 	$(call top_stamp,cat $<; sha256sum flow/dcp_top/route.tcl)
 
-$(TOP_BUILD)/final.hash: $(TOP_BUILD)/route.hash top-force
+$(TOP_BUILD)/finish.hash: $(TOP_BUILD)/route.hash top-force
 	$(call top_stamp,cat $<; sha256sum flow/dcp_top/finish.tcl)
+
+$(TOP_BUILD)/final.hash: $(TOP_BUILD)/finish.hash top-force
+	$(call top_stamp,cat $<; sha256sum flow/eco/eco.tcl flow/dcp_top/eco_place.tcl flow/dcp_top/checks.tcl flow/dcp_top/corners.tcl flow/dcp_top/routing.tcl $(TOP_SDC))
 
 define top_backend
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
@@ -195,9 +198,26 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.hash $(TOP_BUILD)/global_route.odb
 	rm -f $@
 	$(call top_backend,flow/dcp_top/route.tcl)
 
-$(TOP_BUILD)/final/dcp_top.odb: $(TOP_BUILD)/final.hash $(TOP_BUILD)/route.odb
-	rm -f $@ $(TOP_BUILD)/final/dcp_top.gds
+$(TOP_BUILD)/finish/dcp_top.odb: $(TOP_BUILD)/finish.hash $(TOP_BUILD)/route.odb
+	rm -f $@
 	$(call top_backend,flow/dcp_top/finish.tcl)
+
+# A0 ECO
+# As in the slice, the ECO script repairs on the extracted routed top what
+# the flow's estimates left, with the A0 constraints, and its result is the
+# top's final database. Its gate is off here (ECO_GATE=0): the top's known
+# misses stand in signoff/pending, and make goes on to the GDS so that
+# sign-off judges them.
+$(TOP_BUILD)/final/dcp_top.odb: $(TOP_BUILD)/final.hash $(TOP_BUILD)/finish/dcp_top.odb
+	rm -f $@ $(TOP_BUILD)/final/dcp_top.gds
+	@mkdir -p $(TOP_BUILD)/final/logs
+	@echo "openroad flow/eco/eco.tcl (A0) -> $(TOP_BUILD)/final/logs/eco.log"
+	@ECO_LEVEL=dcp_top ECO_START=$(TOP_DIR)/finish/dcp_top.odb ECO_SPEF=$(TOP_DIR)/finish/dcp_top.spef \
+	ECO_OUT=$(TOP_DIR)/final ECO_SDC=$(abspath $(TOP_SDC)) ECO_DONT_USE='$(TOP_DONT_USE)' ECO_GATE=0 \
+	PROJECT_ROOT=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SLICE_VIEWS=$(abspath $(SLICE_FINAL_VIEWS)) \
+	taskset -c $(TOP_CPUS) openroad -no_init -no_splash -threads $(TOP_THREADS) -exit flow/eco/eco.tcl \
+	  > $(TOP_BUILD)/final/logs/eco.log 2>&1 || { tail -n 30 $(TOP_BUILD)/final/logs/eco.log; exit 1; }
+	@grep -h "^eco" $(TOP_BUILD)/final/logs/eco.log
 
 # The register files have no layout, so their cells stay empty in the GDS.
 # The slice's own GDS is merged in.

@@ -5,8 +5,8 @@ read_db $build/route.odb
 set ::clock_tree_built 1
 read_sdc_strict $::env(TOP_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set final $build/final
-file mkdir $final
+set out $build/finish
+file mkdir $out
 set block [ord::get_db_block]
 
 # SLICE ABSTRACT
@@ -14,7 +14,7 @@ set block [ord::get_db_block]
 # blockages, goes back into the slice master. It is taken from the M4
 # obstruction, which covers the same outline, and ends 0.3 um below the
 # north edge, as in the slice abstract; the slice's own shapes in that strip
-# came in with the routers' view. The final database then carries the
+# came in with the routers' view. The finished database then carries the
 # hand-off abstract.
 set m5 [[ord::get_db_tech] findLayer M5]
 set master [[ord::get_db] findMaster dcp_slice]
@@ -39,18 +39,18 @@ foreach obstruction [$block getObstructions] {
 puts "finish: M5 obstruction restored in dcp_slice, $removed blockages removed"
 
 # HAND-OFF VIEWS
-write_db $final/dcp_top.odb.tmp
-write_def $final/dcp_top.def
-write_verilog $final/dcp_top.v
+write_db $out/dcp_top.odb.tmp
+write_def $out/dcp_top.def
+write_verilog $out/dcp_top.v
 
 # EXTRACTION
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $final/dcp_top.spef
-read_spef -corner slow $final/dcp_top.spef
-read_spef -corner fast $final/dcp_top.spef
+write_spef $out/dcp_top.spef
+read_spef -corner slow $out/dcp_top.spef
+read_spef -corner fast $out/dcp_top.spef
 
 # REPORTS
 report_corners "routed"
-report_top_paths final
+report_top_paths finish
 
-file rename -force $final/dcp_top.odb.tmp $final/dcp_top.odb
+file rename -force $out/dcp_top.odb.tmp $out/dcp_top.odb

@@ -16,6 +16,7 @@ switch $level {
   dcp_top {
     source $flow_dir/dcp_top/checks.tcl
     source $flow_dir/dcp_top/corners.tcl
+    source $flow_dir/dcp_top/eco_place.tcl
   }
   default {
     utl::error FLW 981 "ECO_LEVEL must be dcp_slice or dcp_top, not '$level'"
@@ -27,6 +28,13 @@ set block [ord::get_db_block]
 if {[$block getName] ne $level} {
   utl::error FLW 982 "$::env(ECO_START) holds [$block getName], not $level"
 }
+# The supply rules are set again, since a database read back from a DEF
+# carries none: the fill placed at the end then kept its supply pins open
+# and the supply check stopped the run (FLW-905, run slice-b0-4). The rules
+# are those of each level's grid stage; a rule that the database already
+# holds is not added twice.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 set ::clock_tree_built 1
 if {$level eq "dcp_slice"} {
   read_checked_sdc $::env(ECO_SDC)
@@ -172,25 +180,38 @@ set_dont_use $::env(ECO_DONT_USE)
 
 # SLEW REPAIR
 # The scan controls are free here, as in the A0 flow, so that their trees
-# meet the new limit too.
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+# meet the new limit too. At the top, as in its flow, a wire over one slice
+# is not split, since a repeater could only land beside the slice, and the
+# nets that cross a slice are kept from this repair (eco_place.tcl).
+# ECO_SLEW_MARGIN and ECO_SETUP_MARGIN (in % and ps) widen the margins of a
+# round whose wires are all routed again afterwards (B0's first round on
+# the slice), since the new wires move every net's parasitics.
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
+set design_args [list -slew_margin $slew_margin -cap_margin 10]
+if {$level eq "dcp_top"} { lappend design_args -max_wire_length 300 }
+proc repair_slews {level design_args} {
+  set hops {}
+  if {$level eq "dcp_top"} { set hops [mark_slice_hops] }
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design {*}$design_args
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  foreach net $hops { $net setDoNotTouch 0 }
+}
+repair_slews $level $design_args
 
 # SETUP AND HOLD REPAIR
 # Setup gets back what the slew buffers took, without removing A0's buffers.
 # Hold repair keeps setup slack and is run in func mode, where the
 # scan inputs are timed too.
-set setup_margin 5
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
 set hold_margin 5
+puts "eco: margins of $slew_margin% on slew, $setup_margin ps on setup and $hold_margin ps on hold"
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 
 # The slew pass is repeated once, because setup and hold repair leave a few
 # loads just over the limit.
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_slews $level $design_args
 report_eco "after repair"
 
 # LEGALIZATION
@@ -212,7 +233,19 @@ foreach inst [$block getInsts] {
   lappend locked $inst
 }
 puts "eco: $padded new or resized cells padded by one site on each side"
-detailed_placement
+# The top has no rows over the slices, so a new cell that repair put over
+# one first goes to the nearer side of it at its own height (eco_place.tcl).
+if {$level eq "dcp_top"} {
+  set new_cells {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $a0 [$inst getName]]} { lappend new_cells $inst }
+  }
+  move_off_slices $new_cells
+}
+if {[catch {detailed_placement}]} {
+  puts "eco: a second pass with a reach of 60 um along x and 120 um along y"
+  detailed_placement -max_displacement {60 120}
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -319,6 +352,19 @@ if {$level eq "dcp_slice" && !$unchanged && ![info exists ::env(ECO_KEEP_WIRES)]
     incr cleared
   }
   puts "eco: wires of all $cleared routed nets destroyed"
+  # A database read back from a DEF holds no routing guides, so the
+  # incremental route above leaves guides only on the nets it rerouted, and
+  # the router would route those alone (run slice-b0-5: 50,752 of 52,493
+  # nets without a wire). The whole slice is then routed globally again.
+  set unguided 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[llength [$net getGuides]] == 0} { incr unguided }
+  }
+  if {$unguided > 0} {
+    puts "eco: $unguided nets without a routing guide, the slice is routed globally again"
+    global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_full.rpt
+  }
 }
 
 # The placed and globally routed state is kept, so that a router failure
@@ -357,6 +403,18 @@ if {[file exists $reports/route_drc.rpt]} {
   close $channel
 }
 puts "eco: $violations violations left by the router"
+
+# Every signal net with two or more pins must have a wire, so that neither
+# a net the router skipped nor one left without a guide passes unseen.
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+}
+if {[llength $unrouted]} {
+  utl::error FLW 990 "[llength $unrouted] nets have no wire after detailed routing, first: [lrange $unrouted 0 4]"
+}
+puts "eco: every signal net with two or more pins is routed"
 check_antennas -report_file $reports/antennas.rpt
 
 # The routed database is kept before fill.
