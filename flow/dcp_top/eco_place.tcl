@@ -35,11 +35,14 @@ proc move_off_slices {insts} {
 # A signal net whose pins span 40% or more of a slice's width crosses it,
 # and a repeater for it could only land beside the slice, where its driver
 # and loads already stand: the flow's legalization removes such repeaters
-# again (checks.tcl), and the ECO does not rebuild chains. These nets are
-# therefore kept from slew repair, and their transitions are left to
-# sign-off. The nets that were marked are returned, so that the mark can be
-# taken off again.
-proc mark_slice_hops {} {
+# again (checks.tcl), and the ECO does not rebuild chains. With WITH_PINS,
+# the nets on a slice pin are marked too: their pins lie on the slice's
+# edges, mostly in the middle of the north edge, and a buffer that repair
+# put beside such a pin went 80 um or more to the side of the slice, where
+# it added a stage to the hop (a top ECO run read -243.9 ps against
+# -55.6 ps before it). Marked nets are kept from repair, don't-touch while
+# it runs, and are returned so that the mark can be taken off again.
+proc mark_slice_hops {with_pins} {
   set block [ord::get_db_block]
   set slices {}
   foreach inst [$block getInsts] {
@@ -63,6 +66,17 @@ proc mark_slice_hops {} {
       if {$x1 eq "" || $x > $x1} { set x1 $x }
     }
     if {$x0 eq ""} continue
+    if {$with_pins} {
+      set on_slice 0
+      foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "dcp_slice"} { set on_slice 1 }
+      }
+      if {$on_slice} {
+        $net setDoNotTouch 1
+        lappend marked $net
+        continue
+      }
+    }
     foreach slice $slices {
       set overlap [expr {min($x1, [$slice xMax]) - max($x0, [$slice xMin])}]
       if {$overlap >= 0.4 * [$slice getDX]} {
@@ -72,6 +86,6 @@ proc mark_slice_hops {} {
       }
     }
   }
-  puts "eco: [llength $marked] nets that cross a slice kept from slew repair"
+  puts "eco: [llength $marked] nets that cross a slice[expr {$with_pins ? " or reach a slice pin" : ""}] kept from repair"
   return $marked
 }

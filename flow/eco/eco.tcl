@@ -182,7 +182,8 @@ set_dont_use $::env(ECO_DONT_USE)
 # The scan controls are free here, as in the A0 flow, so that their trees
 # meet the new limit too. At the top, as in its flow, a wire over one slice
 # is not split, since a repeater could only land beside the slice, and the
-# nets that cross a slice are kept from this repair (eco_place.tcl).
+# nets that cross a slice or reach a slice pin are kept from this repair
+# (eco_place.tcl).
 # ECO_SLEW_MARGIN and ECO_SETUP_MARGIN (in % and ps) widen the margins of a
 # round whose wires are all routed again afterwards (B0's first round on
 # the slice), since the new wires move every net's parasitics.
@@ -191,7 +192,7 @@ set design_args [list -slew_margin $slew_margin -cap_margin 10]
 if {$level eq "dcp_top"} { lappend design_args -max_wire_length 300 }
 proc repair_slews {level design_args} {
   set hops {}
-  if {$level eq "dcp_top"} { set hops [mark_slice_hops] }
+  if {$level eq "dcp_top"} { set hops [mark_slice_hops 1] }
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design {*}$design_args
   set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -206,8 +207,18 @@ repair_slews $level $design_args
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
 set hold_margin 5
 puts "eco: margins of $slew_margin% on slew, $setup_margin ps on setup and $hold_margin ps on hold"
+# At the top, setup repair leaves the nets across a slice and on its pins
+# alone, as slew repair does, and hold repair only those across a slice:
+# the hold misses are the channel inputs into the slices, whose buffers
+# stand in the south band under the slice pins.
+set hops {}
+if {$level eq "dcp_top"} { set hops [mark_slice_hops 1] }
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+foreach net $hops { $net setDoNotTouch 0 }
+set hops {}
+if {$level eq "dcp_top"} { set hops [mark_slice_hops 0] }
 repair_timing -hold -hold_margin $hold_margin
+foreach net $hops { $net setDoNotTouch 0 }
 
 # The slew pass is repeated once, because setup and hold repair leave a few
 # loads just over the limit.
