@@ -230,20 +230,60 @@ report_eco "after repair"
 # move. Those keep one site free on each side: without it, the router of a
 # trial on the slice stopped twice with DRT-1231 at a register's scan input
 # beside a new buffer, whose access point the buffer had taken.
+# Where the routing is kept (the top, and a slice round with ECO_KEEP_WIRES),
+# a cell that only changed its threshold voltage keeps its place and its
+# wires, since the masters of the two flavours have the same outline and
+# pins: at the top, the first run that rerouted such swaps laid one hop of
+# 142.6 fF and read -1,262.6 ps (run top-eco-2).
+set clear_all [expr {$level eq "dcp_slice" && ![info exists ::env(ECO_KEEP_WIRES)]}]
+proc same_footprint {name_a name_b} {
+  set a [[ord::get_db] findMaster $name_a]
+  set b [[ord::get_db] findMaster $name_b]
+  if {$a eq "NULL" || $b eq "NULL"} { return 0 }
+  if {[$a getWidth] != [$b getWidth] || [$a getHeight] != [$b getHeight]} { return 0 }
+  if {[llength [$a getMTerms]] != [llength [$b getMTerms]]} { return 0 }
+  foreach mterm [$a getMTerms] {
+    set other [$b findMTerm [$mterm getName]]
+    if {$other eq "NULL"} { return 0 }
+    set shapes {}
+    foreach side [list $mterm $other] {
+      set boxes {}
+      foreach mpin [$side getMPins] {
+        foreach box [$mpin getGeometry] {
+          set layer [expr {[$box getTechLayer] eq "NULL" ? "" : [[$box getTechLayer] getName]}]
+          lappend boxes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      lappend shapes [lsort $boxes]
+    }
+    if {[lindex $shapes 0] ne [lindex $shapes 1]} { return 0 }
+  }
+  return 1
+}
+set kept_swaps {}
 set locked {}
 set padded 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst isFixed]} continue
-  if {![dict exists $a0 $name] || [lindex [dict get $a0 $name] 0] ne [[$inst getMaster] getName]} {
+  if {![dict exists $a0 $name]} {
     dpl::set_padding_inst $inst 1 1
     incr padded
     continue
   }
+  set a0_master [lindex [dict get $a0 $name] 0]
+  if {$a0_master ne [[$inst getMaster] getName]} {
+    if {$clear_all || ![same_footprint $a0_master [[$inst getMaster] getName]]} {
+      dpl::set_padding_inst $inst 1 1
+      incr padded
+      continue
+    }
+    dict set kept_swaps $name 1
+  }
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
-puts "eco: $padded new or resized cells padded by one site on each side"
+puts "eco: $padded new or resized cells padded by one site on each side, [dict size $kept_swaps] threshold swaps kept in place"
 # The top has no rows over the slices, so a new cell that repair put over
 # one first goes to the nearer side of it at its own height (eco_place.tcl).
 if {$level eq "dcp_top"} {
@@ -290,7 +330,9 @@ foreach inst [$block getInsts] {
     lappend moved $name
     set changed 1
   }
-  if {$changed} {
+  if {$changed && [dict exists $kept_swaps $name] && $location eq [$inst getLocation] && $pairs eq $a0_pairs} {
+    # a threshold swap in place keeps its wires
+  } elseif {$changed} {
     lappend touched_nets {*}[dict values $pairs] {*}[dict values $a0_pairs]
   } elseif {$pairs ne $a0_pairs} {
     if {[lsort [dict values $pairs]] eq [lsort [dict values $a0_pairs]]} { lappend swapped $name }
