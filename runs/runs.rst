@@ -676,6 +676,105 @@ typical-only views are estimates. Overflow is the global router's total.
      - 0
      - 0
      - SIGNOFF PASS, 28 checks; 36.4 mW; the record check finds the figures of runs/signoff.csv
+   * - top-place-37
+     - ``dcp_top``
+     - rebuild of top-place-32 on the placed slice's views written again with the pin strip (6 threads)
+     - +114.2
+     - 0
+     -
+     -
+     -
+     - 1,033 slew violations; 29,756 cells, HPWL 713,017 um, as top-place-32
+   * - top-cts-13
+     - ``dcp_top``
+     - clock tree of top-place-37 on the final slice's views with the pin strip (8 threads, 570 s)
+     - -9.8
+     - -9.8
+     - +23.0 SS, -7.2 FF
+     -
+     -
+     - 1,050 slew violations
+   * - top-global-route-12
+     - ``dcp_top``
+     - global route and repair of top-cts-13 (8 threads, 54 min)
+     - +0.4
+     - 0
+     - +29.5 SS, +8.8 FF
+     - 0
+     -
+     - 1,786 slew violations; -113.7 ps and 2,587 before repair
+   * - top-route-4
+     - ``dcp_top``
+     - detailed route of top-global-route-12 (8 threads, 54 min)
+     -
+     -
+     -
+     -
+     - 0
+     - no router marker
+   * - top-finish-1
+     - ``dcp_top``
+     - extraction of top-route-4 (finish stage)
+     - -55.6
+     - -300
+     - +33.8 SS, -20.2 FF
+     -
+     -
+     - 1,870 slew violations at SS; 46 hold endpoints
+   * - slice-b0-3
+     - ``dcp_slice``
+     - B0 first round, setup margin 15 ps, slew margin 20% (6 threads)
+     -
+     -
+     -
+     -
+     -
+     - touched 2,847 of 53,511 (5.32%), stopped on the 5% cap
+   * - slice-b0-4
+     - ``dcp_slice``
+     - B0 first round, setup margin 15 ps (6 threads)
+     - +16.2 (estimate)
+     -
+     - +5.0 FF (estimate)
+     -
+     - 0
+     - touched 1,127 (2.11%); stopped after fill on open fill supply pins (start database read from DEF)
+   * - slice-b0-5
+     - ``dcp_slice``
+     - as slice-b0-4 with the supply rules set by the script
+     - +162.2
+     - 0
+     - -15.9 FF
+     -
+     - 0
+     - not a result: 50,752 of 52,493 nets had no wire (no guides in a database read from DEF)
+   * - slice-b0-6
+     - ``dcp_slice``
+     - as slice-b0-5, the slice routed globally again first (6 threads)
+     -
+     -
+     -
+     -
+     - 2,129 in the second pass
+     - stopped after 1 h 37 min to leave memory for the top
+   * - top-eco-1
+     - ``dcp_top``
+     - A0 ECO on top-finish-1 (8 threads, 52 min)
+     - -243.9
+     - -55,729
+     - +5.5 FF
+     -
+     -
+     - touched 766 of 36,338 (2.11%); 1,822 slew violations; buffers beside the slice pins moved off the slices
+   * - top-eco-2
+     - ``dcp_top``
+     - A0 ECO on top-finish-1, nets on slice pins kept from setup and slew repair (8 threads, 42 min)
+     - -1,262.6
+     - -255,884
+     - +5.1 FF
+     -
+     -
+     - touched 536 (1.48%); 1,770 slew violations; a threshold-swapped hop driver's net rerouted into 142.6 fF
 
 Records:
 
@@ -689,3 +788,4 @@ Records:
 - top_chains.rst: hops off the bands' edges, and chains collapsed in the channels
 - top_abstract.rst: the top rebuilt on the current slice abstract, register names kept in synthesis, the grid over the register files, and the slice's B0
 - top_strip_and_band.rst: the rebuild on a new machine, the slice's pin strip in its abstract, and the hops over the slices (a spacing rule, repeaters in the south band)
+- top_eco.rst: the top rebuilt on the slice's pin strip, the top's A0 ECO, and B0's first round on the slice

@@ -80,6 +80,87 @@ add_pdn_connect -grid regfiles -layers {M5 M8} -cut_pitch {0.078 0.078}
 
 pdngen
 
+# TOP STRAPS OFF THE SLICES
+# The slices come in without their M5 obstruction, so pdngen laid the top
+# grid's M5 straps across them too (238 straps from the south band to the
+# north edge), over the slices' own M5 wires: 8 supply shorts to the slice
+# obstruction, an lvs short inside slice 0 and 36 M5 bends over slice 2 in
+# run top-signoff-3. Each strap is cut back to the slice's south and north
+# edges, and the vias inside a slice go, except the stacks that land on the
+# slice's own supply pins of the same net.
+proc slice_supply_pins {block} {
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "dcp_slice"} continue
+    # the slices stand unmirrored, so a pin shape moves by the origin only
+    if {[$inst getOrient] ne "R0"} { utl::error FLW 965 "[$inst getName] is placed [$inst getOrient], not R0" }
+    lassign [$inst getOrigin] ox oy
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} continue
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M5"} continue
+          lappend pins [list [$net getName] [expr {$ox + [$box xMin]}] [expr {$oy + [$box yMin]}] \
+            [expr {$ox + [$box xMax]}] [expr {$oy + [$box yMax]}]]
+        }
+      }
+    }
+  }
+  return $pins
+}
+set slice_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "dcp_slice"} { lappend slice_boxes [$inst getBBox] }
+}
+set slice_pins [slice_supply_pins $block]
+set cut 0
+set removed_vias 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      set inside ""
+      foreach slice $slice_boxes {
+        if {[$sbox xMin] >= [$slice xMin] && [$sbox xMax] <= [$slice xMax] &&
+            [$sbox yMax] > [$slice yMin] && [$sbox yMin] < [$slice yMax]} {
+          set inside $slice
+        }
+      }
+      if {$inside eq ""} continue
+      # a stack onto the slice's own supply pin of this net stays
+      set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+      set on_pin 0
+      foreach pin $slice_pins {
+        lassign $pin pin_net x0 y0 x1 y1
+        if {$pin_net eq $net_name && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set on_pin 1; break }
+      }
+      if {$on_pin} continue
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M5"} {
+        # vias and the M6 and M7 pads of the top straps' stacks
+        odb::dbSBox_destroy $sbox
+        incr removed_vias
+        continue
+      }
+      set layer [$sbox getTechLayer]
+      lassign [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] [$sbox getWireShapeType]] x0 y0 x1 y1 shape
+      odb::dbSBox_destroy $sbox
+      if {$y0 < [$inside yMin]} {
+        odb::dbSBox_create $swire $layer $x0 $y0 $x1 [$inside yMin] $shape
+      }
+      if {$y1 > [$inside yMax]} {
+        odb::dbSBox_create $swire $layer $x0 [$inside yMax] $x1 $y1 $shape
+      }
+      incr cut
+    }
+  }
+}
+puts "pdn: $cut M5 straps cut back to the slices' edges, $removed_vias vias and pads of their stacks over the slices removed"
+if {$cut == 0} {
+  utl::error FLW 964 "no M5 strap crossed a slice, so the grid is not the one this step was written for"
+}
+
 # CHECKS
 check_supplies $block
 
