@@ -280,10 +280,19 @@ foreach clock [all_clocks] {
   foreach pin [all_registers -clock $clock -clock_pins] {
     if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} { lappend pins $pin }
   }
+  # A memory's clock pin counts for the clock that reaches it; one that no
+  # clock reaches counts for every clock, so that it fails as unreached.
+  # (Counted for every clock, the register files' clk pins failed hclk.)
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni {fakeram_256x64 fakeregfile_128x64}} continue
     foreach port {clk rclk wclk} {
-      lappend pins {*}[get_pins -quiet [$inst getName]/$port]
+      foreach pin [get_pins -quiet [$inst getName]/$port] {
+        set others 0
+        foreach other [all_clocks] {
+          if {[get_name $other] ne $name && [clock_arrival $pin [get_name $other] slow max] ne ""} { incr others }
+        }
+        if {$others == 0 || [clock_arrival $pin $name slow max] ne ""} { lappend pins $pin }
+      }
     }
   }
   set arrivals {slow {} fast {}}
