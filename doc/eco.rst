@@ -49,7 +49,9 @@ The ECO script
 runs these steps in one session with both corners loaded:
 
 - It reads the A0 database, the B0 SDC and the A0 SPEF for each corner, and
-  reports setup, hold and slew at the B0 limits.
+  reports setup, hold and slew at the B0 limits. It sets the supply rules of
+  the level's grid stage again, since a database read back from a DEF
+  carries none.
 - It takes the fill out, noting its masters, and records every instance's
   master, place and connections.
 - It marks the clock nets and the cells whose inputs are all clocks (tree
@@ -76,7 +78,10 @@ runs these steps in one session with both corners loaded:
   it at its own height before legalization (``flow/dcp_top/eco_place.tcl``),
   since the top has no rows over the slices.
 - Every A0 cell that kept its master is locked during
-  ``detailed_placement``, so only new and resized cells move. If the
+  ``detailed_placement``, so only new and resized cells move. Where the
+  routing is kept (the top, and the slice's second B0 round), a cell that
+  only changed its threshold voltage (same outline and pins) is locked too
+  and keeps its wires; it still counts as touched. If the
   legalizer finds no place within its reach, it runs again with a reach of
   60 um along x and 120 um along y, as the top flow's legalization does.
 - The touch count is printed and written to ``reports/touched.txt``. The run
@@ -89,10 +94,13 @@ runs these steps in one session with both corners loaded:
 - The wires of every net on a changed cell, and of every net that gained or
   lost a pin, are destroyed. Global routing ends. On the slice every other
   wire goes too, and the router works from the guides as the A0 route did
-  (see below). ``global_route.odb`` is written.
+  (see below). If nets then have no guide, as in a database read back from
+  a DEF, the slice is routed globally again first. ``global_route.odb`` is
+  written.
 - Detailed routing follows. If it stops with DRT-1231 on a pin of an
   untouched net, that net's wires are destroyed too and the router runs
-  again. The routed database is written before fill. A database that needs
+  again. The run stops (FLW-990) if any net with two or more pins has no
+  wire afterwards. The routed database is written before fill. A database that needs
   no repair is written back with its routing, and no route is run.
 - Fill goes back with the A0 masters, then the checks of the A0 flow run.
   The database, DEF and Verilog are written before extraction, then the SPEF,
@@ -260,3 +268,19 @@ the limit, with the same 25 instances touched. The ECO is now the slice's
 last stage: ``flow/dcp_slice/finish.tcl`` writes ``build/dcp_slice/finish/``
 and the ECO script writes ``final/``, from which the GDS, the hand-off views
 and the top's views of the slice are made.
+
+A0 at the top
+-------------
+
+The top ends with the same script and the A0 constraints: its finish stage
+writes ``build/dcp_top/finish/`` and the ECO writes ``final/``, from which
+the GDS, the hand-off views and sign-off are made. Its gate is off
+(``ECO_GATE=0``), so that the top's known misses reach sign-off. At the top,
+setup and slew repair leave alone the nets across a slice and those on a
+slice pin, and hold repair the nets across a slice, since a buffer for them
+can only stand beside the slice: in the first run (top-eco-1) buffers that
+repair put beside the slices' north-edge pins went 80 um to the side and
+the routed top read -243.9 ps against -55.6 ps before the ECO. The second
+run (top-eco-2) met hold (+5.1 ps at FF) but rerouted the nets of
+threshold-swapped hop drivers and read -1,262.6 ps, which the rule on
+threshold swaps above answers. runs/top_eco.rst records the runs.
