@@ -775,6 +775,15 @@ typical-only views are estimates. Overflow is the global router's total.
      -
      -
      - touched 536 (1.48%); 1,770 slew violations; a threshold-swapped hop driver's net rerouted into 142.6 fF
+   * - top-signoff-3
+     - ``dcp_top``
+     - ``signoff run --only routing,lvs,drc`` on top-eco-2 (8 threads, 42 min)
+     -
+     -
+     -
+     -
+     - 36 M5 bends
+     - SIGNOFF PARTIAL: routing 8 supply shorts (the 300 M5 markers gone), lvs 1 short inside slice 0 and no open; all from the top grid's M5 straps across the slices
 
 Records:
 

@@ -1,5 +1,5 @@
 The top through the pin strip, its A0 ECO, and B0's first round
-==============================================================
+===============================================================
 
 The top route with the slice's pin strip
 ----------------------------------------
@@ -65,7 +65,43 @@ wires; it still counts as touched.
 
 A third run with that change (top-eco-3) was started from the same finish
 database outside make, into ``build/dcp_top/eco-3/``, while sign-off judged
-the layout of top-eco-2 (below).
+the layout of top-eco-2 (below). It touched the same 536 instances, kept
+230 threshold swaps in place (15 cells moved, 465 nets rerouted), and its
+router's second pass stopped on DRT-1231 at a scan input
+(``u_snoop_tracker.snoop_entry[2][153]``), whose net the script cleared
+before routing again. It was still routing when this record was written.
+
+Sign-off's layout checks (top-signoff-3)
+----------------------------------------
+
+``signoff run --only routing,lvs,drc`` on the layout of top-eco-2 (8
+threads; routing 6 min, lvs 9 min, drc 27 min), SIGNOFF PARTIAL:
+
+- routing: 8 shorts, VDD and VSS to each slice's M5 obstruction (at
+  y = 11.131 and 10.031 um); the 300 M5 markers along the slices' north
+  edges of top-signoff-2 are gone.
+- lvs: 1 short, VDD to VSS to net21564 (slice 0's ``req_data[49]``)
+  inside slice 0, and no open; the two signal shorts of top-signoff-2 are
+  gone.
+- drc: the 36 M5 bends (M5.AUX.3) of top-signoff-2 over slice 2 near
+  x = 623.3 um, in the 244 of 1,218 windows that the deck ran.
+
+All three come from the top's grid. The DEF shows M5 straps of the top
+grid (5.4 um pitch) running the height of the strip across every slice:
+238 of them, among them x = 13.356 and 13.164 um over slice 0 (the
+routing shorts) and x = 623.556 and 623.364 um over slice 2 (the bends).
+The slices have no M5 obstruction while the grid is built, and the M5
+blockage over them comes after pdngen, so pdngen laid the straps over the
+slices' own M5. The grid stage now cuts each such strap back to the
+slice's south and north edges and removes the vias and M6 and M7 pads of
+its stacks inside the slice, keeping the stacks that land on the slice's
+own supply pins of the same net (flow/dcp_top/pdn.tcl). On the current
+floorplan that cut 238 straps and removed 16,408 vias and pads; 12,240
+vias and 4,080 pads stay over the slices on their pins, no M5 wire of the
+top remains inside a slice, and check_supplies passes. The step stops
+(FLW-964) if no strap crosses a slice, as it did when run again on the
+trimmed grid. The stacks that went also free M6 and M7 over the slices,
+which the hops use. The top has not been routed on this grid yet.
 
 B0's first round on the slice
 -----------------------------

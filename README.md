@@ -57,14 +57,14 @@ timing figure is an estimate) and the specification's uncertainties.
 | top setup at 1111 ps | WNS at least 0 | +114.2 ps after placement, -9.8 ps after the clock tree, +0.4 ps after global route, -55.6 ps routed and extracted (TNS -300 ps); in the last full sign-off -34.0 ps (71 endpoints); flat -82.5 ps (SS, 44 endpoints) | top-place-37, top-cts-13, top-global-route-12, top-finish-1; top-signoff-2, `make flat-timing` on top-final-2 |
 | top hold, A0 | 5 ps uncertainty, WNS at least 0 | -20.2 ps (FF) routed and extracted, 46 endpoints; +5.1 ps after the ECO (top-eco-2, whose setup failed); in the last full sign-off -30.6 ps (FF), 66 endpoints; flat -49.9 ps (SS, 198 endpoints) and -28.9 ps (FF, 146) | top-finish-1, top-eco-2; top-signoff-2, `make flat-timing` on top-final-2 |
 | slice size | about 24,000 cells | 46,888 cells at synthesis, 51,381 placed in sign-off's count | slice-signoff-4 |
-| top size | about 15,000 cells | 25,129 cells at synthesis, 29,756 placed | top-place-31 |
+| top size | about 15,000 cells | 25,129 cells at synthesis, 29,756 placed, 31,661 after routing and the ECO | top-place-37, top-eco-2 (`make metrics-top`) |
 | slice outline | 1.5:1 at 52% | 182.0 x 122.0 um die, core 1.500:1, 51.8% | slice-signoff-4 |
-| top outline | about 7:1, channels at most 12 um | 865.1 x 133.4 um (6.49:1), channels 11.99 um, top core 41.5% after routing (30% planned) | top-final-2 (`make metrics-top`) |
-| SLVT share | at most 32% per level | 9.53% of the slice's cells, 0% at the top | slice-eco-4, top-final-2 (`make metrics-slice`, `make metrics-top`) |
-| hold buffers | under 8% of cell area | 0.97% of the slice's cell area (1,103 buffers), 2.31% at the top (851) | slice-eco-4, top-final-2 (`make metrics-slice`, `make metrics-top`) |
+| top outline | about 7:1, channels at most 12 um | 865.1 x 133.4 um (6.49:1), channels 11.99 um, top core 41.7% after routing and the ECO (30% planned) | top-eco-2 (`make metrics-top`) |
+| SLVT share | at most 32% per level | 9.53% of the slice's cells, 0% at the top | slice-eco-4, top-eco-2 (`make metrics-slice`, `make metrics-top`) |
+| hold buffers | under 8% of cell area | 0.97% of the slice's cell area (1,103 buffers), 2.35% at the top (891) | slice-eco-4, top-eco-2 (`make metrics-slice`, `make metrics-top`) |
 | routing layers | slice M1 to M5, top to M7 | slice routed on M1 to M5, no router marker, drc and lvs pass; top routed on M2 to M7 with no router marker; sign-off's routing finds 8 supply shorts to the slice obstruction and lvs 1 short and no open, where the top grid's M5 straps cross the slices | slice-signoff-6; top-route-4, top-signoff-3 (routing, lvs, drc only) |
 | max transition | 125 ps signal, 75 ps clock | slice: none over the limit; top: 1,870 pins over at SS routed and extracted (1,819 in the last full sign-off) | slice-signoff-6; top-finish-1, top-signoff-2 |
-| clock skew and insertion | reported | slice: 48.9 ps from the mean, 350.9 ps insertion at SS; top: port registers spread 187 ps at SS, 734.3 ps insertion | slice-eco-4, top-signoff-2, top-final-2 (`make metrics-slice`, `make metrics-top`) |
+| clock skew and insertion | reported | slice: 48.9 ps from the mean, 350.9 ps insertion at SS; top: clk 380.8 ps from the mean and 761.0 ps insertion, hclk 11.6 ps and 125.1 ps; port registers spread 187 ps at SS in the last full sign-off | slice-eco-4, top-eco-2 (`make metrics-slice`, `make metrics-top`), top-signoff-2 |
 | port budgets | mesh 500, channel 445, link 610, AHB 835 ps | in the SDC; `signoff run --early` passes sdc and constrained at both levels | CI |
 | static IR drop | 2.5% per rail (1.0% slice, 1.5% top) | slice: 0.289% (2.0 mV) at 36.4 mW; top: 1.08% on VDD and 1.23% on VSS | slice-signoff-6, top-signoff-2 |
 | B0 (hold 10 ps, transition 95 ps) | ECO touching at most 5% of instances | slice: first round 2.10% touched, routed with no marker, -3.8 ps and 10 transitions over 95 ps after extraction; with a 15 ps setup margin 2.11% touched, route stopped (slice-b0-6); top: not run | slice-b0-1, slice-b0-6 |
@@ -124,8 +124,15 @@ and fixed two faults of the ECO script on a database read back from DEF.
   no longer find the 300 M5 markers along the slices' north edges or the
   two signal shorts of top-signoff-2. Left: 8 supply shorts to the slice
   obstruction and 1 lvs short (VDD, VSS and a slice input's net inside
-  slice 0), at the one M5 strap of each rail that the top's grid lays
-  across each slice, 5 um inside its west edge. DRC_PLACEHOLDER
+  slice 0), and drc's 36 M5 bends over slice 2 (in the 244 of 1,218
+  windows that the deck ran). All three come from the top's grid: pdngen
+  laid its M5 straps across the slices (238 of them), over the slices' own
+  M5, because the slices have no M5 obstruction while the grid is built.
+  The grid stage now cuts those straps back to the slices' edges and keeps
+  only the stacks onto the slices' own supply pins (commit b589593; tried
+  at the grid stage, where 238 straps were cut and the supply check
+  passes). The top has not been rebuilt on that grid yet, so every top
+  figure here comes from the grid before it.
 - Extracted before any ECO (top-finish-1): setup -55.6 ps at SS (TNS
   -300 ps), hold +33.8 ps at SS and -20.2 ps at FF (46 endpoints), and
   1,870 transition violations. The worst paths are hops across a slice
@@ -136,7 +143,16 @@ and fixed two faults of the ECO script on a database read back from DEF.
   setup and slew repair, since their buffers can only stand beside the
   slice (top-eco-1: -243.9 ps), and a cell swapped only to another
   threshold voltage keeps its place and wires (top-eco-2: a rerouted hop
-  of 142.6 fF, -1,262.6 ps). ECO3_PLACEHOLDER
+  of 142.6 fF, -1,262.6 ps). The run with both rules (top-eco-3) was still
+  routing when this landing was made; its router had stopped once on a
+  scan input without an access point and was routing again.
+- Project checks on the layout of top-eco-2: `make metrics-top` fails
+  only on the top core's utilization (41.7% against 30% +/- 5). Its clock
+  figures for hclk, which it could not compute before because it counted
+  the register files' clk pins for hclk too, now read 11.6 ps from the mean
+  and 125.1 ps of insertion. Scan shift and flat timing were not run again
+  on it; their last figures are those of top-final-2 (flat: -82.5 ps of
+  setup and -49.9 ps of hold at SS).
 - B0 on the slice: the first round's setup margin is now 15 ps (a slew
   margin of 20% as well touched 5.32% and hit the cap). The slice's A0
   database on this machine was read back from its DEF last landing; it
@@ -150,9 +166,12 @@ and fixed two faults of the ECO script on a database read back from DEF.
   router's second pass to leave memory for the top. No B0 layout stands.
 
 The ECO script is an input of the slice's A0 final stage. Its changes act
-only at the top, on a database without guides or supply rules, or through
-variables the A0 stage does not set, so the slice's A0 database was kept
-and its stage stamp written again by hand (recorded in runs/top_eco.rst).
+only at the top or where routing is kept, on a database without guides or
+supply rules, or through variables that the A0 stage does not set, or they
+add stops that the A0 database passes (every net has a wire), so the
+slice's A0 database was kept and its stage stamp written again by hand on
+this machine (recorded in runs/top_eco.rst); a clean build runs the A0 ECO
+with the current script.
 
 Transitions over the slices: three remedies have now been tried on the
 routed or placed top, and the target stays missed (signoff/pending,
