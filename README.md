@@ -114,6 +114,10 @@ the slices still break the transition limit, and the remedy left (a
 register stage for the link in the channels between slices, or repeaters
 under the slices) changes the RTL or the slice.
 
+The landing test (`make check`) passed on commit 711503f in a clean clone
+with an empty HOME (5 checks, 23 min); the later commits change only this
+README, runs/ and the texts of the open items.
+
 This landing (runs/top_eco.rst) rebuilt the top from its floorplan on the
 slice abstract with the pin strip, added the top's A0 ECO stage, and found
 and fixed two faults of the ECO script on a database read back from DEF.
