@@ -775,6 +775,15 @@ typical-only views are estimates. Overflow is the global router's total.
      -
      -
      - touched 536 (1.48%); 1,770 slew violations; a threshold-swapped hop driver's net rerouted into 142.6 fF
+   * - top-eco-3
+     - ``dcp_top``
+     - A0 ECO on top-finish-1 with threshold swaps kept in place, outside make (6 threads, 90 min with a second route after DRT-1231)
+     - +2.0
+     - 0
+     - +33.7 SS, +5.4 FF
+     -
+     - 103
+     - touched 536 (1.48%), 230 swaps kept; 1,767 slew violations; not signed off
    * - top-signoff-3
      - ``dcp_top``
      - ``signoff run --only routing,lvs,drc`` on top-eco-2 (8 threads, 42 min)

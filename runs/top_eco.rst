@@ -69,7 +69,11 @@ the layout of top-eco-2 (below). It touched the same 536 instances, kept
 230 threshold swaps in place (15 cells moved, 465 nets rerouted), and its
 router's second pass stopped on DRT-1231 at a scan input
 (``u_snoop_tracker.snoop_entry[2][153]``), whose net the script cleared
-before routing again. It was still routing when this record was written.
+before routing again. The second route ended with 103 markers. Extracted by
+the script, it reads +2.0 ps of setup at SS (TNS 0), +5.4 ps of hold at FF
+(no endpoint below zero) and 1,767 transition violations (90 min at six
+threads). It has not been through sign-off, and it was made outside make
+with the ECO script of commit 187cbaf.
 
 Sign-off's layout checks (top-signoff-3)
 ----------------------------------------

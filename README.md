@@ -54,8 +54,8 @@ timing figure is an estimate) and the specification's uncertainties.
 | directory writes | one every 2 cycles per slice | 1.723 cycles | bench dirwrite |
 | slice setup at 1111 ps | WNS at least 0 | +13.9 ps routed and extracted, TNS 0; sign-off slack passes 36 of 36 | slice-eco-4, slice-signoff-4; rebuilt as slice-eco-5, slice-signoff-7 |
 | slice hold, A0 | 5 ps uncertainty, WNS at least 0 | +28.1 ps (SS), +4.9 ps (FF) in sign-off | slice-signoff-4 |
-| top setup at 1111 ps | WNS at least 0 | +114.2 ps after placement, -9.8 ps after the clock tree, +0.4 ps after global route, -55.6 ps routed and extracted (TNS -300 ps); in the last full sign-off -34.0 ps (71 endpoints); flat -82.5 ps (SS, 44 endpoints) | top-place-37, top-cts-13, top-global-route-12, top-finish-1; top-signoff-2, `make flat-timing` on top-final-2 |
-| top hold, A0 | 5 ps uncertainty, WNS at least 0 | -20.2 ps (FF) routed and extracted, 46 endpoints; +5.1 ps after the ECO (top-eco-2, whose setup failed); in the last full sign-off -30.6 ps (FF), 66 endpoints; flat -49.9 ps (SS, 198 endpoints) and -28.9 ps (FF, 146) | top-finish-1, top-eco-2; top-signoff-2, `make flat-timing` on top-final-2 |
+| top setup at 1111 ps | WNS at least 0 | +114.2 ps after placement, -9.8 ps after the clock tree, +0.4 ps after global route, -55.6 ps routed and extracted (TNS -300 ps), +2.0 ps after the A0 ECO (the script's own extraction, 103 router markers left); in the last full sign-off -34.0 ps (71 endpoints); flat -82.5 ps (SS, 44 endpoints) | top-place-37, top-cts-13, top-global-route-12, top-finish-1, top-eco-3; top-signoff-2, `make flat-timing` on top-final-2 |
+| top hold, A0 | 5 ps uncertainty, WNS at least 0 | -20.2 ps (FF) routed and extracted, 46 endpoints; +5.4 ps after the ECO (top-eco-3); in the last full sign-off -30.6 ps (FF), 66 endpoints; flat -49.9 ps (SS, 198 endpoints) and -28.9 ps (FF, 146) | top-finish-1, top-eco-3; top-signoff-2, `make flat-timing` on top-final-2 |
 | slice size | about 24,000 cells | 46,888 cells at synthesis, 51,381 placed in sign-off's count | slice-signoff-4 |
 | top size | about 15,000 cells | 25,129 cells at synthesis, 29,756 placed, 31,661 after routing and the ECO | top-place-37, top-eco-2 (`make metrics-top`) |
 | slice outline | 1.5:1 at 52% | 182.0 x 122.0 um die, core 1.500:1, 51.8% | slice-signoff-4 |
@@ -147,9 +147,12 @@ and fixed two faults of the ECO script on a database read back from DEF.
   setup and slew repair, since their buffers can only stand beside the
   slice (top-eco-1: -243.9 ps), and a cell swapped only to another
   threshold voltage keeps its place and wires (top-eco-2: a rerouted hop
-  of 142.6 fF, -1,262.6 ps). The run with both rules (top-eco-3) was still
-  routing when this landing was made; its router had stopped once on a
-  scan input without an access point and was routing again.
+  of 142.6 fF, -1,262.6 ps). The run with both rules (top-eco-3, outside make
+  from the same finish database, six threads, 90 min with a second route
+  after the router stopped once on a scan input without an access point)
+  reads, routed and extracted by the script, +2.0 ps of setup at SS (TNS
+  0), +5.4 ps of hold at FF and 1,767 transition violations, with 103
+  router markers left. It has not been through sign-off.
 - Project checks on the layout of top-eco-2: `make metrics-top` fails
   only on the top core's utilization (41.7% against 30% +/- 5). Its clock
   figures for hclk, which it could not compute before because it counted
