@@ -284,3 +284,23 @@ the routed top read -243.9 ps against -55.6 ps before the ECO. The second
 run (top-eco-2) met hold (+5.1 ps at FF) but rerouted the nets of
 threshold-swapped hop drivers and read -1,262.6 ps, which the rule on
 threshold swaps above answers. runs/top_eco.rst records the runs.
+
+Before any repair, the top's ECO shortens the clock chains that feed the
+registers far from the core (``balance_far_chains`` in
+``flow/dcp_top/eco_place.tcl``). The tree stage chose each chain's length on
+placement estimates with its buffers on the line from a slice's clock pin,
+but legalization put them beside the slice, so one stage spans the slice.
+After routing, the 61 registers on port paths that hang on slice 0's chain
+(the link registers in the west band and a slice reset register) read
+154 ps late at SS and 107 ps at FF against their mean (top-eco-3), where
+sign-off allows 55.6 ps. On the extracted parasitics, the script measures
+what each chain buffer adds from its input to the next stage's input at
+each corner, and takes out buffers whose input and output wires are both
+under 30 um, one at a time, while the worst port register's distance from
+the mean at either corner shrinks. The head on the slice's clock net and
+the buffers at the long stage stay, so no long clock wire is routed again.
+On top-eco-3's database the choice was 7 of 10 buffers, 206.8 ps earlier at
+SS and 106.2 ps at FF, for a predicted worst of 46.2 ps from the mean
+(a probe on that database, before routing the change). The removed buffers'
+loads join the input net, whose wires are routed again, and
+``reports/far_chains.rpt`` holds the figures.

@@ -174,7 +174,7 @@ $(TOP_BUILD)/finish.hash: $(TOP_BUILD)/route.hash top-force
 	$(call top_stamp,cat $<; sha256sum flow/dcp_top/finish.tcl)
 
 $(TOP_BUILD)/final.hash: $(TOP_BUILD)/finish.hash top-force
-	$(call top_stamp,cat $<; sha256sum flow/eco/eco.tcl flow/dcp_top/eco_place.tcl flow/dcp_top/checks.tcl flow/dcp_top/corners.tcl flow/dcp_top/routing.tcl $(TOP_SDC))
+	$(call top_stamp,cat $<; sha256sum flow/eco/eco.tcl flow/dcp_top/eco_place.tcl flow/dcp_top/far_leaves.tcl flow/dcp_top/checks.tcl flow/dcp_top/corners.tcl flow/dcp_top/routing.tcl $(TOP_SDC))
 
 define top_backend
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports

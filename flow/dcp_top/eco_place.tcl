@@ -89,3 +89,205 @@ proc mark_slice_hops {with_pins} {
   puts "eco: [llength $marked] nets that cross a slice[expr {$with_pins ? " or reach a slice pin" : ""}] kept from repair"
   return $marked
 }
+
+# FAR CLOCK CHAINS
+# Registers on port paths must see clk within 5% of the period of their
+# mean arrival. The link registers in the west band and the slice reset
+# registers hang on a chain of buffers from a slice's clock pin (see
+# far_leaves.tcl), whose length the tree stage chose on placement
+# estimates, with its buffers standing where the line from the pin crossed
+# the slice. Legalization put them beside the slice instead, so one stage
+# of the chain spans the slice, and after routing the 61 registers on it
+# read 154 ps late at SS and 107 ps at FF against the mean (run top-eco-3),
+# against 55.6 ps allowed. Here, on the extracted parasitics, buffers are
+# taken out of the chain where both their input and output wires are short
+# (so no long wire is routed again), and the head on the slice's clock net
+# stays. Each such buffer saves the delay from its input to the next stage's
+# input at each corner, and buffers go one at a time while the worst port
+# register's distance from the mean, at either corner, shrinks. Returns the
+# names of the buffers removed, which were clock cells of the A0 database;
+# the removed buffers and nets are listed in ::far_destroyed.
+proc far_chain_registers {} {
+  set registers {}
+  set inputs [all_inputs -no_clocks]
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+    lappend registers [get_cells -of_objects [get_property $path endpoint]]
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 \
+                  -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+    lappend registers [get_cells -of_objects [get_property $path startpoint]]
+  }
+  set pins {}
+  foreach cell [lsort -unique $registers] {
+    set pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {[llength $pin] != 1} continue
+    if {[far_clock_arrival $pin slow max] eq ""} continue
+    lappend pins $pin
+  }
+  return $pins
+}
+
+# the chain's end buffer above a register clock pin, or ""
+proc far_chain_end {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    if {[string match clkbuf_far_*_end [$inst getName]]} { return $inst }
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return "" }
+  }
+  return ""
+}
+
+proc far_pin_of {iterm} {
+  get_pins [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc far_distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+# worst distance from the mean over all port registers, each pin's
+# arrivals given with the shift that applies to it
+proc far_worst {arrivals} {
+  set count [llength $arrivals]
+  set slow 0.0
+  set fast 0.0
+  foreach arrival $arrivals {
+    set slow [expr {$slow + [lindex $arrival 0]}]
+    set fast [expr {$fast + [lindex $arrival 1]}]
+  }
+  set slow [expr {$slow / $count}]
+  set fast [expr {$fast / $count}]
+  set worst 0.0
+  foreach arrival $arrivals {
+    set worst [expr {max($worst, abs([lindex $arrival 0] - $slow), abs([lindex $arrival 1] - $fast))}]
+  }
+  return $worst
+}
+
+proc balance_far_chains {max_wire_um report} {
+  set ::far_destroyed {}
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pins [far_chain_registers]
+  if {![llength $pins]} { utl::error FLW 991 "no clk register on a port path found" }
+  set arrivals [far_arrivals $pins]
+  set ends {}
+  foreach pin $pins {
+    set end [far_chain_end $pin]
+    lappend ends [expr {$end eq "" ? "" : [$end getName]}]
+  }
+  set channel [open $report w]
+  puts $channel [format "%d clk registers on port paths, worst %.1f ps from the mean before" [llength $pins] [far_worst $arrivals]]
+  set removed {}
+  foreach end_name [lsort -unique $ends] {
+    if {$end_name eq ""} continue
+    set end [$block findInst $end_name]
+    # the chain, from the buffer that feeds the end up to the head
+    set chain {}
+    set inst $end
+    while {1} {
+      set driver [[[$inst findITerm A] getNet] getFirstOutput]
+      if {$driver eq "NULL"} break
+      set up [$driver getInst]
+      if {![regexp {^clkbuf_far_.*_[0-9]+$} [$up getName]]} break
+      lappend chain [list $up $inst]
+      set inst $up
+    }
+    set candidates {}
+    foreach link [lrange $chain 0 end-1] {
+      lassign $link buffer next
+      set upstream [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
+      if {[far_distance $buffer $next] > $max_wire_um * $dbu || [far_distance $buffer $upstream] > $max_wire_um * $dbu} continue
+      lassign [far_arrivals [list [far_pin_of [$buffer findITerm A]] [far_pin_of [$next findITerm A]]]] at_buffer at_next
+      lassign $at_buffer b_slow b_fast
+      lassign $at_next n_slow n_fast
+      lappend candidates [list $buffer [expr {$n_slow - $b_slow}] [expr {$n_fast - $b_fast}]]
+    }
+    # buffers go one at a time while the worst distance shrinks
+    set shift_slow 0.0
+    set shift_fast 0.0
+    set best [far_worst $arrivals]
+    set start $best
+    set chosen {}
+    while {[llength $candidates]} {
+      set pick -1
+      set pick_worst $best
+      foreach candidate $candidates index [lsearch -all $candidates *] {
+        set trial {}
+        foreach arrival $arrivals end $ends {
+          if {$end eq $end_name} {
+            lappend trial [list [expr {[lindex $arrival 0] - $shift_slow - [lindex $candidate 1]}] \
+                                [expr {[lindex $arrival 1] - $shift_fast - [lindex $candidate 2]}]]
+          } else {
+            lappend trial $arrival
+          }
+        }
+        set worst [far_worst $trial]
+        if {$worst < $pick_worst - 0.5} {
+          set pick $index
+          set pick_worst $worst
+        }
+      }
+      if {$pick < 0} break
+      set candidate [lindex $candidates $pick]
+      set candidates [lreplace $candidates $pick $pick]
+      lappend chosen [lindex $candidate 0]
+      set shift_slow [expr {$shift_slow + [lindex $candidate 1]}]
+      set shift_fast [expr {$shift_fast + [lindex $candidate 2]}]
+      set best $pick_worst
+    }
+    set shifted {}
+    foreach arrival $arrivals end $ends {
+      if {$end eq $end_name} {
+        lappend shifted [list [expr {[lindex $arrival 0] - $shift_slow}] [expr {[lindex $arrival 1] - $shift_fast}]]
+      } else {
+        lappend shifted $arrival
+      }
+    }
+    set arrivals $shifted
+    # each chosen buffer's loads go onto its input net
+    # (the tree's cells and nets are don't-touch in the ECO, so the mark
+    # comes off those edited here and goes back on those that stay)
+    set merged {}
+    foreach buffer $chosen {
+      set input [[$buffer findITerm A] getNet]
+      set output [[$buffer findITerm Y] getNet]
+      foreach object [list $input $output $buffer] { $object setDoNotTouch 0 }
+      foreach iterm [$output getITerms] {
+        set load [$iterm getInst]
+        if {$load eq $buffer} continue
+        set load_mark [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $input
+        $load setDoNotTouch $load_mark
+      }
+      lappend removed [$buffer getName]
+      lappend ::far_destroyed $buffer $output
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      lappend merged [$input getName]
+    }
+    # The merged nets lose their extracted values to the estimator when
+    # the resizer next updates parasitics (est::estimate_parasitic_net
+    # crashed here, in computeAverageCutResistance).
+    foreach name [lsort -unique $merged] {
+      set net [$block findNet $name]
+      if {$net ne "NULL"} { $net setDoNotTouch 1 }
+    }
+    set count [llength [lsearch -all $ends $end_name]]
+    puts $channel [format "%s: %d port registers, %d of %d chain buffers removed, shift %.1f ps at SS and %.1f ps at FF, worst %.1f ps from the mean (from %.1f)" \
+      $end_name $count [llength $chosen] [llength $chain] $shift_slow $shift_fast $best $start]
+  }
+  close $channel
+  set channel [open $report]
+  foreach line [split [string trim [read $channel]] \n] { puts "eco: far clock chains: $line" }
+  close $channel
+  return $removed
+}

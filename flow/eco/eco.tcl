@@ -16,6 +16,7 @@ switch $level {
   dcp_top {
     source $flow_dir/dcp_top/checks.tcl
     source $flow_dir/dcp_top/corners.tcl
+    source $flow_dir/dcp_top/far_leaves.tcl
     source $flow_dir/dcp_top/eco_place.tcl
   }
   default {
@@ -177,6 +178,22 @@ global_route -start_incremental
 # falls back to wire load models and leaves about a hundred slews unseen.
 est::set_parasitics_src placement
 set_dont_use $::env(ECO_DONT_USE)
+
+# FAR CLOCK CHAINS
+# At the top, the chains that clock the registers far from the core are
+# shortened on the extracted parasitics (eco_place.tcl). Their removed
+# buffers leave the frozen and guarded lists.
+if {$level eq "dcp_top"} {
+  set far_removed [balance_far_chains 30 $reports/far_chains.rpt]
+  set kept {}
+  foreach object $frozen {
+    if {$object ni $::far_destroyed} { lappend kept $object }
+  }
+  set frozen $kept
+  foreach name $far_removed {
+    set guarded [lsearch -all -inline -exact -not $guarded $name]
+  }
+}
 
 # SLEW REPAIR
 # The scan controls are free here, as in the A0 flow, so that their trees
