@@ -104,9 +104,11 @@ proc mark_slice_hops {with_pins} {
 # (so no long wire is routed again), and the head on the slice's clock net
 # stays. Each such buffer saves the delay from its input to the next stage's
 # input at each corner, and buffers go one at a time while the worst port
-# register's distance from the mean, at either corner, shrinks. Returns the
-# names of the buffers removed, which were clock cells of the A0 database;
-# the removed buffers and nets are listed in ::far_destroyed.
+# register's distance from the mean, at either corner, shrinks. Hold buffers
+# on the inputs of those registers then go where the earlier clock leaves
+# setup short (below). Returns the names of the buffers removed, of which
+# the chain buffers were clock cells of the A0 database; the removed
+# buffers and nets are listed in ::far_destroyed.
 proc far_chain_registers {} {
   set registers {}
   set inputs [all_inputs -no_clocks]
@@ -170,6 +172,66 @@ proc far_worst {arrivals} {
   return $worst
 }
 
+# The hold buffers on the worst setup path into a register's data pin, each
+# with its own delay at SS (on the setup path) and at FF (on the hold
+# path), where the buffer drives one load and both its wires are short.
+proc far_hold_buffers {data_pin max_wire_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set delays {}
+  foreach side {max min} {
+    set path [lindex [find_timing_paths -to $data_pin -path_delay $side] 0]
+    if {$path eq ""} { return {} }
+    set arrivals {}
+    foreach point [get_property $path points] {
+      dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+    }
+    dict set delays $side $arrivals
+  }
+  set buffers {}
+  dict for {name arrival} [dict get $delays max] {
+    if {![regexp {^(hold[0-9]+)/Y$} $name -> inst_name]} continue
+    if {![dict exists $delays max $inst_name/A] || ![dict exists $delays min $inst_name/Y] || ![dict exists $delays min $inst_name/A]} continue
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    set input [[$inst findITerm A] getNet]
+    if {[llength [$output getITerms]] != 2 || [llength [$output getBTerms]] != 0} continue
+    set short 1
+    foreach net [list $input $output] {
+      foreach iterm [$net getITerms] {
+        if {[far_distance [$iterm getInst] $inst] > $max_wire_um * $dbu} { set short 0 }
+      }
+      foreach bterm [$net getBTerms] { set short 0 }
+    }
+    if {!$short} continue
+    lappend buffers [list $inst [expr {$arrival - [dict get $delays max $inst_name/A]}] \
+                              [expr {[dict get $delays min $inst_name/Y] - [dict get $delays min $inst_name/A]}]]
+  }
+  return $buffers
+}
+
+# A buffer's loads join its input net, and the buffer and its output net go.
+proc far_remove_buffer {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach object [list $input $output $buffer] { $object setDoNotTouch 0 }
+  foreach iterm [$output getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $buffer} continue
+    set load_mark [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $input
+    $load setDoNotTouch $load_mark
+  }
+  lappend ::far_destroyed $buffer $output
+  set name [$buffer getName]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  return [list $name [$input getName]]
+}
+
 proc balance_far_chains {max_wire_um report} {
   set ::far_destroyed {}
   set block [ord::get_db_block]
@@ -184,7 +246,10 @@ proc balance_far_chains {max_wire_um report} {
   }
   set channel [open $report w]
   puts $channel [format "%d clk registers on port paths, worst %.1f ps from the mean before" [llength $pins] [far_worst $arrivals]]
-  set removed {}
+  set chain_edits {}
+  set hold_edits {}
+  set setup_target 30.0
+  set hold_floor 30.0
   foreach end_name [lsort -unique $ends] {
     if {$end_name eq ""} continue
     set end [$block findInst $end_name]
@@ -199,34 +264,38 @@ proc balance_far_chains {max_wire_um report} {
       lappend chain [list $up $inst]
       set inst $up
     }
+    # Each candidate holds, for every port register, what it saves at SS
+    # and at FF: a chain buffer saves its stage on every register under the
+    # end. (The branch's cells are LVT already, and the top reads no SLVT
+    # library, so no faster flavour is on offer.)
+    set under {}
+    foreach pin_end $ends { lappend under [expr {$pin_end eq $end_name}] }
     set candidates {}
     foreach link [lrange $chain 0 end-1] {
       lassign $link buffer next
       set upstream [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
       if {[far_distance $buffer $next] > $max_wire_um * $dbu || [far_distance $buffer $upstream] > $max_wire_um * $dbu} continue
       lassign [far_arrivals [list [far_pin_of [$buffer findITerm A]] [far_pin_of [$next findITerm A]]]] at_buffer at_next
-      lassign $at_buffer b_slow b_fast
-      lassign $at_next n_slow n_fast
-      lappend candidates [list $buffer [expr {$n_slow - $b_slow}] [expr {$n_fast - $b_fast}]]
+      set stage_slow [expr {[lindex $at_next 0] - [lindex $at_buffer 0]}]
+      set stage_fast [expr {[lindex $at_next 1] - [lindex $at_buffer 1]}]
+      set savings {}
+      foreach flag $under { lappend savings [expr {$flag ? [list $stage_slow $stage_fast] : {0.0 0.0}}] }
+      lappend candidates [list $buffer $savings]
     }
-    # buffers go one at a time while the worst distance shrinks
-    set shift_slow 0.0
-    set shift_fast 0.0
+    # candidates are taken one at a time while the worst distance shrinks
+    set saved {}
+    foreach pin $pins { lappend saved {0.0 0.0} }
     set best [far_worst $arrivals]
     set start $best
-    set chosen {}
+    set removals 0
     while {[llength $candidates]} {
       set pick -1
       set pick_worst $best
       foreach candidate $candidates index [lsearch -all $candidates *] {
         set trial {}
-        foreach arrival $arrivals end $ends {
-          if {$end eq $end_name} {
-            lappend trial [list [expr {[lindex $arrival 0] - $shift_slow - [lindex $candidate 1]}] \
-                                [expr {[lindex $arrival 1] - $shift_fast - [lindex $candidate 2]}]]
-          } else {
-            lappend trial $arrival
-          }
+        foreach arrival $arrivals done $saved step [lindex $candidate 1] {
+          lappend trial [list [expr {[lindex $arrival 0] - [lindex $done 0] - [lindex $step 0]}] \
+                              [expr {[lindex $arrival 1] - [lindex $done 1] - [lindex $step 1]}]]
         }
         set worst [far_worst $trial]
         if {$worst < $pick_worst - 0.5} {
@@ -237,57 +306,72 @@ proc balance_far_chains {max_wire_um report} {
       if {$pick < 0} break
       set candidate [lindex $candidates $pick]
       set candidates [lreplace $candidates $pick $pick]
-      lappend chosen [lindex $candidate 0]
-      set shift_slow [expr {$shift_slow + [lindex $candidate 1]}]
-      set shift_fast [expr {$shift_fast + [lindex $candidate 2]}]
+      set next_saved {}
+      foreach done $saved step [lindex $candidate 1] {
+        lappend next_saved [list [expr {[lindex $done 0] + [lindex $step 0]}] [expr {[lindex $done 1] + [lindex $step 1]}]]
+      }
+      set saved $next_saved
+      lappend chain_edits [lindex $candidate 0]
+      incr removals
       set best $pick_worst
     }
     set shifted {}
-    foreach arrival $arrivals end $ends {
-      if {$end eq $end_name} {
-        lappend shifted [list [expr {[lindex $arrival 0] - $shift_slow}] [expr {[lindex $arrival 1] - $shift_fast}]]
-      } else {
-        lappend shifted $arrival
-      }
+    foreach arrival $arrivals done $saved {
+      lappend shifted [list [expr {[lindex $arrival 0] - [lindex $done 0]}] [expr {[lindex $arrival 1] - [lindex $done 1]}]]
     }
     set arrivals $shifted
-    # each chosen buffer's loads go onto its input net
-    # (the tree's cells and nets are don't-touch in the ECO, so the mark
-    # comes off those edited here and goes back on those that stay)
-    set merged {}
-    foreach buffer $chosen {
-      set input [[$buffer findITerm A] getNet]
-      set output [[$buffer findITerm Y] getNet]
-      foreach object [list $input $output $buffer] { $object setDoNotTouch 0 }
-      foreach iterm [$output getITerms] {
-        set load [$iterm getInst]
-        if {$load eq $buffer} continue
-        set load_mark [$load isDoNotTouch]
-        $load setDoNotTouch 0
-        $iterm disconnect
-        $iterm connect $input
-        $load setDoNotTouch $load_mark
+
+    # Registers under the chain now capture earlier, and the hold buffers
+    # that A0 put on their inputs, for a clock that came late, cost setup:
+    # on the routed top the link response inputs kept 17 each and missed
+    # setup by 7.0 ps at sign-off with 93 ps of hold slack at FF (run
+    # top-signoff-4). Where the setup slack, less the register's shift at
+    # SS, falls under the target, hold buffers on the path go one at a time
+    # while the hold slack, plus its shift at FF, stays over the floor.
+    set trims 0
+    set worst_setup ""
+    foreach pin $pins flag $under done $saved {
+      if {!$flag} continue
+      set cell [get_cells -of_objects $pin]
+      set data [get_pins -quiet [get_full_name $cell]/D]
+      if {[llength $data] != 1} continue
+      set setup [expr {[get_property $data slack_max] - [lindex $done 0]}]
+      set hold [expr {[get_property $data slack_min] + [lindex $done 1]}]
+      if {$setup < $setup_target} {
+        foreach entry [far_hold_buffers $data $max_wire_um] {
+          lassign $entry buffer slow fast
+          if {$setup >= $setup_target || $hold - $fast < $hold_floor} break
+          lappend hold_edits $buffer
+          set setup [expr {$setup + $slow}]
+          set hold [expr {$hold - $fast}]
+          incr trims
+        }
       }
-      lappend removed [$buffer getName]
-      lappend ::far_destroyed $buffer $output
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $output
-      lappend merged [$input getName]
-    }
-    # The merged nets lose their extracted values to the estimator when
-    # the resizer next updates parasitics (est::estimate_parasitic_net
-    # crashed here, in computeAverageCutResistance).
-    foreach name [lsort -unique $merged] {
-      set net [$block findNet $name]
-      if {$net ne "NULL"} { $net setDoNotTouch 1 }
+      if {$worst_setup eq "" || $setup < $worst_setup} { set worst_setup $setup }
     }
     set count [llength [lsearch -all $ends $end_name]]
-    puts $channel [format "%s: %d port registers, %d of %d chain buffers removed, shift %.1f ps at SS and %.1f ps at FF, worst %.1f ps from the mean (from %.1f)" \
-      $end_name $count [llength $chosen] [llength $chain] $shift_slow $shift_fast $best $start]
+    puts $channel [format "%s: %d port registers; %d of %d chain buffers to go, worst %.1f ps from the mean (from %.1f); %d hold buffers to go on their inputs, worst setup then %.1f ps before repair" \
+      $end_name $count $removals [llength $chain] $best $start $trims $worst_setup]
+  }
+
+  # Every figure above was read on the extracted parasitics, so the edits
+  # come last. The tree's cells and nets are don't-touch in the ECO: the
+  # mark comes off those edited and goes back on the clock nets that stay.
+  # The merged nets lose their extracted values to the estimator when the
+  # resizer next updates parasitics (est::estimate_parasitic_net crashed
+  # here, in computeAverageCutResistance).
+  set changed {}
+  foreach buffer $chain_edits {
+    lassign [far_remove_buffer $buffer] name input
+    lappend changed $name
+    [$block findNet $input] setDoNotTouch 1
+  }
+  foreach buffer $hold_edits {
+    lappend changed [lindex [far_remove_buffer $buffer] 0]
   }
   close $channel
   set channel [open $report]
   foreach line [split [string trim [read $channel]] \n] { puts "eco: far clock chains: $line" }
   close $channel
-  return $removed
+  return $changed
 }
