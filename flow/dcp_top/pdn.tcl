@@ -137,7 +137,19 @@ foreach net_name {VDD VSS} {
         if {$pin_net eq $net_name && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set on_pin 1; break }
       }
       if {$on_pin} continue
-      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M5"} {
+      # The M8 and M9 mesh over the slices stays whole, with its M8 to M9
+      # vias: the first trim took those too (M9 straps and V8 over the
+      # slices), and the slices, fed along M8 from their edges alone, read
+      # 17.1% of drop on VDD at slice 3 in sign-off (run top-signoff-4).
+      if {[$sbox isVia]} {
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} { set via [$sbox getBlockVia] }
+        set bottom [[$via getBottomLayer] getName]
+      } else {
+        set bottom [[$sbox getTechLayer] getName]
+      }
+      if {$bottom in {M8 M9}} continue
+      if {$bottom ne "M5" || [$sbox isVia]} {
         # vias and the M6 and M7 pads of the top straps' stacks
         odb::dbSBox_destroy $sbox
         incr removed_vias
