@@ -293,14 +293,35 @@ but legalization put them beside the slice, so one stage spans the slice.
 After routing, the 61 registers on port paths that hang on slice 0's chain
 (the link registers in the west band and a slice reset register) read
 154 ps late at SS and 107 ps at FF against their mean (top-eco-3), where
-sign-off allows 55.6 ps. On the extracted parasitics, the script measures
-what each chain buffer adds from its input to the next stage's input at
-each corner, and takes out buffers whose input and output wires are both
-under 30 um, one at a time, while the worst port register's distance from
-the mean at either corner shrinks. The head on the slice's clock net and
-the buffers at the long stage stay, so no long clock wire is routed again.
-On top-eco-3's database the choice was 7 of 10 buffers, 206.8 ps earlier at
-SS and 106.2 ps at FF, for a predicted worst of 46.2 ps from the mean
-(a probe on that database, before routing the change). The removed buffers'
-loads join the input net, whose wires are routed again, and
-``reports/far_chains.rpt`` holds the figures.
+sign-off allows 55.6 ps. Every figure of this step is read on the extracted
+parasitics before any edit, and the edits come last:
+
+- The script measures what each chain buffer adds from its input to the
+  next stage's input at each corner, and takes out buffers whose input and
+  output wires are both under 30 um, one at a time, while the worst port
+  register's distance from the mean at either corner shrinks. The head on
+  the slice's clock net and the buffers at the long stage stay, so no long
+  clock wire is routed again. The removed buffers' loads join the input net.
+- A leaf more than 100 um from the chain's end is fed again from the chain
+  buffer that stays nearest to it, through new buffers of the chain's kind
+  placed on the line between the two; each new stage is taken to cost what
+  the chain's short stages cost on average, and the count that leaves the
+  smallest worst distance is kept. The slice 0 reset register in the channel
+  beside slice 0 hung on a leaf that the chain's end in the west band fed
+  across the slice, and read 66.1 ps late at FF in sign-off (top-signoff-4).
+- The registers under the chain then capture earlier, so the hold buffers
+  that A0 put on their inputs for a late clock cost setup: the nine link
+  response inputs kept 17 each and missed setup by 7.0 ps at sign-off, with
+  93 ps of hold slack at FF. Where a register's setup slack less its shift
+  at SS falls under 30 ps, hold buffers on its worst setup path (single
+  load, short wires) go one at a time while its hold slack plus its shift
+  at FF stays over 30 ps.
+
+The removed chain buffers leave the script's frozen and guarded lists, and
+``reports/far_chains.rpt`` holds the figures. On top-finish-2 the step chose
+7 of 10 chain buffers (48.9 ps predicted; top-eco-4 then read the slice
+reset register at 58.6 ps at FF in a probe and 66.1 ps in sign-off), and,
+in probes that stopped before routing, a new feed for the reset register's
+leaf through 5 buffers (22.3 ps predicted) and 83 hold buffers on the link
+response inputs, after which the ECO's repair stood at -10.6 ps against
+-12.4 ps in top-eco-4. runs/top_grid_and_chains.rst records the runs.

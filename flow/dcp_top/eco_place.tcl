@@ -248,6 +248,8 @@ proc balance_far_chains {max_wire_um report} {
   puts $channel [format "%d clk registers on port paths, worst %.1f ps from the mean before" [llength $pins] [far_worst $arrivals]]
   set chain_edits {}
   set hold_edits {}
+  set refeed_edits {}
+  set far_leaf_um 100
   set setup_target 30.0
   set hold_floor 30.0
   foreach end_name [lsort -unique $ends] {
@@ -282,6 +284,7 @@ proc balance_far_chains {max_wire_um report} {
       foreach flag $under { lappend savings [expr {$flag ? [list $stage_slow $stage_fast] : {0.0 0.0}}] }
       lappend candidates [list $buffer $savings]
     }
+    set stages $candidates
     # candidates are taken one at a time while the worst distance shrinks
     set saved {}
     foreach pin $pins { lappend saved {0.0 0.0} }
@@ -315,6 +318,94 @@ proc balance_far_chains {max_wire_um report} {
       incr removals
       set best $pick_worst
     }
+
+    # A leaf that stands far from the end (the slice 0 reset register in the
+    # channel beside slice 0, whose leaf the end in the west band fed across
+    # the slice, read 66.1 ps late at FF in sign-off, run top-signoff-4) is
+    # fed again from the chain buffer that stays nearest to it, through new
+    # buffers of the chain's own kind between the two. Each new stage is
+    # taken to cost what the chain's short stages cost on average, and the
+    # count that leaves the smallest worst distance from the mean is kept.
+    set refeeds 0
+    set stage_slow 0.0
+    set stage_fast 0.0
+    foreach stage $stages {
+      set stage_slow [expr {$stage_slow + [lindex $stage 1 [lsearch $under 1] 0] / [llength $stages]}]
+      set stage_fast [expr {$stage_fast + [lindex $stage 1 [lsearch $under 1] 1] / [llength $stages]}]
+    }
+    set kept {}
+    foreach link $chain index [lsearch -all $chain *] {
+      if {[lindex $link 0] ni $chain_edits} { lappend kept [list [lindex $link 0] $index] }
+    }
+    set end_net [[$end findITerm Y] getNet]
+    set leaves {}
+    foreach iterm [$end_net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set leaf [$iterm getInst]
+      if {[far_distance $leaf $end] > $far_leaf_um * $dbu} { lappend leaves $leaf }
+    }
+    foreach leaf $leaves {
+      if {![llength $stages]} break
+      set source ""
+      foreach entry $kept {
+        lassign $entry buffer index
+        if {$source eq "" || [far_distance $buffer $leaf] < [far_distance $source $leaf]} {
+          set source $buffer
+          set source_index $index
+        }
+      }
+      if {$source eq "" || [far_distance $source $leaf] > $max_wire_um * $dbu * 2} continue
+      # what the removed buffers upstream of the source save at its output
+      set up_slow 0.0
+      set up_fast 0.0
+      foreach stage $stages {
+        set buffer [lindex $stage 0]
+        if {$buffer ni $chain_edits} continue
+        set index [lsearch -index 0 $chain $buffer]
+        if {$index > $source_index} {
+          set up_slow [expr {$up_slow + [lindex $stage 1 [lsearch $under 1] 0]}]
+          set up_fast [expr {$up_fast + [lindex $stage 1 [lsearch $under 1] 1]}]
+        }
+      }
+      lassign [far_arrivals [list [far_pin_of [$source findITerm Y]] [far_pin_of [$leaf findITerm A]]]] at_source at_leaf
+      set members {}
+      foreach pin $pins index [lsearch -all $pins *] {
+        if {[[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst] eq $leaf} { lappend members $index }
+      }
+      set leaf_saved [lindex $saved [lindex $members 0]]
+      set best_count -1
+      set best_worst [far_worst [lmap arrival $arrivals done $saved {
+        list [expr {[lindex $arrival 0] - [lindex $done 0]}] [expr {[lindex $arrival 1] - [lindex $done 1]}]
+      }]]
+      set leaf_start $best_worst
+      for {set count 0} {$count <= 16} {incr count} {
+        set shift_slow [expr {([lindex $at_source 0] - $up_slow + $count * $stage_slow) - ([lindex $at_leaf 0] - [lindex $leaf_saved 0])}]
+        set shift_fast [expr {([lindex $at_source 1] - $up_fast + $count * $stage_fast) - ([lindex $at_leaf 1] - [lindex $leaf_saved 1])}]
+        set trial {}
+        foreach arrival $arrivals done $saved index [lsearch -all $pins *] {
+          set extra [expr {$index in $members ? [list $shift_slow $shift_fast] : {0.0 0.0}}]
+          lappend trial [list [expr {[lindex $arrival 0] - [lindex $done 0] + [lindex $extra 0]}] \
+                              [expr {[lindex $arrival 1] - [lindex $done 1] + [lindex $extra 1]}]]
+        }
+        set worst [far_worst $trial]
+        if {$worst < $best_worst - 0.5} {
+          set best_worst $worst
+          set best_count $count
+          set best_shift [list $shift_slow $shift_fast]
+        }
+      }
+      if {$best_count < 0} continue
+      foreach index $members {
+        set done [lindex $saved $index]
+        lset saved $index [list [expr {[lindex $done 0] - [lindex $best_shift 0]}] [expr {[lindex $done 1] - [lindex $best_shift 1]}]]
+      }
+      lappend refeed_edits [list $leaf $source $best_count]
+      incr refeeds
+      set best $best_worst
+      puts $channel [format "%s: %s fed from %s through %d new buffers, %+.1f ps at SS and %+.1f ps at FF, worst %.1f ps from the mean (from %.1f)" \
+        $end_name [$leaf getName] [$source getName] $best_count {*}$best_shift $best_worst $leaf_start]
+    }
+
     set shifted {}
     foreach arrival $arrivals done $saved {
       lappend shifted [list [expr {[lindex $arrival 0] - [lindex $done 0]}] [expr {[lindex $arrival 1] - [lindex $done 1]}]]
@@ -361,6 +452,25 @@ proc balance_far_chains {max_wire_um report} {
   # resizer next updates parasitics (est::estimate_parasitic_net crashed
   # here, in computeAverageCutResistance).
   set changed {}
+  foreach edit $refeed_edits {
+    lassign $edit leaf source count
+    set end_net [[$leaf findITerm A] getNet]
+    set feed [[$source findITerm Y] getNet]
+    lassign [$source getLocation] x0 y0
+    lassign [$leaf getLocation] x1 y1
+    foreach object [list $leaf $end_net $feed] { $object setDoNotTouch 0 }
+    [$leaf findITerm A] disconnect
+    set net $feed
+    for {set index 1} {$index <= $count} {incr index} {
+      set buffer [far_new_buffer $block [[$source getMaster] getName] clkbuf_far_refeed_[$leaf getName]_$index]
+      set fraction [expr {double($index) / ($count + 1)}]
+      far_place $buffer [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]
+      [$buffer findITerm A] connect $net
+      set net [[$buffer findITerm Y] getNet]
+    }
+    [$leaf findITerm A] connect $net
+    foreach object [list $leaf $end_net $feed] { $object setDoNotTouch 1 }
+  }
   foreach buffer $chain_edits {
     lassign [far_remove_buffer $buffer] name input
     lappend changed $name
