@@ -793,6 +793,78 @@ typical-only views are estimates. Overflow is the global router's total.
      -
      - 36 M5 bends
      - SIGNOFF PARTIAL: routing 8 supply shorts (the 300 M5 markers gone), lvs 1 short inside slice 0 and no open; all from the top grid's M5 straps across the slices
+   * - top-place-38
+     - ``dcp_top``
+     - placement on the trimmed grid (6 threads, 223 s)
+     - +114.2
+     - 0
+     -
+     -
+     -
+     - 29,756 cells; 1,033 transition violations; as top-place-37
+   * - top-cts-14
+     - ``dcp_top``
+     - clock tree (366 s)
+     - -9.8
+     - -9.8
+     - +23.0 SS, -7.2 FF
+     -
+     -
+     - 1,050 transition violations; as top-cts-13
+   * - top-global-route-13
+     - ``dcp_top``
+     - global route (38 min)
+     - +12.5
+     - 0
+     - +30.3 SS, +10.1 FF
+     - 0
+     -
+     - 1,872 transition violations (-87.5 ps before repair)
+   * - top-route-5
+     - ``dcp_top``
+     - detailed route (8 threads, 35.5 min, 18.5 GB)
+     -
+     -
+     -
+     -
+     - 0
+     -
+   * - top-finish-2
+     - ``dcp_top``
+     - extraction of top-route-5
+     - -98.7
+     - -8,691
+     - +30.8 SS, -29.7 FF
+     -
+     -
+     - 72 hold endpoints; 1,906 transition violations
+   * - top-eco-4
+     - ``dcp_top``
+     - A0 ECO on top-finish-2 with the far clock chains shortened (make, 8 threads, 37 min, 21.2 GB)
+     - -1.9
+     - -1.9
+     - +30.6 SS, +3.8 FF
+     -
+     - 0
+     - touched 667 of 36,321 (1.84%), 7 of 10 chain buffers removed; 1,724 transition violations
+   * - top-signoff-4
+     - ``dcp_top``
+     - ``signoff run``, every check, on top-eco-4 (8 threads, 35 min)
+     - -7.0
+     - -9.2
+     - +6.7 FF
+     -
+     - drc passes
+     - SIGNOFF FAIL, 22 pass: routing, lvs and drc pass; slack (3 endpoints), clocks (1 of 349 port registers, 66.1 ps at FF), electrical (1,724 at SS) open; ir 17.1% VDD, 11.3% VSS (the trim took the M8 to M9 vias over the slices); record
+   * - slice-b0-7
+     - ``dcp_slice``
+     - B0 first round, the slice routed globally again (6 threads, 1 h 50 min)
+     - +3.8
+     - 0
+     - +20.6 SS, -4.2 FF
+     -
+     - 0
+     - touched 1,127 of 53,511 (2.11%); 57 transitions over 95 ps; the database renamed by hand after the run stopped at its last statement (STA-0341)
 
 Records:
 
@@ -807,3 +879,4 @@ Records:
 - top_abstract.rst: the top rebuilt on the current slice abstract, register names kept in synthesis, the grid over the register files, and the slice's B0
 - top_strip_and_band.rst: the rebuild on a new machine, the slice's pin strip in its abstract, and the hops over the slices (a spacing rule, repeaters in the south band)
 - top_eco.rst: the top rebuilt on the slice's pin strip, the top's A0 ECO, and B0's first round on the slice
+- top_grid_and_chains.rst: the top on the trimmed grid, its far clock chains, its first whole sign-off after the ECO, and B0 on the slice

@@ -114,3 +114,8 @@ B0 on the slice
 - The second round's first start was paused for memory while the top's ECO
   routed, and died of the hang-up signal that a stopped process in an
   orphaned process group receives; it was started again.
+
+The ECO script is an input of the slice's A0 final stage. Its changes in
+this landing (the far chain step, under ``ECO_LEVEL=dcp_top``) act only at
+the top, so the slice's A0 database (slice-eco-5) was kept and its stage
+stamp written again by hand on this machine, as in runs/top_eco.rst.
