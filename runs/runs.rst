@@ -865,6 +865,60 @@ typical-only views are estimates. Overflow is the global router's total.
      -
      - 0
      - touched 1,127 of 53,511 (2.11%); 57 transitions over 95 ps; the database renamed by hand after the run stopped at its last statement (STA-0341)
+   * - slice-b0-8
+     - ``dcp_slice``
+     - B0 second round on slice-b0-7, its wires kept (6 threads), stopped
+     - +7.4 (estimate)
+     -
+     - +5.1 FF (estimate)
+     -
+     - 1,604 in the fourth route
+     - touched 276 of 54,590 (0.51%), no transition over 95 ps in the estimate; the router stopped three times on DRT-1231 (scan inputs and a scan enable of untouched registers), each retry a full route; stopped after 2 h 20 min for memory
+   * - top-place-39
+     - ``dcp_top``
+     - placement on the mended grid, commit ee48fc3 (6 threads, 202 s)
+     - +114.2
+     - 0
+     -
+     -
+     -
+     - as top-place-38 (HPWL 713,017 um)
+   * - top-cts-15
+     - ``dcp_top``
+     - clock tree (369 s)
+     - -9.8
+     - -9.8
+     - +23.0 SS, -7.2 FF
+     -
+     -
+     - as top-cts-14
+   * - top-global-route-14
+     - ``dcp_top``
+     - global route (39 min)
+     - +12.5
+     - 0
+     - +30.3 SS, +10.1 FF
+     - 0
+     -
+     - 1,872 transition violations; as top-global-route-13
+   * - top-route-6
+     - ``dcp_top``
+     - detailed route (8 threads, 42 min beside other runs, 19.1 GB)
+     -
+     -
+     -
+     -
+     - 0
+     -
+   * - top-finish-3
+     - ``dcp_top``
+     - extraction of top-route-6
+     - -95.5
+     - -8,141
+     - +30.8 SS, -28.7 FF
+     -
+     -
+     - 66 hold endpoints; 1,892 transition violations
 
 Records:
 

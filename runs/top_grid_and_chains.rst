@@ -119,3 +119,40 @@ The ECO script is an input of the slice's A0 final stage. Its changes in
 this landing (the far chain step, under ``ECO_LEVEL=dcp_top``) act only at
 the top, so the slice's A0 database (slice-eco-5) was kept and its stage
 stamp written again by hand on this machine, as in runs/top_eco.rst.
+
+- slice-b0-8: the second round on slice-b0-7's database and SPEF, keeping
+  its wires (six threads). Repair touched 276 of 54,590 instances (0.51%)
+  and left, in the estimate, +7.4 ps of setup, +5.1 ps of hold at FF and no
+  transition over 95 ps. Its router stopped three times on DRT-1231, on
+  pins of untouched registers (the scan inputs of
+  ``u_req_fifo.g_entry[1].stored[61]`` and ``u_cpl_queue.g_entry[2].stored[74]``
+  and the scan enable of ``u_conflict_table.replay_pending[14]``); each time
+  the script destroyed that net's wires and the router began a full route
+  again (2,308, 2,840 and 3,381 markers after the first pass). It was
+  stopped in the fourth route (1,604 markers) after 2 h 20 min, to leave
+  memory for the top's ECO. No B0 layout stands; a router that keeps the
+  wires of the whole slice does not converge here, as in the A0 slice ECO
+  trials (runs/top_eco.rst), so the second round needs the pins' access
+  checked before routing, or the first round's margins wide enough that
+  no second round is needed.
+
+The top on the mended grid
+--------------------------
+
+With the grid's M8 and M9 mesh kept over the slices (commit ee48fc3), the
+top was built again from placement: top-place-39, top-cts-15 and
+top-global-route-14 repeat the figures of top-place-38, top-cts-14 and
+top-global-route-13 (the mesh above M7 does not reach the placer or the
+router's signal layers); top-route-6 ended with no marker (42 min beside
+other runs), and top-finish-3 reads -95.5 ps at SS (TNS -8,141 ps), hold
++30.8 ps at SS and -28.7 ps at FF (66 endpoints), 1,892 transition
+violations.
+
+Its ECO (top-eco-5, the make stage with the chain, leaf and hold-buffer
+steps) chose 7 of 10 chain buffers, a new feed for the slice 0 reset
+register's leaf through 5 buffers (23.7 ps from the mean predicted, from
+47.3 ps) and 83 hold buffers on the link response inputs (setup +43.8 ps
+before repair in its prediction). After repair it stood at -12.3 ps of
+setup, +5.0 ps of hold at FF and 1,708 transition violations (estimates),
+and touched 580 of 36,321 instances (1.60%: 377 added, 113 resized, 23
+moved, 90 removed).
