@@ -22,7 +22,7 @@ strip with the top level (`dcp_top`: request distributor, snoop tracker on two
 The signed-off slice (run slice-eco-4 in runs/, fill not drawn): the four SRAM
 ways stand in two columns at the west and east core edges with their pin
 edges facing the logic, the top-facing pins are on the north edge and the
-channel pins on the south edge. Below it, the routed top before its ECO (run top-finish-1, drawn by
+channel pins on the south edge. Below it, the routed top before its ECO (run top-finish-3, drawn by
 scripts/layout_picture.py): slices 0 to 3 as abstracts, the top core and its
 two register files between slices 1 and 2, repeater columns in the channels
 and the west band, and no cells in the north band over the slices. The
@@ -39,11 +39,12 @@ the ECO script of commit b6413d9; neither its RTL nor its constraints have
 changed since; it was rebuilt on a new machine with the flow of commit
 4012d72 (slice-route-4, slice-eco-5, slice-signoff-7) with the same figures.
 The top's runs top-place-31 to top-signoff-2 were made with the top flow
-files as they stand in commit dbc0f13, on the RTL of commit d474e30; the
-trials top-place-32 to top-place-36 and top-cts-12 with those of commits
-c41a684 to ac6be6f; top-place-37 to top-finish-1 with those of commit
-ab08f81 (the pin strip of 4012d72), and the top's ECO runs with the ECO
-script of the commits named for them in runs/top_eco.rst. Slack is at SS
+files as they stand in commit dbc0f13, on the RTL of commit d474e30;
+top-place-37 to top-finish-1 with those of commit ab08f81 and the ECO runs
+of runs/top_eco.rst with the commits named there; top-place-38 to
+top-signoff-4 with those of commit b589593 (the trimmed grid) and the ECO
+script of commit bfdd8f6; top-place-39 to top-eco-5 with those of commit
+3aa66a6 (the mended grid, and the ECO's leaf and hold-buffer steps). Slack is at SS
 with 5% derates (10% on the SRAMs, whose views are typical only, so every
 timing figure is an estimate) and the specification's uncertainties.
 
@@ -54,20 +55,20 @@ timing figure is an estimate) and the specification's uncertainties.
 | directory writes | one every 2 cycles per slice | 1.723 cycles | bench dirwrite |
 | slice setup at 1111 ps | WNS at least 0 | +13.9 ps routed and extracted, TNS 0; sign-off slack passes 36 of 36 | slice-eco-4, slice-signoff-4; rebuilt as slice-eco-5, slice-signoff-7 |
 | slice hold, A0 | 5 ps uncertainty, WNS at least 0 | +28.1 ps (SS), +4.9 ps (FF) in sign-off | slice-signoff-4 |
-| top setup at 1111 ps | WNS at least 0 | +114.2 ps after placement, -9.8 ps after the clock tree, +0.4 ps after global route, -55.6 ps routed and extracted (TNS -300 ps), +2.0 ps after the A0 ECO (the script's own extraction, 103 router markers left); in the last full sign-off -34.0 ps (71 endpoints); flat -82.5 ps (SS, 44 endpoints) | top-place-37, top-cts-13, top-global-route-12, top-finish-1, top-eco-3; top-signoff-2, `make flat-timing` on top-final-2 |
-| top hold, A0 | 5 ps uncertainty, WNS at least 0 | -20.2 ps (FF) routed and extracted, 46 endpoints; +5.4 ps after the ECO (top-eco-3); in the last full sign-off -30.6 ps (FF), 66 endpoints; flat -49.9 ps (SS, 198 endpoints) and -28.9 ps (FF, 146) | top-finish-1, top-eco-3; top-signoff-2, `make flat-timing` on top-final-2 |
+| top setup at 1111 ps | WNS at least 0 | +114.2 ps after placement, -9.8 ps after the clock tree, +12.5 ps after global route, -98.7 ps routed and extracted (TNS -8,691 ps), -1.9 ps after the A0 ECO (the script's own extraction); in sign-off -7.0 ps (3 endpoints); flat -73.6 ps (SS) | top-place-38, top-cts-14, top-global-route-13, top-finish-2, top-eco-4, top-signoff-4; `make flat-timing` on top-eco-4 |
+| top hold, A0 | 5 ps uncertainty, WNS at least 0 | -29.7 ps (FF) routed and extracted, 72 endpoints; +3.8 ps after the ECO; in sign-off +6.7 ps, every corner passes; flat -30.6 ps (FF) | top-finish-2, top-eco-4, top-signoff-4; `make flat-timing` on top-eco-4 |
 | slice size | about 24,000 cells | 46,888 cells at synthesis, 51,381 placed in sign-off's count | slice-signoff-4 |
-| top size | about 15,000 cells | 25,129 cells at synthesis, 29,756 placed, 31,661 after routing and the ECO | top-place-37, top-eco-2 (`make metrics-top`) |
+| top size | about 15,000 cells | 25,129 cells at synthesis, 29,756 placed, 31,745 after routing and the ECO | top-place-38, top-eco-4 (`make metrics-top`) |
 | slice outline | 1.5:1 at 52% | 182.0 x 122.0 um die, core 1.500:1, 51.8% | slice-signoff-4 |
-| top outline | about 7:1, channels at most 12 um | 865.1 x 133.4 um (6.49:1), channels 11.99 um, top core 41.7% after routing and the ECO (30% planned) | top-eco-2 (`make metrics-top`) |
-| SLVT share | at most 32% per level | 9.53% of the slice's cells, 0% at the top | slice-eco-4, top-eco-2 (`make metrics-slice`, `make metrics-top`) |
-| hold buffers | under 8% of cell area | 0.97% of the slice's cell area (1,103 buffers), 2.35% at the top (891) | slice-eco-4, top-eco-2 (`make metrics-slice`, `make metrics-top`) |
-| routing layers | slice M1 to M5, top to M7 | slice routed on M1 to M5, no router marker, drc and lvs pass; top routed on M2 to M7 with no router marker; sign-off's routing finds 8 supply shorts to the slice obstruction and lvs 1 short and no open, where the top grid's M5 straps cross the slices | slice-signoff-6; top-route-4, top-signoff-3 (routing, lvs, drc only) |
-| max transition | 125 ps signal, 75 ps clock | slice: none over the limit; top: 1,870 pins over at SS routed and extracted (1,819 in the last full sign-off) | slice-signoff-6; top-finish-1, top-signoff-2 |
-| clock skew and insertion | reported | slice: 48.9 ps from the mean, 350.9 ps insertion at SS; top: clk 380.8 ps from the mean and 761.0 ps insertion, hclk 11.6 ps and 125.1 ps; port registers spread 187 ps at SS in the last full sign-off | slice-eco-4, top-eco-2 (`make metrics-slice`, `make metrics-top`), top-signoff-2 |
+| top outline | about 7:1, channels at most 12 um | 865.1 x 133.4 um (6.49:1), channels 11.99 um, top core 41.7% after routing and the ECO (30% planned) | top-eco-4 (`make metrics-top`) |
+| SLVT share | at most 32% per level | 9.53% of the slice's cells, 0% at the top | slice-eco-4, top-eco-4 (`make metrics-slice`, `make metrics-top`) |
+| hold buffers | under 8% of cell area | 0.97% of the slice's cell area (1,103 buffers), 2.55% at the top (958) | slice-eco-4, top-eco-4 (`make metrics-slice`, `make metrics-top`) |
+| routing layers | slice M1 to M5, top to M7 | slice routed on M1 to M5, no router marker, drc and lvs pass; top routed on M2 to M7 with no router marker, and sign-off's routing, lvs and drc pass | slice-signoff-6; top-route-5, top-signoff-4 |
+| max transition | 125 ps signal, 75 ps clock | slice: none over the limit; top: 1,724 pins over at SS in sign-off (1,465 at TT, 1,424 at FF), on the hops across the slices | slice-signoff-6; top-signoff-4 |
+| clock skew and insertion | reported | slice: 48.9 ps from the mean, 350.9 ps insertion at SS; top: clk 380.1 ps from the mean and 581.4 ps insertion, hclk 9.7 ps and 124.4 ps; port registers: 1 of 349 over the 55.6 ps bar in sign-off (66.1 ps at FF), 61 before the ECO's chain step | slice-eco-4, top-eco-4 (`make metrics-slice`, `make metrics-top`), top-signoff-4 |
 | port budgets | mesh 500, channel 445, link 610, AHB 835 ps | in the SDC; `signoff run --early` passes sdc and constrained at both levels | CI |
-| static IR drop | 2.5% per rail (1.0% slice, 1.5% top) | slice: 0.289% (2.0 mV) at 36.4 mW; top: 1.08% on VDD and 1.23% on VSS | slice-signoff-6, top-signoff-2 |
-| B0 (hold 10 ps, transition 95 ps) | ECO touching at most 5% of instances | slice: first round 2.10% touched, routed with no marker, -3.8 ps and 10 transitions over 95 ps after extraction; with a 15 ps setup margin 2.11% touched, route stopped (slice-b0-6); top: not run | slice-b0-1, slice-b0-6 |
+| static IR drop | 2.5% per rail (1.0% slice, 1.5% top) | slice: 0.289% (2.0 mV) at 36.4 mW; top: 17.1% on VDD and 11.3% on VSS on the trimmed grid, which had lost its M8 to M9 vias over the slices (1.08% and 1.23% before the trim); mended in commit ee48fc3, not yet signed off | slice-signoff-6, top-signoff-4, top-signoff-2 |
+| B0 (hold 10 ps, transition 95 ps) | ECO touching at most 5% of instances | slice: first round 2.11% touched, routed with no marker, +3.8 ps, -4.2 ps of hold at FF and 57 transitions over 95 ps after extraction; second round 0.51% touched, stopped in routing; top: not run | slice-b0-7, slice-b0-8 |
 
 Documents
 ---------
@@ -114,71 +115,66 @@ the slices still break the transition limit, and the remedy left (a
 register stage for the link in the channels between slices, or repeaters
 under the slices) changes the RTL or the slice.
 
-The landing test (`make check`) passed on commit 711503f in a clean clone
-with an empty HOME (5 checks, 23 min); the later commits change only this
-README, runs/ and the texts of the open items.
+The landing test (`make check`) passed on commit 3aa66a6 in a clean clone
+with an empty HOME (5 checks, 26 min on a loaded machine); the later commits change only this README,
+runs/ and the texts of the open items.
 
-This landing (runs/top_eco.rst) rebuilt the top from its floorplan on the
-slice abstract with the pin strip, added the top's A0 ECO stage, and found
-and fixed two faults of the ECO script on a database read back from DEF.
+This landing (runs/top_grid_and_chains.rst) rebuilt the top on the trimmed
+grid, ran the first whole sign-off of an ECO result at the top, and taught
+the top's ECO to set the far clock chains right on the extracted top.
 
-- Pin strip: the top routed with no router marker (top-route-4, 54 min at
-  eight threads), and sign-off's routing, lvs and drc checks on the
-  result (top-signoff-3, run with `--only` on the layout of top-eco-2)
-  no longer find the 300 M5 markers along the slices' north edges or the
-  two signal shorts of top-signoff-2. Left: 8 supply shorts to the slice
-  obstruction and 1 lvs short (VDD, VSS and a slice input's net inside
-  slice 0), and drc's 36 M5 bends over slice 2 (in the 244 of 1,218
-  windows that the deck ran). All three come from the top's grid: pdngen
-  laid its M5 straps across the slices (238 of them), over the slices' own
-  M5, because the slices have no M5 obstruction while the grid is built.
-  The grid stage now cuts those straps back to the slices' edges and keeps
-  only the stacks onto the slices' own supply pins (commit b589593; tried
-  at the grid stage, where 238 straps were cut and the supply check
-  passes). The top has not been rebuilt on that grid yet, so every top
-  figure here comes from the grid before it.
-- Extracted before any ECO (top-finish-1): setup -55.6 ps at SS (TNS
-  -300 ps), hold +33.8 ps at SS and -20.2 ps at FF (46 endpoints), and
-  1,870 transition violations. The worst paths are hops across a slice
-  (slice 3's `cpl_valid` to the completion arbiter, 324 ps on one hop).
-- The top now ends, as the slice does, with the ECO script and the A0
-  constraints (`build/dcp_top/finish/` to `final/`). Two runs taught the
-  script two rules: nets on a slice pin or across a slice are kept from
-  setup and slew repair, since their buffers can only stand beside the
-  slice (top-eco-1: -243.9 ps), and a cell swapped only to another
-  threshold voltage keeps its place and wires (top-eco-2: a rerouted hop
-  of 142.6 fF, -1,262.6 ps). The run with both rules (top-eco-3, outside make
-  from the same finish database, six threads, 90 min with a second route
-  after the router stopped once on a scan input without an access point)
-  reads, routed and extracted by the script, +2.0 ps of setup at SS (TNS
-  0), +5.4 ps of hold at FF and 1,767 transition violations, with 103
-  router markers left. It has not been through sign-off.
-- Project checks on the layout of top-eco-2: `make metrics-top` fails
-  only on the top core's utilization (41.7% against 30% +/- 5). Its clock
-  figures for hclk, which it could not compute before because it counted
-  the register files' clk pins for hclk too, now read 11.6 ps from the mean
-  and 125.1 ps of insertion. Scan shift and flat timing were not run again
-  on it; their last figures are those of top-final-2 (flat: -82.5 ps of
-  setup and -49.9 ps of hold at SS).
-- B0 on the slice: the first round's setup margin is now 15 ps (a slew
-  margin of 20% as well touched 5.32% and hit the cap). The slice's A0
-  database on this machine was read back from its DEF last landing; it
-  carries no supply rules and no routing guides, so the first round's fill
-  kept its supply pins open (slice-b0-4) and its router routed only the
-  776 nets that the incremental route had guided (slice-b0-5: 50,752 nets
-  without a wire, +162.2 ps). The script now sets the supply rules, routes
-  the slice globally again when nets have no guide, and stops (FLW-990)
-  when a net has no wire after routing, which it did on slice-b0-5's
-  database. The run with both fixes (slice-b0-6) was stopped in the
-  router's second pass to leave memory for the top. No B0 layout stands.
+- Trimmed grid (top-place-38 to top-finish-2): placement and the clock tree
+  repeat their earlier figures, global route +12.5 ps with no overflow,
+  detailed route with no marker (35.5 min), and -98.7 ps of setup (TNS
+  -8,691 ps) and -29.7 ps of hold at FF (72 endpoints) after extraction,
+  1,906 transitions over the limit.
+- Far clock chains: after routing, the 61 port registers on slice 0's far
+  chain read 154 ps late at SS and 107 ps at FF against 55.6 ps allowed,
+  since the tree stage had sized the chain on placement estimates and one of
+  its stages spans slice 0. The ECO now takes buffers out of such a chain on
+  the extracted parasitics (7 of 10 on slice 0's), feeds a leaf that stands
+  far from the chain's end from a nearer chain buffer through new buffers,
+  and removes the hold buffers that the earlier clock leaves in excess on
+  the registers' inputs (doc/eco.rst).
+- top-eco-4 (the chain step alone) and its whole sign-off, top-signoff-4:
+  SIGNOFF FAIL with 22 checks passing. routing, lvs and drc pass for the
+  first time at the top (their open items are removed); setup -7.0 ps on
+  three link response inputs, which the hold-buffer step answers; hold
+  passes at every corner; 1 of 349 port registers over the clock bar (the
+  slice 0 reset register, 66.1 ps at FF), which the leaf step answers;
+  1,724 transitions over the limit at SS; and ir failed at 17.1% (VDD) and
+  11.3% (VSS): the trim of the grid over the slices had taken the M9 straps
+  and the M8 to M9 vias there as well, so the slices were fed along M8 from
+  their edges. The trim now keeps the M8 and M9 mesh (commit ee48fc3).
+- The top on the mended grid (top-place-39 to top-finish-3) repeats the
+  earlier stages' figures and routes with no marker; extracted, -95.5 ps
+  of setup and -28.7 ps of hold at FF before its ECO. Its ECO (top-eco-5,
+  with the chain, leaf and hold-buffer steps) was routing at this landing:
+  after repair, in its estimate, -12.3 ps of setup, +5.0 ps of hold at FF,
+  1,708 transitions over the limit, 580 instances touched (1.60%). It has
+  not been through sign-off, so every sign-off figure here is that of
+  top-signoff-4.
+- Flat timing on top-eco-4 (`make flat-timing`): -73.6 ps of setup at SS
+  (the tracker's response data into slice 0's response queue, across slice
+  1) and -30.6 ps of hold at FF (slice 1's completion queue into the
+  completion arbiter), against -7.0 ps and +6.7 ps in the top's own
+  sign-off, which times the slices by their Liberty views.
+- `make metrics-top` on top-eco-4 fails only on the top core's utilization
+  (41.7% against 30% +/- 5); clk insertion 581.4 ps (761.0 ps before the
+  chain step), hclk 9.7 ps from the mean.
+- B0 on the slice: the first round (slice-b0-7) routed with no marker and
+  read +3.8 ps of setup, -4.2 ps of hold at FF (4 endpoints) and 57
+  transitions over 95 ps. The second round (slice-b0-8), which keeps the
+  first round's wires, repaired all three in its estimate with 276
+  instances touched, but its router stopped three times on pins of
+  untouched registers without an access point (DRT-1231), each retry a
+  full route, and it was stopped for memory. No B0 layout stands.
 
-The ECO script is an input of the slice's A0 final stage. Its changes act
-only at the top or where routing is kept, on a database without guides or
-supply rules, or through variables that the A0 stage does not set, or they
-add stops that the A0 database passes (every net has a wire), so the
-slice's A0 database was kept and its stage stamp written again by hand on
-this machine (recorded in runs/top_eco.rst); a clean build runs the A0 ECO
-with the current script.
+The ECO script is an input of the slice's A0 final stage. Its changes in
+this landing act only at the top, so the slice's A0 database was kept and
+its stage stamp written again by hand on this machine (recorded in
+runs/top_eco.rst and runs/top_grid_and_chains.rst); a clean build runs the
+A0 ECO with the current script.
 
 Transitions over the slices: three remedies have now been tried on the
 routed or placed top, and the target stays missed (signoff/pending,
@@ -198,10 +194,12 @@ hclk handshake clear one edge earlier (30) and the control word sent again
 
 Open, each listed in `signoff/pending` where it is a miss:
 
-- The top: setup and hold after routing, transitions across the slices,
-  the grid's M5 straps across the slices (routing, lvs), the port
-  registers' clock spread (187 ps against 55.6 ps in top-signoff-2), drc
-  on M5 and a full sign-off run of the ECO result.
+- The top: transitions across the slices (1,724 pins at SS), setup on three
+  link response inputs (-7.0 ps), the slice 0 reset register's clock (66.1
+  ps at FF against 55.6 ps) and the supply drop at the slices (17.1%), all
+  in top-signoff-4; the rebuild that answers the last three (top-eco-5) is
+  not yet through sign-off; the top core's utilization (41.7%) and flat
+  timing (-73.6 ps setup, -30.6 ps hold).
 - Throughput: 0.9905 at the default seed, 1 of 12 seeds below 0.99.
 - Rule 7 at the top: `mesh_req_` and the distributor's queue per slice keep
   arrival order, so a request of the other socket can still wait behind this
@@ -209,5 +207,6 @@ Open, each listed in `signoff/pending` where it is a miss:
 - The slice is twice its planned size (46,888 cells at synthesis against
   24,000), mostly flops, and the top is at 25,129 against 15,000. The locked
   planned sizes (48,000 and 30,000) are twice the specification's.
-- B0 at both levels, the top's hand-off views and `make signoff` end to
-  end. The slice's hand-off views are built by `make slice-handoff`.
+- B0 at both levels (the slice's second round stops on pins without
+  access), the top's hand-off views and `make signoff` end to end. The
+  slice's hand-off views are built by `make slice-handoff`.
