@@ -919,6 +919,24 @@ typical-only views are estimates. Overflow is the global router's total.
      -
      -
      - 66 hold endpoints; 1,892 transition violations
+   * - top-eco-5
+     - ``dcp_top``
+     - A0 ECO on top-finish-3 with the chain, leaf and hold-buffer steps (make, 8 threads, 41 min, 22.2 GB)
+     - +10.4
+     - 0
+     - +29.8 SS, +4.7 FF
+     -
+     - 0
+     - touched 580 of 36,321 (1.60%): 7 chain buffers and 83 hold buffers removed, 5 clock buffers added for one leaf; 1,712 transition violations
+   * - top-signoff-5
+     - ``dcp_top``
+     - ``signoff run --record --only`` every check but drc, mutants, bench and coverage, on top-eco-5 (8 threads, 10 min)
+     - +10.4
+     - 0
+     - +7.8 FF
+     -
+     - not run (passed in top-signoff-4)
+     - SIGNOFF FAIL, partial: slack, clocks (port registers within 44.7 ps), ir (1.238%, 8.7 mV), routing and lvs pass, and their open items are removed; electrical open (1,712 at SS); goals failed only for want of the bench figures, which this run left out
 
 Records:
 

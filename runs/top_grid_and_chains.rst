@@ -156,3 +156,29 @@ before repair in its prediction). After repair it stood at -12.3 ps of
 setup, +5.0 ps of hold at FF and 1,708 transition violations (estimates),
 and touched 580 of 36,321 instances (1.60%: 377 added, 113 resized, 23
 moved, 90 removed).
+
+top-eco-5 routed with no router marker (41 min, 22.2 GB) and read, in the
+script's own extraction, +10.4 ps of setup at SS (TNS 0), hold +29.8 ps at
+SS and +4.7 ps at FF, and 1,712 transition violations.
+
+Sign-off on top-eco-5 (top-signoff-5) ran with ``--record`` and ``--only``
+every check but drc, mutants, bench and coverage (drc and mutants took 34
+and 27 minutes in top-signoff-4, where both passed, and the bench and
+coverage judge the RTL, which has not changed), so its verdict is partial:
+
+- slack passes at every corner in both modes: setup +10.4 ps at SS, hold
+  +7.8 ps at FF.
+- clocks pass: the port registers lie within 44.7 ps of their mean.
+- ir passes: 1.238% (8.7 mV) on the mended grid.
+- routing, lvs, grid, equiv, rtl, gatesim, power and the constraint checks
+  pass.
+- electrical stays open: 1,712 pins over the transition limit at SS, 1,457
+  at TT and 1,417 at FF, on the hops across the slices.
+- goals failed only because the bench figures that it reads were not
+  measured in this run.
+
+Own checks on top-eco-5: scan shift passes through the top's 17 chains
+(48,789 registers, 330 s); ``make metrics-top`` fails only on the top
+core's utilization (41.7%), with hold buffers at 2.31% of cell area (865)
+and clk insertion 581.5 ps; flat timing reads -72.3 ps of setup and -16.7
+ps of hold at SS.
