@@ -55,19 +55,19 @@ timing figure is an estimate) and the specification's uncertainties.
 | directory writes | one every 2 cycles per slice | 1.723 cycles | bench dirwrite |
 | slice setup at 1111 ps | WNS at least 0 | +13.9 ps routed and extracted, TNS 0; sign-off slack passes 36 of 36 | slice-eco-4, slice-signoff-4; rebuilt as slice-eco-5, slice-signoff-7 |
 | slice hold, A0 | 5 ps uncertainty, WNS at least 0 | +28.1 ps (SS), +4.9 ps (FF) in sign-off | slice-signoff-4 |
-| top setup at 1111 ps | WNS at least 0 | +114.2 ps after placement, -9.8 ps after the clock tree, +12.5 ps after global route, -98.7 ps routed and extracted (TNS -8,691 ps), -1.9 ps after the A0 ECO (the script's own extraction); in sign-off -7.0 ps (3 endpoints); flat -73.6 ps (SS) | top-place-38, top-cts-14, top-global-route-13, top-finish-2, top-eco-4, top-signoff-4; `make flat-timing` on top-eco-4 |
-| top hold, A0 | 5 ps uncertainty, WNS at least 0 | -29.7 ps (FF) routed and extracted, 72 endpoints; +3.8 ps after the ECO; in sign-off +6.7 ps, every corner passes; flat -30.6 ps (FF) | top-finish-2, top-eco-4, top-signoff-4; `make flat-timing` on top-eco-4 |
+| top setup at 1111 ps | WNS at least 0 | +114.2 ps after placement, -9.8 ps after the clock tree, +12.5 ps after global route, -95.5 ps routed and extracted (TNS -8,141 ps), +10.4 ps after the A0 ECO; in sign-off +10.4 ps, every corner passes; flat -72.3 ps (SS) | top-place-39, top-cts-15, top-global-route-14, top-finish-3, top-eco-5, top-signoff-5; `make flat-timing` on top-eco-5 |
+| top hold, A0 | 5 ps uncertainty, WNS at least 0 | -28.7 ps (FF) routed and extracted, 66 endpoints; +4.7 ps after the ECO; in sign-off +7.8 ps (FF), every corner passes; flat -16.7 ps (SS) | top-finish-3, top-eco-5, top-signoff-5; `make flat-timing` on top-eco-5 |
 | slice size | about 24,000 cells | 46,888 cells at synthesis, 51,381 placed in sign-off's count | slice-signoff-4 |
-| top size | about 15,000 cells | 25,129 cells at synthesis, 29,756 placed, 31,745 after routing and the ECO | top-place-38, top-eco-4 (`make metrics-top`) |
+| top size | about 15,000 cells | 25,129 cells at synthesis, 29,756 placed, 31,655 after routing and the ECO | top-place-39, top-eco-5 (`make metrics-top`) |
 | slice outline | 1.5:1 at 52% | 182.0 x 122.0 um die, core 1.500:1, 51.8% | slice-signoff-4 |
-| top outline | about 7:1, channels at most 12 um | 865.1 x 133.4 um (6.49:1), channels 11.99 um, top core 41.7% after routing and the ECO (30% planned) | top-eco-4 (`make metrics-top`) |
-| SLVT share | at most 32% per level | 9.53% of the slice's cells, 0% at the top | slice-eco-4, top-eco-4 (`make metrics-slice`, `make metrics-top`) |
-| hold buffers | under 8% of cell area | 0.97% of the slice's cell area (1,103 buffers), 2.55% at the top (958) | slice-eco-4, top-eco-4 (`make metrics-slice`, `make metrics-top`) |
-| routing layers | slice M1 to M5, top to M7 | slice routed on M1 to M5, no router marker, drc and lvs pass; top routed on M2 to M7 with no router marker, and sign-off's routing, lvs and drc pass | slice-signoff-6; top-route-5, top-signoff-4 |
-| max transition | 125 ps signal, 75 ps clock | slice: none over the limit; top: 1,724 pins over at SS in sign-off (1,465 at TT, 1,424 at FF), on the hops across the slices | slice-signoff-6; top-signoff-4 |
-| clock skew and insertion | reported | slice: 48.9 ps from the mean, 350.9 ps insertion at SS; top: clk 380.1 ps from the mean and 581.4 ps insertion, hclk 9.7 ps and 124.4 ps; port registers: 1 of 349 over the 55.6 ps bar in sign-off (66.1 ps at FF), 61 before the ECO's chain step | slice-eco-4, top-eco-4 (`make metrics-slice`, `make metrics-top`), top-signoff-4 |
+| top outline | about 7:1, channels at most 12 um | 865.1 x 133.4 um (6.49:1), channels 11.99 um, top core 41.7% after routing and the ECO (30% planned) | top-eco-5 (`make metrics-top`) |
+| SLVT share | at most 32% per level | 9.53% of the slice's cells, 0% at the top | slice-eco-4, top-eco-5 (`make metrics-slice`, `make metrics-top`) |
+| hold buffers | under 8% of cell area | 0.97% of the slice's cell area (1,103 buffers), 2.31% at the top (865) | slice-eco-4, top-eco-5 (`make metrics-slice`, `make metrics-top`) |
+| routing layers | slice M1 to M5, top to M7 | slice routed on M1 to M5, no router marker, drc and lvs pass; top routed on M2 to M7 with no router marker; sign-off's routing and lvs pass (top-signoff-5), and drc passed on top-eco-4 | slice-signoff-6; top-route-6, top-signoff-5, top-signoff-4 |
+| max transition | 125 ps signal, 75 ps clock | slice: none over the limit; top: 1,712 pins over at SS in sign-off (1,457 at TT, 1,417 at FF), on the hops across the slices | slice-signoff-6; top-signoff-5 |
+| clock skew and insertion | reported | slice: 48.9 ps from the mean, 350.9 ps insertion at SS; top: clk 380.3 ps from the mean and 581.5 ps insertion, hclk 9.7 ps and 124.4 ps; port registers within 44.7 ps of their mean in sign-off (bar 55.6 ps) | slice-eco-4, top-eco-5 (`make metrics-slice`, `make metrics-top`), top-signoff-5 |
 | port budgets | mesh 500, channel 445, link 610, AHB 835 ps | in the SDC; `signoff run --early` passes sdc and constrained at both levels | CI |
-| static IR drop | 2.5% per rail (1.0% slice, 1.5% top) | slice: 0.289% (2.0 mV) at 36.4 mW; top: 17.1% on VDD and 11.3% on VSS on the trimmed grid, which had lost its M8 to M9 vias over the slices (1.08% and 1.23% before the trim); mended in commit ee48fc3, not yet signed off | slice-signoff-6, top-signoff-4, top-signoff-2 |
+| static IR drop | 2.5% per rail (1.0% slice, 1.5% top) | slice: 0.289% (2.0 mV) at 36.4 mW; top: 1.238% (8.7 mV) at 177.0 mW on the mended grid (17.1% on the trimmed grid of top-signoff-4) | slice-signoff-6, top-signoff-5 |
 | B0 (hold 10 ps, transition 95 ps) | ECO touching at most 5% of instances | slice: first round 2.11% touched, routed with no marker, +3.8 ps, -4.2 ps of hold at FF and 57 transitions over 95 ps after extraction; second round 0.51% touched, stopped in routing; top: not run | slice-b0-7, slice-b0-8 |
 
 Documents
@@ -111,9 +111,10 @@ Status
 
 The slice is signed off for revision A0 (slice-signoff-7: SIGNOFF PASS, 28
 checks). The top is not, and RTL freeze is not declared: the wires across
-the slices still break the transition limit, and the remedy left (a
-register stage for the link in the channels between slices, or repeaters
-under the slices) changes the RTL or the slice.
+the slices still break the transition limit (the top's only open sign-off
+item in top-signoff-5), and the remedy left (a register stage for the link
+in the channels between slices, or repeaters under the slices) changes the
+RTL or the slice.
 
 The landing test (`make check`) passed on commit 3aa66a6 in a clean clone
 with an empty HOME (5 checks, 26 min on a loaded machine); the later commits change only this README,
@@ -149,11 +150,13 @@ the top's ECO to set the far clock chains right on the extracted top.
 - The top on the mended grid (top-place-39 to top-finish-3) repeats the
   earlier stages' figures and routes with no marker; extracted, -95.5 ps
   of setup and -28.7 ps of hold at FF before its ECO. Its ECO (top-eco-5,
-  with the chain, leaf and hold-buffer steps) was routing at this landing:
-  after repair, in its estimate, -12.3 ps of setup, +5.0 ps of hold at FF,
-  1,708 transitions over the limit, 580 instances touched (1.60%). It has
-  not been through sign-off, so every sign-off figure here is that of
-  top-signoff-4.
+  with the chain, leaf and hold-buffer steps) routed with no marker, and
+  sign-off on it (top-signoff-5, `--only` every check but drc, mutants,
+  bench and coverage, which passed or judge the unchanged RTL) passes
+  slack (setup +10.4 ps, hold +7.8 ps), clocks (port registers within
+  44.7 ps), ir (1.238%), routing and lvs. The transitions across the
+  slices (1,712 pins at SS) are the top's one open sign-off item.
+  Scan shift passes through the top's 17 chains on it.
 - Flat timing on top-eco-4 (`make flat-timing`): -73.6 ps of setup at SS
   (the tracker's response data into slice 0's response queue, across slice
   1) and -30.6 ps of hold at FF (slice 1's completion queue into the
@@ -194,12 +197,10 @@ hclk handshake clear one edge earlier (30) and the control word sent again
 
 Open, each listed in `signoff/pending` where it is a miss:
 
-- The top: transitions across the slices (1,724 pins at SS), setup on three
-  link response inputs (-7.0 ps), the slice 0 reset register's clock (66.1
-  ps at FF against 55.6 ps) and the supply drop at the slices (17.1%), all
-  in top-signoff-4; the rebuild that answers the last three (top-eco-5) is
-  not yet through sign-off; the top core's utilization (41.7%) and flat
-  timing (-73.6 ps setup, -30.6 ps hold).
+- The top: transitions across the slices (1,712 pins at SS in
+  top-signoff-5), the top core's utilization (41.7%) and flat timing
+  (-72.3 ps of setup and -16.7 ps of hold at SS on top-eco-5); a whole
+  sign-off run of top-eco-5 with drc and the RTL checks.
 - Throughput: 0.9905 at the default seed, 1 of 12 seeds below 0.99.
 - Rule 7 at the top: `mesh_req_` and the distributor's queue per slice keep
   arrival order, so a request of the other socket can still wait behind this
