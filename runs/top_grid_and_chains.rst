@@ -180,5 +180,5 @@ coverage judge the RTL, which has not changed), so its verdict is partial:
 Own checks on top-eco-5: scan shift passes through the top's 17 chains
 (48,789 registers, 330 s); ``make metrics-top`` fails only on the top
 core's utilization (41.7%), with hold buffers at 2.31% of cell area (865)
-and clk insertion 581.5 ps; flat timing reads -72.3 ps of setup and -16.7
-ps of hold at SS.
+and clk insertion 581.5 ps; flat timing reads -72.3 ps of setup at SS and
+-30.6 ps of hold at FF (-16.7 ps at SS).

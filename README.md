@@ -56,7 +56,7 @@ timing figure is an estimate) and the specification's uncertainties.
 | slice setup at 1111 ps | WNS at least 0 | +13.9 ps routed and extracted, TNS 0; sign-off slack passes 36 of 36 | slice-eco-4, slice-signoff-4; rebuilt as slice-eco-5, slice-signoff-7 |
 | slice hold, A0 | 5 ps uncertainty, WNS at least 0 | +28.1 ps (SS), +4.9 ps (FF) in sign-off | slice-signoff-4 |
 | top setup at 1111 ps | WNS at least 0 | +114.2 ps after placement, -9.8 ps after the clock tree, +12.5 ps after global route, -95.5 ps routed and extracted (TNS -8,141 ps), +10.4 ps after the A0 ECO; in sign-off +10.4 ps, every corner passes; flat -72.3 ps (SS) | top-place-39, top-cts-15, top-global-route-14, top-finish-3, top-eco-5, top-signoff-5; `make flat-timing` on top-eco-5 |
-| top hold, A0 | 5 ps uncertainty, WNS at least 0 | -28.7 ps (FF) routed and extracted, 66 endpoints; +4.7 ps after the ECO; in sign-off +7.8 ps (FF), every corner passes; flat -16.7 ps (SS) | top-finish-3, top-eco-5, top-signoff-5; `make flat-timing` on top-eco-5 |
+| top hold, A0 | 5 ps uncertainty, WNS at least 0 | -28.7 ps (FF) routed and extracted, 66 endpoints; +4.7 ps after the ECO; in sign-off +7.8 ps (FF), every corner passes; flat -30.6 ps (FF) and -16.7 ps (SS) | top-finish-3, top-eco-5, top-signoff-5; `make flat-timing` on top-eco-5 |
 | slice size | about 24,000 cells | 46,888 cells at synthesis, 51,381 placed in sign-off's count | slice-signoff-4 |
 | top size | about 15,000 cells | 25,129 cells at synthesis, 29,756 placed, 31,655 after routing and the ECO | top-place-39, top-eco-5 (`make metrics-top`) |
 | slice outline | 1.5:1 at 52% | 182.0 x 122.0 um die, core 1.500:1, 51.8% | slice-signoff-4 |
@@ -199,7 +199,7 @@ Open, each listed in `signoff/pending` where it is a miss:
 
 - The top: transitions across the slices (1,712 pins at SS in
   top-signoff-5), the top core's utilization (41.7%) and flat timing
-  (-72.3 ps of setup and -16.7 ps of hold at SS on top-eco-5); a whole
+  (-72.3 ps of setup at SS and -30.6 ps of hold at FF on top-eco-5); a whole
   sign-off run of top-eco-5 with drc and the RTL checks.
 - Throughput: 0.9905 at the default seed, 1 of 12 seeds below 0.99.
 - Rule 7 at the top: `mesh_req_` and the distributor's queue per slice keep
