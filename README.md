@@ -116,9 +116,9 @@ item in top-signoff-5), and the remedy left (a register stage for the link
 in the channels between slices, or repeaters under the slices) changes the
 RTL or the slice.
 
-The landing test (`make check`) passed on commit 3aa66a6 in a clean clone
-with an empty HOME (5 checks, 26 min on a loaded machine); the later commits change only this README,
-runs/ and the texts of the open items.
+The landing test (`make check`) passed on commit 9571c67 in a clean clone
+with an empty HOME (5 checks, 17 min), and on 3aa66a6 before it; the later
+commits change only this README, runs/ and the texts of the open items.
 
 This landing (runs/top_grid_and_chains.rst) rebuilt the top on the trimmed
 grid, ran the first whole sign-off of an ECO result at the top, and taught
