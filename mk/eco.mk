@@ -54,14 +54,17 @@ B0_SLICE_GDS_CELLS = $(foreach vt,R L SL,$(B0_PLATFORM)/gds/asap7sc7p5t_28_$(vt)
 # (run slice-b0-1). The first round therefore repairs setup with a margin
 # of 15 ps. A slew margin of 20% touched 5.32% of the instances, over the
 # cap (run slice-b0-3), so its slew margin stays at 10%. The second round
-# repairs the first's result, keeping its wires, with the usual margins.
+# repairs the first's result with the usual margins. It clears the wires
+# as well and routes from the first round's guides: keeping the wires, the
+# router stopped three times with DRT-1231 on untouched registers' pins and
+# still held 1,579 markers after three passes (run slice-b0-8).
 $(B0_SLICE_DIR)/first/dcp_slice.odb: $(B0_SLICE_START) flow/eco/eco.tcl constraints/dcp_slice.b0.func.sdc constraints/dcp_slice.func.sdc
 	rm -f $@ $(B0_SLICE_DIR)/dcp_slice.odb $(B0_SLICE_DIR)/dcp_slice.gds
 	$(call b0_openroad,$(B0_SLICE_DIR)/first,dcp_slice,$(B0_SLICE_START),$(B0_SLICE_SPEF),ECO_GATE=0 ECO_SETUP_MARGIN=15)
 
 $(B0_SLICE_DIR)/dcp_slice.odb: $(B0_SLICE_DIR)/first/dcp_slice.odb
 	rm -f $@ $(B0_SLICE_DIR)/dcp_slice.gds
-	$(call b0_openroad,$(B0_SLICE_DIR),dcp_slice,$<,$(B0_SLICE_DIR)/first/dcp_slice.spef,ECO_KEEP_WIRES=1)
+	$(call b0_openroad,$(B0_SLICE_DIR),dcp_slice,$<,$(B0_SLICE_DIR)/first/dcp_slice.spef,)
 
 $(B0_SLICE_DIR)/dcp_slice.gds: $(B0_SLICE_DIR)/dcp_slice.odb
 	rm -f $@
@@ -87,9 +90,12 @@ B0_TOP_LEFS = $(B0_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 B0_TOP_GDS_CELLS = $(foreach vt,R L SL,$(B0_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	$(abspath $(B0_SLICE_DIR))/dcp_slice.gds
 
+# As for the top's A0 ECO, the gate is off: the transitions on the hops
+# across the slices stand in signoff/pending, and sign-off judges the result.
+# The far clock chains stay as A0 balanced them, since B0 freezes the tree.
 $(B0_TOP_DIR)/dcp_top.odb: $(B0_TOP_START) $(B0_SLICE_VIEW_FILES) flow/eco/eco.tcl flow/dcp_top/eco_place.tcl constraints/dcp_top.b0.func.sdc constraints/dcp_top.func.sdc
 	rm -f $@ $(B0_TOP_DIR)/dcp_top.gds
-	$(call b0_openroad,$(B0_TOP_DIR),dcp_top,$(B0_TOP_START),$(B0_TOP_SPEF))
+	$(call b0_openroad,$(B0_TOP_DIR),dcp_top,$(B0_TOP_START),$(B0_TOP_SPEF),ECO_GATE=0 ECO_KEEP_CLOCK_TREE=1)
 
 $(B0_TOP_DIR)/dcp_top.gds: $(B0_TOP_DIR)/dcp_top.odb $(B0_SLICE_DIR)/dcp_slice.gds
 	rm -f $@

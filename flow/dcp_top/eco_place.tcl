@@ -234,6 +234,11 @@ proc far_remove_buffer {buffer} {
 
 proc balance_far_chains {max_wire_um report} {
   set ::far_destroyed {}
+  # B0 starts from the balanced A0 top, and its sign-off freezes the tree.
+  if {[info exists ::env(ECO_KEEP_CLOCK_TREE)]} {
+    puts "eco: far clock chains kept, the clock tree is frozen"
+    return {}
+  }
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set pins [far_chain_registers]
