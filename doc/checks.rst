@@ -71,17 +71,23 @@ Flat timing
 -----------
 
 ``make flat-timing`` writes each level's netlist and SPEF from its final
-database (OpenRCX with the platform's rules), then times the whole design in
-``sta``, one corner per session. The slice netlist is read once and its SPEF
-once per copy (``read_spef -path u_sliceN``). The top SDC applies with
-propagated clocks, and the slices' SRAMs keep their 10% derate. The last line
-gives setup and hold WNS and TNS, and the worst paths through a slice pin, in
-ns so that they compare with the top's own sign-off figures.
+database (OpenRCX with the platform's rules), merges the two SPEFs into one
+for the whole hierarchy, then times the whole design in ``sta``, one corner
+per session. The top SDC applies with propagated clocks, and the slices'
+SRAMs keep their 10% derate. The last line gives setup and hold WNS and TNS,
+and the worst paths through a slice pin, in ns so that they compare with the
+top's own sign-off figures.
 
-OpenSTA does not join SPEF pieces across a hierarchy boundary, so each of the
-boundary nets is annotated on its driver's side only. The script counts them
-and reports the count, and the wire beyond each slice pin is missing from
-the figure.
+OpenSTA does not join SPEF pieces across a hierarchy boundary, so
+``scripts/flat_spef.py`` joins them before the read. Every slice net is
+copied once per instance under the instance's name. A net that crosses a
+slice pin becomes one net named after the top net, with the top's wire and
+the slice's wire joined at an internal node where the pin was. The merge
+fails when one side connects a pin that the other side does not, unless the
+slice netlist leaves that port unused inside. The timing script then fails
+if any net on a slice pin is still partially annotated. In
+``tests/cases/flat_spef`` the merge passes with ``slice.spef`` and must fail
+with ``slice_no_port_net.spef``, which lacks the net of port ``data_out``.
 
 Level figures
 -------------

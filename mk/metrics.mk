@@ -53,20 +53,21 @@ define metrics_run
 endef
 
 # FLAT TIMING
-# Each level's netlist and SPEF are written from its database, then each
-# corner is timed in an sta session of its own.
+# Each level's netlist and SPEF are written from its database, the two SPEFs
+# are merged into one for the whole hierarchy, then each corner is timed in
+# an sta session of its own.
 FLAT_VIEWS = $(METRICS_DIR)/flat
 FLAT_SPEF_SUFFIX = $(if $(filter estimated,$(METRICS_PARASITICS)),.estimated.spef,.spef)
+FLAT_SPEF = $(FLAT_VIEWS)/dcp_flat$(FLAT_SPEF_SUFFIX)
 FLAT_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLAT_PARASITICS=$(METRICS_PARASITICS) FLAT_CLOCKS=$(FLAT_CLOCKS) \
-	FLAT_TOP_NETLIST=$(FLAT_VIEWS)/dcp_top.v FLAT_SLICE_NETLIST=$(FLAT_VIEWS)/dcp_slice.v \
-	FLAT_TOP_SPEF=$(FLAT_VIEWS)/dcp_top$(FLAT_SPEF_SUFFIX) FLAT_SLICE_SPEF=$(FLAT_VIEWS)/dcp_slice$(FLAT_SPEF_SUFFIX) \
+	FLAT_TOP_NETLIST=$(FLAT_VIEWS)/dcp_top.v FLAT_SLICE_NETLIST=$(FLAT_VIEWS)/dcp_slice.v FLAT_SPEF=$(FLAT_SPEF) \
 	FLAT_SDC=$(abspath $(TOP_SDC)) FLAT_REPORTS=$(METRICS_DIR)/reports/flat FLAT_PATHS=$(FLAT_PATHS)
 
 # Estimates take the wire models of each level's own flow.
 SLICE_FLAT_WIRES ?= FLAT_CLOCK_LAYER=M5 FLAT_LEVEL_SDC=$(abspath $(SLICE_SDC))
 TOP_FLAT_WIRES ?= FLAT_SIGNAL_LAYERS="M4 M5 M6 M7"
 
-.PHONY: flat-timing flat-views
+.PHONY: flat-timing flat-views flat-spef
 flat-views:
 	$(call metrics_input,$(METRICS_SLICE_ODB))
 	$(call metrics_input,$(METRICS_TOP_ODB))
@@ -78,8 +79,14 @@ flat-views:
 	  FLAT_ODB=$(abspath $(METRICS_TOP_ODB)) FLAT_OUT=$(FLAT_VIEWS)/dcp_top FLAT_PARASITICS=$(METRICS_PARASITICS) $(TOP_FLAT_WIRES) \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(METRICS_OPENROAD) scripts/flat_views.tcl,^flat_views)
 
+flat-spef: flat-views
+	$(call metrics_run,flat_spef,python3 scripts/flat_spef.py to $(FLAT_SPEF),\
+	  taskset -c $(METRICS_CPUS) python3 scripts/flat_spef.py --top-netlist $(FLAT_VIEWS)/dcp_top.v \
+	  --slice-netlist $(FLAT_VIEWS)/dcp_slice.v --top-spef $(FLAT_VIEWS)/dcp_top$(FLAT_SPEF_SUFFIX) \
+	  --slice-spef $(FLAT_VIEWS)/dcp_slice$(FLAT_SPEF_SUFFIX) --out $(FLAT_SPEF),^flat_spef)
+
 # Both corners run, so that one failing still leaves the other's figures.
-flat-timing: flat-views
+flat-timing: flat-spef
 	@status=0; \
 	for corner in SS FF; do \
 	  $(MAKE) --no-print-directory flat-timing-corner FLAT_CORNER=$$corner || status=1; \

@@ -937,6 +937,15 @@ typical-only views are estimates. Overflow is the global router's total.
      -
      - not run (passed in top-signoff-4)
      - SIGNOFF FAIL, partial: slack, clocks (port registers within 44.7 ps), ir (1.238%, 8.7 mV), routing and lvs pass, and their open items are removed; electrical open (1,712 at SS); goals failed only for want of the bench figures, which this run left out
+   * - top-signoff-6
+     - ``dcp_top``
+     - ``signoff run --record``, every check, on top-eco-5 (7 threads, 43 min; drc 43 min, mutants 33 min)
+     - +10.4
+     - 0
+     - +7.8 FF
+     -
+     - drc passes
+     - SIGNOFF OPEN (not signed off), 28 pass: slack, clocks, ir, routing, lvs, drc, mutants, bench, coverage and goals pass; electrical open (1,712 pins at SS, 1,457 at TT, 1,417 at FF; worst 632 ps at wire33448/A, the input of a BUFx24 on a hop across slice 2); record unchanged from top-signoff-5
 
 Records:
 

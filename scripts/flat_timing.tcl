@@ -1,4 +1,4 @@
-foreach name {FLAT_CORNER FLAT_TOP_NETLIST FLAT_SLICE_NETLIST FLAT_TOP_SPEF FLAT_SLICE_SPEF FLAT_PARASITICS
+foreach name {FLAT_CORNER FLAT_TOP_NETLIST FLAT_SLICE_NETLIST FLAT_SPEF FLAT_PARASITICS
               FLAT_SDC FLAT_CLOCKS FLAT_REPORTS PLATFORM_DIR} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "flat_timing: FAIL, $name is not set"
@@ -20,17 +20,15 @@ proc fail {message} {
 if {$corner ni {SS FF}} { fail "FLAT_CORNER must be SS or FF, not '$corner'" }
 if {$mode ni {extracted estimated}} { fail "FLAT_PARASITICS must be extracted or estimated, not '$mode'" }
 if {$clocks ni {propagated ideal}} { fail "FLAT_CLOCKS must be propagated or ideal, not '$clocks'" }
-foreach name {FLAT_TOP_NETLIST FLAT_SLICE_NETLIST FLAT_TOP_SPEF FLAT_SLICE_SPEF FLAT_SDC} {
+foreach name {FLAT_TOP_NETLIST FLAT_SLICE_NETLIST FLAT_SPEF FLAT_SDC} {
   if {![file readable $::env($name)]} { fail "$name: no file $::env($name)" }
 }
 
-# Every SPEF is read whatever the mode, so a missing one always stops the
-# run. In extracted mode a placement estimate, which flat_views.tcl names
-# *.estimated.spef, is refused as well.
-foreach name {FLAT_TOP_SPEF FLAT_SLICE_SPEF} {
-  if {$mode eq "extracted" && [string match *.estimated.spef $::env($name)]} {
-    fail "$::env($name) holds estimated parasitics, not an extraction"
-  }
+# The SPEF is read whatever the mode, so a missing one always stops the run.
+# In extracted mode a placement estimate, which flat_views.tcl and
+# flat_spef.py name *.estimated.spef, is refused as well.
+if {$mode eq "extracted" && [string match *.estimated.spef $::env(FLAT_SPEF)]} {
+  fail "$::env(FLAT_SPEF) holds estimated parasitics, not an extraction"
 }
 file mkdir $reports
 set label [expr {$mode eq "extracted" ? "extracted parasitics" : "ESTIMATED parasitics (placement), not for sign-off"}]
@@ -63,20 +61,18 @@ if {[llength $slices] != 4} { fail "dcp_top holds [llength $slices] dcp_slice in
 puts "flat_timing $corner: slices [join $slices {, }]"
 
 # PARASITICS
-# One slice SPEF serves every copy, since the four are one hardened block.
-proc read_top_spef {} {
-  if {[catch {read_spef $::env(FLAT_TOP_SPEF)} message]} { fail "top SPEF: $message" }
+# flat_spef.py has joined every net that crosses a slice pin into one net of
+# the top, because OpenSTA does not join SPEF pieces across hierarchy.
+proc read_flat_spef {} {
+  if {[catch {read_spef $::env(FLAT_SPEF)} message]} { fail "SPEF: $message" }
 }
-read_top_spef
-foreach slice $slices {
-  if {[catch {read_spef -path $slice $::env(FLAT_SLICE_SPEF)} message]} { fail "SPEF of $slice: $message" }
-}
+read_flat_spef
 
 # CONSTRAINTS
 # The top's SDC is read as sign-off reads it, after the parasitics, so that
-# port delays count from the mean clock arrival with real wires. The top SPEF
-# is read again because OpenSTA times a load set after a SPEF wrongly until
-# it is read again.
+# port delays count from the mean clock arrival with real wires. The SPEF is
+# read again because OpenSTA times a load set after a SPEF wrongly until it
+# is read again.
 set ::clock_tree_built [expr {$clocks eq "propagated"}]
 sta::redirect_string_begin
 set failed [catch {read_sdc $::env(FLAT_SDC)} message]
@@ -85,7 +81,7 @@ puts -nonewline $log
 if {$failed} { fail "reading $::env(FLAT_SDC): $message" }
 set unmatched [regexp -all -inline -line {^.*not found.*$} $log]
 if {[llength $unmatched]} { fail "[llength $unmatched] SDC names match nothing in the flat netlist" }
-read_top_spef
+read_flat_spef
 
 # The top SDC derates only its own register file. The slice SRAMs get the
 # same 10% as in the slice SDC, because they too have a typical view only.
@@ -95,9 +91,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 # ANNOTATION
 # A driver without parasitics counts only where it has a load, since CTS
 # dummy loads and unread ports have no wire. A net that crosses a slice pin
-# is annotated from its driver's side alone, because OpenSTA does not join
-# SPEF pieces across hierarchy, so the few um of wire on the far side of the
-# pin are missing. These show as partially annotated.
+# must be annotated in full, up to every load on both sides.
 proc loaded {name} {
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
@@ -122,17 +116,42 @@ set annotation [sta::redirect_string_end]
 set channel [open $reports/annotation_$corner.rpt w]
 puts $channel $annotation
 close $channel
-if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers} $annotation -> count listed partial]} {
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.(.*)$} \
+  $annotation -> count listed partial partial_listed]} {
   fail "report_parasitic_annotation gave no counts, see $reports/annotation_$corner.rpt"
 }
 set unannotated {}
 foreach name [split [string trim $listed] \n] {
   if {[loaded [string trim $name]]} { lappend unannotated [string trim $name] }
 }
+
+# Boundary nets are the top nets on slice pins and the port nets inside.
+set boundary_nets [dict create]
+foreach slice $slices {
+  foreach pin [get_pins $slice/*] {
+    dict set boundary_nets [get_full_name $pin] 1
+    foreach net [get_nets -quiet -of_objects $pin] { dict set boundary_nets [get_full_name $net] 1 }
+  }
+}
+set partial_drivers [regexp -all -inline -line {^ \S+$} $partial_listed]
+if {[llength $partial_drivers] != $partial} {
+  fail "report_parasitic_annotation counts $partial partially annotated drivers but lists [llength $partial_drivers]"
+}
+set partial_boundary {}
+foreach name $partial_drivers {
+  set name [string trim $name]
+  set pin [get_pins -quiet $name]
+  set nets [expr {$pin eq "" ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $pin]}]
+  if {![llength $nets]} { fail "partially annotated driver $name has no net" }
+  if {[dict exists $boundary_nets [get_full_name [lindex $nets 0]]]} { lappend partial_boundary $name }
+}
 puts "flat_timing $corner: $count drivers without parasitics, [llength $unannotated] of them loaded;\
-  $partial partially annotated"
+  $partial partially annotated, [llength $partial_boundary] of them on slice boundary nets"
 if {$mode eq "extracted" && [llength $unannotated]} {
   fail "drivers without parasitics: [lrange $unannotated 0 9]"
+}
+if {[llength $partial_boundary]} {
+  fail "slice boundary nets partially annotated, driven by: [lrange $partial_boundary 0 9]"
 }
 
 sta::redirect_string_begin
