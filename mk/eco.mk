@@ -93,9 +93,12 @@ B0_TOP_GDS_CELLS = $(foreach vt,R L SL,$(B0_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_2
 # As for the top's A0 ECO, the gate is off: the transitions on the hops
 # across the slices stand in signoff/pending, and sign-off judges the result.
 # The far clock chains stay as A0 balanced them, since B0 freezes the tree.
+# Its slew margin is 5%: at 10% the repair touched 6.67% of the instances,
+# over the cap, with 1,150 slew and 1,010 wire buffers, and at 5% it touched
+# 4.54% (probes on the A0 slice views that stopped at the touch count).
 $(B0_TOP_DIR)/dcp_top.odb: $(B0_TOP_START) $(B0_SLICE_VIEW_FILES) flow/eco/eco.tcl flow/dcp_top/eco_place.tcl constraints/dcp_top.b0.func.sdc constraints/dcp_top.func.sdc
 	rm -f $@ $(B0_TOP_DIR)/dcp_top.gds
-	$(call b0_openroad,$(B0_TOP_DIR),dcp_top,$(B0_TOP_START),$(B0_TOP_SPEF),ECO_GATE=0 ECO_KEEP_CLOCK_TREE=1)
+	$(call b0_openroad,$(B0_TOP_DIR),dcp_top,$(B0_TOP_START),$(B0_TOP_SPEF),ECO_GATE=0 ECO_KEEP_CLOCK_TREE=1 ECO_SLEW_MARGIN=5)
 
 $(B0_TOP_DIR)/dcp_top.gds: $(B0_TOP_DIR)/dcp_top.odb $(B0_SLICE_DIR)/dcp_slice.gds
 	rm -f $@

@@ -140,23 +140,39 @@ foreach object [concat $clock_nets $clock_cells] {
 puts "eco: dont_touch on [llength $clock_nets] clock nets and [llength $clock_cells] clock cells, [llength $guarded] clocked cells and macros guarded"
 
 # SLICE M5 OBSTRUCTION
-# The top's routers read the slices without their M5 obstruction and with
-# a blockage over each, as in its own flow. The abstract is restored before
-# the database is written.
+# The top's routers read the slices with a blockage over each, as in its own
+# flow, and without the slice's M5 body obstruction where it can go. A
+# master read from a database is frozen, and odb::dbBox_destroy then leaves
+# its boxes in place without an error: the body stays for the routers (so
+# it did in every A0 ECO at the top), and the A0 ECO's restore added a
+# second, equal box. The body is therefore counted again after the attempt,
+# and restored at the end only if it went.
 if {$level eq "dcp_top"} {
   set m5 [[ord::get_db_tech] findLayer M5]
   set slice [[ord::get_db] findMaster dcp_slice]
-  set slice_m5 ""
   set pin_strip [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
-  # Only the body goes; the slice's own shapes in the pin strip stay.
-  foreach box [$slice getObstructions] {
-    if {[[$box getTechLayer] getName] eq "M5" && [$box yMax] - [$box yMin] > $pin_strip} {
-      if {$slice_m5 ne ""} { utl::error FLW 989 "dcp_slice has more than one M5 body obstruction" }
-      set slice_m5 [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      odb::dbBox_destroy $box
+  proc slice_bodies {slice pin_strip} {
+    set bodies {}
+    foreach box [$slice getObstructions] {
+      if {[[$box getTechLayer] getName] eq "M5" && [$box yMax] - [$box yMin] > $pin_strip} {
+        lappend bodies $box
+      }
     }
+    return $bodies
   }
-  if {$slice_m5 eq ""} { utl::error FLW 983 "dcp_slice has no M5 obstruction to lift" }
+  # Only the body goes; the slice's own shapes in the pin strip stay.
+  set outlines {}
+  foreach box [slice_bodies $slice $pin_strip] {
+    lappend outlines [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBox_destroy $box
+  }
+  if {![llength $outlines]} { utl::error FLW 983 "dcp_slice has no M5 obstruction to lift" }
+  if {[llength [lsort -unique $outlines]] > 1} { utl::error FLW 989 "dcp_slice has more than one M5 body obstruction" }
+  set slice_m5 [lindex $outlines 0]
+  set body_kept [expr {[llength [slice_bodies $slice $pin_strip]] > 0}]
+  if {$body_kept} {
+    puts "eco: dcp_slice is frozen, so its M5 body obstruction ([llength $outlines] equal boxes) stays for the routers"
+  }
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "dcp_slice"} continue
     set box [$inst getBBox]
@@ -509,7 +525,7 @@ foreach object $frozen {
 
 # SLICE ABSTRACT
 if {$level eq "dcp_top"} {
-  odb::dbBox_create $slice $m5 {*}$slice_m5
+  if {!$body_kept} { odb::dbBox_create $slice $m5 {*}$slice_m5 }
   foreach obstruction [$block getObstructions] {
     if {[[[$obstruction getBBox] getTechLayer] getName] eq "M5"} { odb::dbObstruction_destroy $obstruction }
   }
