@@ -59,8 +59,14 @@ runs these steps in one session with both corners loaded:
   SRAMs cannot take that mark, because the resizer then refuses buffers on
   their data pins. They are don't-use or fixed, and the touch count checks
   that none changed.
-- At the top it lifts the slices' M5 obstruction and blocks M5 over them, as
-  the top's own flow does, and restores the abstract at the end.
+- At the top it blocks M5 over the slices, as the top's own flow does. The
+  flow also reads the slices without their M5 body obstruction, but the
+  script cannot lift it: the slice master in a database is frozen, and
+  ``odb::dbBox_destroy`` then leaves the box without an error. Every A0 ECO
+  at the top therefore routed with the body in place, and its restore at the
+  end added a second, equal box, on which B0 first stopped (FLW-989). The
+  script now counts the body again after the attempt and restores it only if
+  it went.
 - Global routing runs incrementally. Nets that keep their SPEF stay as
   extracted, while nets that the resizer changes get placement estimates.
 - ``repair_design`` meets 95 ps with a 10% margin, with the scan controls
@@ -79,7 +85,7 @@ runs these steps in one session with both corners loaded:
   since the top has no rows over the slices.
 - Every A0 cell that kept its master is locked during
   ``detailed_placement``, so only new and resized cells move. Where the
-  routing is kept (the top, and the slice's second B0 round), a cell that
+  routing is kept (the top, and a slice round with ``ECO_KEEP_WIRES``), a cell that
   only changed its threshold voltage (same outline and pins) is locked too
   and keeps its wires; it still counts as touched. If the
   legalizer finds no place within its reach, it runs again with a reach of
@@ -115,11 +121,16 @@ whatever the routed figures (``ECO_GATE=0``) in ``build/dcp_slice/b0/first/``,
 and repairs setup with a margin of 15 ps (``ECO_SETUP_MARGIN``), since the
 new wires cost slice-b0-1 10.4 ps. A slew margin of 20% as well touched
 5.32% of the instances and stopped on the cap (run slice-b0-3).
-The second starts from that result and its SPEF, keeps the wires
-(``ECO_KEEP_WIRES=1``) and routes only the nets of the cells it adds or
-changes, and its result must meet every B0 figure. On the signed-off A0
-slice the first round ended at -3.8 ps of setup and 10 transitions over
-95 ps (run slice-b0-1).
+The second starts from that result and its SPEF with the usual margins,
+clears the wires again and routes from the first round's guides, and its
+result must meet every B0 figure. On the signed-off A0 slice the first
+round ended at -3.8 ps of setup and 10 transitions over 95 ps (run
+slice-b0-1). A second round that kept the wires (``ECO_KEEP_WIRES=1``,
+run slice-b0-8) stopped three times with DRT-1231 on untouched registers'
+pins and still held 1,579 markers after three iterations. With the wires
+cleared (slice-b0-9) the router ended with no marker in about the time of
+a full route, and the result met every B0 figure: +0.4 ps of setup at SS,
++2.3 ps of hold at FF and no transition over 95 ps.
 
 Note that the script is an input of the slice's A0 final stage, so an edit
 to it rebuilds the A0 slice as well.

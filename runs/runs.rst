@@ -874,6 +874,15 @@ typical-only views are estimates. Overflow is the global router's total.
      -
      - 1,604 in the fourth route
      - touched 276 of 54,590 (0.51%), no transition over 95 ps in the estimate; the router stopped three times on DRT-1231 (scan inputs and a scan enable of untouched registers), each retry a full route; stopped after 2 h 20 min for memory
+   * - slice-b0-9
+     - ``dcp_slice``
+     - B0 second round on slice-b0-7, every wire cleared and routed from the first round's guides (make, 6 threads, 1 h 53 min)
+     - +0.4
+     - 0
+     - +2.3 FF
+     -
+     - 0
+     - touched 276 of 54,590 (0.51%); no transition over 95 ps; 20,090 markers after the router's first pass (20,049 in slice-b0-7)
    * - top-place-39
      - ``dcp_top``
      - placement on the mended grid, commit ee48fc3 (6 threads, 202 s)
@@ -961,3 +970,4 @@ Records:
 - top_strip_and_band.rst: the rebuild on a new machine, the slice's pin strip in its abstract, and the hops over the slices (a spacing rule, repeaters in the south band)
 - top_eco.rst: the top rebuilt on the slice's pin strip, the top's A0 ECO, and B0's first round on the slice
 - top_grid_and_chains.rst: the top on the trimmed grid, its far clock chains, its first whole sign-off after the ECO, and B0 on the slice
+- b0_and_flat_timing.rst: the top's whole sign-off on its ECO result, flat timing with the SPEF joined at the slice pins, the obstruction the ECO never lifted, and B0 at both levels
