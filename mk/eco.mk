@@ -104,11 +104,46 @@ $(B0_TOP_DIR)/dcp_top.gds: $(B0_TOP_DIR)/dcp_top.odb $(B0_SLICE_DIR)/dcp_slice.g
 	rm -f $@
 	$(call b0_gds,$(B0_TOP_DIR),dcp_top,$(B0_TOP_LEFS),$(B0_TOP_GDS_CELLS),fake.*)
 
+# TOP B0 VIEWS
+# As for A0, one openroad session a view, on the B0 slice's views.
+B0_TOP_VIEWS = $(B0_TOP_DIR)/views
+B0_TOP_VIEW_FILES := $(addprefix $(B0_TOP_VIEWS)/dcp_top.,lef slow.lib fast.lib typical.lib)
+
+$(B0_TOP_VIEW_FILES) &: $(B0_TOP_DIR)/dcp_top.gds $(B0_SLICE_VIEW_FILES)
+	@mkdir -p $(B0_TOP_VIEWS)/logs
+	rm -f $(B0_TOP_VIEW_FILES)
+	for view in lef slow fast typical; do \
+	  VIEW=$$view VIEWS_DIR=$(abspath $(B0_TOP_VIEWS)) TOP_ODB=$(abspath $(B0_TOP_DIR))/dcp_top.odb \
+	  TOP_SDC=$(abspath constraints/dcp_top.b0.func.sdc) TOP_STAGE=final TOP_SPEF=$(abspath $(B0_TOP_DIR))/dcp_top.spef \
+	  SLICE_VIEWS=$(abspath $(B0_SLICE_VIEWS)) PLATFORM_DIR=$(B0_PLATFORM) PROJECT_ROOT=$(CURDIR) \
+	  taskset -c $(B0_CPUS) openroad -no_init -no_splash -threads 1 -exit flow/dcp_top/abstract.tcl \
+	    > $(B0_TOP_VIEWS)/logs/$$view.log 2>&1 \
+	    || { tail -20 $(B0_TOP_VIEWS)/logs/$$view.log; rm -f $(B0_TOP_VIEW_FILES); exit 1; }; \
+	done
+	@grep -h "^abstract:" $(B0_TOP_VIEWS)/logs/*.log || true
+
+# B0 HAND-OFF
+# The B0 SDCs source the A0 SDCs beside them, so both go.
+B0_SLICE_HANDOFF_FILES = $(addprefix $(B0_SLICE_DIR)/dcp_slice.,gds v spef) \
+	$(addprefix $(B0_SLICE_VIEWS)/dcp_slice.,lef slow.lib fast.lib typical.lib) \
+	$(foreach mode,func shift,constraints/dcp_slice.$(mode).sdc constraints/dcp_slice.b0.$(mode).sdc)
+B0_TOP_HANDOFF_FILES = $(addprefix $(B0_TOP_DIR)/dcp_top.,gds v spef) \
+	$(addprefix $(B0_TOP_VIEWS)/dcp_top.,lef slow.lib fast.lib typical.lib) \
+	$(foreach mode,func shift,constraints/dcp_top.$(mode).sdc constraints/dcp_top.b0.$(mode).sdc)
+
 # TARGETS
-.PHONY: slice-b0 top-b0 slice-b0-views slice-b0-signoff top-b0-signoff
+.PHONY: slice-b0 top-b0 slice-b0-views top-b0-views slice-b0-signoff top-b0-signoff handoff-b0 slice-handoff-b0 top-handoff-b0
 slice-b0: $(B0_SLICE_DIR)/dcp_slice.gds
 slice-b0-views: $(B0_SLICE_VIEW_FILES)
 top-b0: $(B0_TOP_DIR)/dcp_top.gds
+top-b0-views: $(B0_TOP_VIEW_FILES)
+handoff-b0: slice-handoff-b0 top-handoff-b0
+
+slice-handoff-b0: $(B0_SLICE_DIR)/dcp_slice.gds $(B0_SLICE_VIEW_FILES)
+	$(call handoff_collect,b0/dcp_slice,$(B0_SLICE_HANDOFF_FILES))
+
+top-handoff-b0: $(B0_TOP_DIR)/dcp_top.gds $(B0_TOP_VIEW_FILES)
+	$(call handoff_collect,b0/dcp_top,$(B0_TOP_HANDOFF_FILES))
 
 slice-b0-signoff: $(B0_SLICE_DIR)/dcp_slice.gds
 	taskset -c $(B0_CPUS) signoff run signoff/dcp_slice.b0.toml -j $(B0_THREADS) --out build/signoff/dcp_slice.b0

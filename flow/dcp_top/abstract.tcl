@@ -98,6 +98,17 @@ if {[info exists ::env(TOP_SPEF)] && $::env(TOP_SPEF) ne ""} {
 set channel [open $::env(TOP_SDC)]
 set sdc_text [read $channel]
 close $channel
+# A B0 SDC sources its A0 file beside it, which the copy below would no
+# longer find, so that file is read in its place.
+set sdc_dir [file dirname $::env(TOP_SDC)]
+set source_line {(?n)^\s*source \[file join \[file dirname \[info script\]\] (\S+)\]\s*$}
+while {[regexp $source_line $sdc_text line name]} {
+  set channel [open [file join $sdc_dir $name]]
+  set included [read $channel]
+  close $channel
+  set start [string first $line $sdc_text]
+  set sdc_text [string replace $sdc_text $start [expr {$start + [string length $line] - 1}] $included]
+}
 set sdc_text [string map [list "\\\n" " "] $sdc_text]
 set kept {}
 foreach line [split $sdc_text "\n"] {
