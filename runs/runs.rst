@@ -883,6 +883,24 @@ typical-only views are estimates. Overflow is the global router's total.
      -
      - 0
      - touched 276 of 54,590 (0.51%); no transition over 95 ps; 20,090 markers after the router's first pass (20,049 in slice-b0-7)
+   * - slice-b0-signoff-1
+     - ``dcp_slice``
+     - ``signoff run`` on slice-b0-9 with ``signoff/dcp_slice.b0.toml`` (make, 7 threads, 19 min)
+     - +0.4
+     - 0
+     - +2.3 FF
+     -
+     - drc passes
+     - SIGNOFF FAIL, 28 pass: only record, since runs/signoff.csv had no row for ``dcp_slice.b0``
+   * - slice-b0-signoff-2
+     - ``dcp_slice``
+     - ``signoff run --record`` on slice-b0-9 (7 threads, 20 min)
+     - +0.4
+     - 0
+     - +2.3 FF
+     -
+     - drc passes
+     - SIGNOFF PASS, 28 checks, among them frozen (A0 ports, pins, outline, clock tree and logic), equiv with A0, electrical (95 ps) and slack (10 ps of hold uncertainty); figures recorded
    * - top-place-39
      - ``dcp_top``
      - placement on the mended grid, commit ee48fc3 (6 threads, 202 s)
