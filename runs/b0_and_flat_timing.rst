@@ -110,6 +110,11 @@ nothing (a probe: two boxes before, two after), so every A0 ECO at the top
 routed with the body in place, and its restore added the second box. The
 script now counts the body again after the attempt and restores it only if
 it went (commit 3d1da8c). The A0 results stand as routed and signed off.
+The script is an input of both levels' A0 final stamps, and so is
+``flow/dcp_top/eco_place.tcl`` at the top, whose new switch keeps B0 off
+the far clock chains. Both edits leave the A0 path unchanged, so the A0
+databases were kept and the stamps written again by hand, as after the
+earlier edits of the top's path.
 
 B0 on the slice
 ---------------

@@ -44,7 +44,12 @@ top-place-37 to top-finish-1 with those of commit ab08f81 and the ECO runs
 of runs/top_eco.rst with the commits named there; top-place-38 to
 top-signoff-4 with those of commit b589593 (the trimmed grid) and the ECO
 script of commit bfdd8f6; top-place-39 to top-eco-5 with those of commit
-3aa66a6 (the mended grid, and the ECO's leaf and hold-buffer steps). Slack is at SS
+3aa66a6 (the mended grid, and the ECO's leaf and hold-buffer steps), and
+its sign-off top-signoff-6 at commit 2e4e6ab. B0's second round on the slice
+(slice-b0-9) was made with the flow of commit 94dff80, its sign-off
+(slice-b0-signoff-2) at 89b5963, and the top's B0 (top-b0-1) with the flow
+of d810616. Flat timing
+comes from commit d6b2315. Slack is at SS
 with 5% derates (10% on the SRAMs, whose views are typical only, so every
 timing figure is an estimate) and the specification's uncertainties.
 
@@ -55,19 +60,19 @@ timing figure is an estimate) and the specification's uncertainties.
 | directory writes | one every 2 cycles per slice | 1.723 cycles | bench dirwrite |
 | slice setup at 1111 ps | WNS at least 0 | +13.9 ps routed and extracted, TNS 0; sign-off slack passes 36 of 36 | slice-eco-4, slice-signoff-4; rebuilt as slice-eco-5, slice-signoff-7 |
 | slice hold, A0 | 5 ps uncertainty, WNS at least 0 | +28.1 ps (SS), +4.9 ps (FF) in sign-off | slice-signoff-4 |
-| top setup at 1111 ps | WNS at least 0 | +114.2 ps after placement, -9.8 ps after the clock tree, +12.5 ps after global route, -95.5 ps routed and extracted (TNS -8,141 ps), +10.4 ps after the A0 ECO; in sign-off +10.4 ps, every corner passes; flat -72.3 ps (SS) | top-place-39, top-cts-15, top-global-route-14, top-finish-3, top-eco-5, top-signoff-5; `make flat-timing` on top-eco-5 |
-| top hold, A0 | 5 ps uncertainty, WNS at least 0 | -28.7 ps (FF) routed and extracted, 66 endpoints; +4.7 ps after the ECO; in sign-off +7.8 ps (FF), every corner passes; flat -30.6 ps (FF) and -16.7 ps (SS) | top-finish-3, top-eco-5, top-signoff-5; `make flat-timing` on top-eco-5 |
+| top setup at 1111 ps | WNS at least 0 | +114.2 ps after placement, -9.8 ps after the clock tree, +12.5 ps after global route, -95.5 ps routed and extracted (TNS -8,141 ps), +10.4 ps after the A0 ECO; in sign-off +10.4 ps, every corner passes; flat -0.0 ps at SS (one endpoint) | top-place-39, top-cts-15, top-global-route-14, top-finish-3, top-eco-5, top-signoff-6; `make flat-timing` on top-eco-5 |
+| top hold, A0 | 5 ps uncertainty, WNS at least 0 | -28.7 ps (FF) routed and extracted, 66 endpoints; +4.7 ps after the ECO; in sign-off +7.8 ps (FF), every corner passes; flat -1.8 ps at FF (11 endpoints) and +24.5 ps at SS | top-finish-3, top-eco-5, top-signoff-6; `make flat-timing` on top-eco-5 |
 | slice size | about 24,000 cells | 46,888 cells at synthesis, 51,381 placed in sign-off's count | slice-signoff-4 |
 | top size | about 15,000 cells | 25,129 cells at synthesis, 29,756 placed, 31,655 after routing and the ECO | top-place-39, top-eco-5 (`make metrics-top`) |
 | slice outline | 1.5:1 at 52% | 182.0 x 122.0 um die, core 1.500:1, 51.8% | slice-signoff-4 |
 | top outline | about 7:1, channels at most 12 um | 865.1 x 133.4 um (6.49:1), channels 11.99 um, top core 41.7% after routing and the ECO (30% planned) | top-eco-5 (`make metrics-top`) |
 | SLVT share | at most 32% per level | 9.53% of the slice's cells, 0% at the top | slice-eco-4, top-eco-5 (`make metrics-slice`, `make metrics-top`) |
 | hold buffers | under 8% of cell area | 0.97% of the slice's cell area (1,103 buffers), 2.31% at the top (865) | slice-eco-4, top-eco-5 (`make metrics-slice`, `make metrics-top`) |
-| routing layers | slice M1 to M5, top to M7 | slice routed on M1 to M5, no router marker, drc and lvs pass; top routed on M2 to M7 with no router marker; sign-off's routing and lvs pass (top-signoff-5), and drc passed on top-eco-4 | slice-signoff-6; top-route-6, top-signoff-5, top-signoff-4 |
-| max transition | 125 ps signal, 75 ps clock | slice: none over the limit; top: 1,712 pins over at SS in sign-off (1,457 at TT, 1,417 at FF), on the hops across the slices | slice-signoff-6; top-signoff-5 |
+| routing layers | slice M1 to M5, top to M7 | slice routed on M1 to M5, no router marker, drc and lvs pass; top routed on M2 to M7 with no router marker; sign-off's routing, lvs and drc pass | slice-signoff-6; top-route-6, top-signoff-6 |
+| max transition | 125 ps signal, 75 ps clock | slice: none over the limit; top: 1,712 pins over at SS in sign-off (1,457 at TT, 1,417 at FF), 1,259 of the 1,493 nets on single hops across a slice | slice-signoff-6; top-signoff-6 |
 | clock skew and insertion | reported | slice: 48.9 ps from the mean, 350.9 ps insertion at SS; top: clk 380.3 ps from the mean and 581.5 ps insertion, hclk 9.7 ps and 124.4 ps; port registers within 44.7 ps of their mean in sign-off (bar 55.6 ps) | slice-eco-4, top-eco-5 (`make metrics-slice`, `make metrics-top`), top-signoff-5 |
 | port budgets | mesh 500, channel 445, link 610, AHB 835 ps | in the SDC; `signoff run --early` passes sdc and constrained at both levels | CI |
-| static IR drop | 2.5% per rail (1.0% slice, 1.5% top) | slice: 0.289% (2.0 mV) at 36.4 mW; top: 1.238% (8.7 mV) at 177.0 mW on the mended grid (17.1% on the trimmed grid of top-signoff-4) | slice-signoff-6, top-signoff-5 |
+| static IR drop | 2.5% per rail (1.0% slice, 1.5% top) | slice: 0.289% (2.0 mV) at 36.4 mW; top: 1.238% (8.7 mV) at 177.0 mW on the mended grid | slice-signoff-6, top-signoff-6 |
 | B0 (hold 10 ps, transition 95 ps) | ECO touching at most 5% of instances | slice: first round 2.11% touched, routed with no marker, +3.8 ps, -4.2 ps of hold at FF and 57 transitions over 95 ps after extraction; second round 0.51% touched, stopped in routing; top: not run | slice-b0-7, slice-b0-8 |
 
 Documents
@@ -100,7 +105,8 @@ Python module in `$PYTHON_EXE`, and Debian's `rumur` for the protocol models.
 | `make slice-final`, `make top-final` | each level to its GDS; each level's last stage is the ECO script with the A0 constraints, and the top reads the slice's final views |
 | `make handoff` | the hand-off views of both levels under build/handoff/: GDS, LEF, Liberty per corner, netlist, SPEF and SDC |
 | `make slice-b0`, `make top-b0`, `make slice-b0-signoff`, `make top-b0-signoff` | revision B0 by the ECO script on the routed A0 databases, and its sign-off |
-| `make signoff` | both levels from the committed files, then `signoff run` at each level and the project's checks (doc/checks.rst) |
+| `make handoff-b0` | the B0 hand-off of both levels under build/handoff/b0/, as for A0 |
+| `make signoff` | both levels from the committed files, A0 and B0, then `signoff run` at each level and revision and the project's checks (doc/checks.rst) |
 | `make scan-shift-slice`, `make scan-shift-top`, `make four-state`, `make flat-timing`, `make metrics-slice`, `make metrics-top` | the project's checks one by one |
 
 Only `SIGNOFF PASS` from `signoff run` is signed off. Open items stand in
