@@ -135,6 +135,21 @@ a full route, and the result met every B0 figure: +0.4 ps of setup at SS,
 Note that the script is an input of the slice's A0 final stage, so an edit
 to it rebuilds the A0 slice as well.
 
+At the top B0 takes one round, from the A0 ECO result (top-eco-5) and the
+B0 slice's views. The slice's B0 arcs alone cost the top 2.6 ps of setup
+at SS and 4.7 ps of hold at FF before any repair. The round keeps the A0
+clock tree (``ECO_KEEP_CLOCK_TREE=1``: the far clock chains stay as the A0
+ECO balanced them, since B0 freezes the tree), keeps its result whatever
+the routed figures (``ECO_GATE=0``, as the top's A0 ECO does, because the
+top's hops across the slices break the transition limit in both
+revisions), and repairs slews with a margin of 5%
+(``ECO_SLEW_MARGIN``). A margin of 10% touched 6.67% of the instances and
+stopped on the cap in a probe; 5% touched 4.54%. The hops across the
+slices keep their transitions (about 2,500 pins over 95 ps), since a
+buffer on them could only stand beside a slice (see the open items).
+The first full run (top-b0-1) reached -7.8 ps of setup in its estimate, on
+a hop net that the repair keeps, and was cut off in detailed route.
+
 ``make slice-b0`` and ``make top-b0`` build the B0 database and GDS under
 ``build/dcp_slice/b0/`` and ``build/dcp_top/b0/``, the slice from its A0
 final database and the top from its own and the B0 slice's views and GDS.

@@ -186,3 +186,20 @@ At 10% the repair added 1,150 slew buffers and 1,010 wire buffers. The top's
 B0 runs at 5%, and the far clock chains stay as A0 balanced them, since B0
 freezes the tree. Hold met its 5 ps margin in each probe. The transitions
 left lie on the hops, which the repair leaves alone.
+
+The first full run (top-b0-1, ``make top-b0`` with eight threads, flow of
+commit d810616) read -2.6 ps of setup at SS and -4.7 ps of hold at FF
+before repair, from the B0 slice's arcs. Repair touched 1,643 of 36,608
+instances (4.49%) and left, in its estimate, -7.8 ps of setup (the
+tracker's ``rsp_data[11]`` into slice 0 across slice 1, a hop net that the
+repair keeps), +5.0 ps of hold at FF and 2,536 pins over 95 ps on the hops.
+The first detailed route stopped on DRT-1231 at
+``u_counters.count[4][14]/D`` (its net's wires had gone), and the script
+destroyed that net's wires and routed again; the second route stood at 623
+markers after its third pass when the machine stopped. No B0 database of
+the top was kept.
+
+The machine was then replaced, and with it every database under build/.
+The rebuild from the committed files starts again at the slice (see
+runs/runs.rst); until it ends, the top's A0 and both levels' B0 results
+stand only in the records above.

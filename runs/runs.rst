@@ -973,6 +973,42 @@ typical-only views are estimates. Overflow is the global router's total.
      -
      - drc passes
      - SIGNOFF OPEN (not signed off), 28 pass: slack, clocks, ir, routing, lvs, drc, mutants, bench, coverage and goals pass; electrical open (1,712 pins at SS, 1,457 at TT, 1,417 at FF; worst 632 ps at wire33448/A, the input of a BUFx24 on a hop across slice 2); record unchanged from top-signoff-5
+   * - flat-timing-1
+     - both
+     - ``make flat-timing`` on slice-eco-5 and top-eco-5, one SPEF with the nets at the slice pins joined (commit d6b2315, 16 min)
+     - -0.0
+     -
+     - +24.5 SS, -1.8 FF
+     -
+     -
+     - one setup endpoint (the tracker's rsp_data[83] into slice 0's response queue, across slice 1); 11 hold endpoints at FF (ch0_dir_data and ch3_dir_data into the return FIFOs of slices 0 and 3); 0 nets partially annotated; with the SPEF pieces unjoined the same databases read -72.3 and -30.6
+   * - top-b0-1
+     - ``dcp_top``
+     - B0 on top-eco-5 and the B0 slice's views, slew margin 5%, clock tree frozen, gate off (make, 8 threads, flow of commit d810616); cut off in detailed route when the machine stopped
+     - -7.8 (estimate)
+     -
+     - +5.0 FF (estimate)
+     -
+     - 623 markers after the third pass of the second route
+     - -2.6 SS and -4.7 FF before repair, from the B0 slice's arcs; touched 1,643 of 36,608 (4.49%); 2,536 transitions over 95 ps left on the hops; worst setup the tracker's rsp_data[11] into slice 0 across slice 1, whose hop nets the repair keeps; the first route stopped on DRT-1231 at u_counters.count[4][14]/D and the second was at 623 markers when the machine stopped; no database kept
+   * - slice-route-5
+     - ``dcp_slice``
+     - rebuild of slice-route-4 from the committed files on a new machine (make, 8 threads, detailed route 63 min, 21.4 GB peak)
+     - +15.5
+     - 0
+     - +30.8 SS, +6.8 FF
+     - 0
+     - 0
+     - the figures of slice-route-4
+   * - top-place-40
+     - ``dcp_top``
+     - rebuild of top-place-39 on slice-route-5's placed views (make, 6 threads)
+     - +114.2
+     - 0
+     -
+     -
+     -
+     - 1,033 slew violations; 29,756 cells, as top-place-39
 
 Records:
 

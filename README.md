@@ -73,7 +73,7 @@ timing figure is an estimate) and the specification's uncertainties.
 | clock skew and insertion | reported | slice: 48.9 ps from the mean, 350.9 ps insertion at SS; top: clk 380.3 ps from the mean and 581.5 ps insertion, hclk 9.7 ps and 124.4 ps; port registers within 44.7 ps of their mean in sign-off (bar 55.6 ps) | slice-eco-4, top-eco-5 (`make metrics-slice`, `make metrics-top`), top-signoff-5 |
 | port budgets | mesh 500, channel 445, link 610, AHB 835 ps | in the SDC; `signoff run --early` passes sdc and constrained at both levels | CI |
 | static IR drop | 2.5% per rail (1.0% slice, 1.5% top) | slice: 0.289% (2.0 mV) at 36.4 mW; top: 1.238% (8.7 mV) at 177.0 mW on the mended grid | slice-signoff-6, top-signoff-6 |
-| B0 (hold 10 ps, transition 95 ps) | ECO touching at most 5% of instances | slice: first round 2.11% touched, routed with no marker, +3.8 ps, -4.2 ps of hold at FF and 57 transitions over 95 ps after extraction; second round 0.51% touched, stopped in routing; top: not run | slice-b0-7, slice-b0-8 |
+| B0 (hold 10 ps, transition 95 ps) | ECO touching at most 5% of instances | slice: two rounds (2.11% and 0.51% touched), routed with no marker, +0.4 ps of setup, +2.3 ps of hold at FF, no transition over 95 ps, sign-off passes; top: one round on the B0 slice's views, 4.49% touched, -7.8 ps of setup and +5.0 ps of hold in its estimate, 2,536 pins over 95 ps on the hops, cut off in detailed route | slice-b0-7, slice-b0-9, slice-b0-signoff-2; top-b0-1 |
 
 Documents
 ---------
@@ -115,105 +115,85 @@ Only `SIGNOFF PASS` from `signoff run` is signed off. Open items stand in
 Status
 ------
 
-The slice is signed off for revision A0 (slice-signoff-7: SIGNOFF PASS, 28
-checks). The top is not, and RTL freeze is not declared: the wires across
-the slices still break the transition limit (the top's only open sign-off
-item in top-signoff-5), and the remedy left (a register stage for the link
-in the channels between slices, or repeaters under the slices) changes the
-RTL or the slice.
+Sign-off verdicts, from `signoff run` on the runs named:
 
-The landing test (`make check`) passed on commit 9571c67 in a clean clone
-with an empty HOME (5 checks, 17 min), and on 3aa66a6 before it; the later
-commits change only this README, runs/ and the texts of the open items.
+| level | revision | verdict | run |
+|---|---|---|---|
+| `dcp_slice` | A0 | SIGNOFF PASS, 28 checks | slice-signoff-7 |
+| `dcp_slice` | B0 | SIGNOFF PASS, 28 checks (frozen, equiv with A0, 95 ps transitions, 10 ps hold uncertainty) | slice-b0-signoff-2 |
+| `dcp_top` | A0 | SIGNOFF OPEN (not signed off): 28 checks pass, electrical open with 1,712 pins over 125 ps at SS (1,457 at TT, 1,417 at FF) | top-signoff-6 |
+| `dcp_top` | B0 | not signed off: its one run (top-b0-1) was cut off in detailed route | top-b0-1 |
 
-This landing (runs/top_grid_and_chains.rst) rebuilt the top on the trimmed
-grid, ran the first whole sign-off of an ECO result at the top, and taught
-the top's ECO to set the far clock chains right on the extracted top.
+Each verdict covers both modes (`func` and `shift`) at SS, TT and FF.
 
-- Trimmed grid (top-place-38 to top-finish-2): placement and the clock tree
-  repeat their earlier figures, global route +12.5 ps with no overflow,
-  detailed route with no marker (35.5 min), and -98.7 ps of setup (TNS
-  -8,691 ps) and -29.7 ps of hold at FF (72 endpoints) after extraction,
-  1,906 transitions over the limit.
-- Far clock chains: after routing, the 61 port registers on slice 0's far
-  chain read 154 ps late at SS and 107 ps at FF against 55.6 ps allowed,
-  since the tree stage had sized the chain on placement estimates and one of
-  its stages spans slice 0. The ECO now takes buffers out of such a chain on
-  the extracted parasitics (7 of 10 on slice 0's), feeds a leaf that stands
-  far from the chain's end from a nearer chain buffer through new buffers,
-  and removes the hold buffers that the earlier clock leaves in excess on
-  the registers' inputs (doc/eco.rst).
-- top-eco-4 (the chain step alone) and its whole sign-off, top-signoff-4:
-  SIGNOFF FAIL with 22 checks passing. routing, lvs and drc pass for the
-  first time at the top (their open items are removed); setup -7.0 ps on
-  three link response inputs, which the hold-buffer step answers; hold
-  passes at every corner; 1 of 349 port registers over the clock bar (the
-  slice 0 reset register, 66.1 ps at FF), which the leaf step answers;
-  1,724 transitions over the limit at SS; and ir failed at 17.1% (VDD) and
-  11.3% (VSS): the trim of the grid over the slices had taken the M9 straps
-  and the M8 to M9 vias there as well, so the slices were fed along M8 from
-  their edges. The trim now keeps the M8 and M9 mesh (commit ee48fc3).
-- The top on the mended grid (top-place-39 to top-finish-3) repeats the
-  earlier stages' figures and routes with no marker; extracted, -95.5 ps
-  of setup and -28.7 ps of hold at FF before its ECO. Its ECO (top-eco-5,
-  with the chain, leaf and hold-buffer steps) routed with no marker, and
-  sign-off on it (top-signoff-5, `--only` every check but drc, mutants,
-  bench and coverage, which passed or judge the unchanged RTL) passes
-  slack (setup +10.4 ps, hold +7.8 ps), clocks (port registers within
-  44.7 ps), ir (1.238%), routing and lvs. The transitions across the
-  slices (1,712 pins at SS) are the top's one open sign-off item.
-  Scan shift passes through the top's 17 chains on it.
-- Flat timing on top-eco-4 (`make flat-timing`): -73.6 ps of setup at SS
-  (the tracker's response data into slice 0's response queue, across slice
-  1) and -30.6 ps of hold at FF (slice 1's completion queue into the
-  completion arbiter), against -7.0 ps and +6.7 ps in the top's own
-  sign-off, which times the slices by their Liberty views.
-- `make metrics-top` on top-eco-4 fails only on the top core's utilization
-  (41.7% against 30% +/- 5); clk insertion 581.4 ps (761.0 ps before the
-  chain step), hclk 9.7 ps from the mean.
-- B0 on the slice: the first round (slice-b0-7) routed with no marker and
-  read +3.8 ps of setup, -4.2 ps of hold at FF (4 endpoints) and 57
-  transitions over 95 ps. The second round (slice-b0-8), which keeps the
-  first round's wires, repaired all three in its estimate with 276
-  instances touched, but its router stopped three times on pins of
-  untouched registers without an access point (DRT-1231), each retry a
-  full route, and it was stopped for memory. No B0 layout stands.
+RTL freeze is declared at commit 001ba6b. Every layout figure in this
+README was built from the RTL of that commit (the slice's RTL has not
+changed since 8ac89f9). A later RTL change needs a reason from a report, a
+review or a failing test. The open reasons are the transitions across the
+slices (dcp_top:electrical in top-signoff-6), whose remedies left change
+the RTL or the slice (a register stage in the channels, or a smaller
+slice), and the message model's case `remote_in_order`.
 
-The ECO script is an input of the slice's A0 final stage. Its changes in
-this landing act only at the top, so the slice's A0 database was kept and
-its stage stamp written again by hand on this machine (recorded in
-runs/top_eco.rst and runs/top_grid_and_chains.rst); a clean build runs the
-A0 ECO with the current script.
+The landing test (`make check`) passed in a clean clone with an empty HOME
+on commit 1ed6586 (5 checks, 17 min), and on 01e7801 before it; the later
+commits change only this README, doc/ and runs/.
 
-Transitions over the slices: three remedies have now been tried on the
-routed or placed top, and the target stays missed (signoff/pending,
-top_routing and dcp_top:electrical). A slice is 182 um wide, because it
-holds twice the planned cells, and a hop across it on single-width M6
-reads about 190 ps against 125 ps. North-band rows over the slices
-overflowed the router (4,154 overflows, runs/top_north_band.rst); a
-spacing rule on the hops does not fit in the M6 tracks over slices 1 and 2
-(top-congestion-1); repeaters in the south band halved the violations at
-placement but cost 166 ps of setup after the clock tree (top-cts-12).
+What this landing adds:
+
+- Flat timing joins the SPEF pieces at the slice pins
+  (`scripts/flat_spef.py`, `make flat-timing`); the boundary nets had lost
+  the top's wire. On top-eco-5 it reads -0.0 ps of setup at SS on one
+  endpoint and -1.8 ps of hold at FF on 11 (flat-timing-1), where the top's
+  own sign-off reads +10.4 ps and +7.8 ps; it had read -72.3 ps and -30.6
+  ps on the unjoined pieces. A case whose boundary net is annotated only in
+  part fails (tests/cases/flat_spef/).
+- The whole top sign-off on top-eco-5 (top-signoff-6): 28 checks pass,
+  drc among them; electrical is the one open check.
+- B0 on the slice is signed off (slice-b0-9, slice-b0-signoff-2). Its
+  second round clears the wires and routes from the first round's guides;
+  keeping them had stopped the router three times on DRT-1231.
+- B0 at the top runs with the A0 clock tree frozen, its gate off and a 5%
+  slew margin (doc/eco.rst); the ECO script no longer doubles the slice's
+  M5 body obstruction, which it could never lift. Its first run
+  (top-b0-1) touched 4.49% of the instances and read -7.8 ps of setup in
+  its estimate; it was cut off in detailed route.
+- `make handoff-b0` collects the B0 hand-off of both levels; `make signoff`
+  builds and signs off B0 at both levels after A0.
+
+The machine that held these runs was replaced, and every database with it.
+The rebuild from the committed files has repeated the slice's route
+(slice-route-5) and the top's placement (top-place-40) with their earlier
+figures, and was in the slice's A0 ECO at this landing. Until it
+ends, the figures above come from the runs recorded in runs/.
+
+Open, each listed in `signoff/pending` where it is a miss:
+
+- The top's transitions across the slices (dcp_top:electrical, top_routing
+  and top_link_crossing): a slice is 182 um wide, twice its planned cells,
+  and a hop across it on single-width M6 reads about 190 ps against 125 ps.
+  Three remedies have missed (north-band rows overflowed the router, a
+  spacing rule on the hops does not fit in the M6 tracks, south-band
+  repeaters cost 166 ps of setup). In B0 the same hops hold about 2,500
+  pins over 95 ps.
+- Flat timing: -0.0 ps of setup at SS and -1.8 ps of hold at FF
+  (flat_timing); the slices' models carry scalar setup and hold arcs, and
+  slice 0's clock pin sees 224 ps of transition at SS.
+- The top core's utilization, 41.7% against 30% +/- 5 (top_utilization).
+- B0 at the top: no routed result; the next run is `make top-b0` on the
+  rebuilt A0 top and B0 slice, then `make top-b0-signoff` and
+  `make top-handoff-b0`.
+- Throughput: 0.9905 at the default seed, 1 of 12 seeds below 0.99
+  (throughput_seeds).
+- Rule 7 at the top: `mesh_req_` and the distributor's queue per slice keep
+  arrival order, so a request of the other socket can still wait behind this
+  socket's (model_request_order, message model case `remote_in_order`).
+- The slice is twice its planned size (46,888 cells at synthesis against
+  24,000), mostly flops, and the top is at 25,129 against 15,000; the locked
+  planned sizes (48,000 and 30,000) are twice the specification's
+  (limits_cells).
 
 The top's mutant draw catches 26 of 30 (bar 26) and 18 of 20 in control
 logic (CI dry run of commit 3764a95). The survivors are the SRAM enable (27)
 and the ECC_INJECT report handshake (17), equivalent at the ports, and the
 hclk handshake clear one edge earlier (30) and the control word sent again
 (19), inside timing that the interface leaves free.
-
-Open, each listed in `signoff/pending` where it is a miss:
-
-- The top: transitions across the slices (1,712 pins at SS in
-  top-signoff-5), the top core's utilization (41.7%) and flat timing
-  (-72.3 ps of setup at SS and -30.6 ps of hold at FF on top-eco-5); a whole
-  sign-off run of top-eco-5 with drc and the RTL checks.
-- Throughput: 0.9905 at the default seed, 1 of 12 seeds below 0.99.
-- Rule 7 at the top: `mesh_req_` and the distributor's queue per slice keep
-  arrival order, so a request of the other socket can still wait behind this
-  socket's (message model case `remote_in_order`).
-- The slice is twice its planned size (46,888 cells at synthesis against
-  24,000), mostly flops, and the top is at 25,129 against 15,000. The locked
-  planned sizes (48,000 and 30,000) are twice the specification's.
-- B0 at both levels (the slice's second round stops on pins without
-  access), the top's hand-off views and `make signoff` end to end. The
-  slice's hand-off views are built by `make slice-handoff`.
