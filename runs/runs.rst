@@ -1009,6 +1009,51 @@ typical-only views are estimates. Overflow is the global router's total.
      -
      -
      - 1,033 slew violations; 29,756 cells, as top-place-39
+   * - slice-eco-6
+     - ``dcp_slice``
+     - rebuild of slice-eco-5: A0 ECO on slice-route-5, every wire cleared and routed from the guides (make, 8 threads, 86 min)
+     - +13.9
+     - 0
+     - +29.4 SS, +4.9 FF
+     - 0
+     - 0
+     - 25 of 53,487 instances touched, no transition over the limit, as slice-eco-5
+   * - slice-signoff-8
+     - ``dcp_slice``
+     - ``signoff run`` on slice-eco-6, func and shift, SS, TT and FF (8 threads, 14 min)
+     - +13.9
+     - 0
+     - +4.9 FF
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 checks; 36.4 mW; the record check finds the figures of runs/signoff.csv
+   * - top-cts-16
+     - ``dcp_top``
+     - rebuild of top-cts-15 on slice-eco-6's views (make, 6 threads, 337 s)
+     - -9.8
+     - -9.8
+     - +23.0 SS, -7.2 FF
+     -
+     -
+     - 1,050 slew violations, as top-cts-15
+   * - top-global-route-15
+     - ``dcp_top``
+     - global route (29 min)
+     - +12.5
+     - 0
+     - +30.3 SS, +10.1 FF
+     - 0
+     -
+     - as top-global-route-14
+   * - top-route-7
+     - ``dcp_top``
+     - detailed route (6 threads, 44 min)
+     -
+     -
+     -
+     -
+     - 0
+     - no marker left by the router
 
 Records:
 

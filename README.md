@@ -161,9 +161,12 @@ What this landing adds:
   builds and signs off B0 at both levels after A0.
 
 The machine that held these runs was replaced, and every database with it.
-The rebuild from the committed files has repeated the slice's route
-(slice-route-5) and the top's placement (top-place-40) with their earlier
-figures, and was in the slice's A0 ECO at this landing. Until it
+The rebuild from the committed files has repeated the slice's A0 result
+(slice-route-5, slice-eco-6) and its sign-off (slice-signoff-8: SIGNOFF
+PASS, 28 checks), and the top through detailed routing (top-place-40,
+top-cts-16, top-global-route-15, top-route-7, no marker), each with its
+earlier figures. The top's extraction and ECO, and B0 at both levels, are
+next. Until they
 ends, the figures above come from the runs recorded in runs/.
 
 Open, each listed in `signoff/pending` where it is a miss:
