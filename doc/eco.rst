@@ -77,6 +77,15 @@ runs these steps in one session with both corners loaded:
   limit.
 - ``ECO_SETUP_MARGIN`` (ps) and ``ECO_SLEW_MARGIN`` (%) widen those margins
   for a round whose wires are all routed again afterwards.
+- At the top, the clock pins of slices 0 and 3 get 12 ps more setup and
+  hold uncertainty than the SDC gives ``clk``, for the repair only
+  (``far_slice_uncertainty`` in ``flow/dcp_top/eco_place.tcl``). The
+  slices' Liberty views carry scalar setup and hold checks, which do not
+  follow the transition at a slice's clock pin, and flat timing on top-eco-5
+  (run flat-timing-1) read -0.0 ps of setup into slice 0 and -1.8 ps of
+  hold into slices 0 and 3 where the top's own view read at least +10.4 ps
+  and +7.8 ps. The script reads the SDC's values back from ``write_sdc``
+  and stops if it finds none. Sign-off reads the project's SDC unchanged.
 - At the top, ``repair_design`` keeps the top flow's long-wire limit of
   300 um and leaves alone the nets whose pins span 40% or more of a slice's
   width (don't-touch while it runs), since their repeaters could only land

@@ -490,3 +490,35 @@ proc balance_far_chains {max_wire_um report} {
   close $channel
   return $changed
 }
+
+# The slices' Liberty views carry scalar setup and hold checks, which do not
+# follow the transition at a slice's clock pin. Slices 0 and 3, whose clock
+# pins lie furthest from the core's clock tree, read -0.0 ps of setup at SS
+# (the tracker's rsp_data[83] into slice 0) and -1.8 ps of hold at FF (the
+# channel inputs ch0_dir_data and ch3_dir_data) in flat timing on run
+# top-eco-5 (run flat-timing-1), where the top's own view read +10.4 ps and
+# +7.8 ps at worst. The ECO therefore repairs the checks at those two clock
+# pins with EXTRA ps more uncertainty than the SDC gives each clock. This is
+# a repair margin of the ECO's own session: sign-off reads the project's SDC.
+# The SDC's uncertainties are read back from write_sdc; a clock without
+# both values stops the ECO.
+proc far_slice_uncertainty {extra reports} {
+  set sdc $reports/eco_constraints.sdc
+  write_sdc -no_timestamp $sdc
+  set file [open $sdc]
+  set text [read $file]
+  close $file
+  set pins [get_pins {u_slice0/clk u_slice3/clk}]
+  if {[llength $pins] != 2} { utl::error FLW 975 "far_slice_uncertainty: the clock pins of u_slice0 and u_slice3 are not both found" }
+  foreach check {setup hold} {
+    set value ""
+    foreach line [split $text "\n"] {
+      if {[regexp "^set_clock_uncertainty -$check (\[0-9.\]+) (.*)\$" $line -> number clocks]
+          && [regexp {\mclk\M} $clocks]} { set value $number }
+    }
+    if {$value eq ""} { utl::error FLW 977 "far_slice_uncertainty: no $check uncertainty on clk in $sdc" }
+    set total [expr {$value + $extra}]
+    set_clock_uncertainty -$check $total $pins
+    puts "eco: $check uncertainty at the clock pins of slices 0 and 3 is $total ps ($value ps in the SDC, $extra ps of repair margin)"
+  }
+}

@@ -240,6 +240,9 @@ repair_slews $level $design_args
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
 set hold_margin 5
 puts "eco: margins of $slew_margin% on slew, $setup_margin ps on setup and $hold_margin ps on hold"
+# At the top, the far slices' clock pins get a repair margin on top of it
+# (far_slice_uncertainty in flow/dcp_top/eco_place.tcl).
+if {$level eq "dcp_top"} { far_slice_uncertainty 12 $reports }
 # At the top, setup repair leaves the nets across a slice and on its pins
 # alone, as slew repair does, and hold repair only those across a slice:
 # the hold misses are the channel inputs into the slices, whose buffers
