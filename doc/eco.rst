@@ -85,7 +85,8 @@ runs these steps in one session with both corners loaded:
   (run flat-timing-1) read -0.0 ps of setup into slice 0 and -1.8 ps of
   hold into slices 0 and 3 where the top's own view read at least +10.4 ps
   and +7.8 ps. The script reads the SDC's values back from ``write_sdc``
-  and stops if it finds none. Sign-off reads the project's SDC unchanged.
+  and stops if it finds none (seen to stop with FLW-977 on the placed top
+  with a clock that had no uncertainty). Sign-off reads the project's SDC unchanged.
 - At the top, ``repair_design`` keeps the top flow's long-wire limit of
   300 um and leaves alone the nets whose pins span 40% or more of a slice's
   width (don't-touch while it runs), since their repeaters could only land
