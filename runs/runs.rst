@@ -1054,6 +1054,51 @@ typical-only views are estimates. Overflow is the global router's total.
      -
      - 0
      - no marker left by the router
+   * - slice-route-6
+     - ``dcp_slice``
+     - rebuild of slice-route-5 from the committed files on another new machine (make, 8 threads, detailed route 74 min, 21.9 GB peak)
+     - +15.5
+     - 0
+     - +30.8 SS, +6.8 FF
+     - 0
+     - 0
+     - the figures of slice-route-5
+   * - top-place-41
+     - ``dcp_top``
+     - rebuild of top-place-40 on slice-route-6's placed views (make, 6 threads)
+     - +114.2
+     - 0
+     -
+     -
+     -
+     - 1,033 slew violations; 29,756 cells, as top-place-40
+   * - slice-eco-7
+     - ``dcp_slice``
+     - rebuild of slice-eco-6 on slice-route-6, with the ECO script of commit bf478dc, whose change reaches only the top (make, 8 threads, 98 min)
+     - +13.9
+     - 0
+     - +29.4 SS, +4.9 FF
+     - 0
+     - 0
+     - 25 of 53,487 instances touched, no transition over the limit, as slice-eco-6
+   * - slice-signoff-9
+     - ``dcp_slice``
+     - ``signoff run`` on slice-eco-7, func and shift, SS, TT and FF (8 threads, 15 min)
+     - +13.9
+     - 0
+     - +4.9 FF
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 checks; 36.4 mW; the record check finds the figures of runs/signoff.csv
+   * - top-cts-17
+     - ``dcp_top``
+     - rebuild of top-cts-16 on slice-eco-7's views (make, 6 threads, 336 s)
+     - -9.8
+     - -9.8
+     - +23.0 SS, -7.2 FF
+     -
+     -
+     - 1,050 slew violations, as top-cts-16
 
 Records:
 
