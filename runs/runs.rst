@@ -1099,6 +1099,15 @@ typical-only views are estimates. Overflow is the global router's total.
      -
      -
      - 1,050 slew violations, as top-cts-16
+   * - top-global-route-16
+     - ``dcp_top``
+     - global route (6 threads, 35 min)
+     - +12.5
+     - 0
+     - +30.3 SS, +10.1 FF
+     - 0
+     -
+     - as top-global-route-15
 
 Records:
 
