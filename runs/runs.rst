@@ -1108,6 +1108,24 @@ typical-only views are estimates. Overflow is the global router's total.
      - 0
      -
      - as top-global-route-15
+   * - top-route-8
+     - ``dcp_top``
+     - detailed route (14 threads on cores 0 to 13, 25 min, 20.8 GB peak)
+     -
+     -
+     -
+     -
+     - 0
+     - no marker left by the router
+   * - top-finish-4
+     - ``dcp_top``
+     - extraction of top-route-8 (14 threads)
+     - -95.5
+     - -8,140.7
+     - +30.8 SS, -28.7 FF
+     -
+     - 0
+     - 1,892 slew violations, as top-finish-3
 
 Records:
 

@@ -119,7 +119,7 @@ Sign-off verdicts, from `signoff run` on the runs named:
 
 | level | revision | verdict | run |
 |---|---|---|---|
-| `dcp_slice` | A0 | SIGNOFF PASS, 28 checks | slice-signoff-7 |
+| `dcp_slice` | A0 | SIGNOFF PASS, 28 checks | slice-signoff-7, repeated on rebuilds as slice-signoff-8 and slice-signoff-9 |
 | `dcp_slice` | B0 | SIGNOFF PASS, 28 checks (frozen, equiv with A0, 95 ps transitions, 10 ps hold uncertainty) | slice-b0-signoff-2 |
 | `dcp_top` | A0 | SIGNOFF OPEN (not signed off): 28 checks pass, electrical open with 1,712 pins over 125 ps at SS (1,457 at TT, 1,417 at FF) | top-signoff-6 |
 | `dcp_top` | B0 | not signed off: its one run (top-b0-1) was cut off in detailed route | top-b0-1 |
@@ -160,14 +160,7 @@ What this landing adds:
 - `make handoff-b0` collects the B0 hand-off of both levels; `make signoff`
   builds and signs off B0 at both levels after A0.
 
-The machine that held these runs was replaced, and every database with it.
-The rebuild from the committed files has repeated the slice's A0 result
-(slice-route-5, slice-eco-6) and its sign-off (slice-signoff-8: SIGNOFF
-PASS, 28 checks), and the top through detailed routing (top-place-40,
-top-cts-16, top-global-route-15, top-route-7, no marker), each with its
-earlier figures. The top's extraction and ECO, and B0 at both levels, are
-next. Until they
-ends, the figures above come from the runs recorded in runs/.
+@@REBUILD@@
 
 Open, each listed in `signoff/pending` where it is a miss:
 
