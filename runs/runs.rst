@@ -1126,6 +1126,24 @@ typical-only views are estimates. Overflow is the global router's total.
      -
      - 0
      - 1,892 slew violations, as top-finish-3
+   * - top-eco-6
+     - ``dcp_top``
+     - A0 ECO on top-finish-4 with the ECO script of commit bf478dc: 12 ps more setup and hold uncertainty at the clock pins of slices 0 and 3 for the repair (14 threads, 1,479 s)
+     - +8.4
+     - 0
+     - +4.1 FF
+     -
+     - 0
+     - figures in the ECO's own view, margin included; 681 of 36,321 instances touched (1.87%); 1,712 slew violations, as top-eco-5
+   * - top-signoff-7
+     - ``dcp_top``
+     - ``signoff run --only slack,electrical`` on top-eco-6 (8 threads, 3 min; no sign-off)
+     - +20.4
+     - 0
+     - +7.8 FF
+     -
+     -
+     - slack passes 42 of 42 (top-signoff-6 on top-eco-5: +10.4 ps); electrical open as in top-signoff-6 (1,712 pins over 125 ps at SS, 1,457 at TT, 1,417 at FF, worst 632 ps)
 
 Records:
 
