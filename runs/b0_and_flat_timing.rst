@@ -203,3 +203,40 @@ The machine was then replaced, and with it every database under build/.
 The rebuild from the committed files starts again at the slice (see
 runs/runs.rst); until it ends, the top's A0 and both levels' B0 results
 stand only in the records above.
+
+The far slices' repair margin
+-----------------------------
+
+The top's ECO now repairs the checks at the clock pins of slices 0 and 3
+with 12 ps more setup and hold uncertainty than the SDC gives
+(doc/eco.rst). On the rebuild (top-eco-6 on top-finish-4, 14 threads,
+1,479 s, 681 of 36,321 instances touched):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-eco-5
+     - top-eco-6
+   * - top's own setup at SS (sign-off slack check)
+     - +10.4 ps (top-signoff-6)
+     - +20.4 ps (top-signoff-7)
+   * - top's own hold at FF
+     - +7.8 ps
+     - +7.8 ps
+   * - flat setup at SS
+     - -0.0 ps, 1 endpoint (flat-timing-1)
+     - -0.1 ps, 1 endpoint (flat-timing-2)
+   * - flat hold at FF
+     - -1.8 ps, 11 endpoints
+     - +4.9 ps
+   * - transitions over 125 ps at SS, TT, FF
+     - 1,712, 1,457, 1,417
+     - 1,712, 1,457, 1,417
+
+The setup miss is the same endpoint as before: the tracker's
+``rsp_data[83]`` register drives slice 0's response queue across slice 1
+on one hop. The hop is kept from repair and the register is a clocked
+cell that the ECO does not touch, so the margin could not reach it.
+top-signoff-7 ran only the slack and electrical checks (``signoff run
+--only``), so it is no sign-off.

@@ -1144,6 +1144,15 @@ typical-only views are estimates. Overflow is the global router's total.
      -
      -
      - slack passes 42 of 42 (top-signoff-6 on top-eco-5: +10.4 ps); electrical open as in top-signoff-6 (1,712 pins over 125 ps at SS, 1,457 at TT, 1,417 at FF, worst 632 ps)
+   * - flat-timing-2
+     - both
+     - ``make flat-timing`` on top-eco-6 and slice-eco-7, SPEF joined at the slice pins (7 threads, 10 min)
+     - -0.1
+     - -0.1
+     - +25.0 SS, +4.9 FF
+     -
+     -
+     - setup misses on one endpoint (rsp_data[83] into slice 0, across slice 1); hold at FF passes (flat-timing-1: -1.8 ps on 11 endpoints); +272.0 ps of setup at FF
 
 Records:
 

@@ -48,7 +48,8 @@ script of commit bfdd8f6; top-place-39 to top-eco-5 with those of commit
 its sign-off top-signoff-6 at commit 2e4e6ab. B0's second round on the slice
 (slice-b0-9) was made with the flow of commit 94dff80, its sign-off
 (slice-b0-signoff-2) at 89b5963, and the top's B0 (top-b0-1) with the flow
-of d810616. Flat timing
+of d810616. The rebuild top-place-41 to top-eco-6, top-signoff-7 and flat-timing-2
+was made with the flow of commit bf478dc. Flat timing
 comes from commit d6b2315. Slack is at SS
 with 5% derates (10% on the SRAMs, whose views are typical only, so every
 timing figure is an estimate) and the specification's uncertainties.
@@ -60,8 +61,8 @@ timing figure is an estimate) and the specification's uncertainties.
 | directory writes | one every 2 cycles per slice | 1.723 cycles | bench dirwrite |
 | slice setup at 1111 ps | WNS at least 0 | +13.9 ps routed and extracted, TNS 0; sign-off slack passes 36 of 36 | slice-eco-4, slice-signoff-4; rebuilt as slice-eco-5, slice-signoff-7 |
 | slice hold, A0 | 5 ps uncertainty, WNS at least 0 | +28.1 ps (SS), +4.9 ps (FF) in sign-off | slice-signoff-4 |
-| top setup at 1111 ps | WNS at least 0 | +114.2 ps after placement, -9.8 ps after the clock tree, +12.5 ps after global route, -95.5 ps routed and extracted (TNS -8,141 ps), +10.4 ps after the A0 ECO; in sign-off +10.4 ps, every corner passes; flat -0.0 ps at SS (one endpoint) | top-place-39, top-cts-15, top-global-route-14, top-finish-3, top-eco-5, top-signoff-6; `make flat-timing` on top-eco-5 |
-| top hold, A0 | 5 ps uncertainty, WNS at least 0 | -28.7 ps (FF) routed and extracted, 66 endpoints; +4.7 ps after the ECO; in sign-off +7.8 ps (FF), every corner passes; flat -1.8 ps at FF (11 endpoints) and +24.5 ps at SS | top-finish-3, top-eco-5, top-signoff-6; `make flat-timing` on top-eco-5 |
+| top setup at 1111 ps | WNS at least 0 | +114.2 ps after placement, -9.8 ps after the clock tree, +12.5 ps after global route, -95.5 ps routed and extracted (TNS -8,141 ps), +10.4 ps after the A0 ECO; in sign-off +10.4 ps, every corner passes; flat -0.0 ps at SS (one endpoint). Rebuilt with the far-slice repair margin: +20.4 ps in the slack check, flat -0.1 ps at SS (one endpoint) | top-place-39, top-cts-15, top-global-route-14, top-finish-3, top-eco-5, top-signoff-6; `make flat-timing` on top-eco-5; top-eco-6, top-signoff-7 (slack and electrical only), flat-timing-2 |
+| top hold, A0 | 5 ps uncertainty, WNS at least 0 | -28.7 ps (FF) routed and extracted, 66 endpoints; +4.7 ps after the ECO; in sign-off +7.8 ps (FF), every corner passes; flat -1.8 ps at FF (11 endpoints) and +24.5 ps at SS. Rebuilt with the far-slice repair margin: +7.8 ps (FF) in the slack check, flat +4.9 ps at FF and +25.0 ps at SS | top-finish-3, top-eco-5, top-signoff-6; `make flat-timing` on top-eco-5; top-eco-6, top-signoff-7, flat-timing-2 |
 | slice size | about 24,000 cells | 46,888 cells at synthesis, 51,381 placed in sign-off's count | slice-signoff-4 |
 | top size | about 15,000 cells | 25,129 cells at synthesis, 29,756 placed, 31,655 after routing and the ECO | top-place-39, top-eco-5 (`make metrics-top`) |
 | slice outline | 1.5:1 at 52% | 182.0 x 122.0 um die, core 1.500:1, 51.8% | slice-signoff-4 |
@@ -121,7 +122,7 @@ Sign-off verdicts, from `signoff run` on the runs named:
 |---|---|---|---|
 | `dcp_slice` | A0 | SIGNOFF PASS, 28 checks | slice-signoff-7, repeated on rebuilds as slice-signoff-8 and slice-signoff-9 |
 | `dcp_slice` | B0 | SIGNOFF PASS, 28 checks (frozen, equiv with A0, 95 ps transitions, 10 ps hold uncertainty) | slice-b0-signoff-2 |
-| `dcp_top` | A0 | SIGNOFF OPEN (not signed off): 28 checks pass, electrical open with 1,712 pins over 125 ps at SS (1,457 at TT, 1,417 at FF) | top-signoff-6 |
+| `dcp_top` | A0 | SIGNOFF OPEN (not signed off): 28 checks pass, electrical open with 1,712 pins over 125 ps at SS (1,457 at TT, 1,417 at FF) | top-signoff-6; on the rebuilt top-eco-6 only slack (passes, +20.4 ps) and electrical (open, the same counts) were run (top-signoff-7) |
 | `dcp_top` | B0 | not signed off: its one run (top-b0-1) was cut off in detailed route | top-b0-1 |
 
 Each verdict covers both modes (`func` and `shift`) at SS, TT and FF.
@@ -135,10 +136,26 @@ the RTL or the slice (a register stage in the channels, or a smaller
 slice), and the message model's case `remote_in_order`.
 
 The landing test (`make check`) passed in a clean clone with an empty HOME
-on commit 1ed6586 (5 checks, 17 min), and on 01e7801 before it; the later
-commits change only this README, doc/ and runs/.
+on commit 4848cff (5 checks, 18 min), and on e4a75f5 before it on this
+machine; the later commits change only this README, signoff/pending and
+runs/.
 
 What this landing adds:
+
+- The top's ECO repairs the checks at the clock pins of slices 0 and 3
+  with 12 ps more setup and hold uncertainty than the SDC gives, since the
+  slices' scalar Liberty checks hid those misses from the top's own view
+  (doc/eco.rst). On the rebuilt top (top-eco-6, 681 instances touched)
+  flat timing's hold at FF passes with +4.9 ps, against -1.8 ps on 11
+  endpoints before (flat-timing-2 against flat-timing-1), and the top's
+  own slack check reads +20.4 ps of setup and +7.8 ps of hold
+  (top-signoff-7, `--only slack,electrical`). Flat setup at SS still
+  misses by 0.1 ps on one endpoint, a hop from a tracker register across
+  slice 1 that the ECO keeps from repair.
+- The whole rebuild on another new machine repeated every earlier figure
+  (below).
+
+Earlier landings added:
 
 - Flat timing joins the SPEF pieces at the slice pins
   (`scripts/flat_spef.py`, `make flat-timing`); the boundary nets had lost
@@ -160,7 +177,26 @@ What this landing adds:
 - `make handoff-b0` collects the B0 hand-off of both levels; `make signoff`
   builds and signs off B0 at both levels after A0.
 
-@@REBUILD@@
+The machine was replaced again, and every database with it. The rebuild
+from the committed files has repeated the slice's A0 result (slice-route-6,
+slice-eco-7, the figures of slice-eco-6) and its sign-off (slice-signoff-9:
+SIGNOFF PASS, 28 checks), and the top through extraction (top-place-41,
+top-cts-17, top-global-route-16, top-route-8 with no marker, top-finish-4 at
+-95.5 ps and -28.7 ps at FF), each with its earlier figures. The top's A0
+ECO then ran with the far-slice repair margin (top-eco-6, below). The
+top's whole sign-off was not run again on top-eco-6: only its slack and
+electrical checks were (top-signoff-7, `signoff run --only`, which is no
+sign-off), so the top's A0 verdict above is still that of top-signoff-6 on
+top-eco-5.
+
+B0 at the top rests on the B0 slice, which rests on the A0 slice. From an
+empty build that chain takes about 3 h 20 min (the slice's A0 route and
+ECO), 3 h 45 min (the slice's two B0 rounds at six threads) and more than
+70 min (the top's B0) before the top's B0 sign-off, and the build was lost
+with each of the last two machines, so the top's B0 has had no run since
+top-b0-1. The next runs, on a machine that keeps its build, are
+`make slice-b0`, then `make top-b0 B0_CPUS=0-7 B0_THREADS=8`,
+`make top-b0-signoff` and `make handoff-b0`.
 
 Open, each listed in `signoff/pending` where it is a miss:
 
@@ -171,13 +207,13 @@ Open, each listed in `signoff/pending` where it is a miss:
   spacing rule on the hops does not fit in the M6 tracks, south-band
   repeaters cost 166 ps of setup). In B0 the same hops hold about 2,500
   pins over 95 ps.
-- Flat timing: -0.0 ps of setup at SS and -1.8 ps of hold at FF
-  (flat_timing); the slices' models carry scalar setup and hold arcs, and
-  slice 0's clock pin sees 224 ps of transition at SS.
+- Flat timing: -0.1 ps of setup at SS on one endpoint (flat_timing,
+  flat-timing-2 on top-eco-6); hold at FF passes with +4.9 ps. The slices'
+  models carry scalar setup and hold arcs, and slice 0's clock pin sees
+  224 ps of transition at SS.
 - The top core's utilization, 41.7% against 30% +/- 5 (top_utilization).
-- B0 at the top: no routed result; the next run is `make top-b0` on the
-  rebuilt A0 top and B0 slice, then `make top-b0-signoff` and
-  `make top-handoff-b0`.
+- B0 at the top: no routed result since top-b0-1, which was cut off in
+  detailed route (see the chain's run times above).
 - Throughput: 0.9905 at the default seed, 1 of 12 seeds below 0.99
   (throughput_seeds).
 - Rule 7 at the top: `mesh_req_` and the distributor's queue per slice keep
