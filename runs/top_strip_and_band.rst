@@ -147,3 +147,47 @@ chain's repeaters come back at every legalization, and each adds about
 figures of top-place-32. Next: one pin-height repeater per chain, and the
 chains' order over each slice taken from where they meet the slice pins.
 
+
+Coupling at one end of a hop (probe, estimate)
+----------------------------------------------
+
+The extraction writes a hop's straight M6 run as one resistor and puts
+its coupling capacitance on one of the resistor's end nodes, while the
+ground capacitance is split between both. On net30813 (a BUFx24 in the top
+core into an INVx5 at the far side of slice 1, 190 um between its pins) the
+run is one resistor of 2,147 ohm, with 2.7 fF of ground capacitance at each
+end and 28.3 fF of coupling on the far end only; sign-off reads 191.6 ps
+at the inverter's input, where the driver's own output transition is 20 ps.
+
+To learn whether this placement, rather than the hop itself, breaks the
+limit, the timing run of sign-off's func mode at SS (top-signoff-7, on
+top-eco-6) was repeated in OpenSTA on a copy of its SPEF in which half of
+every coupling capacitance on an end node of a resistor above 500 ohm moves
+to the resistor's other end (``scripts/spef_pi_probe.py``; 83,775 of the
+coupling capacitances of 33,306 nets moved), and
+``report_check_types -max_slew -violators`` was read on both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - parasitics
+     - pins over 125 ps at SS
+     - pins over 150 ps
+     - worst (ps)
+   * - sign-off's SPEF (top-signoff-7)
+     - 1,712
+     - 1,343
+     - 632.4
+   * - coupling split over each long resistor (estimate)
+     - 1,406
+     - 929
+     - 489.1
+
+The split lowers the over-limit transitions by a median of 34 ps and
+leaves 1,406 pins over the limit, so the hops break it on their own: the
+single-width M6 hop across a slice is too long for 125 ps at SS with any
+placement of its capacitance. Of the 1,493 nets with a pin over the limit,
+1,258 are driven by a BUFx24; their median transition rises with the
+distance between their pins from 187 ps (175 to 200 um) to 216 ps (200 to
+225 um), 261 ps (225 to 250 um) and 308 ps (250 to 275 um). The probe
+changes nothing in the flow or in sign-off.
