@@ -187,7 +187,8 @@ The split lowers the over-limit transitions by a median of 34 ps and
 leaves 1,406 pins over the limit, so the hops break it on their own: the
 single-width M6 hop across a slice is too long for 125 ps at SS with any
 placement of its capacitance. Of the 1,493 nets with a pin over the limit,
-1,258 are driven by a BUFx24; their median transition rises with the
-distance between their pins from 187 ps (175 to 200 um) to 216 ps (200 to
-225 um), 261 ps (225 to 250 um) and 308 ps (250 to 275 um). The probe
+1,258 are driven by a BUFx24, and 1,051 of them are hops from one BUFx24
+to the next. On those the median transition rises with the distance between
+the pins from 187 ps (175 to 200 um) to 216 ps (200 to 225 um), 261 ps
+(225 to 250 um) and 308 ps (250 to 275 um), all in sign-off's figures. The probe
 changes nothing in the flow or in sign-off.
