@@ -1153,6 +1153,15 @@ typical-only views are estimates. Overflow is the global router's total.
      -
      -
      - setup misses on one endpoint (rsp_data[83] into slice 0, across slice 1); hold at FF passes (flat-timing-1: -1.8 ps on 11 endpoints); +272.0 ps of setup at FF
+   * - top-signoff-8
+     - ``dcp_top``
+     - ``signoff run --record``, every check, on top-eco-6 (7 threads, 47 min; drc 39 min, mutants 31 min; commit 9d8398e)
+     - +20.4
+     - 0
+     - +7.8 FF
+     -
+     - drc passes
+     - SIGNOFF OPEN (not signed off), 28 pass: slack, clocks, ir (1.089% VDD, 1.238% VSS), routing, lvs, drc, mutants, bench, coverage and goals pass; electrical open (1,712 pins at SS, 1,457 at TT, 1,417 at FF; worst 632 ps, as top-signoff-6); record written (setup 0.020357 ns, hold 0.007848 ns, 177.02 mW)
 
 Records:
 

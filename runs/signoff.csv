@@ -32,16 +32,16 @@ dcp_slice.b0,wire_length_um,338260
 dcp_top,bench_dir_write_interval_cycles,1.723
 dcp_top,bench_hit_latency_cycles,7
 dcp_top,bench_requests_per_cycle,0.9905
-dcp_top,cell_area_um2,5640.94
+dcp_top,cell_area_um2,5648.09
 dcp_top,core_area_um2,114264
 dcp_top,die_area_um2,115384
 dcp_top,excepted_endpoints,280
 dcp_top,exceptions,14
-dcp_top,hold_slack_ns,0.007805
+dcp_top,hold_slack_ns,0.007848
 dcp_top,max_delays_ns,1.111
 dcp_top,period_ns,1.111
-dcp_top,power_mw,177.01
-dcp_top,setup_slack_ns,0.010378
+dcp_top,power_mw,177.022
+dcp_top,setup_slack_ns,0.020357
 dcp_top,synth_cells,25123
 dcp_top,timed_endpoints,23434
-dcp_top,wire_length_um,770510
+dcp_top,wire_length_um,770535
