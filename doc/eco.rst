@@ -132,8 +132,8 @@ and repairs setup with a margin of 15 ps (``ECO_SETUP_MARGIN``), since the
 new wires cost slice-b0-1 10.4 ps. A slew margin of 20% as well touched
 5.32% of the instances and stopped on the cap (run slice-b0-3).
 The second starts from that result and its SPEF with the usual margins,
-clears the wires again and routes from the first round's guides, and its
-result must meet every B0 figure. On the signed-off A0 slice the first
+clears the wires again and routes from the first round's guides, and keeps
+its result in ``build/dcp_slice/b0/second/`` (``ECO_GATE=0``). On the signed-off A0 slice the first
 round ended at -3.8 ps of setup and 10 transitions over 95 ps (run
 slice-b0-1). A second round that kept the wires (``ECO_KEEP_WIRES=1``,
 run slice-b0-8) stopped three times with DRT-1231 on untouched registers'
@@ -141,6 +141,27 @@ pins and still held 1,579 markers after three iterations. With the wires
 cleared (slice-b0-9) the router ended with no marker in about the time of
 a full route, and the result met every B0 figure: +0.4 ps of setup at SS,
 +2.3 ps of hold at FF and no transition over 95 ps.
+
+A last step (``flow/eco/load_slew.tcl``) takes the second round's result
+and must meet every B0 figure. The rebuild's second round, with eight
+threads in the first round and 15 in the second, ended at +0.5 ps of setup
+and +3.4 ps of hold with one pin over the limit: place15997/A at 97.3 ps,
+the far load of a net that the router had run to 16.7 fF (run slice-b0-11).
+repair_design judges a net from its driver; on that database, with a slew
+margin of 10% and again of 20%, it left the net alone, and at 20% it put
+1,407 buffers on other nets. The step therefore reads the pins over the
+limit from the timer's violator report (every line must parse, and the
+pins must be as many as the timer counts), gives each load pin a BUFx4 of
+its own halfway between its driver and itself, moves only the new cells
+with the others locked, gives the changed nets new guides, clears every
+wire and routes the slice from the guides (with the DRT-1231 retry of the
+script), puts fill back, extracts and gates as the script does. Keeping
+the other wires, the router stopped three times with DRT-1231 on untouched
+registers' scan pins and stood at 1,321 markers after its first pass on
+the third start (run slice-b0-12, stopped). A pin over the limit that is no input of a cell stops it
+(FLW-994), as it did when the step was run on the first round's result,
+whose ten pins over the limit include an output pin; a database with no
+such pin is written back unchanged.
 
 Note that the script is an input of the slice's A0 final stage, so an edit
 to it rebuilds the A0 slice as well.

@@ -58,13 +58,28 @@ B0_SLICE_GDS_CELLS = $(foreach vt,R L SL,$(B0_PLATFORM)/gds/asap7sc7p5t_28_$(vt)
 # as well and routes from the first round's guides: keeping the wires, the
 # router stopped three times with DRT-1231 on untouched registers' pins and
 # still held 1,579 markers after three passes (run slice-b0-8).
+# A last step (flow/eco/load_slew.tcl) gives each load pin still over the
+# limit a buffer of its own and routes the slice again from its guides,
+# since repair_design judges a net from its driver and left one far load at
+# 97.3 ps (run slice-b0-11). The rounds keep their results whatever they
+# missed, and the last step gates.
 $(B0_SLICE_DIR)/first/dcp_slice.odb: $(B0_SLICE_START) flow/eco/eco.tcl constraints/dcp_slice.b0.func.sdc constraints/dcp_slice.func.sdc
 	rm -f $@ $(B0_SLICE_DIR)/dcp_slice.odb $(B0_SLICE_DIR)/dcp_slice.gds
 	$(call b0_openroad,$(B0_SLICE_DIR)/first,dcp_slice,$(B0_SLICE_START),$(B0_SLICE_SPEF),ECO_GATE=0 ECO_SETUP_MARGIN=15)
 
-$(B0_SLICE_DIR)/dcp_slice.odb: $(B0_SLICE_DIR)/first/dcp_slice.odb
+$(B0_SLICE_DIR)/second/dcp_slice.odb: $(B0_SLICE_DIR)/first/dcp_slice.odb
+	rm -f $@ $(B0_SLICE_DIR)/dcp_slice.odb $(B0_SLICE_DIR)/dcp_slice.gds
+	$(call b0_openroad,$(B0_SLICE_DIR)/second,dcp_slice,$<,$(B0_SLICE_DIR)/first/dcp_slice.spef,ECO_GATE=0)
+
+$(B0_SLICE_DIR)/dcp_slice.odb: $(B0_SLICE_DIR)/second/dcp_slice.odb flow/eco/load_slew.tcl
 	rm -f $@ $(B0_SLICE_DIR)/dcp_slice.gds
-	$(call b0_openroad,$(B0_SLICE_DIR),dcp_slice,$<,$(B0_SLICE_DIR)/first/dcp_slice.spef,)
+	@mkdir -p $(B0_SLICE_DIR)/logs
+	@echo "openroad flow/eco/load_slew.tcl -> $(B0_SLICE_DIR)/logs/load_slew.log"
+	@ECO_START=$(abspath $<) ECO_SPEF=$(abspath $(B0_SLICE_DIR)/second/dcp_slice.spef) ECO_OUT=$(abspath $(B0_SLICE_DIR)) \
+	ECO_SDC=$(abspath constraints/dcp_slice.b0.func.sdc) PROJECT_ROOT=$(CURDIR) PLATFORM_DIR=$(B0_PLATFORM) \
+	taskset -c $(B0_CPUS) openroad -no_init -no_splash -threads $(B0_THREADS) -exit flow/eco/load_slew.tcl \
+	  > $(B0_SLICE_DIR)/logs/load_slew.log 2>&1 || { tail -n 30 $(B0_SLICE_DIR)/logs/load_slew.log; exit 1; }
+	@grep -h "^load_slew" $(B0_SLICE_DIR)/logs/load_slew.log
 
 $(B0_SLICE_DIR)/dcp_slice.gds: $(B0_SLICE_DIR)/dcp_slice.odb
 	rm -f $@

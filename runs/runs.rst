@@ -1162,6 +1162,24 @@ typical-only views are estimates. Overflow is the global router's total.
      -
      - drc passes
      - SIGNOFF OPEN (not signed off), 28 pass: slack, clocks, ir (1.089% VDD, 1.238% VSS), routing, lvs, drc, mutants, bench, coverage and goals pass; electrical open (1,712 pins at SS, 1,457 at TT, 1,417 at FF; worst 632 ps, as top-signoff-6); record written (setup 0.020357 ns, hold 0.007848 ns, 177.02 mW)
+   * - slice-b0-10
+     - ``dcp_slice``
+     - B0 first round on slice-eco-7, the slice routed globally again (make, 8 threads, 1 h 48 min; flow of commit 9d8398e)
+     - -3.8
+     -
+     - +1.0 FF
+     -
+     - 0
+     - touched 1,127 of 53,511 (2.11%, as slice-b0-7); 10 transitions over 95 ps; slice-b0-7 at six threads read +3.8 ps, -4.2 ps at FF and 57 transitions
+   * - slice-b0-11
+     - ``dcp_slice``
+     - B0 second round on slice-b0-10, every wire cleared and routed from the first round's guides (15 threads, 51 min; flow of commit 9d8398e)
+     - +0.5
+     -
+     - +3.4 FF
+     -
+     - 0
+     - touched 135 of 54,590 (0.25%); one pin over 95 ps, place15997/A at 97.3 ps (the far load of net19592, routed to 16.7 fF), which repair_design left after repair as well; the script's gate stopped it (FLW-987), and its result was moved by hand to ``build/dcp_slice/b0/second/`` for the new last step; in a probe on it repair_design left that net alone at slew margins of 10% and 20% (20%: 1,407 buffers on other nets)
 
 Records:
 

@@ -122,7 +122,7 @@ Sign-off verdicts, from `signoff run` on the runs named:
 |---|---|---|---|
 | `dcp_slice` | A0 | SIGNOFF PASS, 28 checks | slice-signoff-7, repeated on rebuilds as slice-signoff-8 and slice-signoff-9 |
 | `dcp_slice` | B0 | SIGNOFF PASS, 28 checks (frozen, equiv with A0, 95 ps transitions, 10 ps hold uncertainty) | slice-b0-signoff-2 |
-| `dcp_top` | A0 | SIGNOFF OPEN (not signed off): 28 checks pass, electrical open with 1,712 pins over 125 ps at SS (1,457 at TT, 1,417 at FF) | top-signoff-6; on the rebuilt top-eco-6 only slack (passes, +20.4 ps) and electrical (open, the same counts) were run (top-signoff-7) |
+| `dcp_top` | A0 | SIGNOFF OPEN (not signed off): 28 checks pass (setup +20.4 ps at SS, hold +7.8 ps at FF, drc and lvs among them), electrical open with 1,712 pins over 125 ps at SS (1,457 at TT, 1,417 at FF) | top-signoff-8 on top-eco-6 (as top-signoff-6 on top-eco-5, which read +10.4 ps of setup) |
 | `dcp_top` | B0 | not signed off: its one run (top-b0-1) was cut off in detailed route | top-b0-1 |
 
 Each verdict covers both modes (`func` and `shift`) at SS, TT and FF.
