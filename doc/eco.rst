@@ -158,7 +158,14 @@ wire and routes the slice from the guides (with the DRT-1231 retry of the
 script), puts fill back, extracts and gates as the script does. Keeping
 the other wires, the router stopped three times with DRT-1231 on untouched
 registers' scan pins and stood at 1,321 markers after its first pass on
-the third start (run slice-b0-12, stopped). A pin over the limit that is no input of a cell stops it
+the third start (run slice-b0-12, stopped). With every wire cleared
+(slice-b0-13) one net had no guide, the step routed the whole slice
+globally again, and the new global route moved every net: the router ended
+with no marker, but the result read -0.1 ps of setup, -6.7 ps of hold at
+FF and 23 pins over 95 ps, and the gate stopped it (FLW-1000). The step
+is therefore not yet a working part of the B0 flow: it needs the guides of
+the second round kept, with only the unguided net routed globally, and
+until then ``make slice-b0`` stops at it. A pin over the limit that is no input of a cell stops it
 (FLW-994), as it did when the step was run on the first round's result,
 whose ten pins over the limit include an output pin; a database with no
 such pin is written back unchanged.

@@ -1180,6 +1180,24 @@ typical-only views are estimates. Overflow is the global router's total.
      -
      - 0
      - touched 135 of 54,590 (0.25%); one pin over 95 ps, place15997/A at 97.3 ps (the far load of net19592, routed to 16.7 fF), which repair_design left after repair as well; the script's gate stopped it (FLW-987), and its result was moved by hand to ``build/dcp_slice/b0/second/`` for the new last step; in a probe on it repair_design left that net alone at slew margins of 10% and 20% (20%: 1,407 buffers on other nets)
+   * - slice-b0-12
+     - ``dcp_slice``
+     - B0 last step on slice-b0-11 (flow/eco/load_slew.tcl, first form, which kept every other wire; 14 threads), stopped
+     - +0.5 (before)
+     -
+     - +3.4 FF (before)
+     -
+     - 1,321 after the first pass of the third start
+     - one BUFx4 (pin_slew_120512) for place15997/A; the router stopped with DRT-1231 on u_cpl_queue.g_entry[3].stored[37] (SE) and u_entry_buffer.g_slot[1].stored_ways[31] (SI), untouched registers' scan pins, and started again each time with that net cleared (881 markers after the first pass, then 1,321); stopped after 37 min as not converging; the step now clears every wire and routes from the guides
+   * - slice-b0-13
+     - ``dcp_slice``
+     - B0 last step on slice-b0-11 (flow/eco/load_slew.tcl as committed in d5e74b3: every wire cleared; make, 11 threads, 60 min)
+     - -0.1
+     - -0.1
+     - -6.7 FF (5 endpoints)
+     -
+     - 0
+     - one BUFx4 for place15997/A; one net had no routing guide, so the script routed the whole slice globally again, and the new global route moved every net: 23 pins over 95 ps (worst place13383/A, 127.2 ps), setup -0.1 ps at SS, hold -6.7 ps at FF; the gate stopped it (FLW-1000) and kept ``dcp_slice_failed.odb``; the step needs the slice's guides kept, with only the unguided net routed globally
 
 Records:
 

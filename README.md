@@ -49,7 +49,7 @@ its sign-off top-signoff-6 at commit 2e4e6ab. B0's second round on the slice
 (slice-b0-9) was made with the flow of commit 94dff80, its sign-off
 (slice-b0-signoff-2) at 89b5963, and the top's B0 (top-b0-1) with the flow
 of d810616. The rebuild top-place-41 to top-eco-6, top-signoff-7 and flat-timing-2
-was made with the flow of commit bf478dc. Flat timing
+was made with the flow of commit bf478dc, and its whole sign-off top-signoff-8 at 9d8398e. The slice's B0 rounds slice-b0-10 and slice-b0-11 were made with the flow of 9d8398e, its last step slice-b0-13 with that of d5e74b3. Flat timing
 comes from commit d6b2315. Slack is at SS
 with 5% derates (10% on the SRAMs, whose views are typical only, so every
 timing figure is an estimate) and the specification's uncertainties.
@@ -70,11 +70,11 @@ timing figure is an estimate) and the specification's uncertainties.
 | SLVT share | at most 32% per level | 9.53% of the slice's cells, 0% at the top | slice-eco-4, top-eco-5 (`make metrics-slice`, `make metrics-top`) |
 | hold buffers | under 8% of cell area | 0.97% of the slice's cell area (1,103 buffers), 2.31% at the top (865) | slice-eco-4, top-eco-5 (`make metrics-slice`, `make metrics-top`) |
 | routing layers | slice M1 to M5, top to M7 | slice routed on M1 to M5, no router marker, drc and lvs pass; top routed on M2 to M7 with no router marker; sign-off's routing, lvs and drc pass | slice-signoff-6; top-route-6, top-signoff-6 |
-| max transition | 125 ps signal, 75 ps clock | slice: none over the limit; top: 1,712 pins over at SS in sign-off (1,457 at TT, 1,417 at FF), 1,259 of the 1,493 nets on single hops across a slice | slice-signoff-6; top-signoff-6 |
+| max transition | 125 ps signal, 75 ps clock | slice: none over the limit; top: 1,712 pins over at SS in sign-off (1,457 at TT, 1,417 at FF), 1,259 of the 1,493 nets on single hops across a slice | slice-signoff-6; top-signoff-6, top-signoff-8 |
 | clock skew and insertion | reported | slice: 48.9 ps from the mean, 350.9 ps insertion at SS; top: clk 380.3 ps from the mean and 581.5 ps insertion, hclk 9.7 ps and 124.4 ps; port registers within 44.7 ps of their mean in sign-off (bar 55.6 ps) | slice-eco-4, top-eco-5 (`make metrics-slice`, `make metrics-top`), top-signoff-5 |
 | port budgets | mesh 500, channel 445, link 610, AHB 835 ps | in the SDC; `signoff run --early` passes sdc and constrained at both levels | CI |
 | static IR drop | 2.5% per rail (1.0% slice, 1.5% top) | slice: 0.289% (2.0 mV) at 36.4 mW; top: 1.238% (8.7 mV) at 177.0 mW on the mended grid | slice-signoff-6, top-signoff-6 |
-| B0 (hold 10 ps, transition 95 ps) | ECO touching at most 5% of instances | slice: two rounds (2.11% and 0.51% touched), routed with no marker, +0.4 ps of setup, +2.3 ps of hold at FF, no transition over 95 ps, sign-off passes; top: one round on the B0 slice's views, 4.49% touched, -7.8 ps of setup and +5.0 ps of hold in its estimate, 2,536 pins over 95 ps on the hops, cut off in detailed route | slice-b0-7, slice-b0-9, slice-b0-signoff-2; top-b0-1 |
+| B0 (hold 10 ps, transition 95 ps) | ECO touching at most 5% of instances | slice: two rounds (2.11% and 0.51% touched), routed with no marker, +0.4 ps of setup, +2.3 ps of hold at FF, no transition over 95 ps, sign-off passes; top: one round on the B0 slice's views, 4.49% touched, -7.8 ps of setup and +5.0 ps of hold in its estimate, 2,536 pins over 95 ps on the hops, cut off in detailed route. Rebuilt on this machine: the second round left one pin at 97.3 ps, and the last step's result (-0.1 ps, -6.7 ps hold at FF, 23 pins over 95 ps) stops at the gate | slice-b0-7, slice-b0-9, slice-b0-signoff-2; top-b0-1; slice-b0-11, slice-b0-13 |
 
 Documents
 ---------
@@ -121,9 +121,9 @@ Sign-off verdicts, from `signoff run` on the runs named:
 | level | revision | verdict | run |
 |---|---|---|---|
 | `dcp_slice` | A0 | SIGNOFF PASS, 28 checks | slice-signoff-7, repeated on rebuilds as slice-signoff-8 and slice-signoff-9 |
-| `dcp_slice` | B0 | SIGNOFF PASS, 28 checks (frozen, equiv with A0, 95 ps transitions, 10 ps hold uncertainty) | slice-b0-signoff-2 |
+| `dcp_slice` | B0 | SIGNOFF PASS, 28 checks (frozen, equiv with A0, 95 ps transitions, 10 ps hold uncertainty) on slice-b0-9, a database lost with an earlier machine; this build's B0 stops at the flow's gate (slice-b0-13: -0.1 ps setup, -6.7 ps hold at FF, 23 pins over 95 ps) and has no sign-off | slice-b0-signoff-2; slice-b0-10 to slice-b0-13 |
 | `dcp_top` | A0 | SIGNOFF OPEN (not signed off): 28 checks pass (setup +20.4 ps at SS, hold +7.8 ps at FF, drc and lvs among them), electrical open with 1,712 pins over 125 ps at SS (1,457 at TT, 1,417 at FF) | top-signoff-8 on top-eco-6 (as top-signoff-6 on top-eco-5, which read +10.4 ps of setup) |
-| `dcp_top` | B0 | not signed off: its one run (top-b0-1) was cut off in detailed route | top-b0-1 |
+| `dcp_top` | B0 | not signed off: its one run (top-b0-1) was cut off in detailed route, and this build has no B0 slice to start from | top-b0-1 |
 
 Each verdict covers both modes (`func` and `shift`) at SS, TT and FF.
 
@@ -136,27 +136,43 @@ the RTL or the slice (a register stage in the channels, or a smaller
 slice), and the message model's case `remote_in_order`.
 
 The landing test (`make check`) passed in a clean clone with an empty HOME
-on commit 4848cff (5 checks, 18 min), and on e4a75f5 before it on this
-machine; the later commits change only this README, signoff/pending and
-runs/.
+on commit d5e74b3 (5 checks, 21 min on four cores) and on 97bf159 before
+it (18 min); the later commits change only this README, signoff/pending
+and runs/.
 
 What this landing adds:
+
+- The top's whole sign-off on the rebuilt top-eco-6 (top-signoff-8):
+  SIGNOFF OPEN, 28 checks pass (setup +20.4 ps at SS, hold +7.8 ps at FF,
+  drc, lvs and ir among them), electrical open with the counts of
+  top-signoff-6. The A0 hand-off of both levels was collected from these
+  databases (`make handoff`).
+- A probe of the hops' transitions (runs/top_strip_and_band.rst,
+  `scripts/spef_pi_probe.py`, an estimate): the extraction puts a hop's
+  coupling capacitance on one end of its single 2 kohm resistor, but with
+  half of it moved to the other end 1,406 of the 1,712 pins stay over
+  125 ps at SS. The hops break the limit on their own.
+- B0 on the slice gets a last step (`flow/eco/load_slew.tcl`, doc/eco.rst):
+  the rebuild's second round (slice-b0-11) ended with one load pin at
+  97.3 ps, which repair_design does not see, and the step gives each such
+  pin a buffer of its own and routes the slice again from its guides.
+  It does not yet work: on the rebuild one net had no routing guide, the
+  step then routed the whole slice globally again, and the result read
+  -0.1 ps of setup, -6.7 ps of hold at FF and 23 pins over 95 ps, so its
+  gate stopped it (slice-b0-13). Keeping the other wires instead did not
+  converge (slice-b0-12). The slice's B0 from this build is therefore
+  open (slice_b0_rebuild in signoff/pending).
+
+Earlier landings added:
 
 - The top's ECO repairs the checks at the clock pins of slices 0 and 3
   with 12 ps more setup and hold uncertainty than the SDC gives, since the
   slices' scalar Liberty checks hid those misses from the top's own view
   (doc/eco.rst). On the rebuilt top (top-eco-6, 681 instances touched)
   flat timing's hold at FF passes with +4.9 ps, against -1.8 ps on 11
-  endpoints before (flat-timing-2 against flat-timing-1), and the top's
-  own slack check reads +20.4 ps of setup and +7.8 ps of hold
-  (top-signoff-7, `--only slack,electrical`). Flat setup at SS still
-  misses by 0.1 ps on one endpoint, a hop from a tracker register across
-  slice 1 that the ECO keeps from repair.
-- The whole rebuild on another new machine repeated every earlier figure
-  (below).
-
-Earlier landings added:
-
+  endpoints before (flat-timing-2 against flat-timing-1). Flat setup at SS
+  still misses by 0.1 ps on one endpoint, a hop from a tracker register
+  across slice 1 that the ECO keeps from repair.
 - Flat timing joins the SPEF pieces at the slice pins
   (`scripts/flat_spef.py`, `make flat-timing`); the boundary nets had lost
   the top's wire. On top-eco-5 it reads -0.0 ps of setup at SS on one
@@ -164,39 +180,36 @@ Earlier landings added:
   own sign-off reads +10.4 ps and +7.8 ps; it had read -72.3 ps and -30.6
   ps on the unjoined pieces. A case whose boundary net is annotated only in
   part fails (tests/cases/flat_spef/).
-- The whole top sign-off on top-eco-5 (top-signoff-6): 28 checks pass,
-  drc among them; electrical is the one open check.
-- B0 on the slice is signed off (slice-b0-9, slice-b0-signoff-2). Its
-  second round clears the wires and routes from the first round's guides;
-  keeping them had stopped the router three times on DRT-1231.
+- B0 on the slice was first signed off on slice-b0-9 (slice-b0-signoff-2,
+  on a machine since replaced). Its second round clears the wires and
+  routes from the first round's guides; keeping them had stopped the
+  router three times on DRT-1231.
 - B0 at the top runs with the A0 clock tree frozen, its gate off and a 5%
-  slew margin (doc/eco.rst); the ECO script no longer doubles the slice's
-  M5 body obstruction, which it could never lift. Its first run
-  (top-b0-1) touched 4.49% of the instances and read -7.8 ps of setup in
-  its estimate; it was cut off in detailed route.
+  slew margin (doc/eco.rst). Its first run (top-b0-1, on top-eco-5)
+  touched 4.49% of the instances and read -7.8 ps of setup in its
+  estimate; it was cut off in detailed route. On top-eco-6, with the
+  far-slice repair margin, its repair touched 4.55% and read -3.8 ps of
+  setup and +5.0 ps of hold in its estimate, on the A0 slice's views (a
+  probe stopped before routing for memory).
 - `make handoff-b0` collects the B0 hand-off of both levels; `make signoff`
   builds and signs off B0 at both levels after A0.
 
-The machine was replaced again, and every database with it. The rebuild
-from the committed files has repeated the slice's A0 result (slice-route-6,
-slice-eco-7, the figures of slice-eco-6) and its sign-off (slice-signoff-9:
-SIGNOFF PASS, 28 checks), and the top through extraction (top-place-41,
-top-cts-17, top-global-route-16, top-route-8 with no marker, top-finish-4 at
--95.5 ps and -28.7 ps at FF), each with its earlier figures. The top's A0
-ECO then ran with the far-slice repair margin (top-eco-6, below). The
-top's whole sign-off was not run again on top-eco-6: only its slack and
-electrical checks were (top-signoff-7, `signoff run --only`, which is no
-sign-off), so the top's A0 verdict above is still that of top-signoff-6 on
-top-eco-5.
+The machine was replaced before the last landing, and every database
+with it. The rebuild from the committed files repeated the slice's A0
+result (slice-route-6, slice-eco-7) and its sign-off (slice-signoff-9:
+SIGNOFF PASS, 28 checks), and the top through extraction (top-place-41 to
+top-finish-4), each with its earlier figures; the top's A0 ECO then ran
+with the far-slice repair margin (top-eco-6). This build survived into
+the present runs.
 
-B0 at the top rests on the B0 slice, which rests on the A0 slice. From an
-empty build that chain takes about 3 h 20 min (the slice's A0 route and
-ECO), 3 h 45 min (the slice's two B0 rounds at six threads) and more than
-70 min (the top's B0) before the top's B0 sign-off, and the build was lost
-with each of the last two machines, so the top's B0 has had no run since
-top-b0-1. The next runs, on a machine that keeps its build, are
-`make slice-b0`, then `make top-b0 B0_CPUS=0-7 B0_THREADS=8`,
-`make top-b0-signoff` and `make handoff-b0`.
+B0 at the top rests on the B0 slice, which rests on the A0 slice. On
+this machine the slice's B0 took 1 h 48 min (first round, eight threads),
+51 min (second round, 15 threads) and 60 min (the last step, 11 threads),
+and ended at the last step's gate, so the top's B0 had no input. The next
+step is to keep the second round's guides in the last step and route only
+the unguided net globally; then `make slice-b0`, `make slice-b0-signoff`,
+`make top-b0 B0_CPUS=0-13 B0_THREADS=14`, `make top-b0-signoff` and
+`make handoff-b0`.
 
 Open, each listed in `signoff/pending` where it is a miss:
 
@@ -212,6 +225,7 @@ Open, each listed in `signoff/pending` where it is a miss:
   models carry scalar setup and hold arcs, and slice 0's clock pin sees
   224 ps of transition at SS.
 - The top core's utilization, 41.7% against 30% +/- 5 (top_utilization).
+- B0 on the slice from this build stops at the last step's gate (slice_b0_rebuild, slice-b0-13).
 - B0 at the top: no routed result since top-b0-1, which was cut off in
   detailed route (see the chain's run times above).
 - Throughput: 0.9905 at the default seed, 1 of 12 seeds below 0.99
