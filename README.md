@@ -136,9 +136,8 @@ the RTL or the slice (a register stage in the channels, or a smaller
 slice), and the message model's case `remote_in_order`.
 
 The landing test (`make check`) passed in a clean clone with an empty HOME
-on commit d5e74b3 (5 checks, 21 min on four cores) and on 97bf159 before
-it (18 min); the later commits change only this README, signoff/pending
-and runs/.
+on commit daf51fb (5 checks, 17 min), and on d5e74b3 and 97bf159 before
+it; the later commits change only this README.
 
 What this landing adds:
 
