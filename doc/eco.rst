@@ -151,24 +151,36 @@ repair_design judges a net from its driver; on that database, with a slew
 margin of 10% and again of 20%, it left the net alone, and at 20% it put
 1,407 buffers on other nets. The step therefore reads the pins over the
 limit from the timer's violator report (every line must parse, and the
-pins must be as many as the timer counts), gives each load pin a BUFx4 of
-its own halfway between its driver and itself, moves only the new cells
-with the others locked, gives the changed nets new guides, clears every
-wire and routes the slice from the guides (with the DRT-1231 retry of the
-script), puts fill back, extracts and gates as the script does. Keeping
-the other wires, the router stopped three times with DRT-1231 on untouched
-registers' scan pins and stood at 1,321 markers after its first pass on
-the third start (run slice-b0-12, stopped). With every wire cleared
-(slice-b0-13) one net had no guide, the step routed the whole slice
-globally again, and the new global route moved every net: the router ended
-with no marker, but the result read -0.1 ps of setup, -6.7 ps of hold at
-FF and 23 pins over 95 ps, and the gate stopped it (FLW-1000). The step
-is therefore not yet a working part of the B0 flow: it needs the guides of
-the second round kept, with only the unguided net routed globally, and
-until then ``make slice-b0`` stops at it. A pin over the limit that is no input of a cell stops it
-(FLW-994), as it did when the step was run on the first round's result,
-whose ten pins over the limit include an output pin; a database with no
-such pin is written back unchanged.
+pins must be as many as the timer counts).
+
+It first gives the driver of each such pin a faster threshold voltage of
+the same cell, R to L to SL, one at a time until the pin meets the limit.
+The flavours differ only in their implant layers, so no wire changes and
+the slice is not routed again; the step checks that both masters have the
+same size and the same pin boxes and stops (FLW-1001) where they differ (a
+probe found BUFx6f L and SL alike, and BUFx6f against BUFx4, or AND2x2
+against AND2x4, different). On the second round's result the driver,
+wire19607, went from BUFx6f_ASAP7_75t_L to BUFx6f_ASAP7_75t_SL and
+place15997/A read 93.1 ps; the step ended at +0.5 ps of setup, +3.4 ps of
+hold at FF and no pin over 95 ps in 77 s (run slice-b0-14).
+
+A pin still over the limit after the swap gets a BUFx4 of its own halfway
+between its driver and itself; only the new cells move, with the others
+locked, the changed nets get new guides, every wire is cleared and the
+slice is routed from the guides (with the DRT-1231 retry of the script),
+fill goes back, and the step extracts and gates as the script does. That
+branch has not yet given a result that passes: keeping the other wires,
+the router stopped three times with DRT-1231 on untouched registers' scan
+pins and stood at 1,321 markers after its first pass on the third start
+(run slice-b0-12, stopped); with every wire cleared (slice-b0-13) one net
+had no guide, the step routed the whole slice globally again, and the new
+global route moved every net: no router marker, but -0.1 ps of setup,
+-6.7 ps of hold at FF and 23 pins over 95 ps, so the gate stopped it
+(FLW-1000). It would need the second round's guides kept, with only the
+unguided net routed globally. A pin over the limit that is no input of a
+cell stops the step (FLW-994), as it did when the step was run on the
+first round's result, whose ten pins over the limit include an output
+pin; a database with no such pin is written back unchanged.
 
 Note that the script is an input of the slice's A0 final stage, so an edit
 to it rebuilds the A0 slice as well.

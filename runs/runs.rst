@@ -1198,6 +1198,15 @@ typical-only views are estimates. Overflow is the global router's total.
      -
      - 0
      - one BUFx4 for place15997/A; one net had no routing guide, so the script routed the whole slice globally again, and the new global route moved every net: 23 pins over 95 ps (worst place13383/A, 127.2 ps), setup -0.1 ps at SS, hold -6.7 ps at FF; the gate stopped it (FLW-1000) and kept ``dcp_slice_failed.odb``; the step needs the slice's guides kept, with only the unguided net routed globally
+   * - slice-b0-14
+     - ``dcp_slice``
+     - B0 last step on slice-b0-11 (flow/eco/load_slew.tcl with the threshold-voltage swap; make, 8 threads, 77 s)
+     - +0.5
+     -
+     - +3.4 FF
+     -
+     - 0 (not routed again)
+     - the driver of net19592, wire19607, went from BUFx6f_ASAP7_75t_L to BUFx6f_ASAP7_75t_SL (same size and pins); place15997/A 97.3 to 93.1 ps at SS; no pin over 95 ps, no hold endpoint; the gate passed and the GDS was written
 
 Records:
 

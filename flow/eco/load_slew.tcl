@@ -4,10 +4,14 @@
 # the 95 ps limit in the second round: place15997/A at 97.3 ps, the far load
 # of a net whose route ran to 16.7 fF (run slice-b0-11). With a slew margin
 # of 10% or 20% it still left that net alone (20% put 1,407 buffers on
-# other nets). Here each load pin over the limit gets a buffer of its own,
-# halfway between its driver and itself, that drives it alone, and the
-# slice is routed again from its guides. A database without such a pin is
-# written back unchanged.
+# other nets). First the driver of each such net takes a faster threshold
+# voltage of the same cell (R to L to SL), whose layout differs only in its
+# implant layers, so that no wire changes: in a probe on the second round's
+# database, wire19607 as BUFx6f_ASAP7_75t_SL brought place15997/A from
+# 97.3 ps to 93.1 ps. A pin still over the limit after that gets a buffer
+# of its own, halfway between its driver and itself, that drives it alone,
+# and the slice is routed again from its guides. A database without such a
+# pin is written back unchanged.
 #
 # Inputs as for eco.tcl: ECO_START, ECO_SPEF, ECO_OUT, ECO_SDC,
 # PROJECT_ROOT and PLATFORM_DIR. The result passes the gate or is kept
@@ -71,6 +75,57 @@ proc report_figures {when} {
 }
 lassign [report_figures "before"] setup hold hold_endpoints pins
 
+# THRESHOLD VOLTAGE
+# A driver's faster flavours, fastest last. The swap is kept only where
+# the master has the same size and pins in the same places, which
+# dbInst swapMaster (under replace_cell) would otherwise move.
+proc faster_flavours {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem vt]} { return {} }
+  set order {R L SL}
+  set names {}
+  foreach faster [lrange $order [expr {[lsearch $order $vt] + 1}] end] { lappend names $stem$faster }
+  return $names
+}
+proc same_footprint {a b} {
+  set da [[ord::get_db] findMaster $a]
+  set db [[ord::get_db] findMaster $b]
+  if {$da eq "NULL" || $db eq "NULL"} { return 0 }
+  if {[$da getWidth] != [$db getWidth] || [$da getHeight] != [$db getHeight]} { return 0 }
+  foreach mterm [$da getMTerms] {
+    set other [$db findMTerm [$mterm getName]]
+    if {$other eq "NULL"} { return 0 }
+    set ba [$mterm getBBox]
+    set bb [$other getBBox]
+    if {[$ba xMin] != [$bb xMin] || [$ba yMin] != [$bb yMin] || [$ba xMax] != [$bb xMax] || [$ba yMax] != [$bb yMax]} { return 0 }
+  }
+  return [expr {[llength [$da getMTerms]] == [llength [$db getMTerms]]}]
+}
+set swapped {}
+foreach name $pins {
+  set load [$block findITerm $name]
+  if {$load eq "NULL" || ![$load isInputSignal]} continue
+  set driver NULL
+  foreach iterm [[$load getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {[$inst getName] in $swapped} continue
+  set master [[$inst getMaster] getName]
+  foreach faster [faster_flavours $master] {
+    if {![same_footprint $master $faster]} {
+      utl::error FLW 1001 "$faster differs in size or pins from $master, so [$inst getName] cannot take it in place"
+    }
+    replace_cell [$inst getName] $faster
+    lappend swapped [$inst getName]
+    puts [format "load_slew: %s drives %s; %s becomes %s" [$inst getName] $name $master $faster]
+    if {[lsearch -exact [slew_violators $reports/swap.electrical.rpt] $name] < 0} break
+  }
+}
+if {[llength $swapped]} {
+  lassign [report_figures "swapped"] setup hold hold_endpoints pins
+}
+
 # BUFFERS
 proc centre {iterm} {
   set box [$iterm getBBox]
@@ -110,7 +165,11 @@ foreach name $pins {
 }
 
 if {[llength $new_cells] == 0} {
-  puts "load_slew: no load pin over the limit, the database is written back unchanged"
+  if {[llength $swapped]} {
+    puts "load_slew: no load pin over the limit after the swaps, which change no wire; the slice is not routed again"
+  } else {
+    puts "load_slew: no load pin over the limit, the database is written back unchanged"
+  }
 } else {
   # FILL AND PLACEMENT
   # Fill comes out and goes back with the same masters. Every other cell is
@@ -211,7 +270,7 @@ write_spef $out/dcp_slice.spef
 read_spef -corner slow $out/dcp_slice.spef
 read_spef -corner fast $out/dcp_slice.spef
 lassign [report_figures "routed"] setup hold hold_endpoints pins
-puts [format "load_slew: %d buffers, %d s" [llength $new_cells] [expr {[clock seconds] - $started}]]
+puts [format "load_slew: %d drivers swapped, %d buffers, %d s" [llength [lsort -unique $swapped]] [llength $new_cells] [expr {[clock seconds] - $started}]]
 if {$setup < 0.0 || $hold < 0.0 || [llength $pins] > 0} {
   file rename -force $out/dcp_slice.odb.tmp $out/dcp_slice_failed.odb
   utl::error FLW 1000 [format "load_slew missed: setup %.1f ps, hold %.1f ps, %d pins over the transition limit" \
