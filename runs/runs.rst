@@ -1207,6 +1207,15 @@ typical-only views are estimates. Overflow is the global router's total.
      -
      - 0 (not routed again)
      - the driver of net19592, wire19607, went from BUFx6f_ASAP7_75t_L to BUFx6f_ASAP7_75t_SL (same size and pins); place15997/A 97.3 to 93.1 ps at SS; no pin over 95 ps, no hold endpoint; the gate passed and the GDS was written
+   * - slice-b0-signoff-3
+     - ``dcp_slice``
+     - ``signoff run --record`` on slice-b0-14 (5 threads, 25 min)
+     - +0.5
+     - 0
+     - +3.4 FF
+     -
+     - drc passes
+     - SIGNOFF PASS, 28 checks, among them frozen, equiv with A0, electrical (95 ps), slack (10 ps of hold uncertainty), lvs and drc; record written (setup 0.000467 ns, hold 0.003372 ns, 36.547 mW, cell area 8,409.5 um2)
 
 Records:
 

@@ -17,18 +17,18 @@ dcp_slice,wire_length_um,338011
 dcp_slice.b0,bench_dir_write_interval_cycles,1.723
 dcp_slice.b0,bench_hit_latency_cycles,7
 dcp_slice.b0,bench_requests_per_cycle,0.9905
-dcp_slice.b0,cell_area_um2,8422.14
+dcp_slice.b0,cell_area_um2,8409.45
 dcp_slice.b0,core_area_um2,21556.8
 dcp_slice.b0,die_area_um2,22208.8
 dcp_slice.b0,excepted_endpoints,0
 dcp_slice.b0,exceptions,2
-dcp_slice.b0,hold_slack_ns,0.002268
+dcp_slice.b0,hold_slack_ns,0.003372
 dcp_slice.b0,period_ns,1.111
-dcp_slice.b0,power_mw,36.5616
-dcp_slice.b0,setup_slack_ns,0.00044
+dcp_slice.b0,power_mw,36.547
+dcp_slice.b0,setup_slack_ns,0.000467
 dcp_slice.b0,synth_cells,46888
 dcp_slice.b0,timed_endpoints,45180
-dcp_slice.b0,wire_length_um,338260
+dcp_slice.b0,wire_length_um,340094
 dcp_top,bench_dir_write_interval_cycles,1.723
 dcp_top,bench_hit_latency_cycles,7
 dcp_top,bench_requests_per_cycle,0.9905

@@ -49,7 +49,7 @@ its sign-off top-signoff-6 at commit 2e4e6ab. B0's second round on the slice
 (slice-b0-9) was made with the flow of commit 94dff80, its sign-off
 (slice-b0-signoff-2) at 89b5963, and the top's B0 (top-b0-1) with the flow
 of d810616. The rebuild top-place-41 to top-eco-6, top-signoff-7 and flat-timing-2
-was made with the flow of commit bf478dc, and its whole sign-off top-signoff-8 at 9d8398e. The slice's B0 rounds slice-b0-10 and slice-b0-11 were made with the flow of 9d8398e, its last step slice-b0-13 with that of d5e74b3. Flat timing
+was made with the flow of commit bf478dc, and its whole sign-off top-signoff-8 at 9d8398e. The slice's B0 rounds slice-b0-10 and slice-b0-11 were made with the flow of 9d8398e, its last step slice-b0-13 with that of d5e74b3 and slice-b0-14 with that of 27b5d96 (sign-off slice-b0-signoff-3 at 27b5d96). Flat timing
 comes from commit d6b2315. Slack is at SS
 with 5% derates (10% on the SRAMs, whose views are typical only, so every
 timing figure is an estimate) and the specification's uncertainties.
@@ -121,7 +121,7 @@ Sign-off verdicts, from `signoff run` on the runs named:
 | level | revision | verdict | run |
 |---|---|---|---|
 | `dcp_slice` | A0 | SIGNOFF PASS, 28 checks | slice-signoff-7, repeated on rebuilds as slice-signoff-8 and slice-signoff-9 |
-| `dcp_slice` | B0 | SIGNOFF PASS, 28 checks (frozen, equiv with A0, 95 ps transitions, 10 ps hold uncertainty) on slice-b0-9, a database lost with an earlier machine; this build's B0 stops at the flow's gate (slice-b0-13: -0.1 ps setup, -6.7 ps hold at FF, 23 pins over 95 ps) and has no sign-off | slice-b0-signoff-2; slice-b0-10 to slice-b0-13 |
+| `dcp_slice` | B0 | SIGNOFF PASS, 28 checks (frozen, equiv with A0, 95 ps transitions, 10 ps hold uncertainty): +0.5 ps setup at SS, +3.4 ps hold at FF, 36.5 mW | slice-b0-signoff-3 on slice-b0-14 (flow of 27b5d96) |
 | `dcp_top` | A0 | SIGNOFF OPEN (not signed off): 28 checks pass (setup +20.4 ps at SS, hold +7.8 ps at FF, drc and lvs among them), electrical open with 1,712 pins over 125 ps at SS (1,457 at TT, 1,417 at FF) | top-signoff-8 on top-eco-6 (as top-signoff-6 on top-eco-5, which read +10.4 ps of setup) |
 | `dcp_top` | B0 | not signed off: its one run (top-b0-1) was cut off in detailed route, and this build has no B0 slice to start from | top-b0-1 |
 
@@ -151,16 +151,17 @@ What this landing adds:
   coupling capacitance on one end of its single 2 kohm resistor, but with
   half of it moved to the other end 1,406 of the 1,712 pins stay over
   125 ps at SS. The hops break the limit on their own.
-- B0 on the slice gets a last step (`flow/eco/load_slew.tcl`, doc/eco.rst):
-  the rebuild's second round (slice-b0-11) ended with one load pin at
-  97.3 ps, which repair_design does not see, and the step gives each such
-  pin a buffer of its own and routes the slice again from its guides.
-  It does not yet work: on the rebuild one net had no routing guide, the
-  step then routed the whole slice globally again, and the result read
-  -0.1 ps of setup, -6.7 ps of hold at FF and 23 pins over 95 ps, so its
-  gate stopped it (slice-b0-13). Keeping the other wires instead did not
-  converge (slice-b0-12). The slice's B0 from this build is therefore
-  open (slice_b0_rebuild in signoff/pending).
+- B0 on the slice passes sign-off again on this build: SIGNOFF PASS, 28
+  checks (slice-b0-signoff-3 on slice-b0-14; +0.5 ps of setup at SS,
+  +3.4 ps of hold at FF, no transition over 95 ps). The rebuild's second
+  round (slice-b0-11) had left one load pin at 97.3 ps, which
+  repair_design does not see; a last step (`flow/eco/load_slew.tcl`,
+  doc/eco.rst) now first gives that pin's driver a faster threshold
+  voltage of the same footprint (wire19607, BUFx6f L to SL: 93.1 ps), so
+  no wire changes and the slice is not routed again. Its other branch, a
+  buffer for each pin still over and a new route, has not yet given a
+  passing result (slice-b0-12 did not converge, slice-b0-13 missed the
+  gate after a full global route).
 
 Earlier landings added:
 
@@ -224,7 +225,6 @@ Open, each listed in `signoff/pending` where it is a miss:
   models carry scalar setup and hold arcs, and slice 0's clock pin sees
   224 ps of transition at SS.
 - The top core's utilization, 41.7% against 30% +/- 5 (top_utilization).
-- B0 on the slice from this build stops at the last step's gate (slice_b0_rebuild, slice-b0-13).
 - B0 at the top: no routed result since top-b0-1, which was cut off in
   detailed route (see the chain's run times above).
 - Throughput: 0.9905 at the default seed, 1 of 12 seeds below 0.99
