@@ -111,9 +111,27 @@ B0_TOP_GDS_CELLS = $(foreach vt,R L SL,$(B0_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_2
 # Its slew margin is 5%: at 10% the repair touched 6.67% of the instances,
 # over the cap, with 1,150 slew and 1,010 wire buffers, and at 5% it touched
 # 4.54% (probes on the A0 slice views that stopped at the touch count).
-$(B0_TOP_DIR)/dcp_top.odb: $(B0_TOP_START) $(B0_SLICE_VIEW_FILES) flow/eco/eco.tcl flow/dcp_top/eco_place.tcl constraints/dcp_top.b0.func.sdc constraints/dcp_top.func.sdc
+# The first round keeps the A0 wires and routes the nets it changed; on the
+# B0 top its router stood at 666 markers, 507 of them beside its new cells
+# in the top core, and setup missed by 11.5 ps (run top-b0-2). A second
+# step (flow/eco/top_reroute.tcl) swaps the cells of the failing setup
+# paths from R to L in place and routes the whole top again from the
+# guides.
+$(B0_TOP_DIR)/first/dcp_top.odb: $(B0_TOP_START) $(B0_SLICE_VIEW_FILES) flow/eco/eco.tcl flow/dcp_top/eco_place.tcl constraints/dcp_top.b0.func.sdc constraints/dcp_top.func.sdc
+	rm -f $@ $(B0_TOP_DIR)/dcp_top.odb $(B0_TOP_DIR)/dcp_top.gds
+	$(call b0_openroad,$(B0_TOP_DIR)/first,dcp_top,$(B0_TOP_START),$(B0_TOP_SPEF),ECO_GATE=0 ECO_KEEP_CLOCK_TREE=1 ECO_SLEW_MARGIN=5)
+
+$(B0_TOP_DIR)/dcp_top.odb: $(B0_TOP_DIR)/first/dcp_top.odb flow/eco/top_reroute.tcl
 	rm -f $@ $(B0_TOP_DIR)/dcp_top.gds
-	$(call b0_openroad,$(B0_TOP_DIR),dcp_top,$(B0_TOP_START),$(B0_TOP_SPEF),ECO_GATE=0 ECO_KEEP_CLOCK_TREE=1 ECO_SLEW_MARGIN=5)
+	@mkdir -p $(B0_TOP_DIR)/logs
+	@echo "openroad flow/eco/top_reroute.tcl -> $(B0_TOP_DIR)/logs/top_reroute.log"
+	@ECO_START=$(abspath $<) ECO_SPEF=$(abspath $(B0_TOP_DIR)/first/dcp_top.spef) \
+	ECO_TOUCHED=$(abspath $(B0_TOP_DIR)/first/reports/touched.txt) ECO_OUT=$(abspath $(B0_TOP_DIR)) \
+	ECO_SDC=$(abspath constraints/dcp_top.b0.func.sdc) SLICE_VIEWS=$(abspath $(B0_SLICE_VIEWS)) \
+	PROJECT_ROOT=$(CURDIR) PLATFORM_DIR=$(B0_PLATFORM) \
+	taskset -c $(B0_CPUS) openroad -no_init -no_splash -threads $(B0_THREADS) -exit flow/eco/top_reroute.tcl \
+	  > $(B0_TOP_DIR)/logs/top_reroute.log 2>&1 || { tail -n 30 $(B0_TOP_DIR)/logs/top_reroute.log; exit 1; }
+	@grep -h "^top_reroute" $(B0_TOP_DIR)/logs/top_reroute.log
 
 $(B0_TOP_DIR)/dcp_top.gds: $(B0_TOP_DIR)/dcp_top.odb $(B0_SLICE_DIR)/dcp_slice.gds
 	rm -f $@

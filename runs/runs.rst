@@ -1216,6 +1216,15 @@ typical-only views are estimates. Overflow is the global router's total.
      -
      - drc passes
      - SIGNOFF PASS, 28 checks, among them frozen, equiv with A0, electrical (95 ps), slack (10 ps of hold uncertainty), lvs and drc; record written (setup 0.000467 ns, hold 0.003372 ns, 36.547 mW, cell area 8,409.5 um2)
+   * - top-b0-2
+     - ``dcp_top``
+     - B0 first round on top-eco-6 and the B0 slice's views (slice-b0-14), slew margin 5%, clock tree frozen, gate off (make, 10 threads, 1 h 30 min; flow of commit 27b5d96)
+     - -11.5
+     - -16.6
+     - +4.9 FF
+     -
+     - 666 markers after 64 passes
+     - +16.6 SS and -3.7 FF (15 endpoints) before repair; -14.3 after repair; touched 1,647 of 36,706 (4.49%: 1,555 added, 92 resized, 44 moved); 2,550 transitions over 95 ps, the hops; the router stopped on DRT-1231 at u_counters.count[4][14]/D and at u_snoop_tracker.snoop_entry[3][40]/SI, started again with those nets cleared, and stood at 666 markers (546 on M2, all in the top core; 507 within 2 um of a new cell in its row; 1,497 of the 1,555 new cells stand in the top core); the three setup misses share one select tree of R buffers from u_snoop_tracker.link_credits[0] into allocate_record; kept in ``build/dcp_top/b0/first/`` for the second step
 
 Records:
 
