@@ -200,6 +200,45 @@ buffer on them could only stand beside a slice (see the open items).
 The first full run (top-b0-1) reached -7.8 ps of setup in its estimate, on
 a hop net that the repair keeps, and was cut off in detailed route.
 
+The round keeps the A0 wires and routes only the nets it changed. On this
+build (top-b0-2, on top-eco-6 and the B0 slice of slice-b0-14) its router
+stopped twice with DRT-1231 on untouched registers' pins, started again
+with those nets cleared, and then stood at 666 markers for 60 passes: 546
+on M2, all in the top core, 507 of them within 2 um of a new cell in its
+row, where 1,497 of the round's 1,555 new cells stand among neighbours
+whose wires stayed fixed. Setup ended 11.5 ps short at SS on three
+endpoints behind one select tree of R buffers (from
+u_snoop_tracker.link_credits[0] into allocate_record). The round's result
+is kept under ``build/dcp_top/b0/first/``.
+
+A second step (``flow/eco/top_reroute.tcl``) takes it from there:
+
+- The cells on each setup path under 2 ps of slack take the L twin of
+  their R master, in place; the top's corners read these two flavours.
+  Clocked cells, cells with a pin on a clock net, macros and cells marked
+  dont_touch keep their masters, and a twin that differs in size or pin
+  boxes stops the step (FLW-1014). On top-b0-2, 25 cells in one pass
+  brought setup to +11.5 ps in the flow's view.
+- The touch count adds these cells to the first round's list
+  (``touched.txt``, whose every line must parse: FLW-1012, seen on a list
+  with a bad line) against the A0 instances, under the same 5% cap: 1,666
+  of 36,706 (4.54%).
+- Every signal wire is cleared and the whole top is routed again from the
+  guides that the database holds (the A0 route's, and the first round's
+  for the nets it changed); a net without a guide stops the step
+  (FLW-1017), since it runs no global route. The routers read each slice
+  with its M5 obstruction, as in eco.tcl.
+- Fill goes back, and the step extracts and reports as eco.tcl does, with
+  no gate, as in the first round.
+
+On top-b0-2 the step (top-b0-3, 14 threads, 26 min in all) routed with no marker
+after eight passes (22 min, 22.0 GB at its peak) and ended at +12.9 ps of setup at SS and -0.3 ps of hold at
+FF on three endpoints in the flow's view: the channel inputs
+ch2_dir_data[34] and two others into slice 2, through a hold buffer and
+the input buffer, both already R. Sign-off's own timing of the result
+passes with +6.6 ps of setup and +3.7 ps of hold (top-b0-only-1). The
+transitions keep the hops' misses: 2,612 pins over 95 ps at SS.
+
 ``make slice-b0`` and ``make top-b0`` build the B0 database and GDS under
 ``build/dcp_slice/b0/`` and ``build/dcp_top/b0/``, the slice from its A0
 final database and the top from its own and the B0 slice's views and GDS.

@@ -1225,6 +1225,24 @@ typical-only views are estimates. Overflow is the global router's total.
      -
      - 666 markers after 64 passes
      - +16.6 SS and -3.7 FF (15 endpoints) before repair; -14.3 after repair; touched 1,647 of 36,706 (4.49%: 1,555 added, 92 resized, 44 moved); 2,550 transitions over 95 ps, the hops; the router stopped on DRT-1231 at u_counters.count[4][14]/D and at u_snoop_tracker.snoop_entry[3][40]/SI, started again with those nets cleared, and stood at 666 markers (546 on M2, all in the top core; 507 within 2 um of a new cell in its row; 1,497 of the 1,555 new cells stand in the top core); the three setup misses share one select tree of R buffers from u_snoop_tracker.link_credits[0] into allocate_record; kept in ``build/dcp_top/b0/first/`` for the second step
+   * - top-b0-3
+     - ``dcp_top``
+     - B0 second step on top-b0-2 (flow/eco/top_reroute.tcl: R to L swaps on the failing setup paths, every wire cleared and routed from the guides; make, 14 threads, 1,549 s; flow of commit bc9f8e6)
+     - +12.9
+     - 0
+     - -0.3 FF (3 endpoints)
+     -
+     - 0 after eight passes
+     - 25 cells from R to L (+11.5 ps before routing); touched with the first round 1,666 of 36,706 (4.54%); router peak 22.0 GB; the hold misses are the channel inputs ch2_dir_data[34], [10] and [39] into slice 2 through a hold buffer and the input buffer, both R; 2,612 transitions over 95 ps, the hops; figures in the flow's view
+   * - top-b0-only-1
+     - ``dcp_top``
+     - ``signoff run --only slack,electrical`` on top-b0-3 (8 threads, 3 min; no sign-off)
+     - +6.6
+     - 0
+     - +3.7 FF
+     -
+     -
+     - slack passes 42 of 42 (setup 0.00661 ns, hold 0.00369 ns); electrical fails: 2,612 pins over 95 ps at SS, 1,864 at TT, 1,732 at FF, worst wire33448/A 632 ps; the A0 row dcp_top:electrical does not cover the B0 file's name, so dcp_top.b0:electrical was listed
 
 Records:
 
