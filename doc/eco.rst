@@ -185,7 +185,7 @@ pin; a database with no such pin is written back unchanged.
 Note that the script is an input of the slice's A0 final stage, so an edit
 to it rebuilds the A0 slice as well.
 
-At the top B0 takes one round, from the A0 ECO result (top-eco-5) and the
+At the top B0 takes a round, from the A0 ECO result (top-eco-5) and the
 B0 slice's views. The slice's B0 arcs alone cost the top 2.6 ps of setup
 at SS and 4.7 ps of hold at FF before any repair. The round keeps the A0
 clock tree (``ECO_KEEP_CLOCK_TREE=1``: the far clock chains stay as the A0
@@ -213,6 +213,15 @@ is kept under ``build/dcp_top/b0/first/``.
 
 A second step (``flow/eco/top_reroute.tcl``) takes it from there:
 
+- The four slices take the B0 slice's abstract. The first round starts
+  from the A0 top, whose database holds the A0 slice's abstract, while B0
+  routed the slice again inside: the two abstracts differ in the shapes
+  that 21 pins and the M5 obstructions have in the pin strip. A top routed
+  to the A0 shapes left those 21 nets open (sign-off's macros and lvs
+  checks on the step's first form, top-b0-3). The B0 abstract is read
+  under a library name of its own (``dcp_slice_b0``), the slices take its
+  master in place, and the A0 library, which must hold that master alone,
+  goes (FLW-1021 to FLW-1025).
 - The cells on each setup path under 2 ps of slack take the L twin of
   their R master, in place; the top's corners read these two flavours.
   Clocked cells, cells with a pin on a clock net, macros and cells marked

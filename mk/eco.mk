@@ -121,7 +121,7 @@ $(B0_TOP_DIR)/first/dcp_top.odb: $(B0_TOP_START) $(B0_SLICE_VIEW_FILES) flow/eco
 	rm -f $@ $(B0_TOP_DIR)/dcp_top.odb $(B0_TOP_DIR)/dcp_top.gds
 	$(call b0_openroad,$(B0_TOP_DIR)/first,dcp_top,$(B0_TOP_START),$(B0_TOP_SPEF),ECO_GATE=0 ECO_KEEP_CLOCK_TREE=1 ECO_SLEW_MARGIN=5)
 
-$(B0_TOP_DIR)/dcp_top.odb: $(B0_TOP_DIR)/first/dcp_top.odb flow/eco/top_reroute.tcl
+$(B0_TOP_DIR)/dcp_top.odb: $(B0_TOP_DIR)/first/dcp_top.odb $(B0_SLICE_VIEW_FILES) flow/eco/top_reroute.tcl
 	rm -f $@ $(B0_TOP_DIR)/dcp_top.gds
 	@mkdir -p $(B0_TOP_DIR)/logs
 	@echo "openroad flow/eco/top_reroute.tcl -> $(B0_TOP_DIR)/logs/top_reroute.log"

@@ -52,6 +52,15 @@ output_ns = [0.0, 0.835]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# In func mode the scan ports are idle, and their paths run the length of the strip (as for A0).
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.500]

@@ -11,6 +11,8 @@
 # buffers and gates (u_snoop_tracker.allocate_record).
 #
 # This step therefore
+# - puts the B0 slice's abstract in place of the A0 slice's, which the
+#   A0 top's database holds (see SLICE ABSTRACT);
 # - gives the cells on each failing setup path the top's faster flavour of
 #   the same footprint (R to L, the two flavours that the top's corners
 #   read), which changes no wire; clocked cells, clock cells and macros
@@ -40,6 +42,44 @@ set block [ord::get_db_block]
 if {[$block getName] ne "dcp_top"} {
   utl::error FLW 1011 "$::env(ECO_START) holds [$block getName], not dcp_top"
 }
+
+# SLICE ABSTRACT
+# The first round starts from the A0 top, whose database holds the A0
+# slice's abstract, and B0 routed the slice again inside. Its abstract
+# differs in the shapes that 21 pins and the M5 obstructions have in the
+# pin strip, and a top routed to the A0 shapes left those 21 nets open
+# (sign-off's macros and lvs checks on top-b0-3). The B0 slice's abstract
+# is read under a library name of its own, the four slices take its
+# master, and the A0 library, which holds that master alone, goes.
+set db [ord::get_db]
+set a0_libs {}
+foreach lib [$db getLibs] {
+  if {[$lib findMaster dcp_slice] ne "NULL"} { lappend a0_libs $lib }
+}
+if {[llength $a0_libs] != 1} { utl::error FLW 1021 "[llength $a0_libs] libraries hold dcp_slice, expected 1" }
+set a0_lib [lindex $a0_libs 0]
+if {[llength [$a0_lib getMasters]] != 1} {
+  utl::error FLW 1022 "library [$a0_lib getName] holds [llength [$a0_lib getMasters]] masters, not dcp_slice alone"
+}
+set slice_lef $out/dcp_slice_b0.lef
+file copy -force $::env(SLICE_VIEWS)/dcp_slice.top.lef $slice_lef
+read_lef $slice_lef
+set b0_lib [$db findLib dcp_slice_b0]
+if {$b0_lib eq "NULL" || [$b0_lib findMaster dcp_slice] eq "NULL"} {
+  utl::error FLW 1023 "$slice_lef gave no library dcp_slice_b0 with dcp_slice"
+}
+set b0_master [$b0_lib findMaster dcp_slice]
+set slices 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "dcp_slice"} continue
+  if {![$inst swapMaster $b0_master]} { utl::error FLW 1024 "[$inst getName] did not take the B0 slice's abstract" }
+  incr slices
+}
+if {$slices != 4} { utl::error FLW 1016 "$slices slices found, expected 4" }
+odb::dbLib_destroy $a0_lib
+if {[$db findMaster dcp_slice] ne $b0_master} { utl::error FLW 1025 "dcp_slice is not the B0 slice's abstract after the swap" }
+puts "top_reroute: the four slices take the B0 slice's abstract ($slice_lef, [llength [$b0_master getMTerms]] pins)"
+
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 set ::clock_tree_built 1
@@ -176,14 +216,11 @@ remove_fillers
 # so its own M5 body stays; the block's obstructions go again at the end.
 set m5 [[ord::get_db_tech] findLayer M5]
 set pin_strip [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
-set slices 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "dcp_slice"} continue
   set box [$inst getBBox]
   odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMax] - $pin_strip}]
-  incr slices
 }
-if {$slices != 4} { utl::error FLW 1016 "$slices slices found, expected 4" }
 
 # ROUTING
 # Every net with two or more pins must hold a guide, since this step runs
