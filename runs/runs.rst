@@ -1243,6 +1243,15 @@ typical-only views are estimates. Overflow is the global router's total.
      -
      -
      - slack passes 42 of 42 (setup 0.00661 ns, hold 0.00369 ns); electrical fails: 2,612 pins over 95 ps at SS, 1,864 at TT, 1,732 at FF, worst wire33448/A 632 ps; the A0 row dcp_top:electrical does not cover the B0 file's name, so dcp_top.b0:electrical was listed
+   * - top-b0-signoff-1
+     - ``dcp_top``
+     - ``signoff run --record`` on top-b0-3 (12 threads), stopped after 14 min before drc, as the step was mended
+     - +6.6
+     - 0
+     - +3.7 FF
+     -
+     - not reached
+     - stopped before its verdict; passing: lock, size, structure, crossings, placement, parasitics, design, slack, corners, grid, rtl, frozen, bench, equiv, clocks, exceptions, constrained, routing, gatesim, coverage, power, ir, mutants; electrical open (dcp_top.b0:electrical); failing: sdc (the B0 file lacked the A0 file's func-mode budget for the scan ports, now added), macros (21 pins and the M5 obstructions of the slice's abstract in the database differ from the B0 slice's LEF) and lvs (the same 21 nets open at the slices' pins, e.g. slice_cpl_data[269] at u_slice3/cpl_data[35]); the step now swaps in the B0 slice's abstract
 
 Records:
 
