@@ -61,7 +61,10 @@ set a0_lib [lindex $a0_libs 0]
 if {[llength [$a0_lib getMasters]] != 1} {
   utl::error FLW 1022 "library [$a0_lib getName] holds [llength [$a0_lib getMasters]] masters, not dcp_slice alone"
 }
-set slice_lef $out/dcp_slice_b0.lef
+# The copy stays out of the DEF's folder, since the GDS step's LEF reader
+# reads every LEF there and stopped on a second dcp_slice.
+file mkdir $out/abstract
+set slice_lef $out/abstract/dcp_slice_b0.lef
 file copy -force $::env(SLICE_VIEWS)/dcp_slice.top.lef $slice_lef
 read_lef $slice_lef
 set b0_lib [$db findLib dcp_slice_b0]
