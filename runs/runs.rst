@@ -1252,6 +1252,15 @@ typical-only views are estimates. Overflow is the global router's total.
      -
      - not reached
      - stopped before its verdict; passing: lock, size, structure, crossings, placement, parasitics, design, slack, corners, grid, rtl, frozen, bench, equiv, clocks, exceptions, constrained, routing, gatesim, coverage, power, ir, mutants; electrical open (dcp_top.b0:electrical); failing: sdc (the B0 file lacked the A0 file's func-mode budget for the scan ports, now added), macros (21 pins and the M5 obstructions of the slice's abstract in the database differ from the B0 slice's LEF) and lvs (the same 21 nets open at the slices' pins, e.g. slice_cpl_data[269] at u_slice3/cpl_data[35]); the step now swaps in the B0 slice's abstract
+   * - top-b0-4
+     - ``dcp_top``
+     - B0 second step on top-b0-2 with the B0 slice's abstract swapped in (flow/eco/top_reroute.tcl of commit 619642f; make, 14 threads, 1,581 s)
+     - +13.4
+     - 0
+     - +3.8 FF
+     -
+     - 0
+     - as top-b0-3 up to routing (25 cells from R to L, 4.54% touched with the first round); the four slices on the abstract of slice-b0-14; no hold endpoint in the flow's view; 2,609 transitions over 95 ps, the hops; the GDS step then stopped on the abstract's copy, which lay in the DEF's folder (KLayout reads every LEF there: duplicate dcp_slice); the copy was moved by hand to ``abstract/`` as the script now does (commit c3cead0), the database stamped newer, and the GDS written; the database does not depend on the copy's folder
 
 Records:
 

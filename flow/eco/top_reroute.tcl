@@ -289,6 +289,32 @@ check_supplies $block
 foreach obstruction [$block getObstructions] {
   if {[[[$obstruction getBBox] getTechLayer] getName] eq "M5"} { odb::dbObstruction_destroy $obstruction }
 }
+# The routers read the pin-strip abstract, which leaves out the slice's M5
+# body, as the top's own flow does; the database then takes the body from
+# the slice's full abstract, as the A0 top's does, so that the master
+# equals the slice's LEF (sign-off's macros check failed on the M5
+# obstructions alone without it, run top-b0-signoff-2). The body is the one
+# M5 rectangle of that LEF taller than the pin strip.
+set full_lef $::env(SLICE_VIEWS)/dcp_slice.lef
+set channel [open $full_lef]
+set layer ""
+set in_obs 0
+set bodies {}
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^\s*OBS\s*$} $line]} { set in_obs 1; continue }
+  if {!$in_obs} continue
+  if {[regexp {^\s*END\s*$} $line]} break
+  if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} continue
+  if {$layer eq "M5" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+    set box [list [expr {round($x0 * [$block getDbUnitsPerMicron])}] [expr {round($y0 * [$block getDbUnitsPerMicron])}] \
+      [expr {round($x1 * [$block getDbUnitsPerMicron])}] [expr {round($y1 * [$block getDbUnitsPerMicron])}]]
+    if {[lindex $box 3] - [lindex $box 1] > $pin_strip} { lappend bodies $box }
+  }
+}
+close $channel
+if {[llength $bodies] != 1} { utl::error FLW 1026 "$full_lef holds [llength $bodies] M5 body rectangles, expected 1" }
+odb::dbBox_create $b0_master $m5 {*}[lindex $bodies 0]
+puts "top_reroute: the slice's M5 body ([lindex $bodies 0]) added to its master from $full_lef"
 
 # VIEWS
 write_db $out/dcp_top.odb.tmp
