@@ -1260,7 +1260,16 @@ typical-only views are estimates. Overflow is the global router's total.
      - +3.8 FF
      -
      - 0
-     - as top-b0-3 up to routing (25 cells from R to L, 4.54% touched with the first round); the four slices on the abstract of slice-b0-14; no hold endpoint in the flow's view; 2,609 transitions over 95 ps, the hops; the GDS step then stopped on the abstract's copy, which lay in the DEF's folder (KLayout reads every LEF there: duplicate dcp_slice); the copy was moved by hand to ``abstract/`` as the script now does (commit c3cead0), the database stamped newer, and the GDS written; the database does not depend on the copy's folder
+     - as top-b0-3 up to routing (25 cells from R to L, 4.54% touched with the first round); the four slices on the abstract of slice-b0-14; no hold endpoint in the flow's view; 2,609 transitions over 95 ps, the hops; the GDS step then stopped on the abstract's copy, which lay in the DEF's folder (KLayout reads every LEF there: duplicate dcp_slice); the copy was moved by hand to ``abstract/`` as the script now does (commit c3cead0), the database stamped newer, and the GDS written; the database does not depend on the copy's folder. After top-b0-signoff-2 the slice master took its M5 body from the slice's full abstract, by the code that the script now runs after routing (commit 6b31e34), applied by hand to this database; wires, DEF and GDS are unchanged by it
+   * - top-b0-signoff-2
+     - ``dcp_top``
+     - ``signoff run --record`` on top-b0-4 (14 threads), stopped after 13 min in drc, as the slice master lacked its M5 body
+     - slack passes (figure not printed before the stop)
+     -
+     -
+     -
+     - not reached
+     - stopped before its verdict; lvs (no open), sdc (with the scan ports' func-mode budget) and routing now pass, as do every other check but drc, which was not reached; electrical open (2,609 pins over 95 ps at SS, 1,860 at TT, 1,727 at FF); macros failed on one difference, the slice's M5 obstructions: the master was read from the pin-strip abstract, which leaves the body out, and the A0 top's database carries it
 
 Records:
 
