@@ -237,16 +237,26 @@ A second step (``flow/eco/top_reroute.tcl``) takes it from there:
   for the nets it changed); a net without a guide stops the step
   (FLW-1017), since it runs no global route. The routers read each slice
   with its M5 obstruction, as in eco.tcl.
+- The routers read the pin-strip abstract, which leaves out the slice's
+  M5 body, and a block obstruction over each slice, as the top's own flow
+  does. After routing the master takes the body from the slice's full
+  abstract, as the A0 top's database carries it, so that it equals the
+  slice's LEF: without it sign-off's macros check failed on the M5
+  obstructions alone (top-b0-signoff-2). A full abstract with other than
+  one M5 body rectangle stops the step (FLW-1026).
 - Fill goes back, and the step extracts and reports as eco.tcl does, with
   no gate, as in the first round.
 
-On top-b0-2 the step (top-b0-3, 14 threads, 26 min in all) routed with no marker
-after eight passes (22 min, 22.0 GB at its peak) and ended at +12.9 ps of setup at SS and -0.3 ps of hold at
-FF on three endpoints in the flow's view: the channel inputs
-ch2_dir_data[34] and two others into slice 2, through a hold buffer and
-the input buffer, both already R. Sign-off's own timing of the result
-passes with +6.6 ps of setup and +3.7 ps of hold (top-b0-only-1). The
-transitions keep the hops' misses: 2,612 pins over 95 ps at SS.
+In its first form (top-b0-3, 14 threads, 26 min in all), without the
+abstract swap, the step routed the top with no marker after eight passes
+(22 min, 22.0 GB at its peak) and read +12.9 ps of setup at SS and -0.3 ps
+of hold at FF in the flow's view; sign-off's timing passed with +6.6 ps
+and +3.7 ps (top-b0-only-1), but lvs found the 21 nets open at the
+slices' pins. With the B0 abstract (top-b0-4, 14 threads, 26 min) the
+router again ended with no marker, at +13.4 ps of setup and +3.8 ps of
+hold at FF in the flow's view with no hold endpoint; its sign-off is
+top-b0-signoff-3 (README). The transitions keep the hops' misses: 2,609
+pins over 95 ps at SS.
 
 ``make slice-b0`` and ``make top-b0`` build the B0 database and GDS under
 ``build/dcp_slice/b0/`` and ``build/dcp_top/b0/``, the slice from its A0
