@@ -1270,6 +1270,15 @@ typical-only views are estimates. Overflow is the global router's total.
      -
      - not reached
      - stopped before its verdict; lvs (no open), sdc (with the scan ports' func-mode budget) and routing now pass, as do every other check but drc, which was not reached; electrical open (2,609 pins over 95 ps at SS, 1,860 at TT, 1,727 at FF); macros failed on one difference, the slice's M5 obstructions: the master was read from the pin-strip abstract, which leaves the body out, and the A0 top's database carries it
+   * - top-b0-signoff-3
+     - ``dcp_top``
+     - ``signoff run --record``, every check, on top-b0-4 with the slice master's M5 body (14 threads, 41 min; drc 26 min; commit 6b31e34)
+     - +6.3
+     - 0
+     - +3.8 FF
+     -
+     - drc passes
+     - SIGNOFF OPEN (not signed off), 29 pass: slack, frozen (A0 ports, pins, order, outline, clock tree, logic), equiv with A0, macros, sdc, lvs, drc, routing, ir (1.094% VDD, 1.244% VSS), levels (the B0 slice's PASS) among them; electrical open (dcp_top.b0:electrical: 2,609 pins over 95 ps at SS, 1,860 at TT, 1,727 at FF, worst wire33448/A 632 ps); record written (setup 0.006258 ns, hold 0.003764 ns, 177.9 mW)
 
 Records:
 

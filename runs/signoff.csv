@@ -45,3 +45,19 @@ dcp_top,setup_slack_ns,0.020357
 dcp_top,synth_cells,25123
 dcp_top,timed_endpoints,23434
 dcp_top,wire_length_um,770535
+dcp_top.b0,bench_dir_write_interval_cycles,1.723
+dcp_top.b0,bench_hit_latency_cycles,7
+dcp_top.b0,bench_requests_per_cycle,0.9905
+dcp_top.b0,cell_area_um2,5821.2
+dcp_top.b0,core_area_um2,114264
+dcp_top.b0,die_area_um2,115384
+dcp_top.b0,excepted_endpoints,280
+dcp_top.b0,exceptions,14
+dcp_top.b0,hold_slack_ns,0.003764
+dcp_top.b0,max_delays_ns,1.111
+dcp_top.b0,period_ns,1.111
+dcp_top.b0,power_mw,177.902
+dcp_top.b0,setup_slack_ns,0.006258
+dcp_top.b0,synth_cells,25123
+dcp_top.b0,timed_endpoints,23434
+dcp_top.b0,wire_length_um,770953

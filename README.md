@@ -49,7 +49,7 @@ its sign-off top-signoff-6 at commit 2e4e6ab. B0's second round on the slice
 (slice-b0-9) was made with the flow of commit 94dff80, its sign-off
 (slice-b0-signoff-2) at 89b5963, and the top's B0 (top-b0-1) with the flow
 of d810616. The rebuild top-place-41 to top-eco-6, top-signoff-7 and flat-timing-2
-was made with the flow of commit bf478dc, and its whole sign-off top-signoff-8 at 9d8398e. The slice's B0 rounds slice-b0-10 and slice-b0-11 were made with the flow of 9d8398e, its last step slice-b0-13 with that of d5e74b3 and slice-b0-14 with that of 27b5d96 (sign-off slice-b0-signoff-3 at 27b5d96). Flat timing
+was made with the flow of commit bf478dc, and its whole sign-off top-signoff-8 at 9d8398e. The slice's B0 rounds slice-b0-10 and slice-b0-11 were made with the flow of 9d8398e, its last step slice-b0-13 with that of d5e74b3 and slice-b0-14 with that of 27b5d96 (sign-off slice-b0-signoff-3 at 27b5d96). The top's B0 first round top-b0-2 was made with the flow of 27b5d96 and its second step top-b0-4 with that of 619642f, its slice master then completed by the code of 6b31e34 (sign-off top-b0-signoff-3 at 6b31e34). Flat timing
 comes from commit d6b2315. Slack is at SS
 with 5% derates (10% on the SRAMs, whose views are typical only, so every
 timing figure is an estimate) and the specification's uncertainties.
@@ -74,7 +74,7 @@ timing figure is an estimate) and the specification's uncertainties.
 | clock skew and insertion | reported | slice: 48.9 ps from the mean, 350.9 ps insertion at SS; top: clk 380.3 ps from the mean and 581.5 ps insertion, hclk 9.7 ps and 124.4 ps; port registers within 44.7 ps of their mean in sign-off (bar 55.6 ps) | slice-eco-4, top-eco-5 (`make metrics-slice`, `make metrics-top`), top-signoff-5 |
 | port budgets | mesh 500, channel 445, link 610, AHB 835 ps | in the SDC; `signoff run --early` passes sdc and constrained at both levels | CI |
 | static IR drop | 2.5% per rail (1.0% slice, 1.5% top) | slice: 0.289% (2.0 mV) at 36.4 mW; top: 1.238% (8.7 mV) at 177.0 mW on the mended grid | slice-signoff-6, top-signoff-6 |
-| B0 (hold 10 ps, transition 95 ps) | ECO touching at most 5% of instances | slice: two rounds (2.11% and 0.51% touched), routed with no marker, +0.4 ps of setup, +2.3 ps of hold at FF, no transition over 95 ps, sign-off passes; top: one round on the B0 slice's views, 4.49% touched, -7.8 ps of setup and +5.0 ps of hold in its estimate, 2,536 pins over 95 ps on the hops, cut off in detailed route. Rebuilt on this machine: the second round left one pin at 97.3 ps, and the last step's result (-0.1 ps, -6.7 ps hold at FF, 23 pins over 95 ps) stops at the gate | slice-b0-7, slice-b0-9, slice-b0-signoff-2; top-b0-1; slice-b0-11, slice-b0-13 |
+| B0 (hold 10 ps, transition 95 ps) | ECO touching at most 5% of instances | slice: two rounds and a last step (2.11%, 0.25% and one threshold swap), routed with no marker; in sign-off +0.5 ps of setup at SS, +3.4 ps of hold at FF, no transition over 95 ps, SIGNOFF PASS; top: a round and a second step on the B0 slice's views and abstract, 4.54% touched, routed with no marker; in sign-off +6.3 ps of setup at SS, +3.8 ps of hold at FF, SIGNOFF OPEN on electrical alone, 2,609 pins over 95 ps at SS on the hops | slice-b0-10, slice-b0-11, slice-b0-14, slice-b0-signoff-3; top-b0-2, top-b0-4, top-b0-signoff-3 |
 
 Documents
 ---------
@@ -123,7 +123,7 @@ Sign-off verdicts, from `signoff run` on the runs named:
 | `dcp_slice` | A0 | SIGNOFF PASS, 28 checks | slice-signoff-7, repeated on rebuilds as slice-signoff-8 and slice-signoff-9 |
 | `dcp_slice` | B0 | SIGNOFF PASS, 28 checks (frozen, equiv with A0, 95 ps transitions, 10 ps hold uncertainty): +0.5 ps setup at SS, +3.4 ps hold at FF, 36.5 mW | slice-b0-signoff-3 on slice-b0-14 (flow of 27b5d96) |
 | `dcp_top` | A0 | SIGNOFF OPEN (not signed off): 28 checks pass (setup +20.4 ps at SS, hold +7.8 ps at FF, drc and lvs among them), electrical open with 1,712 pins over 125 ps at SS (1,457 at TT, 1,417 at FF) | top-signoff-8 on top-eco-6 (as top-signoff-6 on top-eco-5, which read +10.4 ps of setup) |
-| `dcp_top` | B0 | not signed off: its one run (top-b0-1) was cut off in detailed route, and this build has no B0 slice to start from | top-b0-1 |
+| `dcp_top` | B0 | SIGNOFF OPEN (not signed off): 29 checks pass (setup +6.3 ps at SS, hold +3.8 ps at FF, frozen, equiv with A0, macros, drc and lvs among them), electrical open with 2,609 pins over 95 ps at SS (1,860 at TT, 1,727 at FF) on the hops | top-b0-signoff-3 on top-b0-4 |
 
 Each verdict covers both modes (`func` and `shift`) at SS, TT and FF.
 
@@ -136,10 +136,37 @@ the RTL or the slice (a register stage in the channels, or a smaller
 slice), and the message model's case `remote_in_order`.
 
 The landing test (`make check`) passed in a clean clone with an empty HOME
-on commit daf51fb (5 checks, 17 min), and on d5e74b3 and 97bf159 before
-it; the later commits change only this README.
+on commit 8f3f206 (5 checks, 19 min on five cores), and on daf51fb before
+it.
 
 What this landing adds:
+
+- B0 at the top is routed and through a whole sign-off run for the first
+  time: SIGNOFF OPEN (not signed off), 29 checks pass (setup +6.3 ps at
+  SS, hold +3.8 ps at FF, frozen, equiv, drc and lvs among them), and
+  electrical is open on the hops (2,609 pins over 95 ps at SS;
+  top-b0-signoff-3). The first round (top-b0-2) kept the A0 wires and stood at 666 router
+  markers beside its new cells in the top core, with -11.5 ps of setup; a
+  second step (`flow/eco/top_reroute.tcl`, doc/eco.rst) swaps the cells
+  of the failing setup paths from R to L in place (25 cells, 4.54% touched
+  in all), puts the B0 slice's abstract in place of the A0 one that the
+  top's database held (routed to the A0 pin-strip shapes, 21 nets were
+  open at the slices' pins), and routes the whole top again from the
+  guides: no marker, +13.4 ps of setup and +3.8 ps of hold at FF in the
+  flow's view (top-b0-4). The B0 sign-off file gained the A0 file's
+  func-mode budget for the scan ports, which it lacked. The B0 hand-off of
+  both levels was collected (`make handoff-b0`).
+- B0 on the slice passes sign-off again on this build: SIGNOFF PASS, 28
+  checks (slice-b0-signoff-3 on slice-b0-14; +0.5 ps of setup at SS,
+  +3.4 ps of hold at FF, no transition over 95 ps). The rebuild's second
+  round (slice-b0-11) had left one load pin at 97.3 ps, which
+  repair_design does not see; its last step (`flow/eco/load_slew.tcl`)
+  now first gives that pin's driver a faster threshold voltage of the
+  same footprint (wire19607, BUFx6f L to SL: 93.1 ps), so no wire
+  changes. Its other branch, a buffer for each pin still over and a new
+  route, has not yet given a passing result (slice-b0-12, slice-b0-13).
+
+Earlier landings added:
 
 - The top's whole sign-off on the rebuilt top-eco-6 (top-signoff-8):
   SIGNOFF OPEN, 28 checks pass (setup +20.4 ps at SS, hold +7.8 ps at FF,
@@ -151,20 +178,6 @@ What this landing adds:
   coupling capacitance on one end of its single 2 kohm resistor, but with
   half of it moved to the other end 1,406 of the 1,712 pins stay over
   125 ps at SS. The hops break the limit on their own.
-- B0 on the slice passes sign-off again on this build: SIGNOFF PASS, 28
-  checks (slice-b0-signoff-3 on slice-b0-14; +0.5 ps of setup at SS,
-  +3.4 ps of hold at FF, no transition over 95 ps). The rebuild's second
-  round (slice-b0-11) had left one load pin at 97.3 ps, which
-  repair_design does not see; a last step (`flow/eco/load_slew.tcl`,
-  doc/eco.rst) now first gives that pin's driver a faster threshold
-  voltage of the same footprint (wire19607, BUFx6f L to SL: 93.1 ps), so
-  no wire changes and the slice is not routed again. Its other branch, a
-  buffer for each pin still over and a new route, has not yet given a
-  passing result (slice-b0-12 did not converge, slice-b0-13 missed the
-  gate after a full global route).
-
-Earlier landings added:
-
 - The top's ECO repairs the checks at the clock pins of slices 0 and 3
   with 12 ps more setup and hold uncertainty than the SDC gives, since the
   slices' scalar Liberty checks hid those misses from the top's own view
@@ -184,8 +197,8 @@ Earlier landings added:
   on a machine since replaced). Its second round clears the wires and
   routes from the first round's guides; keeping them had stopped the
   router three times on DRT-1231.
-- B0 at the top runs with the A0 clock tree frozen, its gate off and a 5%
-  slew margin (doc/eco.rst). Its first run (top-b0-1, on top-eco-5)
+- B0 at the top runs with the A0 clock tree frozen, its first round's gate
+  off and a 5% slew margin (doc/eco.rst). Its first run (top-b0-1, on top-eco-5)
   touched 4.49% of the instances and read -7.8 ps of setup in its
   estimate; it was cut off in detailed route. On top-eco-6, with the
   far-slice repair margin, its repair touched 4.55% and read -3.8 ps of
@@ -204,12 +217,10 @@ the present runs.
 
 B0 at the top rests on the B0 slice, which rests on the A0 slice. On
 this machine the slice's B0 took 1 h 48 min (first round, eight threads),
-51 min (second round, 15 threads) and 60 min (the last step, 11 threads),
-and ended at the last step's gate, so the top's B0 had no input. The next
-step is to keep the second round's guides in the last step and route only
-the unguided net globally; then `make slice-b0`, `make slice-b0-signoff`,
-`make top-b0 B0_CPUS=0-13 B0_THREADS=14`, `make top-b0-signoff` and
-`make handoff-b0`.
+51 min (second round, 15 threads) and 77 s (the last step's swap); the
+top's B0 took 1 h 30 min (first round, ten threads, with two router
+restarts) and 26 min (second step, 14 threads), and its sign-off
+41 min (drc 26 min, 14 threads).
 
 Open, each listed in `signoff/pending` where it is a miss:
 
@@ -218,15 +229,15 @@ Open, each listed in `signoff/pending` where it is a miss:
   and a hop across it on single-width M6 reads about 190 ps against 125 ps.
   Three remedies have missed (north-band rows overflowed the router, a
   spacing rule on the hops does not fit in the M6 tracks, south-band
-  repeaters cost 166 ps of setup). In B0 the same hops hold about 2,500
-  pins over 95 ps.
+  repeaters cost 166 ps of setup). In B0 the same hops hold 2,609 pins
+  over 95 ps at SS (dcp_top.b0:electrical).
 - Flat timing: -0.1 ps of setup at SS on one endpoint (flat_timing,
   flat-timing-2 on top-eco-6); hold at FF passes with +4.9 ps. The slices'
   models carry scalar setup and hold arcs, and slice 0's clock pin sees
   224 ps of transition at SS.
 - The top core's utilization, 41.7% against 30% +/- 5 (top_utilization).
-- B0 at the top: no routed result since top-b0-1, which was cut off in
-  detailed route (see the chain's run times above).
+- B0 at the top: the hops' transitions (dcp_top.b0:electrical, 2,609
+  pins over 95 ps at SS in top-b0-signoff-3).
 - Throughput: 0.9905 at the default seed, 1 of 12 seeds below 0.99
   (throughput_seeds).
 - Rule 7 at the top: `mesh_req_` and the distributor's queue per slice keep
