@@ -136,8 +136,9 @@ the RTL or the slice (a register stage in the channels, or a smaller
 slice), and the message model's case `remote_in_order`.
 
 The landing test (`make check`) passed in a clean clone with an empty HOME
-on commit 8f3f206 (5 checks, 19 min on five cores), and on daf51fb before
-it.
+on commit 3d55199 (5 checks, 25 min on eight cores beside a routing
+run), and on 8f3f206 and daf51fb before it; the later commits change only
+this README and runs/.
 
 What this landing adds:
 
