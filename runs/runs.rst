@@ -1279,6 +1279,15 @@ typical-only views are estimates. Overflow is the global router's total.
      -
      - drc passes
      - SIGNOFF OPEN (not signed off), 29 pass: slack, frozen (A0 ports, pins, order, outline, clock tree, logic), equiv with A0, macros, sdc, lvs, drc, routing, ir (1.094% VDD, 1.244% VSS), levels (the B0 slice's PASS) among them; electrical open (dcp_top.b0:electrical: 2,609 pins over 95 ps at SS, 1,860 at TT, 1,727 at FF, worst wire33448/A 632 ps); record written (setup 0.006258 ns, hold 0.003764 ns, 177.9 mW)
+   * - top-b0-5
+     - ``dcp_top``
+     - the committed second step (flow/eco/top_reroute.tcl of commit 6b31e34) again on top-b0-2, into a folder of its own (make, 7 threads, 3,284 s)
+     - +13.4
+     - 0
+     - +3.8 FF
+     -
+     - 0
+     - a repeat of top-b0-4 without the hand steps: the abstract's copy in ``abstract/`` and the M5 body added by the script; its DEF equals top-b0-4's byte for byte, so the database that top-b0-signoff-3 judged is the one the committed flow makes; 2,609 transitions over 95 ps, the hops
 
 Records:
 

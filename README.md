@@ -154,7 +154,8 @@ What this landing adds:
   top's database held (routed to the A0 pin-strip shapes, 21 nets were
   open at the slices' pins), and routes the whole top again from the
   guides: no marker, +13.4 ps of setup and +3.8 ps of hold at FF in the
-  flow's view (top-b0-4). The B0 sign-off file gained the A0 file's
+  flow's view (top-b0-4; repeated by the committed script with an equal
+  DEF as top-b0-5). The B0 sign-off file gained the A0 file's
   func-mode budget for the scan ports, which it lacked. The B0 hand-off of
   both levels was collected (`make handoff-b0`).
 - B0 on the slice passes sign-off again on this build: SIGNOFF PASS, 28
