@@ -63,7 +63,7 @@ package dcp_pkg;
   localparam logic [1:0] RSP_FORWARDED_KEPT = 2'd3;
 
   // CREDITS AND DEPTHS
-  localparam int SLICE_REQ_CREDITS = 4;
+  localparam int SLICE_REQ_CREDITS = 5;
   localparam int SLICE_RSP_CREDITS = 4;
   localparam int LINK_SNP_CREDITS = 16;
   localparam int LINK_RSP_CREDITS = 8;

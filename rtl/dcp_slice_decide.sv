@@ -380,7 +380,7 @@ module dcp_slice_decide
     end
   end
 
-  assign wbq_update = update && update_changes;
+  assign wbq_update = update;
   assign wbq_state = update_state;
 
   // OUTPUTS
