@@ -58,7 +58,7 @@ model or check that covers the row.
      - high
      - Output queues for read commands, snoops and completions, with every
        slot an operation may need reserved at I. Responses and directory
-       returns are always sunk, go first at I, and never wait behind a request
+       returns go first at I and never wait behind a request
        that waits for a snoop slot or a link credit. A replay waits in the
        conflict table for a free snoop place and holds up nothing at I.
      - backpressure, model/dcp_pipeline.m, model/dcp_messages.m
@@ -108,10 +108,12 @@ model or check that covers the row.
        had drained, and the fill wrote I over A.
      - medium
      - A fill writes only unknown line states and is dropped while the
-       writeback queue holds its line. The case that remains after an
-       eviction costs a replay, never data, because every prediction is
-       checked against the returned bits.
-     - stale, model/dcp_messages.m
+       writeback queue holds its line. Every update enters the writeback
+       queue, also one that leaves the cached state as it is, so DRAM always
+       receives it. The case that remains after an eviction, a cached state
+       older than DRAM's, costs a snoop or a replay, never data, because
+       every prediction is checked against the returned bits.
+     - stale, stale_fill, model/dcp_messages.m
    * - R10
      - The outline was about 6.2 to 6.4:1 rather than 7:1, and a 46 um top
        core held the tracker SRAMs and most of 15,000 cells at about 63%,
@@ -196,7 +198,7 @@ model or check that covers the row.
 
 Budgets that were recomputed and hold: two SRAMs stacked in the slice height
 (86 of 89 um), SRAM pins on M4 facing the centre, the one-cycle transport
-(about 380 ps for 300 um), the port budgets of both levels, the 6-cycle hit
+(about 380 ps for 300 um), the port budgets of both levels, the 7-cycle hit
 latency, the four-credit loops and the IR-drop split. The conflict-table loop
 misses the period in RVT alone (about 93 ps at 24 entries and 140 ps at 32),
 which entry clock gates and LVT on its cone close within the 32% SLVT limit.

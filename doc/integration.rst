@@ -40,6 +40,11 @@ PA[11:10]. The scheduler must keep these rules:
   bits. A write and a read accepted in one cycle are ordered write first.
 - A read accepted under a read tag that already has memory data waiting
   replaces that data. This happens only for a reissued read.
+- The scheduler must take directory writes without waiting for
+  ``chN_dir_ready``.
+
+A channel that holds ``chN_dw_ready`` at 0 while its writeback queue is full
+also stops the snoop responses of the other channels.
 
 The memory data itself does not pass through the block. The controller holds
 it under channel and read tag (32 tags per channel) until the completion says
@@ -55,8 +60,7 @@ Link controller
 - After ``rst_n`` the block holds 16 snoop credits and the link controller
   holds 8 response credits. No pulse is sent for these reset counts.
 - Results 1 and 3 (``CLEAN_KEPT``, ``FORWARDED_KEPT``) are allowed only for a
-  shared snoop. An invalidating snoop answered with them is counted as a link
-  protocol error and taken as S.
+  shared snoop. An invalidating snoop answered with them is taken as S.
 - Responses are always taken and never wait for a request.
 - To carry one snoop per cycle the link controller must return each snoop
   credit within about 11 cycles of the snoop leaving the port. The block's own
@@ -108,7 +112,9 @@ with the block. On that reset they must:
   data held under read tags,
 - restart their credits at the reset counts,
 - drop, in the link controller, every response from the other socket to a
-  snoop sent before the reset.
+  snoop sent before the reset,
+- have the other socket give up its copies of this controller's lines before
+  traffic resumes.
 
 The top core runs from the third ``clk`` edge after ``rst_n`` rises, and the
 slices, the link port registers and the counters from the fourth. The slices
@@ -209,7 +215,6 @@ Open items
 - The outline is set at RTL freeze from the first synthesis. The slice's
   counted storage points to about 148 x 98 um rather than the planned
   134 x 89 um, which would make the strip about 755 x 108 um.
-- ``CT_ENTRIES`` (16 to 32) is set after the first synthesis.
 - The slices' clock insertion delay, the logic power and the chain lengths are
   to be measured.
 - Timing through the SRAMs rests on their typical-only view in every corner.

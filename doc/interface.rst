@@ -78,7 +78,8 @@ Clocks and resets
 ``rst_n`` resets the controller domain: slices, distributor, snoop tracker,
 completion arbiter and counters. The mesh stop, the channel schedulers and the
 link controller share it and are reset with the block. Everything in flight is
-discarded and credits restart at their reset counts. From the first rising
+discarded, directory writes still in the writeback queue included, and credits
+restart at their reset counts. From the first rising
 edge of ``clk`` after ``rst_n`` falls until two ``clk`` cycles after it rises,
 every ready output is 0, every valid output is 0, every credit output is 0 and
 every valid input is ignored. The resets are synchronous inside the block, so
@@ -242,7 +243,8 @@ Request
    * - 2
      - ``RMT_RD_SHARED``
      - other socket
-     - read with no snoop. The line becomes S, or stays A if it is A
+     - read with no snoop. The line becomes S, or stays A if it is A (a
+       cached 3 is not A)
    * - 3
      - ``RMT_RD_OWN``
      - other socket
@@ -282,7 +284,8 @@ Every request gets exactly one completion.
    * - [14:13]
      - outcome
    * - [12:11]
-     - final directory state of the line, as written to the cache
+     - final directory state of the line, as written to the cache by the
+       request or its response. It is free where neither wrote the cache
    * - [10:4]
      - snoop identifier of the last snoop sent for the read, 0 if none.
        Identifier 0 is also a valid identifier, so whether a snoop was sent
@@ -368,6 +371,8 @@ does.
   ordered write first.
 - A read accepted under a read tag that already has memory data waiting
   replaces that data (this happens only for a reissued read).
+- The scheduler must take directory writes without waiting for
+  ``chN_dir_ready``.
 
 Snoop and response
 ~~~~~~~~~~~~~~~~~~
@@ -415,7 +420,7 @@ Snoop and response
      - S
 
 Results 1 and 3 are allowed only for a shared snoop. An invalidating snoop
-answered with them is counted as a link protocol error and taken as S.
+answered with them is taken as S.
 
 The link is credit-based in both directions. After ``rst_n`` the block holds
 16 snoop credits. It spends one for each snoop it sends, and the partner
@@ -485,8 +490,8 @@ through its bits. The response to a read's snoop then completes it:
 Conflict table. Each entry holds a predicted read in flight: its line, read
 tag, a replayed flag, a superseded flag and a generation bit.
 
-- A request of any opcode whose line matches a valid entry in the decide stage
-  makes that entry replay its snoop, once. The request itself is then not
+- A request of any opcode other than a reserved one whose line matches a
+  valid entry in the decide stage makes that entry replay its snoop, once. The request itself is then not
   predicted.
 - A snoop leaving the slice for another read of the same line does the same. A
   replay never matches its own entry.
@@ -513,8 +518,12 @@ after the snoop was sent marks the read as superseded. The directory update of
 a superseded read's response is discarded, because the remote request's own
 update is newer.
 
-Directory updates. A request or response that changes a line's state writes
-the directory cache and enters the writeback queue. The queue holds 16 lines,
+Directory updates. The state of a request of the other socket, or of a
+matched response that is not superseded, enters the writeback queue, also
+where it leaves the cached state as it is, because the cached state can come
+from bits that DRAM returned before a later directory write of the line. An
+update that changes the cached state also writes the directory cache. The
+queue holds 16 lines,
 merges a new state into a waiting entry of the same line, and drains oldest
 first on ``chN_dw_``. The oldest entry, and while ``chN_dw_valid`` is 1 also
 the entry behind it, may already be loaded for the port, so an update of
@@ -523,9 +532,16 @@ until ``chN_dw_`` accepts it.
 
 Fills. Directory bits returning from DRAM write the line's state into the
 cache only where the cached state is unknown, and are dropped while the
-writeback queue holds the line. A returned code of 3 is taken as A. A fill to a
-region that is not cached takes a way by tree pseudo-LRU, and its other line
-states are unknown. A lookup that misses takes no way.
+writeback queue holds the line. A returned code of 3 is taken as A. Bits read
+before a later directory write of the line can still fill once that write has
+left the queue, so the cache may hold a state older than DRAM's. Since every
+update reaches DRAM, such a state costs a snoop or a replay, never data. A
+region that is not cached takes the lowest-numbered invalid way, else the way
+that the tree pseudo-LRU names, and its other line states are unknown. An
+update on a region miss takes a way as a fill does, with the other line states
+unknown. A request of this socket that misses takes no way. Every request,
+response or return that hits or writes a region makes its way the most
+recently used.
 
 Order where requests meet
 -------------------------
@@ -666,6 +682,7 @@ changes nothing.
      - directory writes accepted on ``chN_dw_``
 
 Counters are 32 bits and wrap. A write to a read-only register gets ERROR.
+Bits not listed read as 0 and are ignored on write.
 
 Boundary of dcp_slice
 ---------------------

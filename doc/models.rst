@@ -362,7 +362,8 @@ Decisions
 - A remote read completes ``RELEASED`` in D, and the other socket gets its
   copy when both the completion and the data have arrived.
 - ``RMT_RD_SHARED`` on a region miss writes S, and an update on a miss goes to
-  the writeback queue only.
+  the writeback queue only. The RTL also writes the cache on such a miss,
+  taking a way as a fill does, and the model leaves that out.
 - A no-data response that arrives before its read's bits waits for them
   (rule 3).
 - The other socket has one request open at a time and holds no snoop for its

@@ -40,8 +40,7 @@ Levels
 
 The block holds about 111,000 cells (4 x 24,000 + 15,000) and 18 SRAMs
 (4 x 4 + 2). The conflict-table depth ``CT_ENTRIES`` is 24 in the plan and may
-lie anywhere from 16 to 32. It is set after the first synthesis to bring the
-slice nearest 24,000 cells.
+lie anywhere from 16 to 32. ``CT_ENTRIES`` is 16 in the delivered slice.
 
 Top
 ~~~
@@ -85,30 +84,34 @@ request is taken on ``mesh_req_`` (cycle 0):
    * - 0
      - top
      - receive
-     - channel decode, write into the slice queue
+     - request taken into the distributor's port register
    * - 1
+     - top
+     - distribute
+     - channel decode, write into the slice queue or onto the slice bus
+   * - 2
      - top to slice
      - transport
      - queue head to the slice input FIFO, one whole cycle for up to 300 um
-   * - 2
+   * - 3
      - slice
      - issue (I)
      - choose the operation, reserve its slots, drive the SRAM address and
        enables
-   * - 3
+   * - 4
      - slice
      - read (R)
      - four way reads, SEC-DED correction of each way, registered
-   * - 4
+   * - 5
      - slice
      - match (M)
      - tag compares, hit way, line state select, registered
-   * - 5
+   * - 6
      - slice
      - decide (D)
      - conflict-table match and allocation, prediction, read, snoop and
        completion built into the output registers
-   * - 6
+   * - 7
      - slice
      - out
      - read command valid on ``chN_rd_``
@@ -118,8 +121,10 @@ takes the SRAM port for that cycle. The fakeram has no write mask, so every
 write is a read-modify-write of a whole 64-bit entry.
 
 Issue takes operations from three sources in a fixed order: snoop responses,
-then directory returns (fills), then requests. Responses and returns are always
-sunk. The response buffer holds as many entries as the tracker's credits, and
+then directory returns (fills), then requests. Responses and returns are taken
+ahead of requests but wait at issue like any operation, responses for a
+completion slot and a writeback queue entry, returns for a completion slot and
+for a response ahead of them. The response buffer holds as many entries as the tracker's credits, and
 the directory return buffer holds two so that its registered ready can stay 1
 while returns arrive every cycle. They never wait behind a request that waits
 for a snoop slot or a link credit, because that would close a loop through the
@@ -745,11 +750,13 @@ Latency and throughput
 
 Hit latency is counted from the cycle in which the request is taken on
 ``mesh_req_`` (cycle 0) to the first cycle in which its read command is valid
-on ``chN_rd_``, without contention. It is 6 cycles (table above), against a
+on ``chN_rd_``, without contention. It is 7 cycles (table above), against a
 limit of 7.
 
 The block takes one request per cycle spread over the channels, and one slice
-can take one request per cycle. The credit loop between the distributor and a
+can take one request per cycle. The figure holds for a request offered every
+cycle, spread evenly over the four channels in turn, each channel's requests
+in runs of mean eight lines of one region. The credit loop between the distributor and a
 slice is four cycles (transport, issue, the credit's output register, and its
 return into the distributor's counter), so four credits sustain one request per
 cycle into one slice. The same holds for the tracker's four response credits
