@@ -65,23 +65,18 @@ set_output_delay {*}$hclk_outside -min 0 $ahb_outputs
 
 # SCAN
 # Chains 0 to 15 run through the slices on clk and chain 16 holds the hclk
-# registers. scan_en and test_mode take the mesh budget. The chain pins are
-# idle in functional operation and get 100 ps outside, because their paths
-# run the length of the strip: with scan_en at 0 the slices' timing models
-# still time scan_in into their first scan flops, and a chain's last
-# register may stand a slice away from its scan_out pin.
-set clk_scan_controls [get_ports {scan_en test_mode}]
-set_input_delay {*}$clk_outside -max 500 $clk_scan_controls
-set_input_delay {*}$clk_outside -min 0 $clk_scan_controls
-set clk_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+# registers. The pins sit on the north edge beside the mesh pins and take the
+# mesh budget. The chains are idle in functional operation, and the budget
+# keeps every chain port constrained.
+set clk_scan_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_input_delay {*}$clk_outside -max 100 $clk_scan_inputs
+set_input_delay {*}$clk_outside -max 500 $clk_scan_inputs
 set_input_delay {*}$clk_outside -min 0 $clk_scan_inputs
-set_output_delay {*}$clk_outside -max 100 $clk_scan_outputs
+set_output_delay {*}$clk_outside -max 500 $clk_scan_outputs
 set_output_delay {*}$clk_outside -min 0 $clk_scan_outputs
-set_input_delay {*}$hclk_outside -max 100 [get_ports scan_in[16]]
+set_input_delay {*}$hclk_outside -max 500 [get_ports scan_in[16]]
 set_input_delay {*}$hclk_outside -min 0 [get_ports scan_in[16]]
-set_output_delay {*}$hclk_outside -max 100 [get_ports scan_out[16]]
+set_output_delay {*}$hclk_outside -max 500 [get_ports scan_out[16]]
 set_output_delay {*}$hclk_outside -min 0 [get_ports scan_out[16]]
 
 # CROSSINGS

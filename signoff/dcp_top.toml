@@ -8,8 +8,9 @@ odb = "build/dcp_top/final/dcp_top.odb"
 gds = "build/dcp_top/final/dcp_top.gds"
 
 
-# Shift mode keeps the functional budgets of each interface, and every other port (scan, clocks,
-# resets) is held to half a functional period.
+# Shift mode keeps the functional budgets of each interface, and the chain pins take 3 ns each way
+# in it. Every other port (scan_en, test_mode, clocks, resets, and the chain pins in func) is held
+# to the mesh budget.
 [[timing.port]]
 name = "mesh_*"
 modes = ["shift"]
@@ -42,12 +43,19 @@ output_ns = [0.0, 0.835]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-# In func mode the scan ports are idle, and their paths run the length of the strip.
 [[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.100]
-output_ns = [0.0, 0.100]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 3.000]
+output_ns = [0.0, 3.000]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+input_ns = [0.0, 3.000]
+output_ns = [0.0, 3.000]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
