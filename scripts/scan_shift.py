@@ -505,8 +505,18 @@ def judge_chains(chains, first_stage):
 
 
 # SIMULATION
-def read_sdc(path):
+# A B0 SDC sources the A0 file beside it and creates no clock of its own, so
+# that file's text is read in place of the source line.
+BESIDE = re.compile(r"^[ \t]*source[ \t]+\[file join \[file dirname \[info script\]\] ([\w.]+)\][ \t]*$", re.M)
+
+
+def sdc_text(path):
     text = Path(path).read_text()
+    return BESIDE.sub(lambda match: sdc_text(Path(path).parent / match.group(1)), text)
+
+
+def read_sdc(path):
+    text = sdc_text(path)
     clocks = {}
     for match in re.finditer(r"create_clock\s+.*?-period\s+([\d.]+)\s+\[get_ports\s+\{?([\w\s]+?)\}?\]", text):
         for port in match.group(2).split():
