@@ -6,6 +6,8 @@ METRICS_SLICE_ODB ?= build/dcp_slice/final/dcp_slice.odb
 METRICS_TOP_ODB ?= build/dcp_top/final/dcp_top.odb
 # the slice views that the top's stages after its clock tree read
 METRICS_SLICE_VIEWS ?= $(or $(SLICE_FINAL_VIEWS),build/dcp_slice/final_views)
+METRICS_SLICE_SDC ?= $(SLICE_SDC)
+METRICS_TOP_SDC ?= $(TOP_SDC)
 # extracted needs routed databases; estimated serves earlier stages and is
 # refused on the final ones.
 METRICS_PARASITICS ?= extracted
@@ -61,10 +63,10 @@ FLAT_SPEF_SUFFIX = $(if $(filter estimated,$(METRICS_PARASITICS)),.estimated.spe
 FLAT_SPEF = $(FLAT_VIEWS)/dcp_flat$(FLAT_SPEF_SUFFIX)
 FLAT_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FLAT_PARASITICS=$(METRICS_PARASITICS) FLAT_CLOCKS=$(FLAT_CLOCKS) \
 	FLAT_TOP_NETLIST=$(FLAT_VIEWS)/dcp_top.v FLAT_SLICE_NETLIST=$(FLAT_VIEWS)/dcp_slice.v FLAT_SPEF=$(FLAT_SPEF) \
-	FLAT_SDC=$(abspath $(TOP_SDC)) FLAT_REPORTS=$(METRICS_DIR)/reports/flat FLAT_PATHS=$(FLAT_PATHS)
+	FLAT_SDC=$(abspath $(METRICS_TOP_SDC)) FLAT_REPORTS=$(METRICS_DIR)/reports/flat FLAT_PATHS=$(FLAT_PATHS)
 
 # Estimates take the wire models of each level's own flow.
-SLICE_FLAT_WIRES ?= FLAT_CLOCK_LAYER=M5 FLAT_LEVEL_SDC=$(abspath $(SLICE_SDC))
+SLICE_FLAT_WIRES ?= FLAT_CLOCK_LAYER=M5 FLAT_LEVEL_SDC=$(abspath $(METRICS_SLICE_SDC))
 TOP_FLAT_WIRES ?= FLAT_SIGNAL_LAYERS="M4 M5 M6 M7"
 
 .PHONY: flat-timing flat-views flat-spef
@@ -104,12 +106,25 @@ metrics-slice:
 	$(call metrics_input,$(METRICS_SLICE_ODB))
 	$(call metrics_run,metrics_slice,openroad scripts/level_metrics.tcl $(METRICS_SLICE_ODB),\
 	  $(METRICS_ENV) $(SLICE_METRICS_LIMITS) METRICS_ODB=$(abspath $(METRICS_SLICE_ODB)) \
-	  METRICS_SDC=$(abspath $(SLICE_SDC)) METRICS_OUT=$(METRICS_DIR)/dcp_slice $(METRICS_OPENROAD) scripts/level_metrics.tcl,\
+	  METRICS_SDC=$(abspath $(METRICS_SLICE_SDC)) METRICS_OUT=$(METRICS_DIR)/dcp_slice $(METRICS_OPENROAD) scripts/level_metrics.tcl,\
 	  ^\(PASS\|FAIL\|INFO\|level_metrics\))
 
 metrics-top:
 	$(call metrics_input,$(METRICS_TOP_ODB))
 	$(call metrics_run,metrics_top,openroad scripts/level_metrics.tcl $(METRICS_TOP_ODB),\
 	  $(METRICS_ENV) $(TOP_METRICS_LIMITS) METRICS_ODB=$(abspath $(METRICS_TOP_ODB)) \
-	  METRICS_SDC=$(abspath $(TOP_SDC)) METRICS_OUT=$(METRICS_DIR)/dcp_top $(METRICS_OPENROAD) scripts/level_metrics.tcl,\
+	  METRICS_SDC=$(abspath $(METRICS_TOP_SDC)) METRICS_OUT=$(METRICS_DIR)/dcp_top $(METRICS_OPENROAD) scripts/level_metrics.tcl,\
 	  ^\(PASS\|FAIL\|INFO\|level_metrics\))
+
+# B0
+# Flat timing and the level figures on the B0 databases of both levels, with
+# the B0 SDCs and, at the top, the B0 slice's views. They write to a folder
+# of their own, so that the A0 results stay.
+B0_METRICS_BUILD ?= $(METRICS_BUILD)/b0
+B0_METRICS = METRICS_BUILD=$(B0_METRICS_BUILD) METRICS_SLICE_ODB=$(B0_SLICE_DIR)/dcp_slice.odb \
+	METRICS_TOP_ODB=$(B0_TOP_DIR)/dcp_top.odb METRICS_SLICE_VIEWS=$(B0_SLICE_VIEWS) \
+	METRICS_SLICE_SDC=constraints/dcp_slice.b0.func.sdc METRICS_TOP_SDC=constraints/dcp_top.b0.func.sdc
+
+.PHONY: flat-timing-b0 metrics-slice-b0 metrics-top-b0
+flat-timing-b0 metrics-slice-b0 metrics-top-b0: %-b0:
+	$(MAKE) --no-print-directory $* $(B0_METRICS)

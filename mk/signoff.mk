@@ -3,7 +3,8 @@
 # sign-off command and the project's own checks run one after another. Every
 # check runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_CHECKS := slice-signoff top-signoff slice-b0-signoff top-b0-signoff scan-shift-slice scan-shift-top \
-	four-state flat-timing metrics-slice metrics-top
+	four-state flat-timing metrics-slice metrics-top scan-shift-slice-b0 scan-shift-top-b0 flat-timing-b0 \
+	metrics-slice-b0 metrics-top-b0
 
 .PHONY: signoff
 signoff:
