@@ -3,7 +3,8 @@ Campion-DCP project checks
 
 The ``signoff`` command judges function, logic, timing, layout and the decks
 of each level. We add the checks that it does not make, and ``make signoff``
-runs them after it on the final databases of both levels. Each check prints
+runs them after it on the final databases of both levels, for A0 and for B0.
+Each check prints
 one PASS or FAIL line and fails when an input is missing or a figure cannot
 be computed.
 
@@ -21,6 +22,10 @@ be computed.
    * - ``metrics-slice``, ``metrics-top``
      - SLVT share, hold-buffer area, utilization, aspect ratio, channel
        widths, clock skew and insertion delay
+   * - ``scan-shift-slice-b0``, ``scan-shift-top-b0``, ``flat-timing-b0``,
+       ``metrics-slice-b0``, ``metrics-top-b0``
+     - the same checks on the B0 databases with the B0 SDCs, under
+       build/checks/b0 and build/metrics/b0
 
 Scan shift
 ----------
@@ -44,7 +49,8 @@ A scan register on no chain fails the check too. The netlist is then
 simulated in Icarus with cell models built from the SS Liberty of all three
 Vt, a functional model of the ICG cells and the SRAM models in models/. The
 shift SDC gives the period (10 ns) and the inputs held by case analysis
-(``scan_en`` and ``test_mode`` at 1). ``rst_n`` and ``hresetn`` are held high
+(``scan_en`` and ``test_mode`` at 1). A B0 shift SDC is read through the A0
+file that it sources. ``rst_n`` and ``hresetn`` are held high
 and every other input low. Every chain shifts the longest chain's length plus
 64 cycles. The pattern changes every 32 cycles and carries single flipped bits
 at positions that differ from chain to chain. A chain of L registers must
@@ -76,7 +82,10 @@ for the whole hierarchy, then times the whole design in ``sta``, one corner
 per session. The top SDC applies with propagated clocks, and the slices'
 SRAMs keep their 10% derate. The last line gives setup and hold WNS and TNS,
 and the worst paths through a slice pin, in ns so that they compare with the
-top's own sign-off figures.
+top's own sign-off figures. ``make flat-timing-b0`` times the B0 databases
+with the B0 top SDC, so hold carries 10 ps of uncertainty. Neither run judges
+transitions, which the sign-off command's electrical check covers at each
+level.
 
 OpenSTA does not join SPEF pieces across a hierarchy boundary, so
 ``scripts/flat_spef.py`` joins them before the read. Every slice net is
@@ -99,4 +108,6 @@ inserts) under 8% of the cell area, the slice at 52% and 1.5:1, the top at
 about 7:1 with channels of at most 12 um. The top core's utilization is held
 to the plan's 30%. Clock skew (the largest distance of a register or SRAM
 clock pin from the mean arrival, beside ``report_clock_skew``) and insertion
-delay are reported per clock without a bound.
+delay are reported per clock without a bound. ``make metrics-slice-b0`` and
+``make metrics-top-b0`` read the B0 databases with the B0 SDCs and, at the
+top, the B0 slice's views.
