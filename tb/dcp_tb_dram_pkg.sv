@@ -26,6 +26,7 @@ package dcp_tb_dram_pkg;
     dram_read presenting = null;
     dram_write writes[$];
     longint extra_delay[line_t];       // directed slow reads, one use each
+    bit held[line_t];                  // directed: returns of these lines wait, with the bits read at acceptance
 
     // SETTINGS
     int delay_min = 20;
@@ -97,6 +98,7 @@ package dcp_tb_dram_pkg;
       reads.delete();
       presenting = null;
       extra_delay.delete();
+      held.delete();
       apply_writes(1);
     endfunction
 
@@ -111,7 +113,7 @@ package dcp_tb_dram_pkg;
       apply_writes(0);
       if (presenting == null && chance(dir_valid_pct)) begin
         foreach (reads[index])
-          if (reads[index].ready_at <= cycle)
+          if (reads[index].ready_at <= cycle && !held.exists(line_from_channel(channel, reads[index].address)))
             due.push_back(index);
         if (due.size() > 0) begin
           pick = due[$urandom_range(due.size() - 1)];

@@ -32,6 +32,7 @@ package dcp_tb_peer_pkg;
     int forward_clean_pct = 30;
     int drop_clean_pct = 30;           // an invalidated clean copy answers NO_COPY
     int protocol_error_pct = 0;        // invalidating snoop answered as if shared
+    int store_pct = 0;                 // the line is written as soon as its RMT_RD_OWN completes
     bit hold_credits = 0;
 
     // DRIVEN
@@ -128,10 +129,15 @@ package dcp_tb_peer_pkg;
       record.peer_pending = -1;
       record.peer_request = null;
       record.peer_version = record.memory_version;
-      if (request.op == RMT_RD_OWN)
+      if (record.peer == PEER_I)
+        record.copy_time = cycle;
+      if (request.op == RMT_RD_OWN) begin
         record.peer = PEER_E;
-      else if (record.peer == PEER_I)
+        if (store_pct > 0 && chance(store_pct))
+          record.modify(record.memory_version + 1);
+      end else if (record.peer == PEER_I) begin
         record.peer = PEER_S;
+      end
     endfunction
 
     function void drop_clean(line_t line);

@@ -66,6 +66,7 @@ package dcp_tb_ref_pkg;
     int memory_version = 0;
     peer_state_e peer = PEER_I;
     int peer_version = 0;
+    longint copy_time = -1;            // cycle from which the other socket has held its present copy
     int peer_pending = -1;             // opcode of the other socket's own request in flight
     request_rec peer_request = null;
     int writeback_version = 0;
@@ -135,6 +136,8 @@ package dcp_tb_ref_pkg;
       end
       if (record.peer != PEER_M)
         record.peer_version = record.memory_version;
+      if (record.peer != PEER_I)
+        record.copy_time = cycle;
       if (record.dram == DIR_A || record.dram == DIR_RESERVED)
         record.may_own(cycle);
       lines[line] = record;
@@ -150,6 +153,7 @@ package dcp_tb_ref_pkg;
       record.dram = dram;
       record.peer = peer;
       record.peer_version = record.memory_version;
+      record.copy_time = peer == PEER_I ? -1 : cycle;
       if (peer == PEER_M)
         record.modify(record.memory_version + 1);
       if (dram == DIR_A || dram == DIR_RESERVED)
@@ -194,6 +198,7 @@ package dcp_tb_ref_pkg;
       reset_time = now;
       foreach (lines[line]) begin
         lines[line].peer = PEER_I;
+        lines[line].copy_time = -1;
         lines[line].peer_pending = -1;
         lines[line].peer_version = lines[line].memory_version;
         lost.delete();

@@ -481,7 +481,14 @@ package dcp_tb_score_pkg;
         end
         if (!lines.remote_after(request.line, request.t_accept) && final_state != DIR_I)
           fail($sformatf("predicted read released on I left final state %0d: %s", final_state, who));
-        required = record.memory_version;
+        if (record.peer != PEER_I && record.copy_time >= 0 && record.copy_time < request.t_accept)
+          fail($sformatf("predicted read released with no snoop while the other socket holds the line in %s since cycle %0d: %s",
+                         record.peer.name(), record.copy_time, who), "released while the other socket holds a copy");
+
+        // memory data must be no older than the other socket's last write before the read was taken
+        required = record.newest_at(request.t_accept - 1);
+        if (required < record.memory_version)
+          required = record.memory_version;
       end else begin
         if (replayed && !predicted)
           fail($sformatf("replayed bit on a read that was not predicted: %s", who));
