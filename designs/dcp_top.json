@@ -83,7 +83,7 @@
    "+test=backpressure",
    "+test=region16",
    "+test=ecc",
-   "+test=stale",
+   "+test=stale+stale_fill",
    "+test=late_response",
    "+test=tables"
   ],

@@ -183,6 +183,7 @@ module dcp_tb;
   longint last_dw_valid = 0;
   longint max_cycles = 40000;
   int stall_limit = 4000;
+  bit another_test = 0;                // a second test follows in this run
   snoop_rec driven_response = null;
   bit driven_credit = 0;
 
@@ -568,7 +569,7 @@ module dcp_tb;
     $finish;
   endfunction
 
-  // Drains the block, runs the closing checks and ends the run.
+  // Drains the block and runs the closing checks. The run ends after its last test.
   task automatic close_run();
     mesh.generate_on = 0;
     wait_idle();
@@ -583,7 +584,16 @@ module dcp_tb;
     note($sformatf("%0d requests, %0d completions, %0d predicted, %0d replays, %0d reissues, %0d snoops, %0d directory writes",
                    board.count_requests, board.count_completions, board.count_predicted, board.count_replays,
                    board.count_reissues, board.count_snoops, board.count_dir_writes));
-    finish_run();
+    if (!another_test)
+      finish_run();
+  endtask
+
+  // Both resets again, so that the next test of the run starts as from power-up.
+  task automatic restart();
+    assert_hresetn();
+    assert_rst_n();
+    board.predict_enable = 1;
+    wait_cycles(4);
   endtask
 
   // One read teaches the directory cache a line's state. A line not seen before starts as I.
@@ -1354,6 +1364,161 @@ module dcp_tb;
     close_run();
   endtask
 
+  // Waits until chN_dw_ has taken the state for the line, counting writes from `mark` on.
+  task automatic wait_dir_write(line_t line, bit [1:0] state, int mark, int limit = 1000);
+    int channel;
+    int index;
+    longint start;
+    bit found;
+    channel = channel_of(line);
+    index = mark;
+    start = cycle;
+    found = 0;
+    while (!found) begin
+      while (!found && index < board.dir_write_data[channel].size()) begin
+        found = board.dir_write_data[channel][index] == {state, channel_line(line)};
+        index++;
+      end
+      if (!found)
+        @(tick);
+      if (cycle - start > limit) begin
+        fail($sformatf("no directory write of %0d to %s within %0d cycles", state, line_text(line), limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_bits(request_rec request, int limit = 1000);
+    longint start;
+    start = cycle;
+    while (!request.bits_back) begin
+      @(tick);
+      if (cycle - start > limit) begin
+        fail($sformatf("directory bits not back within %0d cycles for %s", limit, request.text()));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Five other regions of the line's set take ways, which pushes the line's region out.
+  task automatic push_out_region(line_t line, int round);
+    request_rec group[$];
+    request_rec request;
+    line_t other;
+    for (int index = 0; index < 5; index++) begin
+      other = make_line(spread_tag(830 + 5 * round + index), 8'(set_of(line)), channel_of(line), index);
+      lines.preset(other, DIR_I, PEER_I);
+      request = mesh.push(RD_SHARED, other);
+      request.expect_predicted = 0;
+      group.push_back(request);
+    end
+    wait_all(group, 1000, $sformatf("reads that push the region of %s out", line_text(line)));
+  endtask
+
+  // Fills of directory bits that DRAM read before a later directory write of their line. The
+  // directory cache then holds a state that DRAM does not, and an update to that same state must
+  // still reach DRAM, or a later read is released while the other socket holds the line.
+  task automatic run_stale_fill();
+    request_rec first;
+    request_rec second;
+    request_rec remote;
+    request_rec later;
+    line_t line;
+    int mark;
+    lines.init_shared = 0;
+    lines.init_owned = 0;
+    lines.init_stale = 0;
+    lines.init_reserved = 0;
+    foreach (channels[channel]) begin
+      channels[channel].delay_min = 20;
+      channels[channel].delay_max = 30;
+      channels[channel].rd_ready_pct = 100;
+      channels[channel].dw_ready_pct = 100;
+      channels[channel].dir_valid_pct = 100;
+    end
+    peer.link_min = 4;
+    peer.link_max = 4;
+    peer.answer_min = 2;
+    peer.answer_max = 2;
+    peer.send_min = 1;
+    peer.send_max = 1;
+    peer.response_pct = 100;
+    peer.modify_pct = 0;
+    peer.forward_clean_pct = 0;
+    peer.drop_clean_pct = 0;
+    peer.protocol_error_pct = 0;
+    peer.store_pct = 100;
+    mesh.cpl_ready_pct = 100;
+    start();
+
+    // S filled from bits read before the write of I, then a RMT_RD_SHARED that leaves it S
+    line = make_line(spread_tag(820), 8'd210, 0, 3);
+    lines.preset(line, DIR_S, PEER_I);
+    channels[0].held[line] = 1;
+    mark = board.dir_write_data[0].size();
+    first = mesh.push(RD_SHARED, line);
+    first.expect_predicted = 0;
+    first.expect_reissue = 0;
+    wait_dir_write(line, DIR_I, mark);
+    push_out_region(line, 0);
+    channels[0].held.delete(line);
+    wait_done(first);
+    channels[0].held[line] = 1;
+    remote = mesh.push(RMT_RD_SHARED, line);
+    wait_done(remote);
+    push_out_region(line, 1);
+    channels[0].held.delete(line);
+    wait_bits(remote);
+    wait_cycles(20);
+    later = mesh.push(RD_OWN, line);
+    wait_done(later);
+    wait_idle();
+
+    // A filled from a reissued read's bits, read before the write of I, then a RMT_RD_OWN that
+    // leaves it A
+    line = make_line(spread_tag(821), 8'd211, 1, 5);
+    lines.preset(line, DIR_A, PEER_E);
+    channels[1].held[line] = 1;
+    channels[1].dw_hold = 1;
+    first = mesh.push(RD_SHARED, line);
+    first.expect_predicted = 0;
+    first.expect_reissue = 1;
+    second = mesh.push(RD_OWN, line);
+    second.expect_predicted = 0;
+    wait_done(second);
+    wait_answered(first);
+    wait_cycles(10);
+
+    // the reissue's read is taken ahead of the queued I, and its bits held
+    channels[1].held.delete(line);
+    wait_bits(first);
+    channels[1].held[line] = 1;
+    while (first.reads < 2)
+      @(tick);
+    mark = board.dir_write_data[1].size();
+    channels[1].dw_hold = 0;
+    wait_dir_write(line, DIR_I, mark);
+
+    // another region takes the way, then a response of the region's line 9 brings it back
+    push_out_region(line, 2);
+    lines.preset(line + 4, DIR_I, PEER_I);
+    later = mesh.push(RD_SHARED, line + 4);
+    later.expect_predicted = 0;
+    wait_done(later);
+    channels[1].held.delete(line);
+    wait_done(first);
+    channels[1].held[line] = 1;
+    remote = mesh.push(RMT_RD_OWN, line);
+    wait_done(remote);
+    push_out_region(line, 3);
+    channels[1].held.delete(line);
+    wait_bits(remote);
+    wait_cycles(20);
+    later = mesh.push(RD_SHARED, line);
+    wait_done(later);
+    close_run();
+  endtask
+
   // One read per slice misses and snoops a line that the other socket does not hold. Fixed link
   // and DRAM delays step the NO_COPY response across the return of the read's bits, one cycle at
   // a time, with bits of I (released) and of A (issued again).
@@ -1785,20 +1950,32 @@ module dcp_tb;
   endtask
 
   // TEST SELECTION
+  // A run may add a short directed test after its first one, as in +test=stale+stale_fill. The
+  // second test has a case list of its own, because Verilator inlines a test at every call site.
   initial begin
     int seed;
+    int split;
+    string first_test;
+    string second_test;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     trace = $test$plusargs("trace");
     note($sformatf("run %s, clk period %.3f ns", test_name, clk_period));
+    split = test_name.len();
+    for (int index = test_name.len() - 1; index >= 0; index--)
+      if (test_name[index] == "+")
+        split = index;
+    first_test = test_name.substr(0, split - 1);
+    second_test = split < test_name.len() ? test_name.substr(split + 1, test_name.len() - 1) : "";
+    another_test = second_test != "";
 
     // power-up: both resets fall before the first clock edge
     #0.2;
     rst_n = 0;
     hresetn = 0;
-    case (test_name)
+    case (first_test)
       "workload": run_workload();
       "latency": run_latency();
       "dirwrite": run_dirwrite();
@@ -1811,11 +1988,25 @@ module dcp_tb;
       "stale": run_stale();
       "late_response": run_late_response();
       "tables": run_tables();
+      "stale_fill": run_stale_fill();
       default: begin
-        fail($sformatf("unknown test %s", test_name));
+        fail($sformatf("unknown test %s", first_test));
         finish_run();
       end
     endcase
+
+    if (another_test) begin
+      another_test = 0;
+      note($sformatf("test %s", second_test));
+      restart();
+      case (second_test)
+        "stale_fill": run_stale_fill();
+        default: begin
+          fail($sformatf("unknown second test %s", second_test));
+          finish_run();
+        end
+      endcase
+    end
   end
 
 endmodule
