@@ -518,30 +518,29 @@ after the snoop was sent marks the read as superseded. The directory update of
 a superseded read's response is discarded, because the remote request's own
 update is newer.
 
-Directory updates. The state of a request of the other socket, or of a
-matched response that is not superseded, enters the writeback queue, also
-where it leaves the cached state as it is, because the cached state can come
-from bits that DRAM returned before a later directory write of the line. An
-update that changes the cached state also writes the directory cache. The
-queue holds 16 lines,
-merges a new state into a waiting entry of the same line, and drains oldest
-first on ``chN_dw_``. The oldest entry, and while ``chN_dw_valid`` is 1 also
-the entry behind it, may already be loaded for the port, so an update of
-their line takes a new entry. An entry stays in the queue, and blocks prediction of its line,
-until ``chN_dw_`` accepts it.
+Directory updates. The state of a request of the other socket, or of a matched
+response that is not superseded, enters the writeback queue, also where it
+leaves the cached state as it is, because the cached state can come from bits
+that DRAM returned before a later directory write of the line. An update that
+changes the cached state also writes the directory cache. The queue holds 16
+lines, merges a new state into a waiting entry of the same line, and drains
+oldest first on ``chN_dw_``. The oldest entry, and while ``chN_dw_valid`` is 1
+also the entry behind it, may already be loaded for the port, so an update of
+their line takes a new entry. An entry stays in the queue, and blocks
+prediction of its line, until ``chN_dw_`` accepts it.
 
-Fills. Directory bits returning from DRAM write the line's state into the
-cache only where the cached state is unknown, and are dropped while the
-writeback queue holds the line. A returned code of 3 is taken as A. Bits read
-before a later directory write of the line can still fill once that write has
-left the queue, so the cache may hold a state older than DRAM's. Since every
-update reaches DRAM, such a state costs a snoop or a replay, never data. A
-region that is not cached takes the lowest-numbered invalid way, else the way
-that the tree pseudo-LRU names, and its other line states are unknown. An
-update on a region miss takes a way as a fill does, with the other line states
-unknown. A request of this socket that misses takes no way. Every request,
-response or return that hits or writes a region makes its way the most
-recently used.
+Fills. Directory bits returning from DRAM write the line's state into the cache
+only where the cached state is unknown, and are dropped while the writeback
+queue holds the line. A fill never enters the writeback queue. A returned code
+of 3 is taken as A. Bits read before a later directory write of the line can
+still fill once that write has left the queue, so the cache may hold a state
+older than DRAM's. Since every update reaches DRAM, such a state costs a snoop
+or a replay, never data. A region that is not cached takes the lowest-numbered
+invalid way, else the way that the tree pseudo-LRU names, and its other line
+states are unknown. An update on a region miss takes a way as a fill does, with
+the other line states unknown. A request of this socket that misses takes no
+way. Every request, response or return that hits or writes a region makes its
+way the most recently used.
 
 Order where requests meet
 -------------------------
