@@ -35,7 +35,7 @@ set hclk_outside [at_mean_arrival hclk]
 # Shift keeps the functional budgets in ps, because the logic outside does
 # not change with the clock.
 set mesh_inputs [get_ports {mesh_req_valid mesh_req_data[*] mesh_cpl_ready}]
-set mesh_outputs [get_ports {mesh_req_ready mesh_cpl_valid mesh_cpl_data[*]}]
+set mesh_outputs [get_ports {mesh_req_ready mesh_req_remote_ready mesh_cpl_valid mesh_cpl_data[*]}]
 set_input_delay {*}$clk_outside -max 500 $mesh_inputs
 set_input_delay {*}$clk_outside -min 0 $mesh_inputs
 set_output_delay {*}$clk_outside -max 500 $mesh_outputs

@@ -6,6 +6,7 @@ module dcp_distributor
   input  logic             rst_n,
   input  logic             mesh_req_valid,
   output logic             mesh_req_ready,
+  output logic             mesh_req_remote_ready,
   input  logic [REQ_W-1:0] mesh_req_data,
   output logic [3:0]       slice_req_valid,
   output logic [REQ_W-1:0] west_req_data,       // slices 0 and 1
@@ -14,73 +15,116 @@ module dcp_distributor
   output logic             request_accepted
 );
 
-  localparam int QUEUE_DEPTH = 4;
+  localparam int LOCAL_DEPTH = 4;
+  localparam int REMOTE_DEPTH = 2;
   localparam int CHANNEL_LSB = REQ_LINE_LSB + 4;   // PA[11:10]
 
   logic             port_valid;
   logic [REQ_W-1:0] port_data;
+  logic             port_local_ready;
+  logic             port_remote_ready;
+  logic [2:0]       port_opcode;
+  logic             port_remote;
+  logic             port_taken;
   logic [1:0]       port_channel;
-  logic [REQ_W-1:0] queue_entry [4][QUEUE_DEPTH];
-  logic [1:0]       queue_read [4];
-  logic [1:0]       queue_write [4];
-  logic [2:0]       queue_count [4];
-  logic [2:0]       queue_count_next [4];
-  logic [3:0]       queue_push;
-  logic [3:0]       queue_pop;
-  logic [3:0]       port_for_slice;
-  logic [3:0]       head_valid;
+  logic [REQ_W-1:0] local_entry [4][LOCAL_DEPTH];
+  logic [1:0]       local_read [4];
+  logic [1:0]       local_write [4];
+  logic [2:0]       local_count [4];
+  logic [2:0]       local_count_next [4];
+  logic [3:0]       local_push;
+  logic [3:0]       local_pop;
+  logic [REQ_W-1:0] remote_entry [4][REMOTE_DEPTH];
+  logic             remote_read [4];
+  logic             remote_write [4];
+  logic [1:0]       remote_count [4];
+  logic [1:0]       remote_count_next [4];
+  logic [3:0]       remote_push;
+  logic [3:0]       remote_pop;
+  logic [3:0]       port_for_local;
+  logic [3:0]       port_for_remote;
+  logic [3:0]       local_head_valid;
+  logic [3:0]       remote_head_valid;
+  logic [REQ_W-1:0] local_head_data [4];
+  logic [REQ_W-1:0] remote_head_data [4];
   logic [REQ_W-1:0] head_data [4];
   logic [2:0]       credit_count [4];
   logic [3:0]       credit_return;
-  logic [3:0]       credit_available;
+  logic [3:0]       credit_one;
+  logic [3:0]       credit_two;
   logic [3:0]       candidate;
   logic [3:0]       grant;
   logic             west_last;                  // 1 when slice 1 had the west bus last
   logic             east_last;                  // 1 when slice 3 had the east bus last
   logic             ready_next;
+  logic             remote_ready_next;
 
   // PORT REGISTER
+  // Every offered word is registered while either ready is 1. Whether it was taken is decided a
+  // cycle later from its opcode, which keeps the decode off the mesh input path.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_valid <= 1'b0;
     end else begin
-      port_valid <= mesh_req_valid & mesh_req_ready;
+      port_valid <= mesh_req_valid & (mesh_req_ready | mesh_req_remote_ready);
     end
   end
 
   always_ff @(posedge clk) begin
     port_data <= mesh_req_data;
+    port_local_ready <= mesh_req_ready;
+    port_remote_ready <= mesh_req_remote_ready;
   end
 
+  assign port_opcode = port_data[REQ_OPCODE_LSB +: 3];
+  assign port_remote = (port_opcode == OP_RMT_RD_SHARED)
+                       || (port_opcode == OP_RMT_RD_OWN)
+                       || (port_opcode == OP_RMT_WRITEBACK);
+  assign port_taken = port_valid & (port_remote ? port_remote_ready : port_local_ready);
   assign port_channel = port_data[CHANNEL_LSB +: 2];
-  assign request_accepted = port_valid;
+  assign request_accepted = port_taken;
 
   // CHANNEL QUEUES
-  // A request for an empty queue that wins the bus goes straight to the bus register and reaches the
-  // slice in the cycle after the port register.
+  // Each slice has a queue for this socket's requests and one for the other socket's. A request for
+  // an empty queue that wins the bus goes straight to the bus register and reaches the slice in the
+  // cycle after the port register.
   always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
-      port_for_slice[slice] = port_valid && (port_channel == 2'(slice));
-      head_valid[slice] = (queue_count[slice] != 3'd0) || port_for_slice[slice];
-      head_data[slice] = port_data;
-      if (queue_count[slice] != 3'd0) begin
-        head_data[slice] = queue_entry[slice][queue_read[slice]];
+      port_for_local[slice] = port_taken && !port_remote && (port_channel == 2'(slice));
+      port_for_remote[slice] = port_taken && port_remote && (port_channel == 2'(slice));
+      local_head_valid[slice] = (local_count[slice] != 3'd0) || port_for_local[slice];
+      remote_head_valid[slice] = (remote_count[slice] != 2'd0) || port_for_remote[slice];
+      local_head_data[slice] = port_data;
+      if (local_count[slice] != 3'd0) begin
+        local_head_data[slice] = local_entry[slice][local_read[slice]];
       end
+      remote_head_data[slice] = port_data;
+      if (remote_count[slice] != 2'd0) begin
+        remote_head_data[slice] = remote_entry[slice][remote_read[slice]];
+      end
+      head_data[slice] = remote_head_valid[slice] ? remote_head_data[slice] : local_head_data[slice];
     end
   end
 
   always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
-      queue_pop[slice] = grant[slice] && (queue_count[slice] != 3'd0);
-      queue_push[slice] = port_for_slice[slice] && ((queue_count[slice] != 3'd0) || !grant[slice]);
-      queue_count_next[slice] = queue_count[slice] + 3'(queue_push[slice]) - 3'(queue_pop[slice]);
+      remote_pop[slice] = grant[slice] && (remote_count[slice] != 2'd0);
+      remote_push[slice] = port_for_remote[slice] && ((remote_count[slice] != 2'd0) || !grant[slice]);
+      remote_count_next[slice] = remote_count[slice] + 2'(remote_push[slice]) - 2'(remote_pop[slice]);
+      local_pop[slice] = grant[slice] && !remote_head_valid[slice] && (local_count[slice] != 3'd0);
+      local_push[slice] = port_for_local[slice]
+                          && ((local_count[slice] != 3'd0) || !grant[slice] || remote_head_valid[slice]);
+      local_count_next[slice] = local_count[slice] + 3'(local_push[slice]) - 3'(local_pop[slice]);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int slice = 0; slice < 4; slice++) begin
-      if (queue_push[slice]) begin
-        queue_entry[slice][queue_write[slice]] <= port_data;
+      if (local_push[slice]) begin
+        local_entry[slice][local_write[slice]] <= port_data;
+      end
+      if (remote_push[slice]) begin
+        remote_entry[slice][remote_write[slice]] <= port_data;
       end
     end
   end
@@ -88,25 +132,35 @@ module dcp_distributor
   always_ff @(posedge clk) begin
     for (int slice = 0; slice < 4; slice++) begin
       if (!rst_n) begin
-        queue_read[slice] <= 2'd0;
-        queue_write[slice] <= 2'd0;
-        queue_count[slice] <= 3'd0;
+        local_read[slice] <= 2'd0;
+        local_write[slice] <= 2'd0;
+        local_count[slice] <= 3'd0;
+        remote_read[slice] <= 1'b0;
+        remote_write[slice] <= 1'b0;
+        remote_count[slice] <= 2'd0;
       end else begin
-        queue_read[slice] <= queue_read[slice] + 2'(queue_pop[slice]);
-        queue_write[slice] <= queue_write[slice] + 2'(queue_push[slice]);
-        queue_count[slice] <= queue_count_next[slice];
+        local_read[slice] <= local_read[slice] + 2'(local_pop[slice]);
+        local_write[slice] <= local_write[slice] + 2'(local_push[slice]);
+        local_count[slice] <= local_count_next[slice];
+        remote_read[slice] <= remote_read[slice] ^ remote_pop[slice];
+        remote_write[slice] <= remote_write[slice] ^ remote_push[slice];
+        remote_count[slice] <= remote_count_next[slice];
       end
     end
   end
 
   // MESH READY
-  // The channel of the next request is not known. Ready is kept only while every queue can take the
-  // request in the port register and one more.
+  // The channel of the next request is not known. Each ready is kept only while every queue of its
+  // class can take the request in the port register and one more.
   always_comb begin
     ready_next = 1'b1;
+    remote_ready_next = 1'b1;
     for (int slice = 0; slice < 4; slice++) begin
-      if (queue_count_next[slice] + 3'(mesh_req_ready) > 3'd3) begin
+      if (local_count_next[slice] + 3'(mesh_req_ready) > 3'(LOCAL_DEPTH - 1)) begin
         ready_next = 1'b0;
+      end
+      if (3'(remote_count_next[slice]) + 3'(mesh_req_remote_ready) > 3'(REMOTE_DEPTH - 1)) begin
+        remote_ready_next = 1'b0;
       end
     end
   end
@@ -114,12 +168,16 @@ module dcp_distributor
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mesh_req_ready <= 1'b0;
+      mesh_req_remote_ready <= 1'b0;
     end else begin
       mesh_req_ready <= ready_next;
+      mesh_req_remote_ready <= remote_ready_next;
     end
   end
 
   // SLICE CREDITS
+  // This socket's requests leave the last credit of a slice to the other socket's, so one of them
+  // always has a place in the slice's request queue.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_return <= 4'b0;
@@ -130,7 +188,8 @@ module dcp_distributor
 
   always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
-      credit_available[slice] = (credit_count[slice] != 3'd0) || credit_return[slice];
+      credit_one[slice] = (credit_count[slice] != 3'd0) || credit_return[slice];
+      credit_two[slice] = credit_count[slice] + 3'(credit_return[slice]) > 3'd1;
     end
   end
 
@@ -145,7 +204,13 @@ module dcp_distributor
   end
 
   // BUS ARBITRATION
-  assign candidate = head_valid & credit_available;
+  // The other socket's oldest request goes first, so this socket's never pass one of its channel.
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++) begin
+      candidate[slice] = remote_head_valid[slice] ? credit_one[slice] : (local_head_valid[slice] && credit_two[slice]);
+    end
+  end
+
   assign grant[0] = candidate[0] & (!candidate[1] | west_last);
   assign grant[1] = candidate[1] & (!candidate[0] | !west_last);
   assign grant[2] = candidate[2] & (!candidate[3] | east_last);

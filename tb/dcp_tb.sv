@@ -29,6 +29,7 @@ module dcp_tb;
   // PORTS
   logic        mesh_req_valid = 0;
   logic        mesh_req_ready;
+  logic        mesh_req_remote_ready;
   logic [95:0] mesh_req_data = 0;
   logic        mesh_cpl_valid;
   logic        mesh_cpl_ready = 0;
@@ -81,6 +82,7 @@ module dcp_tb;
     .hresetn         (hresetn),
     .mesh_req_valid  (mesh_req_valid),
     .mesh_req_ready  (mesh_req_ready),
+    .mesh_req_remote_ready(mesh_req_remote_ready),
     .mesh_req_data   (mesh_req_data),
     .mesh_cpl_valid  (mesh_cpl_valid),
     .mesh_cpl_ready  (mesh_cpl_ready),
@@ -188,6 +190,7 @@ module dcp_tb;
 
   // SAMPLED PORTS
   bit s_req_ready;
+  bit s_req_remote_ready;
   bit s_cpl_valid;
   bit [79:0] s_cpl_data;
   bit s_rd_valid [CHANNELS];
@@ -216,6 +219,7 @@ module dcp_tb;
 
   function automatic void sample();
     s_req_ready = mesh_req_ready;
+    s_req_remote_ready = mesh_req_remote_ready;
     s_cpl_valid = mesh_cpl_valid;
     s_cpl_data = mesh_cpl_data;
     foreach (s_rd_valid[channel]) begin
@@ -232,12 +236,12 @@ module dcp_tb;
 
   function automatic void expect_silent(string when);
     bit any;
-    any = s_req_ready || s_cpl_valid || s_snp_valid || s_rsp_credit;
+    any = s_req_ready || s_req_remote_ready || s_cpl_valid || s_snp_valid || s_rsp_credit;
     foreach (s_rd_valid[channel])
       any = any || s_rd_valid[channel] || s_dw_valid[channel] || s_dir_ready[channel];
     if (any)
-      fail($sformatf("ready, valid or credit output is 1 %s (req_ready %0d cpl_valid %0d snp_valid %0d rsp_credit %0d)",
-                     when, s_req_ready, s_cpl_valid, s_snp_valid, s_rsp_credit));
+      fail($sformatf("ready, valid or credit output is 1 %s (req_ready %0d req_remote_ready %0d cpl_valid %0d snp_valid %0d rsp_credit %0d)",
+                     when, s_req_ready, s_req_remote_ready, s_cpl_valid, s_snp_valid, s_rsp_credit));
   endfunction
 
   function automatic void reset_models();
@@ -271,6 +275,10 @@ module dcp_tb;
     request_rec request;
     snoop_rec snoop;
     bit cpl_taken;
+    bit req_taken;
+
+    // a request is taken by the ready of its class
+    req_taken = mesh_req_valid && (is_remote_class(mesh_req_data[95:93]) ? s_req_remote_ready : s_req_ready);
 
     // directory writes ahead of reads of the same cycle
     if (trace) begin
@@ -282,7 +290,7 @@ module dcp_tb;
         if (ch_dir_valid[channel] && s_dir_ready[channel])
           note($sformatf("TRACE ch%0d dir %h", channel, ch_dir_data[channel]));
       end
-      if (mesh_req_valid && s_req_ready)
+      if (req_taken)
         note($sformatf("TRACE req %h", mesh_req_data));
       if (s_snp_valid)
         note($sformatf("TRACE snp %h", s_snp_data));
@@ -308,9 +316,9 @@ module dcp_tb;
       if (ch_dir_valid[channel] && s_dir_ready[channel])
         channels[channel].returned();
 
-    if (mesh_req_valid && s_req_ready)
+    if (req_taken)
       void'(mesh.accepted());
-    if (trace && mesh_req_valid && !s_req_ready)
+    if (trace && mesh_req_valid && !req_taken)
       refused_report();
 
     if (s_snp_valid) begin
@@ -375,6 +383,8 @@ module dcp_tb;
     link_snp_credit = peer.credit_pulse;
     driven_response = peer.response_snoop;
     driven_credit = peer.credit_pulse && !peer.credit_junk;
+    mesh.local_ready = mesh_req_ready;
+    mesh.remote_ready = mesh_req_remote_ready;
     mesh.step();
     mesh_req_valid = mesh.request_valid;
     mesh_req_data = mesh.request_data;
@@ -614,7 +624,7 @@ module dcp_tb;
       @(tick);
     writeback = mesh.make(RMT_WRITEBACK, read.line, 1);
     wait_answered(read);
-    mesh.queue.push_back(writeback);
+    mesh.offer(writeback);
   endtask
 
   // A read of a line cached as I with nothing in flight must be predicted.
@@ -1500,7 +1510,7 @@ module dcp_tb;
         for (int index = open[channel].size() - 1; index >= 0; index--)
           if (open[channel][index].done)
             open[channel].delete(index);
-        if (open[channel].size() < depth && pending[channel].size() > 0 && mesh.queue.size() < 4) begin
+        if (open[channel].size() < depth && pending[channel].size() > 0 && mesh.queued() < 4) begin
           request = mesh.push(RD_SHARED, pending[channel].pop_front());
           request.expect_predicted = 1;
           open[channel].push_back(request);

@@ -4,14 +4,17 @@ package dcp_tb_mesh_pkg;
   import dcp_tb_score_pkg::*;
   import dcp_tb_peer_pkg::*;
 
-  // Mesh stop: offers requests from its queue or from the traffic generator, and takes
-  // completions.
+  // Mesh stop: offers requests from its two queues or from the traffic generator, and takes
+  // completions. Each class of request has its own queue and its own ready, as with one virtual
+  // channel per class.
   class mesh_model;
     world lines;
     scoreboard board;
     peer_model peer;
-    request_rec queue[$];
+    request_rec local_queue[$];
+    request_rec remote_queue[$];
     request_rec current = null;
+    int next_order = 0;
     int next_txn[256];
     int next_local_source = 0;
     int next_remote_source = 128;
@@ -44,6 +47,10 @@ package dcp_tb_mesh_pkg;
     longint window_end = -1;
     longint window_accepted = 0;
     longint window_offered = 0;
+
+    // READY OF EACH CLASS IN THE COMING CYCLE
+    bit local_ready = 0;
+    bit remote_ready = 0;
 
     // DRIVEN
     bit request_valid = 0;
@@ -85,25 +92,40 @@ package dcp_tb_mesh_pkg;
       return request;
     endfunction
 
+    function void offer(request_rec request);
+      request.order = next_order++;
+      if (is_remote_class(request.op))
+        remote_queue.push_back(request);
+      else
+        local_queue.push_back(request);
+    endfunction
+
     function request_rec push(bit [2:0] op, line_t line);
       request_rec request;
-      request = make(op, line, op >= RMT_RD_SHARED && op <= RMT_WRITEBACK);
-      queue.push_back(request);
+      request = make(op, line, is_remote_class(op));
+      offer(request);
       return request;
     endfunction
 
+    function int queued();
+      return local_queue.size() + remote_queue.size();
+    endfunction
+
     function void reset();
-      foreach (queue[index])
-        if (queue[index].remote)
-          lines.get(queue[index].line).peer_pending = -1;
-      queue.delete();
+      foreach (remote_queue[index])
+        lines.get(remote_queue[index].line).peer_pending = -1;
+      if (current != null && current.remote)
+        lines.get(current.line).peer_pending = -1;
+      local_queue.delete();
+      remote_queue.delete();
       current = null;
       request_valid = 0;
     endfunction
 
     function bit busy();
-      return queue.size() > 0 || current != null;
+      return queued() > 0 || current != null;
     endfunction
+
 
     // HANDSHAKES
     function request_rec accepted();
@@ -168,10 +190,28 @@ package dcp_tb_mesh_pkg;
     endfunction
 
     // NEXT CYCLE
+    // A word whose class is refused gives way to the oldest word of the other class, and goes back
+    // to the front of its own queue.
     function void step();
+      bit remote_class;
+      // The handle is tested alone, because the simulator does not cut a condition short on null.
+      if (current != null) begin
+        remote_class = is_remote_class(current.op);
+        if (remote_class && !remote_ready && local_ready && local_queue.size() > 0) begin
+          remote_queue.push_front(current);
+          current = local_queue.pop_front();
+        end else if (!remote_class && !local_ready && remote_ready && remote_queue.size() > 0) begin
+          local_queue.push_front(current);
+          current = remote_queue.pop_front();
+        end
+      end
       if (current == null) begin
-        if (queue.size() > 0)
-          current = queue.pop_front();
+        if (local_queue.size() > 0 && remote_queue.size() > 0)
+          current = local_queue[0].order < remote_queue[0].order ? local_queue.pop_front() : remote_queue.pop_front();
+        else if (local_queue.size() > 0)
+          current = local_queue.pop_front();
+        else if (remote_queue.size() > 0)
+          current = remote_queue.pop_front();
         else if (generate_on && chance(rate_pct))
           current = generated();
       end

@@ -152,6 +152,11 @@ package dcp_tb_pkg;
     return op == RMT_RD_SHARED || op == RMT_RD_OWN;
   endfunction
 
+  // Opcodes taken against mesh_req_remote_ready
+  function automatic bit is_remote_class(bit [2:0] op);
+    return op == RMT_RD_SHARED || op == RMT_RD_OWN || op == RMT_WRITEBACK;
+  endfunction
+
   function automatic bit has_read(bit [2:0] op);
     return op <= RMT_RD_OWN;
   endfunction

@@ -11,6 +11,7 @@ package dcp_tb_ref_pkg;
     bit [34:0] context_bits = 0;
     int channel = 0;
     bit remote = 0;
+    int order = 0;                     // place in the mesh stop's arrival order
     longint t_accept = -1;
     longint t_first_out = -1;          // first read or completion seen, which bounds its decide stage
     bit probe = 0;                     // latency probe
