@@ -1005,6 +1005,29 @@ module dcp_tb;
     close_run();
   endtask
 
+  // Forty-eight reads of this socket of one line, then the other socket's RMT_RD_SHARED of it. That
+  // socket made its read before the first snoop reached it, so its link holds every snoop of the
+  // line until the read's data has arrived. The local reads take every read tag but the last and
+  // fill the slice's and the distributor's queues, so the remote read must pass them to end the wait.
+  task automatic remote_behind_local();
+    line_t line;
+    request_rec group[$];
+    line = make_line(spread_tag(500), spread_set(70), 2, 3);
+    lines.preset(line, DIR_I, PEER_I);
+    for (int index = 0; index < 48; index++)
+      group.push_back(mesh.push(index % 2 == 0 ? RD_SHARED : RD_OWN, line));
+    group.push_back(mesh.push(RMT_RD_SHARED, line));
+    wait_all(group, 2000, "48 reads of one line of this socket and the other socket's RMT_RD_SHARED behind them");
+    if (error_count > 0)
+      finish_run();
+  endtask
+
+  task automatic run_remote_behind_local();
+    start();
+    remote_behind_local();
+    close_run();
+  endtask
+
   task automatic run_conflicts();
     request_rec first;
     request_rec second;
@@ -1054,6 +1077,9 @@ module dcp_tb;
     first.expect_predicted = 0;
     first.expect_reissue = 1;
     overtaken_writeback(first);
+    wait_idle();
+
+    remote_behind_local();
     wait_idle();
 
     // random traffic on a few hot lines with refused reads and writes
@@ -1821,6 +1847,7 @@ module dcp_tb;
       "stale": run_stale();
       "late_response": run_late_response();
       "tables": run_tables();
+      "remote_behind_local": run_remote_behind_local();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
