@@ -19,13 +19,10 @@ module dcp_distributor
   localparam int REMOTE_DEPTH = 2;
   localparam int CHANNEL_LSB = REQ_LINE_LSB + 4;   // PA[11:10]
 
-  logic             port_valid;
+  logic             mesh_remote;
+  logic             port_local_valid;
+  logic             port_remote_valid;
   logic [REQ_W-1:0] port_data;
-  logic             port_local_ready;
-  logic             port_remote_ready;
-  logic [2:0]       port_opcode;
-  logic             port_remote;
-  logic             port_taken;
   logic [1:0]       port_channel;
   logic [REQ_W-1:0] local_entry [4][LOCAL_DEPTH];
   logic [1:0]       local_read [4];
@@ -60,29 +57,27 @@ module dcp_distributor
   logic             remote_ready_next;
 
   // PORT REGISTER
-  // Every offered word is registered while either ready is 1. Whether it was taken is decided a
-  // cycle later from its opcode, which keeps the decode off the mesh input path.
+  // The class is decoded on the input, so nothing after the register looks at the opcode.
+  assign mesh_remote = (mesh_req_data[REQ_OPCODE_LSB +: 3] == OP_RMT_RD_SHARED)
+                       || (mesh_req_data[REQ_OPCODE_LSB +: 3] == OP_RMT_RD_OWN)
+                       || (mesh_req_data[REQ_OPCODE_LSB +: 3] == OP_RMT_WRITEBACK);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      port_valid <= 1'b0;
+      port_local_valid <= 1'b0;
+      port_remote_valid <= 1'b0;
     end else begin
-      port_valid <= mesh_req_valid & (mesh_req_ready | mesh_req_remote_ready);
+      port_local_valid <= mesh_req_valid & mesh_req_ready & !mesh_remote;
+      port_remote_valid <= mesh_req_valid & mesh_req_remote_ready & mesh_remote;
     end
   end
 
   always_ff @(posedge clk) begin
     port_data <= mesh_req_data;
-    port_local_ready <= mesh_req_ready;
-    port_remote_ready <= mesh_req_remote_ready;
   end
 
-  assign port_opcode = port_data[REQ_OPCODE_LSB +: 3];
-  assign port_remote = (port_opcode == OP_RMT_RD_SHARED)
-                       || (port_opcode == OP_RMT_RD_OWN)
-                       || (port_opcode == OP_RMT_WRITEBACK);
-  assign port_taken = port_valid & (port_remote ? port_remote_ready : port_local_ready);
   assign port_channel = port_data[CHANNEL_LSB +: 2];
-  assign request_accepted = port_taken;
+  assign request_accepted = port_local_valid | port_remote_valid;
 
   // CHANNEL QUEUES
   // Each slice has a queue for this socket's requests and one for the other socket's. A request for
@@ -90,8 +85,8 @@ module dcp_distributor
   // cycle after the port register.
   always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
-      port_for_local[slice] = port_taken && !port_remote && (port_channel == 2'(slice));
-      port_for_remote[slice] = port_taken && port_remote && (port_channel == 2'(slice));
+      port_for_local[slice] = port_local_valid && (port_channel == 2'(slice));
+      port_for_remote[slice] = port_remote_valid && (port_channel == 2'(slice));
       local_head_valid[slice] = (local_count[slice] != 3'd0) || port_for_local[slice];
       remote_head_valid[slice] = (remote_count[slice] != 2'd0) || port_for_remote[slice];
       local_head_data[slice] = port_data;
