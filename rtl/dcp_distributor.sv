@@ -16,7 +16,7 @@ module dcp_distributor
 );
 
   localparam int LOCAL_DEPTH = 4;
-  localparam int REMOTE_DEPTH = 2;
+  localparam int REMOTE_DEPTH = 4;
   localparam int CHANNEL_LSB = REQ_LINE_LSB + 4;   // PA[11:10]
 
   logic             mesh_remote;
@@ -31,19 +31,21 @@ module dcp_distributor
   logic [2:0]       local_count_next [4];
   logic [3:0]       local_push;
   logic [3:0]       local_pop;
-  logic [REQ_W-1:0] remote_entry [4][REMOTE_DEPTH];
-  logic             remote_read [4];
-  logic             remote_write [4];
-  logic [1:0]       remote_count [4];
-  logic [1:0]       remote_count_next [4];
-  logic [3:0]       remote_push;
-  logic [3:0]       remote_pop;
   logic [3:0]       port_for_local;
-  logic [3:0]       port_for_remote;
   logic [3:0]       local_head_valid;
-  logic [3:0]       remote_head_valid;
   logic [REQ_W-1:0] local_head_data [4];
-  logic [REQ_W-1:0] remote_head_data [4];
+  logic [REQ_W-1:0] remote_entry [REMOTE_DEPTH];   // oldest in entry 0
+  logic [2:0]       remote_count;
+  logic [2:0]       remote_count_after_pop;
+  logic [2:0]       remote_count_next;
+  logic             remote_push;
+  logic             remote_pop;
+  logic             remote_head_valid;
+  logic [1:0]       remote_channel;
+  logic [3:0]       remote_for_slice;
+  logic [3:0]       remote_queued;                 // the queue holds a request for the slice
+  logic             remote_granted;
+  logic [REQ_W-1:0] remote_head_data;
   logic [REQ_W-1:0] head_data [4];
   logic [2:0]       credit_count [4];
   logic [3:0]       credit_return;
@@ -79,36 +81,73 @@ module dcp_distributor
   assign port_channel = port_data[CHANNEL_LSB +: 2];
   assign request_accepted = port_local_valid | port_remote_valid;
 
-  // CHANNEL QUEUES
-  // Each slice has a queue for this socket's requests and one for the other socket's. A request for
-  // an empty queue that wins the bus goes straight to the bus register and reaches the slice in the
-  // cycle after the port register.
+  // REMOTE QUEUE
+  // A head may wait for its slice's credit: one is kept for it, and its reads wait on a kept read tag, not the link.
+  assign remote_head_valid = (remote_count != 3'd0) || port_remote_valid;
+  assign remote_channel = (remote_count != 3'd0) ? remote_entry[0][CHANNEL_LSB +: 2] : port_channel;
+  assign remote_head_data = (remote_count != 3'd0) ? remote_entry[0] : port_data;
+
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++) begin
+      remote_for_slice[slice] = remote_head_valid && (remote_channel == 2'(slice));
+    end
+  end
+
+  // A request of this socket must not pass an older one of the other socket to its channel, and
+  // that one may wait behind the queue's head for another slice.
+  always_comb begin
+    remote_queued = 4'b0;
+    for (int entry = 0; entry < REMOTE_DEPTH; entry++) begin
+      if (3'(entry) < remote_count) begin
+        remote_queued[remote_entry[entry][CHANNEL_LSB +: 2]] = 1'b1;
+      end
+    end
+  end
+
+  assign remote_granted = |(grant & remote_for_slice);
+  assign remote_pop = remote_granted && (remote_count != 3'd0);
+  assign remote_push = port_remote_valid && ((remote_count != 3'd0) || !remote_granted);
+  assign remote_count_after_pop = remote_count - 3'(remote_pop);
+  assign remote_count_next = remote_count_after_pop + 3'(remote_push);
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < REMOTE_DEPTH; entry++) begin
+      if (remote_push && (remote_count_after_pop == 3'(entry))) begin
+        remote_entry[entry] <= port_data;
+      end else if (remote_pop && (entry + 1 < REMOTE_DEPTH)) begin
+        remote_entry[entry] <= remote_entry[(entry + 1) % REMOTE_DEPTH];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      remote_count <= 3'd0;
+    end else begin
+      remote_count <= remote_count_next;
+    end
+  end
+
+  // LOCAL QUEUES
+  // A request for an empty queue that wins the bus goes straight to the bus register and reaches the
+  // slice in the cycle after the port register.
   always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
       port_for_local[slice] = port_local_valid && (port_channel == 2'(slice));
-      port_for_remote[slice] = port_remote_valid && (port_channel == 2'(slice));
       local_head_valid[slice] = (local_count[slice] != 3'd0) || port_for_local[slice];
-      remote_head_valid[slice] = (remote_count[slice] != 2'd0) || port_for_remote[slice];
       local_head_data[slice] = port_data;
       if (local_count[slice] != 3'd0) begin
         local_head_data[slice] = local_entry[slice][local_read[slice]];
       end
-      remote_head_data[slice] = port_data;
-      if (remote_count[slice] != 2'd0) begin
-        remote_head_data[slice] = remote_entry[slice][remote_read[slice]];
-      end
-      head_data[slice] = remote_head_valid[slice] ? remote_head_data[slice] : local_head_data[slice];
+      head_data[slice] = remote_for_slice[slice] ? remote_head_data : local_head_data[slice];
     end
   end
 
   always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
-      remote_pop[slice] = grant[slice] && (remote_count[slice] != 2'd0);
-      remote_push[slice] = port_for_remote[slice] && ((remote_count[slice] != 2'd0) || !grant[slice]);
-      remote_count_next[slice] = remote_count[slice] + 2'(remote_push[slice]) - 2'(remote_pop[slice]);
-      local_pop[slice] = grant[slice] && !remote_head_valid[slice] && (local_count[slice] != 3'd0);
+      local_pop[slice] = grant[slice] && !remote_for_slice[slice] && (local_count[slice] != 3'd0);
       local_push[slice] = port_for_local[slice]
-                          && ((local_count[slice] != 3'd0) || !grant[slice] || remote_head_valid[slice]);
+                          && ((local_count[slice] != 3'd0) || !grant[slice] || remote_for_slice[slice]);
       local_count_next[slice] = local_count[slice] + 3'(local_push[slice]) - 3'(local_pop[slice]);
     end
   end
@@ -117,9 +156,6 @@ module dcp_distributor
     for (int slice = 0; slice < 4; slice++) begin
       if (local_push[slice]) begin
         local_entry[slice][local_write[slice]] <= port_data;
-      end
-      if (remote_push[slice]) begin
-        remote_entry[slice][remote_write[slice]] <= port_data;
       end
     end
   end
@@ -130,35 +166,27 @@ module dcp_distributor
         local_read[slice] <= 2'd0;
         local_write[slice] <= 2'd0;
         local_count[slice] <= 3'd0;
-        remote_read[slice] <= 1'b0;
-        remote_write[slice] <= 1'b0;
-        remote_count[slice] <= 2'd0;
       end else begin
         local_read[slice] <= local_read[slice] + 2'(local_pop[slice]);
         local_write[slice] <= local_write[slice] + 2'(local_push[slice]);
         local_count[slice] <= local_count_next[slice];
-        remote_read[slice] <= remote_read[slice] ^ remote_pop[slice];
-        remote_write[slice] <= remote_write[slice] ^ remote_push[slice];
-        remote_count[slice] <= remote_count_next[slice];
       end
     end
   end
 
   // MESH READY
-  // The channel of the next request is not known. Each ready is kept only while every queue of its
-  // class can take the request in the port register and one more.
+  // The channel of the next request is not known. Each ready is kept only while its class's queues
+  // can take the request in the port register and one more.
   always_comb begin
     ready_next = 1'b1;
-    remote_ready_next = 1'b1;
     for (int slice = 0; slice < 4; slice++) begin
       if (local_count_next[slice] + 3'(mesh_req_ready) > 3'(LOCAL_DEPTH - 1)) begin
         ready_next = 1'b0;
       end
-      if (3'(remote_count_next[slice]) + 3'(mesh_req_remote_ready) > 3'(REMOTE_DEPTH - 1)) begin
-        remote_ready_next = 1'b0;
-      end
     end
   end
+
+  assign remote_ready_next = remote_count_next + 3'(mesh_req_remote_ready) <= 3'(REMOTE_DEPTH - 1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -199,10 +227,11 @@ module dcp_distributor
   end
 
   // BUS ARBITRATION
-  // The other socket's oldest request goes first, so this socket's never pass one of its channel.
+  // The other socket's oldest request goes first, so this socket's never pass it in its slice.
   always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
-      candidate[slice] = remote_head_valid[slice] ? credit_one[slice] : (local_head_valid[slice] && credit_two[slice]);
+      candidate[slice] = remote_for_slice[slice] ? credit_one[slice]
+                         : (local_head_valid[slice] && credit_two[slice] && !remote_queued[slice]);
     end
   end
 
