@@ -33,19 +33,20 @@ module dcp_distributor
   logic [3:0]       local_pop;
   logic [3:0]       port_for_local;
   logic [3:0]       local_head_valid;
-  logic [REQ_W-1:0] local_head_data [4];
+  logic [3:0]       take_port;                  // one-hot head data select of each slice
+  logic [3:0]       take_remote;
+  logic [3:0]       take_local [4];
   logic [REQ_W-1:0] remote_entry [REMOTE_DEPTH];   // oldest in entry 0
   logic [2:0]       remote_count;
-  logic [2:0]       remote_count_after_pop;
   logic [2:0]       remote_count_next;
   logic             remote_push;
   logic             remote_pop;
   logic             remote_head_valid;
   logic [1:0]       remote_channel;
   logic [3:0]       remote_for_slice;
-  logic [3:0]       remote_queued;                 // the queue holds a request for the slice
+  logic [2:0]       remote_slice_count [4];        // queued requests for each slice
+  logic [3:0]       remote_queued;
   logic             remote_granted;
-  logic [REQ_W-1:0] remote_head_data;
   logic [REQ_W-1:0] head_data [4];
   logic [2:0]       credit_count [4];
   logic [3:0]       credit_return;
@@ -85,7 +86,6 @@ module dcp_distributor
   // A head may wait for its slice's credit: one is kept for it, and its reads wait on a kept read tag, not the link.
   assign remote_head_valid = (remote_count != 3'd0) || port_remote_valid;
   assign remote_channel = (remote_count != 3'd0) ? remote_entry[0][CHANNEL_LSB +: 2] : port_channel;
-  assign remote_head_data = (remote_count != 3'd0) ? remote_entry[0] : port_data;
 
   always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
@@ -96,23 +96,20 @@ module dcp_distributor
   // A request of this socket must not pass an older one of the other socket to its channel, and
   // that one may wait behind the queue's head for another slice.
   always_comb begin
-    remote_queued = 4'b0;
-    for (int entry = 0; entry < REMOTE_DEPTH; entry++) begin
-      if (3'(entry) < remote_count) begin
-        remote_queued[remote_entry[entry][CHANNEL_LSB +: 2]] = 1'b1;
-      end
+    for (int slice = 0; slice < 4; slice++) begin
+      remote_queued[slice] = (remote_slice_count[slice] != 3'd0);
     end
   end
 
   assign remote_granted = |(grant & remote_for_slice);
   assign remote_pop = remote_granted && (remote_count != 3'd0);
   assign remote_push = port_remote_valid && ((remote_count != 3'd0) || !remote_granted);
-  assign remote_count_after_pop = remote_count - 3'(remote_pop);
-  assign remote_count_next = remote_count_after_pop + 3'(remote_push);
+  assign remote_count_next = remote_count + 3'(remote_push) - 3'(remote_pop);
 
+  // A push while the head leaves writes one place lower.
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < REMOTE_DEPTH; entry++) begin
-      if (remote_push && (remote_count_after_pop == 3'(entry))) begin
+      if (remote_push && (remote_pop ? (remote_count == 3'(entry + 1)) : (remote_count == 3'(entry)))) begin
         remote_entry[entry] <= port_data;
       end else if (remote_pop && (entry + 1 < REMOTE_DEPTH)) begin
         remote_entry[entry] <= remote_entry[(entry + 1) % REMOTE_DEPTH];
@@ -128,6 +125,18 @@ module dcp_distributor
     end
   end
 
+  always_ff @(posedge clk) begin
+    for (int slice = 0; slice < 4; slice++) begin
+      if (!rst_n) begin
+        remote_slice_count[slice] <= 3'd0;
+      end else begin
+        remote_slice_count[slice] <= remote_slice_count[slice]
+                                     + 3'(remote_push && (port_channel == 2'(slice)))
+                                     - 3'(remote_pop && remote_for_slice[slice]);
+      end
+    end
+  end
+
   // LOCAL QUEUES
   // A request for an empty queue that wins the bus goes straight to the bus register and reaches the
   // slice in the cycle after the port register.
@@ -135,11 +144,31 @@ module dcp_distributor
     for (int slice = 0; slice < 4; slice++) begin
       port_for_local[slice] = port_local_valid && (port_channel == 2'(slice));
       local_head_valid[slice] = (local_count[slice] != 3'd0) || port_for_local[slice];
-      local_head_data[slice] = port_data;
-      if (local_count[slice] != 3'd0) begin
-        local_head_data[slice] = local_entry[slice][local_read[slice]];
+    end
+  end
+
+  // HEAD DATA
+  // Each slice's head is one AND-OR of the port register and its queue entries, with one-hot
+  // selects made from registered state alone.
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++) begin
+      take_remote[slice] = remote_for_slice[slice] && (remote_count != 3'd0);
+      take_port[slice] = remote_for_slice[slice] ? (remote_count == 3'd0) : (local_count[slice] == 3'd0);
+      for (int entry = 0; entry < LOCAL_DEPTH; entry++) begin
+        take_local[slice][entry] = !remote_for_slice[slice]
+                                   && (local_count[slice] != 3'd0)
+                                   && (local_read[slice] == 2'(entry));
       end
-      head_data[slice] = remote_for_slice[slice] ? remote_head_data : local_head_data[slice];
+    end
+  end
+
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++) begin
+      head_data[slice] = (port_data & {REQ_W{take_port[slice]}})
+                         | (remote_entry[0] & {REQ_W{take_remote[slice]}});
+      for (int entry = 0; entry < LOCAL_DEPTH; entry++) begin
+        head_data[slice] = head_data[slice] | (local_entry[slice][entry] & {REQ_W{take_local[slice][entry]}});
+      end
     end
   end
 
