@@ -1022,6 +1022,31 @@ module dcp_tb;
       finish_run();
   endtask
 
+  // The other socket's queue in the distributor keeps arrival order, so its request to channel 2
+  // can wait behind one to channel 0 that has no slice credit. A read of this socket to channel 2
+  // that comes later must still leave after it. Channel 0 refuses reads while a run of this
+  // socket's reads takes its credits, and the run's length is swept because the credits left
+  // depend on how many reads the slice takes before it stalls.
+  task automatic remote_across_channels();
+    line_t line;
+    for (int run = 4; run <= 20; run++) begin
+      channels[0].rd_hold = 1;
+      for (int index = 0; index < run + 4; index++) begin
+        line = make_line(spread_tag(600 + run), spread_set(index), index < run + 2 ? 0 : 2, index % 16);
+        lines.preset(line, DIR_I, PEER_I);
+        if (index < run)
+          void'(mesh.push(RD_SHARED, line));
+        else if (index < run + 3)
+          void'(mesh.push(RMT_RD_SHARED, line));
+        else
+          void'(mesh.push(RD_SHARED, line));
+      end
+      wait_cycles(60);
+      channels[0].rd_hold = 0;
+      wait_idle();
+    end
+  endtask
+
   task automatic run_remote_behind_local();
     start();
     remote_behind_local();
@@ -1081,6 +1106,8 @@ module dcp_tb;
 
     remote_behind_local();
     wait_idle();
+
+    remote_across_channels();
 
     // random traffic on a few hot lines with refused reads and writes
     peer.link_min = 3;
