@@ -29,6 +29,7 @@ module dcp_tb;
   // PORTS
   logic        mesh_req_valid = 0;
   logic        mesh_req_ready;
+  logic        mesh_req_remote_ready;
   logic [95:0] mesh_req_data = 0;
   logic        mesh_cpl_valid;
   logic        mesh_cpl_ready = 0;
@@ -81,6 +82,7 @@ module dcp_tb;
     .hresetn         (hresetn),
     .mesh_req_valid  (mesh_req_valid),
     .mesh_req_ready  (mesh_req_ready),
+    .mesh_req_remote_ready(mesh_req_remote_ready),
     .mesh_req_data   (mesh_req_data),
     .mesh_cpl_valid  (mesh_cpl_valid),
     .mesh_cpl_ready  (mesh_cpl_ready),
@@ -189,6 +191,7 @@ module dcp_tb;
 
   // SAMPLED PORTS
   bit s_req_ready;
+  bit s_req_remote_ready;
   bit s_cpl_valid;
   bit [79:0] s_cpl_data;
   bit s_rd_valid [CHANNELS];
@@ -217,6 +220,7 @@ module dcp_tb;
 
   function automatic void sample();
     s_req_ready = mesh_req_ready;
+    s_req_remote_ready = mesh_req_remote_ready;
     s_cpl_valid = mesh_cpl_valid;
     s_cpl_data = mesh_cpl_data;
     foreach (s_rd_valid[channel]) begin
@@ -233,12 +237,12 @@ module dcp_tb;
 
   function automatic void expect_silent(string when);
     bit any;
-    any = s_req_ready || s_cpl_valid || s_snp_valid || s_rsp_credit;
+    any = s_req_ready || s_req_remote_ready || s_cpl_valid || s_snp_valid || s_rsp_credit;
     foreach (s_rd_valid[channel])
       any = any || s_rd_valid[channel] || s_dw_valid[channel] || s_dir_ready[channel];
     if (any)
-      fail($sformatf("ready, valid or credit output is 1 %s (req_ready %0d cpl_valid %0d snp_valid %0d rsp_credit %0d)",
-                     when, s_req_ready, s_cpl_valid, s_snp_valid, s_rsp_credit));
+      fail($sformatf("ready, valid or credit output is 1 %s (req_ready %0d req_remote_ready %0d cpl_valid %0d snp_valid %0d rsp_credit %0d)",
+                     when, s_req_ready, s_req_remote_ready, s_cpl_valid, s_snp_valid, s_rsp_credit));
   endfunction
 
   function automatic void reset_models();
@@ -272,6 +276,10 @@ module dcp_tb;
     request_rec request;
     snoop_rec snoop;
     bit cpl_taken;
+    bit req_taken;
+
+    // a request is taken by the ready of its class
+    req_taken = mesh_req_valid && (is_remote_class(mesh_req_data[95:93]) ? s_req_remote_ready : s_req_ready);
 
     // directory writes ahead of reads of the same cycle
     if (trace) begin
@@ -283,7 +291,7 @@ module dcp_tb;
         if (ch_dir_valid[channel] && s_dir_ready[channel])
           note($sformatf("TRACE ch%0d dir %h", channel, ch_dir_data[channel]));
       end
-      if (mesh_req_valid && s_req_ready)
+      if (req_taken)
         note($sformatf("TRACE req %h", mesh_req_data));
       if (s_snp_valid)
         note($sformatf("TRACE snp %h", s_snp_data));
@@ -309,9 +317,9 @@ module dcp_tb;
       if (ch_dir_valid[channel] && s_dir_ready[channel])
         channels[channel].returned();
 
-    if (mesh_req_valid && s_req_ready)
+    if (req_taken)
       void'(mesh.accepted());
-    if (trace && mesh_req_valid && !s_req_ready)
+    if (trace && mesh_req_valid && !req_taken)
       refused_report();
 
     if (s_snp_valid) begin
@@ -376,6 +384,8 @@ module dcp_tb;
     link_snp_credit = peer.credit_pulse;
     driven_response = peer.response_snoop;
     driven_credit = peer.credit_pulse && !peer.credit_junk;
+    mesh.local_ready = mesh_req_ready;
+    mesh.remote_ready = mesh_req_remote_ready;
     mesh.step();
     mesh_req_valid = mesh.request_valid;
     mesh_req_data = mesh.request_data;
@@ -624,7 +634,7 @@ module dcp_tb;
       @(tick);
     writeback = mesh.make(RMT_WRITEBACK, read.line, 1);
     wait_answered(read);
-    mesh.queue.push_back(writeback);
+    mesh.offer(writeback);
   endtask
 
   // A read of a line cached as I with nothing in flight must be predicted.
@@ -1005,6 +1015,54 @@ module dcp_tb;
     close_run();
   endtask
 
+  // Forty-eight reads of this socket of one line, then the other socket's RMT_RD_SHARED of it. That
+  // socket made its read before the first snoop reached it, so its link holds every snoop of the
+  // line until the read's data has arrived. The local reads take every read tag but the last and
+  // fill the slice's and the distributor's queues, so the remote read must pass them to end the wait.
+  task automatic remote_behind_local();
+    line_t line;
+    request_rec group[$];
+    line = make_line(spread_tag(500), spread_set(70), 2, 3);
+    lines.preset(line, DIR_I, PEER_I);
+    for (int index = 0; index < 48; index++)
+      group.push_back(mesh.push(index % 2 == 0 ? RD_SHARED : RD_OWN, line));
+    group.push_back(mesh.push(RMT_RD_SHARED, line));
+    wait_all(group, 2000, "48 reads of one line of this socket and the other socket's RMT_RD_SHARED behind them");
+    if (error_count > 0)
+      finish_run();
+  endtask
+
+  // The other socket's queue in the distributor keeps arrival order, so its request to channel 2
+  // can wait behind one to channel 0 that has no slice credit. A read of this socket to channel 2
+  // that comes later must still leave after it. Channel 0 refuses reads while a run of this
+  // socket's reads takes its credits, and the run's length is swept because the credits left
+  // depend on how many reads the slice takes before it stalls.
+  task automatic remote_across_channels();
+    line_t line;
+    for (int run = 4; run <= 20; run++) begin
+      channels[0].rd_hold = 1;
+      for (int index = 0; index < run + 4; index++) begin
+        line = make_line(spread_tag(600 + run), spread_set(index), index < run + 2 ? 0 : 2, index % 16);
+        lines.preset(line, DIR_I, PEER_I);
+        if (index < run)
+          void'(mesh.push(RD_SHARED, line));
+        else if (index < run + 3)
+          void'(mesh.push(RMT_RD_SHARED, line));
+        else
+          void'(mesh.push(RD_SHARED, line));
+      end
+      wait_cycles(60);
+      channels[0].rd_hold = 0;
+      wait_idle();
+    end
+  endtask
+
+  task automatic run_remote_behind_local();
+    start();
+    remote_behind_local();
+    close_run();
+  endtask
+
   task automatic run_conflicts();
     request_rec first;
     request_rec second;
@@ -1055,6 +1113,11 @@ module dcp_tb;
     first.expect_reissue = 1;
     overtaken_writeback(first);
     wait_idle();
+
+    remote_behind_local();
+    wait_idle();
+
+    remote_across_channels();
 
     // random traffic on a few hot lines with refused reads and writes
     peer.link_min = 3;
@@ -1665,7 +1728,7 @@ module dcp_tb;
         for (int index = open[channel].size() - 1; index >= 0; index--)
           if (open[channel][index].done)
             open[channel].delete(index);
-        if (open[channel].size() < depth && pending[channel].size() > 0 && mesh.queue.size() < 4) begin
+        if (open[channel].size() < depth && pending[channel].size() > 0 && mesh.queued() < 4) begin
           request = mesh.push(RD_SHARED, pending[channel].pop_front());
           request.expect_predicted = 1;
           open[channel].push_back(request);
@@ -1989,6 +2052,7 @@ module dcp_tb;
       "late_response": run_late_response();
       "tables": run_tables();
       "stale_fill": run_stale_fill();
+      "remote_behind_local": run_remote_behind_local();
       default: begin
         fail($sformatf("unknown test %s", first_test));
         finish_run();
