@@ -195,6 +195,17 @@ model or check that covers the row.
        both directions, keeping 7:1. The entry buffer and the conflict-table
        payload are the stores to cut if the strip must stay 100 um high.
      - first synthesis, CI floorplan check
+   * - R19
+     - Forty-eight reads of one line from this socket, then the other
+       socket's ``RMT_RD_SHARED`` of it, whose link controller holds the
+       reads' snoops. The reads take 31 read tags, the rest fill the slice's
+       queue and the distributor's, ``mesh_req_ready`` stays 0 and the
+       ``RMT_RD_SHARED`` is never taken, so no request completes.
+     - high
+     - The other socket's requests have a ready of their own on
+       ``mesh_req_``, one queue in the distributor and the slice's last
+       request credit.
+     - remote_behind_local (run within conflicts), model/dcp_messages.m
 
 Budgets that were recomputed and hold: two SRAMs stacked in the slice height
 (86 of 89 um), SRAM pins on M4 facing the centre, the one-cycle transport

@@ -16,10 +16,15 @@ Mesh stop
 ~~~~~~~~~
 
 - Requests arrive on ``mesh_req_`` (96 bits) and completions leave on
-  ``mesh_cpl_`` (80 bits), both valid/ready. ``mesh_req_ready`` comes from a
-  register.
-- Every request gets exactly one completion. Requests to one channel are
-  processed in order of arrival. Completions leave in no fixed order, and
+  ``mesh_cpl_`` (80 bits), both valid/ready. ``mesh_req_`` has two readies,
+  both from registers: ``mesh_req_remote_ready`` for the other socket's
+  requests (``RMT_*``) and ``mesh_req_ready`` for all others.
+- The mesh stop must keep one queue per class, and may offer a request of the
+  other class while the ready of the offered one is 0. Without that, the other
+  socket's request can wait behind this socket's reads, which wait on snoops
+  that the link controller holds for that request, and the block hangs.
+- Every request gets exactly one completion. Requests of one socket to one
+  channel are processed in order of arrival. Completions leave in no fixed order, and
   requests to different channels have no order between them.
 - The mesh stop must act on a completion's outcome for the memory data named
   by its channel and read tag (see Channel schedulers).

@@ -85,9 +85,9 @@ every ready output is 0, every valid output is 0, every credit output is 0 and
 every valid input is ignored. The resets are synchronous inside the block, so
 outputs change at that first edge, not at the fall itself. After
 that each slice writes all 256 sets of its directory cache invalid, which takes
-256 cycles. Requests are taken into the four-entry slice input queues during
+256 cycles. Requests are taken into the five-entry slice request queues during
 this walk but are processed only after it. A request presented in the first
-cycle after ``rst_n`` rises waits until ``mesh_req_ready`` is 1. No credit
+cycle after ``rst_n`` rises waits until the ready of its class is 1. No credit
 pulse is sent for the reset counts, because both sides start from them.
 
 The link port registers take ``rst_n`` through one more register than the
@@ -137,6 +137,14 @@ Valid/ready ports transfer a word in a cycle where both are 1. A valid output
 stays 1 with its data unchanged until it is accepted, except through
 ``rst_n``. Credit ports are described with the link.
 
+``mesh_req_`` has a ready for each class of request. A request of the other
+socket (``RMT_RD_SHARED``, ``RMT_RD_OWN``, ``RMT_WRITEBACK``) is taken in a
+cycle where ``mesh_req_valid`` and ``mesh_req_remote_ready`` are 1, and any
+other opcode where ``mesh_req_valid`` and ``mesh_req_ready`` are 1. The mesh
+stop keeps valid and data unchanged until the request is taken, except that
+while the ready of the offered request's class is 0 it may offer a request of
+the other class instead.
+
 .. list-table::
    :header-rows: 1
 
@@ -150,6 +158,13 @@ stays 1 with its data unchanged until it is accepted, except through
      - 1, 1, 96
      - north
      - request from the mesh stop. ``mesh_req_ready`` comes from a register
+       and takes opcodes 0, 1 and 5 to 7
+   * - ``mesh_req_remote_ready``
+     - out
+     - 1
+     - north
+     - ready for the other socket's requests on ``mesh_req_`` (opcodes 2 to
+       4). It comes from a register
    * - ``mesh_cpl_valid``, ``mesh_cpl_ready``, ``mesh_cpl_data``
      - out, in, out
      - 1, 1, 80
@@ -552,9 +567,11 @@ Order where requests meet
   request of this socket is never decided ahead of an earlier request of the
   other socket to its channel. Requests to different channels have no order
   between them.
-- ``mesh_req_`` and the distributor's queue for each slice keep arrival order,
-  so a request of the other socket can still wait there while the queue of its
-  channel is full of this socket's requests.
+- Requests of the other socket are taken against ``mesh_req_remote_ready``,
+  so they never wait at ``mesh_req_`` behind this socket's. The distributor
+  holds them in one four-deep queue for all channels, in their order of
+  arrival, so one can wait behind an earlier one whose slice has no credit
+  free, and a request of this socket to its channel waits with it.
 - Completions for one channel leave in no fixed order: a completion is sent
   when its outcome is known.
 - Directory writes of one line leave on ``chN_dw_`` in the order of their
@@ -570,8 +587,12 @@ Order where requests meet
   writeback queue entry or a read tag that it may need is taken (32 read tags
   per slice). A read of this socket also waits while only one read tag is
   free, because the last one is kept for the other socket's reads. Later
-  requests to that channel wait behind it, except that a request of the other
-  socket passes a waiting request of this socket. Nothing is dropped.
+  requests of this socket to that channel wait behind it, in the slice's
+  request queue and then in the distributor's queue for that slice, and
+  ``mesh_req_ready`` falls once such a queue is full. A request of the other
+  socket passes them: it has its own ready, its own queue in the distributor
+  and the slice's last request credit, and the slice's queue offers it first.
+  Nothing is dropped.
 - A snoop waits in the tracker while no snoop identifier or snoop credit is
   free. Nothing is dropped.
 - A request that reaches its decide stage within 12 ``hclk`` cycles after a
@@ -712,8 +733,9 @@ before it, and every output comes from a register.
    * - ``req_credit``
      - out
      - 1
-     - one pulse for each request taken at issue. The distributor holds 4
-       credits after reset
+     - one pulse for each request taken at issue. The distributor holds 5
+       credits after reset and sends a request of this socket only while at
+       least two are left, so the last one is kept for the other socket
    * - ``rsp_valid``, ``rsp_data``
      - in
      - 1, 118

@@ -248,9 +248,10 @@ and the slice RTL and the testbench's link partner follow it.
 - "Requests to one channel are processed in the order of arrival" deadlocks
   once the partner holds snoops: a request of the other socket waits behind a
   local read that waits for a tag or a snoop slot held by those snoops
-  (``remote_in_order``, ``no_remote_tag``). Rule 7 replaced it for requests
-  in the slice's input queue. ``mesh_req_`` and the distributor's queue per
-  slice still keep arrival order, which the models do not hold.
+  (``remote_in_order``, ``no_remote_tag``). Rule 7 replaced it. The other
+  socket's requests have a ready of their own on ``mesh_req_``, a queue of
+  their own in the distributor and the slice's last request credit, so the
+  rule holds from ``mesh_req_`` on, as the models assume.
 - Directory bits that reserve a snoop slot for a possible replay can wait for
   the link, and with them the other socket's read data
   (``replay_reserved``). Replays now wait in the conflict table for a free

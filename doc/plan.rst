@@ -45,16 +45,29 @@ lie anywhere from 16 to 32. ``CT_ENTRIES`` is 16 in the delivered slice.
 Top
 ~~~
 
-- Distributor. A mesh request is decoded on PA[11:10] at the port and written
-  into a four-deep queue for its slice in the cycle it is taken. The channel is
-  a plain bit field above the 1 KB region, as the Rocket Chip top level picks a
-  bank from the bits above BankIdLSB (Rocket Chip top level and uncore banking,
-  Top.scala, OuterMemorySystem). ``mesh_req_ready`` comes from a register. One
-  request bus runs west to slices 0 and 1 and one east to slices 2 and 3.
-- Transport. Each slice has a four-entry input FIFO and the distributor holds
-  four credits for it. The slice returns a credit for every request taken at
-  its issue stage, and the distributor's counter takes the returning pulse in
-  the cycle it arrives.
+- Distributor. A mesh request is decoded on PA[11:10] at the port, and its
+  class on the opcode before the port register. The other socket's requests
+  (``RMT_RD_SHARED``, ``RMT_RD_OWN``, ``RMT_WRITEBACK``) are taken against
+  ``mesh_req_remote_ready`` and all others against ``mesh_req_ready``, so that
+  a request of the other socket never waits behind this socket's requests,
+  which can wait on the link. A request of this socket is written into a
+  four-deep queue for its slice, and one of the other socket into one four-deep
+  queue shared by all slices, in the cycle it is taken. The shared queue's head
+  goes to its slice ahead of that slice's own queue when the slice has a
+  credit, and a request of this socket waits while the shared queue holds an
+  earlier request for its channel. The channel is a plain bit field above the
+  1 KB region, as the Rocket Chip top level picks a bank from the bits above
+  BankIdLSB (Rocket Chip top level and uncore banking, Top.scala,
+  OuterMemorySystem). Both readies come from registers, and each is kept while
+  its queues can take two more requests. One request bus runs west to slices 0
+  and 1 and one east to slices 2 and 3.
+- Transport. Each slice has a five-entry request queue and the distributor
+  holds five credits for it. A request of this socket needs two, so the last
+  credit is kept for the other socket's requests, and a request of the other
+  socket waiting for it always gets it, because its reads wait in the slice
+  only on the read tag kept for them, never on the link. The slice returns a
+  credit for every request taken at its issue stage, and the distributor's
+  counter takes the returning pulse in the cycle it arrives.
 - Snoop tracker. Snoops from the four slices are arbitrated round-robin. Each
   takes a free identifier from a 128-bit free list in flops and writes its
   record across both register files, which act as one 128 x 128 two-port
