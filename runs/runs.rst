@@ -1288,6 +1288,24 @@ typical-only views are estimates. Overflow is the global router's total.
      -
      - 0
      - a repeat of top-b0-4 without the hand steps: the abstract's copy in ``abstract/`` and the M5 body added by the script; its DEF equals top-b0-4's byte for byte, so the database that top-b0-signoff-3 judged is the one the committed flow makes; 2,609 transitions over 95 ps, the hops
+   * - slice-route-7
+     - ``dcp_slice``
+     - the slice on the present RTL (every update into the writeback queue, five-entry request queue; commit 1be29cb's slice files) from the committed files on a new machine, through detailed route and extraction (make slice-final, 10 threads on cores 5 to 14; placement +32.8 ps, after the tree +15.8 ps, after global route +7.5 ps; detailed route 2 h 48 min beside the landing test and bench runs, 22.8 GB peak, three stubborn markers cleared in its 8th iteration)
+     - +7.0
+     - 0
+     - +32.7 SS, +5.4 FF
+     - 0
+     - 0
+     - 47,140 cells at synthesis, 53,984 after global route (SLVT 9.7%), 52%; hold buffers 1.03% of cell area; 27 transitions over 125 ps before the ECO
+   * - top-place-42
+     - ``dcp_top``
+     - the top on the present RTL (two request classes on ``mesh_req_``) and constraints (scan pins at the mesh budget in func), placed on slice-route-7's placed views (make top-place, 5 threads)
+     - +1.5
+     - 0
+     -
+     -
+     -
+     - 26,486 cells at synthesis, 31,141 placed; the worst paths run from slice 3's reset register into the slice and its channel outputs; no scan path among the ten worst; 1,203 slew violations (1,033 in top-place-41)
 
 Records:
 
@@ -1303,4 +1321,5 @@ Records:
 - top_strip_and_band.rst: the rebuild on a new machine, the slice's pin strip in its abstract, and the hops over the slices (a spacing rule, repeaters in the south band)
 - top_eco.rst: the top rebuilt on the slice's pin strip, the top's A0 ECO, and B0's first round on the slice
 - top_grid_and_chains.rst: the top on the trimmed grid, its far clock chains, its first whole sign-off after the ECO, and B0 on the slice
+- stale_fill_and_remote_path.rst: the stale-fill and remote-path mends, their bench cases, the top's synthesis per form, and the slice laid out again
 - b0_and_flat_timing.rst: the top's whole sign-off on its ECO result, flat timing with the SPEF joined at the slice pins, the obstruction the ECO never lifted, and B0 at both levels

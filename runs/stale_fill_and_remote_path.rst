@@ -112,4 +112,39 @@ The slice laid out again
 
 The slice's RTL changed (the update mend and a five-entry request queue), so
 it was built again from the committed files (``make slice-final``, ten
-threads). Its figures stand in runs.rst (slice-route-7 and after).
+threads on cores 5 to 14). Its synthesis counts 47,140 cells, 252 more than
+before. The stages read as the last build on the old RTL did, a few
+picoseconds lower after routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - slice-route-6 (old RTL)
+     - slice-route-7 (present RTL)
+   * - setup after global route repair
+     -
+     - +7.5 ps
+   * - setup routed and extracted, SS
+     - +15.5 ps
+     - +7.0 ps
+   * - hold routed and extracted, SS and FF
+     - +30.8 ps, +6.8 ps
+     - +32.7 ps, +5.4 ps
+   * - transitions over 125 ps before the ECO
+     -
+     - 27
+
+Its detailed route took 2 h 48 min, against 74 min before, because it ran
+beside the landing test and bench runs and spent four late iterations of up
+to 25 min each on three markers, which its 8th iteration cleared::
+
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0195] Start 8th stubborn tiles iteration.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The A0 ECO on it (slice-eco-8) was started but could not end before this
+record was written, so the slice has no sign-off verdict on the present RTL.
+The top was placed on the slice's placed views (top-place-42: +1.5 ps at SS,
+31,141 cells). Its clock tree and later stages read the slice's final views
+and wait for the ECO.
