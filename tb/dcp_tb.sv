@@ -1312,6 +1312,12 @@ module dcp_tb;
     ecc_case(2, 0, 40, 8'd150, 1);
     ecc_corrected_min = 2;
     ecc_corrected_max = 4;
+
+    // single error on slice 0, completed on its snoop
+    ecc_case(0, 0, 27, 8'd60, 1);
+    ecc_corrected_min = 3;
+    ecc_corrected_max = 6;
+
     ecc_case(3, 1, 63, 8'd30);
     ecc_uncorrectable_min = 1;
     ecc_uncorrectable_max = 2;
