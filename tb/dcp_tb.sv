@@ -822,6 +822,59 @@ module dcp_tb;
     end
   endtask
 
+  // An update of the line behind the one shown on chN_dw_ takes a new entry. Three entries per round
+  // move the head, so the line behind it meets every queue entry within the 16 rounds.
+  task automatic behind_head_rounds();
+    line_t held[CHANNELS][2];
+    request_rec group[$];
+    int first_write[CHANNELS];
+    bit [37:0] expected[3];
+    int written;
+    for (int round = 0; round < 16; round++) begin
+      foreach (held[channel, index])
+        held[channel][index] = make_line(spread_tag(500 + round), spread_set(110 + channel), channel, index);
+      foreach (held[channel])
+        warm(held[channel][0]);
+      wait_idle();
+
+      foreach (channels[channel]) begin
+        channels[channel].dw_hold = 1;
+        first_write[channel] = board.dir_write_data[channel].size();
+      end
+      group.delete();
+      for (int index = 0; index < 2; index++)
+        foreach (held[channel])
+          group.push_back(mesh.push(RMT_RD_OWN, held[channel][index]));
+      wait_all(group, 600, $sformatf("round %0d: RMT_RD_OWN of two lines per slice with chN_dw_ready at 0", round));
+
+      group.delete();
+      foreach (held[channel])
+        group.push_back(mesh.push(RMT_WRITEBACK, held[channel][1]));
+      wait_all(group, 600, $sformatf("round %0d: RMT_WRITEBACK of the line behind the head", round));
+      foreach (channels[channel])
+        channels[channel].dw_hold = 0;
+      wait_idle();
+
+      // line 0 A, line 1 A and then I in an entry of its own
+      foreach (held[channel]) begin
+        expected[0] = {DIR_A, channel_line(held[channel][0])};
+        expected[1] = {DIR_A, channel_line(held[channel][1])};
+        expected[2] = {DIR_I, channel_line(held[channel][1])};
+        written = board.dir_write_data[channel].size() - first_write[channel];
+        if (written != 3) begin
+          fail($sformatf("round %0d: ch%0d wrote %0d directory updates for an update behind the head, expected 3",
+                         round, channel, written));
+          continue;
+        end
+        for (int index = 0; index < 3; index++)
+          if (board.dir_write_data[channel][first_write[channel] + index] != expected[index])
+            fail($sformatf("round %0d: ch%0d directory write %0d behind the head is %h, expected %h", round,
+                           channel, index, board.dir_write_data[channel][first_write[channel] + index],
+                           expected[index]));
+      end
+    end
+  endtask
+
   task automatic run_dirwrite();
     real worst;
     real mean;
@@ -861,6 +914,7 @@ module dcp_tb;
       end
     end
     held_queue_rounds();
+    behind_head_rounds();
     $display("FIGURE dir_write_interval_cycles %.3f", worst);
     close_run();
   endtask
