@@ -138,8 +138,9 @@ failing test. The open reasons are the transitions across the slices
 (dcp_top:electrical), whose remedies left change the RTL or the slice.
 
 The landing test (`make check`) passed in a clean clone with an empty HOME
-on commit @CI_COMMIT@ (5 checks, @CI_TIME@ on eight cores beside a routing
-run)@CI_TAIL@.
+on commit a6776d7 (5 checks, 28 min on eight cores beside a routing
+run), and on 1be29cb before it. The later commits change only this README
+and runs/.
 
 What this landing adds:
 
@@ -199,4 +200,20 @@ Open, each listed in `signoff/pending` where it is a miss:
   (scan_shift_b0, flat_timing_b0, metrics_b0).
 
 The mutant draws of the landing test catch 26 of 30 at each level (bar 26),
-and 16 of 20 in control logic (bar 14). @MUTANTS@
+and 16 of 20 in control logic (bar 14), in the landing test on a6776d7.
+The top's survivors are 17 (the ECC_INJECT report handshake), 19 (the
+control word sent again), 27 (an SRAM enable) and 30 (the hclk handshake
+clear one edge earlier), and in control logic 93 (a writeback queue entry
+always marked written), 94 (the tracker's round-robin pointer), 106 (a
+writeback queue entry never mergeable) and 109 (a conflict-table response
+matched without its outstanding mark). The slice's survivors are 7, 8, 9
+and 21, and in control logic 96 and 108 (the read table's ECC flag), 100 (a
+conflict-table entry's outstanding mark) and 101 (the request queue's
+shift). Two bench phases were added for 93, 96 and 108 (an ECC error on
+slice 0 whose read completes on its snoop, and updates behind the head of a
+held writeback queue). The draw still counts all three as survivors, so
+they stay listed misses. By our reading, not proven, 100 and 109 change
+nothing at the ports (an entry is freed only when its snoops are answered),
+21 cannot be reached (a read tag is allocated only for opcodes 0 to 3) and
+94 changes only an arbitration order that the interface leaves free. The
+others have not been analysed.
