@@ -107,6 +107,23 @@ socket's requests four queue entries per slice again, and the throughput
 falls back to about the figure before the fifth entry (throughput_seeds).
 Nothing here was timed on a netlist.
 
+Weaknesses found on the way
+---------------------------
+
+- Random runs did not reach the stale-fill fault on the old RTL, so only
+  ``stale_fill`` shows it. The random runs leave the other socket's own
+  writes off, so the check on old data is exercised mainly by that case.
+- In ``remote_behind_local`` the remote request was taken at cycle 418,
+  with 25 read tags in use, before any local read waited at issue for a
+  tag. A remote request passing reads that wait for a tag is exercised by
+  the ``tables`` run.
+- The bench at its default seed passed a first form of the shared remote
+  queue that broke the order rule; only other workload seeds caught it,
+  which is why ``conflicts`` gained the phase ``remote_across_channels``.
+- The level figures' guard against estimated parasitics on a final
+  database looks for ``/final/`` in the path only, so the B0 databases are
+  not held to it.
+
 The slice laid out again
 ------------------------
 
