@@ -126,8 +126,10 @@ modes (`func` and `shift`) at SS, TT and FF.
 | `dcp_top` | A0 | not yet run on the present RTL. On the RTL of 001ba6b: SIGNOFF OPEN (not signed off), 28 checks pass, electrical open with 1,712 pins over 125 ps at SS | top-signoff-8 (RTL 001ba6b) |
 | `dcp_top` | B0 | not yet run on the present RTL. On the RTL of 001ba6b: SIGNOFF OPEN (not signed off), 29 checks pass, electrical open with 2,609 pins over 95 ps at SS | top-b0-signoff-3 (RTL 001ba6b) |
 
-The project's own checks (doc/checks.rst) now run on the B0 databases as
-well (`make scan-shift-slice-b0` and the others). They have not yet run on
+`make four-state` passes at both levels on the present RTL (19 control
+outputs of the top, `mesh_req_remote_ready` among them, and 13 of the
+slice known after reset). The project's own checks (doc/checks.rst) now run
+on the B0 databases as well (`make scan-shift-slice-b0` and the others). They have not yet run on
 B0: no B0 database exists of the present RTL (scan_shift_b0, flat_timing_b0,
 metrics_b0 in signoff/pending).
 
