@@ -766,8 +766,9 @@ module dcp_tb;
 
   // Three lines change while chN_dw_ready is 0, and the third changes again behind the two front
   // entries, so it must merge. Reserved opcodes pass the decide stage in between and change nothing.
-  // Every write then carries its own line and newest state, in update order. Each round moves the
-  // queue on by three or more entries, so the merged and waiting entries take many places in it.
+  // Every write then carries its own line and newest state, in update order. The two warming reads
+  // and the three lines move the queue on by five entries a round, so over the 16 rounds the merged
+  // and waiting entries take every place in it.
   task automatic held_queue_rounds();
     line_t held[CHANNELS][3];
     request_rec group[$];
@@ -777,8 +778,10 @@ module dcp_tb;
     for (int round = 0; round < 16; round++) begin
       foreach (held[channel, index])
         held[channel][index] = make_line(spread_tag(400 + round), spread_set(90 + channel), channel, index);
-      foreach (held[channel])
+      foreach (held[channel]) begin
         warm(held[channel][0]);
+        warm(make_line(spread_tag(600 + round), spread_set(130 + channel), channel, 0));
+      end
       wait_idle();
 
       // the first reads leave lines 1 and 2 unknown, so each RMT_RD_OWN below changes its line
@@ -822,8 +825,9 @@ module dcp_tb;
     end
   endtask
 
-  // An update of the line behind the one shown on chN_dw_ takes a new entry. Three entries per round
-  // move the head, so the line behind it meets every queue entry within the 16 rounds.
+  // An update of the line behind the one shown on chN_dw_ takes a new entry. The two warming reads
+  // and the three updates move the head by five entries a round, so the line behind it meets every
+  // queue entry within the 16 rounds.
   task automatic behind_head_rounds();
     line_t held[CHANNELS][2];
     request_rec group[$];
@@ -833,8 +837,10 @@ module dcp_tb;
     for (int round = 0; round < 16; round++) begin
       foreach (held[channel, index])
         held[channel][index] = make_line(spread_tag(500 + round), spread_set(110 + channel), channel, index);
-      foreach (held[channel])
+      foreach (held[channel]) begin
         warm(held[channel][0]);
+        warm(make_line(spread_tag(700 + round), spread_set(140 + channel), channel, 0));
+      end
       wait_idle();
 
       foreach (channels[channel]) begin
