@@ -1322,6 +1322,39 @@ module dcp_tb;
     wait_idle();
   endtask
 
+  // One corrected error, read by a predicted probe behind 0 to 29 reads of other sets still in flight,
+  // so the probe takes a different read tag each time and must carry the ECC flag under every one.
+  // Eight reads of other sets pass before each probe, and the probe completes on released I bits,
+  // which leave the entry and its error in the SRAM.
+  task automatic ecc_tag_sweep(int slice, bit [7:0] set, int position);
+    request_rec probe;
+    line_t line;
+    line_t others[30];
+    line = make_line(24'h6E0, set, slice, 0);
+    foreach (others[index])
+      others[index] = make_line(24'h6F0, set + 8'(index + 1), slice, 0);
+    warm(line);
+    foreach (others[index])
+      warm(others[index]);
+    wait_idle();
+    inject(slice, 0, position);
+    void'(mesh.push(RMT_RD_SHARED, line + 2));
+    wait_idle();
+
+    for (int ahead = 0; ahead < 30; ahead++) begin
+      if (ahead < 8) begin
+        for (int index = 0; index < 8; index++)
+          void'(mesh.push(RD_SHARED, others[29 - index]));
+        wait_idle();
+      end
+      for (int index = 0; index < ahead; index++)
+        void'(mesh.push(RD_SHARED, others[index]));
+      probe = mesh.push(RD_SHARED, line);
+      probe.expect_ecc = 1;
+      wait_idle();
+    end
+  endtask
+
   task automatic run_ecc();
     bit [31:0] burst_data[4];
     int burst_response[4];
@@ -1377,6 +1410,11 @@ module dcp_tb;
     ecc_case(0, 0, 27, 8'd60, 1);
     ecc_corrected_min = 3;
     ecc_corrected_max = 6;
+
+    // single error on slice 2, probed under each read tag
+    ecc_tag_sweep(2, 8'd180, 45);
+    ecc_corrected_min = 33;
+    ecc_corrected_max = 66;
 
     ecc_case(3, 1, 63, 8'd30);
     ecc_uncorrectable_min = 1;
