@@ -1322,37 +1322,86 @@ module dcp_tb;
     wait_idle();
   endtask
 
-  // One corrected error, read by a predicted probe behind 0 to 29 reads of other sets still in flight,
-  // so the probe takes a different read tag each time and must carry the ECC flag under every one.
-  // Eight reads of other sets pass before each probe, and the probe completes on released I bits,
-  // which leave the entry and its error in the SRAM.
+  // One corrected error, read by a predicted probe behind 0 to 29 reads of other sets still in
+  // flight, so the probe takes a different read tag each time and must carry the ECC flag under every
+  // one. Eight reads of other sets pass before each probe, and the probe completes on released I bits,
+  // which leave the entry and its error in the SRAM. Each round reads the half of the set pool that
+  // the round before did not touch, so those reads are not answered from the entry buffer.
   task automatic ecc_tag_sweep(int slice, bit [7:0] set, int position);
     request_rec probe;
     line_t line;
-    line_t others[30];
+    line_t others[2][30];
+    int half;
     line = make_line(24'h6E0, set, slice, 0);
-    foreach (others[index])
-      others[index] = make_line(24'h6F0, set + 8'(index + 1), slice, 0);
+    foreach (others[half, index])
+      others[half][index] = make_line(24'h6F0, set + 8'(30 * half + index + 1), slice, 0);
     warm(line);
-    foreach (others[index])
-      warm(others[index]);
+    foreach (others[half, index])
+      warm(others[half][index]);
     wait_idle();
     inject(slice, 0, position);
     void'(mesh.push(RMT_RD_SHARED, line + 2));
     wait_idle();
 
     for (int ahead = 0; ahead < 30; ahead++) begin
+      half = ahead % 2;
       if (ahead < 8) begin
         for (int index = 0; index < 8; index++)
-          void'(mesh.push(RD_SHARED, others[29 - index]));
+          void'(mesh.push(RD_SHARED, others[half][29 - index]));
         wait_idle();
       end
       for (int index = 0; index < ahead; index++)
-        void'(mesh.push(RD_SHARED, others[index]));
+        void'(mesh.push(RD_SHARED, others[half][index]));
       probe = mesh.push(RD_SHARED, line);
       probe.expect_ecc = 1;
       wait_idle();
     end
+  endtask
+
+  // The target set enters the entry buffer while the two sets read behind it are still in the
+  // pipeline, then its entry takes an injected error. After operations on eight other sets the probe
+  // must read that entry from the SRAM and report the error.
+  task automatic ecc_after_busy_buffer(int slice, bit [7:0] set, int position);
+    request_rec probe;
+    line_t target;
+    line_t near[2];
+    line_t others[8];
+    target = make_line(24'h700, set, slice, 0);
+    near[0] = make_line(24'h701, set + 8'd1, slice, 0);
+    near[1] = make_line(24'h702, set + 8'd2, slice, 0);
+    foreach (others[index])
+      others[index] = make_line(24'h703, set + 8'(index + 3), slice, 0);
+    warm(target);
+    for (int offset = 0; offset < 4; offset++) begin
+      warm(near[0] + offset);
+      warm(near[1] + offset);
+    end
+    foreach (others[index])
+      warm(others[index]);
+    wait_idle();
+
+    // the two near sets are looked up last, then read back to back behind the target
+    for (int index = 0; index < 2; index++) begin
+      void'(mesh.push(RD_SHARED, near[index]));
+      wait_idle();
+    end
+    void'(mesh.push(RD_SHARED, target + 1));
+    for (int offset = 0; offset < 4; offset++) begin
+      void'(mesh.push(RD_SHARED, near[0] + offset));
+      void'(mesh.push(RD_SHARED, near[1] + offset));
+    end
+    wait_idle();
+
+    inject(slice, 0, position);
+    void'(mesh.push(RMT_RD_SHARED, target + 2));
+    wait_idle();
+    foreach (others[index]) begin
+      void'(mesh.push(RD_SHARED, others[index]));
+      wait_idle();
+    end
+    probe = mesh.push(RD_SHARED, target);
+    probe.expect_ecc = 1;
+    wait_idle();
   endtask
 
   task automatic run_ecc();
@@ -1415,6 +1464,11 @@ module dcp_tb;
     ecc_tag_sweep(2, 8'd180, 45);
     ecc_corrected_min = 33;
     ecc_corrected_max = 66;
+
+    // single error on slice 1 behind a busy entry buffer
+    ecc_after_busy_buffer(1, 8'd220, 9);
+    ecc_corrected_min = 34;
+    ecc_corrected_max = 68;
 
     ecc_case(3, 1, 63, 8'd30);
     ecc_uncorrectable_min = 1;
