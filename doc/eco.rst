@@ -400,8 +400,35 @@ ten iterations (2 h 14 min at eight threads, 21.5 GB). After extraction it
 read +13.9 ps of setup at SS, +4.9 ps of hold at FF and no transition over
 the limit, with the same 25 instances touched. The ECO is now the slice's
 last stage: ``flow/dcp_slice/finish.tcl`` writes ``build/dcp_slice/finish/``
-and the ECO script writes ``final/``, from which the GDS, the hand-off views
-and the top's views of the slice are made.
+and the ECO script writes ``build/dcp_slice/eco/``. A last step,
+``flow/eco/clock_leaf.tcl``, writes ``final/``, from which the GDS, the
+hand-off views and the top's views of the slice are made.
+
+Clock leaves on the A0 slice
+----------------------------
+
+Sign-off holds every clock pin to 60 ps at the typical corner, which
+neither the tree builder nor the ECO script checks on routed wires. On the
+present RTL the ECO's full reroute (slice-eco-8) left one leaf of the read
+table's entry 31 (17 registers behind a ``BUFx12f``, 81 um of wire, 41 um of
+it on M3 and 34 um on M4) at 63.9 ps on its far pins, and sign-off failed
+its clocks check on 8 pins (slice-signoff-10). The leaf read the same on
+the routed database before the ECO, so the route, not the ECO's repair,
+made it. In the same session a larger driver only brought the worst pin to
+60.9 ps (``BUFx24``) and a faster threshold voltage to 62.6 ps, since the
+wire sets the transition.
+
+The step reads the typical corner alone with the ECO's SPEF, which gives
+the same 63.9 ps as sign-off's typical extraction, and finds the clock pins
+over 55 ps. Each leaf that holds one gets a second buffer of its driver's
+master, fed from the driver's input, at the centre of the half of its
+registers farther from the driver, which move to the new buffer's net. Only
+the new buffers move in legalization. The three changed nets get new
+guides; the router first keeps every other wire for at most eight passes,
+and if markers are left it clears every wire and routes the slice from its
+guides, as the ECO does. The step then extracts and fails (FLW-1020) if any
+clock pin is over 60 ps at the typical corner. A database with no pin over
+the target is written back unchanged.
 
 A0 at the top
 -------------

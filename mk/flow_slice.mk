@@ -125,21 +125,41 @@ $(SLICE_FINISH)/dcp_slice.odb: $(SLICE_BUILD)/finish.hash $(SLICE_BUILD)/route.o
 # estimates left (transitions over the limit, hold) with the A0 constraints.
 # It touches only new and resized cells, clears every wire of the slice and
 # routes it again from the guides, since a router that kept the A0 wires
-# stopped on pins of untouched registers (DRT-1231). Its result is the
-# slice's final database.
+# stopped on pins of untouched registers (DRT-1231).
+SLICE_ECO = $(SLICE_BUILD)/eco
+
 $(SLICE_BUILD)/final.hash: $(SLICE_BUILD)/finish.hash slice-force
 	$(call slice_stamp,cat $<; sha256sum flow/eco/eco.tcl $(SLICE_SDC) $(SLICE_COMMON_TCL) flow/common/corners.tcl flow/common/reports.tcl)
 
-$(SLICE_FINAL)/dcp_slice.odb: $(SLICE_BUILD)/final.hash $(SLICE_FINISH)/dcp_slice.odb
-	rm -f $@ $(SLICE_FINAL)/dcp_slice.gds
-	@mkdir -p $(SLICE_FINAL)/logs
-	@echo "openroad flow/eco/eco.tcl (A0) -> $(SLICE_FINAL)/logs/eco.log"
+$(SLICE_ECO)/dcp_slice.odb: $(SLICE_BUILD)/final.hash $(SLICE_FINISH)/dcp_slice.odb
+	rm -f $@ $(SLICE_FINAL)/dcp_slice.odb $(SLICE_FINAL)/dcp_slice.gds
+	@mkdir -p $(SLICE_ECO)/logs
+	@echo "openroad flow/eco/eco.tcl (A0) -> $(SLICE_ECO)/logs/eco.log"
 	@ECO_LEVEL=dcp_slice ECO_START=$(SLICE_DIR)/finish/dcp_slice.odb ECO_SPEF=$(SLICE_DIR)/finish/dcp_slice.spef \
-	ECO_OUT=$(abspath $(SLICE_FINAL)) ECO_SDC=$(abspath $(SLICE_SDC)) ECO_DONT_USE='$(SLICE_DONT_USE)' \
+	ECO_OUT=$(abspath $(SLICE_ECO)) ECO_SDC=$(abspath $(SLICE_SDC)) ECO_DONT_USE='$(SLICE_DONT_USE)' \
 	PROJECT_ROOT=$(CURDIR) PLATFORM_DIR=$(SLICE_PLATFORM) \
 	taskset -c $(SLICE_CPUS) openroad -no_init -no_splash -threads $(SLICE_THREADS) -exit flow/eco/eco.tcl \
-	  > $(SLICE_FINAL)/logs/eco.log 2>&1 || { tail -n 30 $(SLICE_FINAL)/logs/eco.log; exit 1; }
-	@grep -h "^eco" $(SLICE_FINAL)/logs/eco.log
+	  > $(SLICE_ECO)/logs/eco.log 2>&1 || { tail -n 30 $(SLICE_ECO)/logs/eco.log; exit 1; }
+	@grep -h "^eco" $(SLICE_ECO)/logs/eco.log
+
+# CLOCK LEAVES
+# Sign-off holds clock pins to 60 ps at the typical corner, which the ECO's
+# reroute can break on a long leaf. A leaf over the target is split in two
+# and only its nets are routed again. The result is the slice's final
+# database.
+$(SLICE_BUILD)/clock.hash: $(SLICE_BUILD)/final.hash slice-force
+	$(call slice_stamp,cat $<; sha256sum flow/eco/clock_leaf.tcl)
+
+$(SLICE_FINAL)/dcp_slice.odb: $(SLICE_BUILD)/clock.hash $(SLICE_ECO)/dcp_slice.odb
+	rm -f $@ $(SLICE_FINAL)/dcp_slice.gds
+	@mkdir -p $(SLICE_FINAL)/logs
+	@echo "openroad flow/eco/clock_leaf.tcl -> $(SLICE_FINAL)/logs/clock_leaf.log"
+	@ECO_START=$(abspath $(SLICE_ECO))/dcp_slice.odb ECO_SPEF=$(abspath $(SLICE_ECO))/dcp_slice.spef \
+	ECO_OUT=$(abspath $(SLICE_FINAL)) ECO_SDC=$(abspath $(SLICE_SDC)) \
+	PROJECT_ROOT=$(CURDIR) PLATFORM_DIR=$(SLICE_PLATFORM) \
+	taskset -c $(SLICE_CPUS) openroad -no_init -no_splash -threads $(SLICE_THREADS) -exit flow/eco/clock_leaf.tcl \
+	  > $(SLICE_FINAL)/logs/clock_leaf.log 2>&1 || { tail -n 30 $(SLICE_FINAL)/logs/clock_leaf.log; exit 1; }
+	@grep -h "^clock_leaf" $(SLICE_FINAL)/logs/clock_leaf.log
 
 # The platform has no layout for fakeram_256x64, so its cell stays empty in
 # the GDS and is named in GDS_ALLOW_EMPTY. The technology file lists its LEFs

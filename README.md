@@ -103,7 +103,7 @@ Python module in `$PYTHON_EXE`, and Debian's `rumur` for the protocol models.
 | --- | --- |
 | `make check` | the landing test that CI runs (`.ci/run`): the lock, the testbench, the mutant draws and coverage on the RTL at both levels, the slice through global placement with the flow's own checks, `signoff run --early` on both levels, and the floorplan and scan targets |
 | `make model` | the Murphi models, outside CI |
-| `make slice-final`, `make top-final` | each level to its GDS; each level's last stage is the ECO script with the A0 constraints, and the top reads the slice's final views |
+| `make slice-final`, `make top-final` | each level to its GDS; each level's last stage is the ECO script with the A0 constraints (at the slice followed by the clock-leaf step, doc/eco.rst), and the top reads the slice's final views |
 | `make handoff` | the hand-off views of both levels under build/handoff/: GDS, LEF, Liberty per corner, netlist, SPEF and SDC |
 | `make slice-b0`, `make top-b0`, `make slice-b0-signoff`, `make top-b0-signoff` | revision B0 by the ECO script on the routed A0 databases, and its sign-off |
 | `make handoff-b0` | the B0 hand-off of both levels under build/handoff/b0/, as for A0 |
