@@ -1,19 +1,19 @@
 name,figure,value
 dcp_slice,bench_dir_write_interval_cycles,1.723
 dcp_slice,bench_hit_latency_cycles,7
-dcp_slice,bench_requests_per_cycle,0.9905
-dcp_slice,cell_area_um2,8294.2
+dcp_slice,bench_requests_per_cycle,0.9922
+dcp_slice,cell_area_um2,8379.11
 dcp_slice,core_area_um2,21556.8
 dcp_slice,die_area_um2,22208.8
 dcp_slice,excepted_endpoints,0
 dcp_slice,exceptions,2
-dcp_slice,hold_slack_ns,0.004901
+dcp_slice,hold_slack_ns,0.003972
 dcp_slice,period_ns,1.111
-dcp_slice,power_mw,36.3866
-dcp_slice,setup_slack_ns,0.013863
-dcp_slice,synth_cells,46888
-dcp_slice,timed_endpoints,45180
-dcp_slice,wire_length_um,338011
+dcp_slice,power_mw,36.4492
+dcp_slice,setup_slack_ns,0.00083
+dcp_slice,synth_cells,47136
+dcp_slice,timed_endpoints,45574
+dcp_slice,wire_length_um,344972
 dcp_slice.b0,bench_dir_write_interval_cycles,1.723
 dcp_slice.b0,bench_hit_latency_cycles,7
 dcp_slice.b0,bench_requests_per_cycle,0.9905
