@@ -424,11 +424,19 @@ over 55 ps. Each leaf that holds one gets a second buffer of its driver's
 master, fed from the driver's input, at the centre of the half of its
 registers farther from the driver, which move to the new buffer's net. Only
 the new buffers move in legalization. The three changed nets get new
-guides; the router first keeps every other wire for at most eight passes,
-and if markers are left it clears every wire and routes the slice from its
-guides, as the ECO does. The step then extracts and fails (FLW-1020) if any
-clock pin is over 60 ps at the typical corner. A database with no pin over
-the target is written back unchanged.
+guides, every wire is cleared, and the slice is routed from its guides, as
+the ECO does; a net without a guide stops the step (FLW-1041). The step then
+extracts and fails (FLW-1040) if any clock pin is over 60 ps at the typical
+corner. A database with no pin over the target is written back unchanged.
+
+A first form kept every other wire and routed only the changed nets
+(slice-clock-1, 13 threads). Like the B0 rounds that kept the wires, its
+router worked over the whole slice: 430 markers after its first pass
+(20 min), 422 a third of the way through its second, and it was stopped.
+On the ECO's result the step split the one leaf, 9 registers staying and 8
+moving to the new buffer, placed 0.9 um from the centre it was given. The
+full route of the present form has not yet been run, so the slice has no
+A0 database that meets the clock limit yet.
 
 A0 at the top
 -------------

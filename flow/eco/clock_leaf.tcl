@@ -6,8 +6,8 @@
 # driver alone only reached 60.9 ps. Each leaf with a pin over the target
 # here gets a second buffer of its driver's master, fed from the driver's
 # input, which takes the half of the registers farther from the driver.
-# Only the changed nets are routed again where the router can keep every
-# other wire; a database without such a pin is written back unchanged.
+# The slice is then routed again from its guides; a database without such
+# a pin is written back unchanged.
 set flow_dir $::env(PROJECT_ROOT)/flow
 set platform_dir $::env(PLATFORM_DIR)
 set out $::env(ECO_OUT)
@@ -30,7 +30,7 @@ read_liberty $platform_dir/lib/NLDM/fakeram_256x64.lib
 read_db $::env(ECO_START)
 set block [ord::get_db_block]
 if {[$block getName] ne "dcp_slice"} {
-  utl::error FLW 1011 "$::env(ECO_START) holds [$block getName], not dcp_slice"
+  utl::error FLW 1031 "$::env(ECO_START) holds [$block getName], not dcp_slice"
 }
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -47,7 +47,7 @@ proc clock_pins_over {target} {
   foreach pin [get_pins -hierarchical */CLK] {
     set slew [get_property $pin slew_max]
     if {$slew eq "" || $slew eq "INF"} {
-      utl::error FLW 1012 "no transition at [get_full_name $pin]"
+      utl::error FLW 1032 "no transition at [get_full_name $pin]"
     }
     if {$slew > $target} { lappend over [list $pin $slew] }
   }
@@ -72,7 +72,7 @@ set leaves {}
 foreach entry $over {
   set iterm [sta::sta_to_db_pin [lindex $entry 0]]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    utl::error FLW 1013 "[get_full_name [lindex $entry 0]] is not a connected clock pin in the database"
+    utl::error FLW 1033 "[get_full_name [lindex $entry 0]] is not a connected clock pin in the database"
   }
   set net [$iterm getNet]
   if {[$net getName] ni $leaves} { lappend leaves [$net getName] }
@@ -88,7 +88,7 @@ foreach name $leaves {
     if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend sinks $iterm }
   }
   if {$driver eq "NULL" || [$driver getMTerm] eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
-    utl::error FLW 1014 "leaf $name has no buffer driving it"
+    utl::error FLW 1034 "leaf $name has no buffer driving it"
   }
   set source [[[$driver getInst] findITerm A] getNet]
   lassign [centre $driver] x0 y0
@@ -99,7 +99,7 @@ foreach name $leaves {
   }
   set ranked [lsort -integer -decreasing -index 1 $ranked]
   set far [lrange $ranked 0 [expr {[llength $ranked] / 2 - 1}]]
-  if {[llength $far] == 0} { utl::error FLW 1015 "leaf $name has too few registers to split" }
+  if {[llength $far] == 0} { utl::error FLW 1035 "leaf $name has too few registers to split" }
   set sum_x 0
   set sum_y 0
   foreach entry $far {
@@ -153,11 +153,11 @@ if {[llength $new_cells] == 0} {
   check_placement -verbose
 
   # ROUTING
-  # The changed nets get new guides and wires, and the router first keeps
-  # every other wire, for a limited number of passes. On this slice such a
-  # router has stood at hundreds of markers before (runs slice-b0-8 and
-  # slice-b0-12), so if any are left every wire goes and the slice is routed
-  # from its guides, as eco.tcl does. In both, a stop on a pin without access
+  # The changed nets get new guides, then every wire goes and the router
+  # works from the guides, as in eco.tcl. A router that kept the other
+  # wires stood at 430 markers after its first pass over the whole slice
+  # and 422 well into its second (run slice-clock-1, stopped), as in the
+  # B0 runs slice-b0-8 and slice-b0-12. A stop on a pin without access
   # clears that pin's net and the router runs again.
   set_routing_layers -signal $signal_layers -clock $clock_layers
   set_global_routing_layer_adjustment M2-M5 0.25
@@ -167,53 +167,54 @@ if {[llength $new_cells] == 0} {
     if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   global_route -end_incremental -congestion_report_file $reports/congestion.rpt
-  proc route_and_count {block reports arguments} {
-    file delete -force $reports/route_drc.rpt
-    set attempts 0
-    while 1 {
-      utl::teeStringBegin
-      set failed [catch {detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1 {*}$arguments} message]
-      set log [utl::teeStringEnd]
-      if {!$failed} break
-      if {![regexp {Pin (\S+) does not have access point} $log -> pin] || [incr attempts] > 5} {
-        utl::error FLW 1016 "detailed route failed: $message"
-      }
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
-        utl::error FLW 1017 "detailed route failed on $pin, which has no wire to remove: $message"
-      }
-      puts "clock_leaf: no access to $pin, wires of [[$iterm getNet] getName] destroyed"
-      odb::dbWire_destroy [[$iterm getNet] getWire]
-    }
-    set markers 0
-    if {[file exists $reports/route_drc.rpt]} {
-      set channel [open $reports/route_drc.rpt]
-      set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-      close $channel
-    }
-    return $markers
-  }
-  set markers [route_and_count $block $reports {-droute_end_iter 8}]
-  puts "clock_leaf: $markers violations left by the router that kept the other wires"
-  if {$markers > 0} {
-    set cleared 0
-    foreach net [$block getNets] {
-      if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  set cleared 0
+  set unguided {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr cleared
     }
-    puts "clock_leaf: wires of all $cleared routed nets destroyed, the slice is routed from its guides"
-    set markers [route_and_count $block $reports {}]
-    puts "clock_leaf: $markers violations left by the router"
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [llength [$net getGuides]] == 0} {
+      lappend unguided [$net getName]
+    }
   }
-  if {$markers > 0} { utl::error FLW 1018 "the router left $markers violations" }
+  if {[llength $unguided]} {
+    utl::error FLW 1041 "[llength $unguided] nets have no routing guide, first: [lrange $unguided 0 4]"
+  }
+  puts "clock_leaf: wires of all $cleared routed nets destroyed, the slice is routed from its guides"
+  file delete -force $reports/route_drc.rpt
+  set attempts 0
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    if {![regexp {Pin (\S+) does not have access point} $log -> pin] || [incr attempts] > 5} {
+      utl::error FLW 1036 "detailed route failed: $message"
+    }
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+      utl::error FLW 1037 "detailed route failed on $pin, which has no wire to remove: $message"
+    }
+    puts "clock_leaf: no access to $pin, wires of [[$iterm getNet] getName] destroyed"
+    odb::dbWire_destroy [[$iterm getNet] getWire]
+  }
+  set markers 0
+  if {[file exists $reports/route_drc.rpt]} {
+    set channel [open $reports/route_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+  }
+  puts "clock_leaf: $markers violations left by the router"
+  if {$markers > 0} { utl::error FLW 1038 "the router left $markers violations" }
   set unrouted {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
     if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
   }
   if {[llength $unrouted]} {
-    utl::error FLW 1019 "[llength $unrouted] nets have no wire after detailed routing, first: [lrange $unrouted 0 4]"
+    utl::error FLW 1039 "[llength $unrouted] nets have no wire after detailed routing, first: [lrange $unrouted 0 4]"
   }
   filler_placement $fillers
   check_placement -verbose
@@ -234,6 +235,6 @@ puts [format "clock_leaf routed: %d clock pins over 60 ps at TT, worst %.1f ps; 
   [llength $over] [worst_clock_slew] [llength $new_cells] [expr {[clock seconds] - $started}]]
 if {[llength $over]} {
   file rename -force $out/dcp_slice.odb.tmp $out/dcp_slice_failed.odb
-  utl::error FLW 1020 "[llength $over] clock pins over 60 ps at TT, first [get_full_name [lindex $over 0 0]]"
+  utl::error FLW 1040 "[llength $over] clock pins over 60 ps at TT, first [get_full_name [lindex $over 0 0]]"
 }
 file rename -force $out/dcp_slice.odb.tmp $out/dcp_slice.odb
