@@ -434,9 +434,14 @@ A first form kept every other wire and routed only the changed nets
 router worked over the whole slice: 430 markers after its first pass
 (20 min), 422 a third of the way through its second, and it was stopped.
 On the ECO's result the step split the one leaf, 9 registers staying and 8
-moving to the new buffer, placed 0.9 um from the centre it was given. The
-full route of the present form has not yet been run, so the slice has no
-A0 database that meets the clock limit yet.
+moving to the new buffer, placed 0.9 um from the centre it was given. That
+form also started the incremental global route after the split, so the new
+leaf got no guide; the router records only edits made after it starts. The
+present form starts it first. A start of the present form on the ECO's
+result (slice-clock-2) split the same leaf, found a guide on every net,
+cleared the wires of all 52,004 routed nets and was stopped as its full
+route began, so the slice has no A0 database that meets the clock limit
+yet.
 
 A0 at the top
 -------------

@@ -77,6 +77,12 @@ foreach entry $over {
   set net [$iterm getNet]
   if {[$net getName] ni $leaves} { lappend leaves [$net getName] }
 }
+# The incremental router records only edits made after it starts, so it
+# starts before the new buffers and nets exist: started after them, it left
+# the new leaf without a guide (FLW-1041).
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment M2-M5 0.25
+if {[llength $leaves]} { global_route -start_incremental }
 set dbu [$block getDbUnitsPerMicron]
 set new_cells {}
 set changed_nets {}
@@ -159,9 +165,6 @@ if {[llength $new_cells] == 0} {
   # and 422 well into its second (run slice-clock-1, stopped), as in the
   # B0 runs slice-b0-8 and slice-b0-12. A stop on a pin without access
   # clears that pin's net and the router runs again.
-  set_routing_layers -signal $signal_layers -clock $clock_layers
-  set_global_routing_layer_adjustment M2-M5 0.25
-  global_route -start_incremental
   foreach name [lsort -unique $changed_nets] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
