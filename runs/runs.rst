@@ -1306,6 +1306,60 @@ typical-only views are estimates. Overflow is the global router's total.
      -
      -
      - 26,486 cells at synthesis, 31,141 placed; the worst paths run from slice 3's reset register into the slice and its channel outputs; no scan path among the ten worst; 1,203 slew violations (1,033 in top-place-41)
+   * - slice-eco-8
+     - ``dcp_slice``
+     - A0 ECO on slice-route-7 (make slice-final, 12 threads on cores 3 to 14, 8,759 s; a first start had been stopped in its reroute): every wire cleared and routed from the guides, no marker after the 8th pass, 26.3 GB peak
+     - +0.8
+     - 0
+     - +4.0 FF
+     -
+     - 0
+     - 36 of 53,988 instances touched (34 buffers added, 2 resized); no transition over 125 ps; one clock leaf at 63.9 ps at TT (slice-signoff-10); ``make metrics-slice`` on it: SLVT 10.12% of 51,892 cells, hold buffers 1.04% of cell area, core 1.500:1 at 52.2%, clock insertion 352.9 ps at SS
+   * - slice-signoff-10
+     - ``dcp_slice``
+     - ``signoff run --record`` on slice-eco-8, func and shift, SS, TT and FF (4 threads on cores 11 to 14, 60 min; commit ba9bc4a)
+     - +0.8
+     - 0
+     - +4.0 FF
+     -
+     - 0
+     - SIGNOFF FAIL (not signed off), 26 pass, clocks fails: 8 of 11,055 clock pins over 60 ps at TT, worst 63.9 ps at u_read_table.g_entry[31].stored_ids[7] (one leaf of 17 registers behind a BUFx12f, 81 um of wire); 36.4 mW; figures written to runs/signoff.csv
+   * - top-cts-18
+     - ``dcp_top``
+     - clock tree on slice-eco-8's views, after top-place-42 (make top-global-route, 8 threads on cores 3 to 10, 639 s)
+     - +17.1
+     - 0
+     - +25.2 SS, -14.7 FF
+     -
+     -
+     - 1,246 slew violations after repair; the far leaves' mean arrival 664.3 ps at SS, 322.2 ps at FF
+   * - top-global-route-17
+     - ``dcp_top``
+     - global route of top-cts-18 (8 threads), stopped by the router after the hold repair (GRT-0116, about 70 min); no database written
+     - -38.3
+     -
+     - +10.1 FF
+     - 0 in the first route
+     -
+     - before repair -161.9 ps at SS and -56.2 ps of hold at FF; repair_design put 2,727 buffers on 2,029 nets, of which legalization took 2,256 out of chains beside the slices; setup repair left 6 endpoints (worst ch3_rd_valid); 151 hold buffers, after which the incremental route ended congested
+   * - slice-clock-1
+     - ``dcp_slice``
+     - clock-leaf step on slice-eco-8 in its first form, which kept the other wires (13 threads), stopped in the router's second pass
+     -
+     -
+     -
+     -
+     - 430
+     - one leaf split, 9 registers kept and 8 on the new buffer; 430 markers after the router's first pass over the whole slice (20 min), 422 a third into its second
+   * - slice-clock-2
+     - ``dcp_slice``
+     - clock-leaf step in its present form on slice-eco-8 (3 threads), stopped as its full route began
+     -
+     -
+     -
+     -
+     -
+     - the same leaf split; every net had a guide after the incremental global route (a first start of this form, with the route started after the split, stopped on the new leaf without a guide, FLW-1041); wires of all 52,004 routed nets cleared
 
 Records:
 
@@ -1322,4 +1376,5 @@ Records:
 - top_eco.rst: the top rebuilt on the slice's pin strip, the top's A0 ECO, and B0's first round on the slice
 - top_grid_and_chains.rst: the top on the trimmed grid, its far clock chains, its first whole sign-off after the ECO, and B0 on the slice
 - stale_fill_and_remote_path.rst: the stale-fill and remote-path mends, their bench cases, the top's synthesis per form, and the slice laid out again
+- slice_clock_leaf.rst: the slice's A0 ECO and sign-off on the present RTL, its long clock leaf, and the top's tree and global route on it
 - b0_and_flat_timing.rst: the top's whole sign-off on its ECO result, flat timing with the SPEF joined at the slice pins, the obstruction the ECO never lifted, and B0 at both levels

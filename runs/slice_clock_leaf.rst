@@ -1,0 +1,94 @@
+The slice's A0 ECO, its clock leaf, and the top's tree on the present RTL
+=========================================================================
+
+Slice A0 ECO
+------------
+
+The ECO on the routed slice of the present RTL (slice-eco-8, on
+slice-route-7) repaired the 27 transitions over 125 ps with 36 cells (34
+buffers added, 2 resized) and routed the slice again from its guides, as
+the script does on the slice::
+
+    eco before: setup WNS 7.0 ps at SS, hold WNS 5.4 ps at FF, 0 hold endpoints and 27 slew violations
+    eco: touched 36 of 53988 instances (0.07%, cap 5%): 34 added, 2 resized, 2 moved, 0 with swapped pins, 0 removed
+    eco routed: setup WNS 0.8 ps at SS, hold WNS 4.0 ps at FF, 0 hold endpoints and 0 slew violations
+
+The reroute took 2 h 14 min of the run's 2 h 26 min on 12 threads (26.3 GB
+at its peak), and moved setup from +7.0 ps to +0.8 ps, the spread that a
+new route from the same guides gives.
+
+Sign-off (slice-signoff-10) passed 26 checks, slack among them (+0.8 ps of
+setup at SS, +4.0 ps of hold at FF), and failed clocks::
+
+    FAIL  clocks       8 of 10 items passed
+            fail slew/func/TT: 63.927 ps (at most 60), u_read_table.g_entry[31].stored_ids[7]$_DFF_P_/CLK; 8 of 11055 pins over
+
+The eight pins hang on one leaf, ``clknet_3_2__leaf_u_read_table.g_entry[31].u_gate.gated_clk``:
+a ``BUFx12f_ASAP7_75t_L`` at the east edge of 17 registers spread over
+17 x 26 um, with 81 um of wire (6 um on M2, 41 um on M3, 34 um on M4).
+Read at TT with the ECO's own SPEF, the leaf gives the same 63.9 ps as
+sign-off's typical extraction, and the routed database before the ECO
+(finish stage) gave 62.5 ps on the same pins, so the route made it. The
+driver sets only 18.7 ps of it. What-ifs in one session on the ECO's
+parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - driver
+     - worst clock pin at TT
+   * - BUFx12f_ASAP7_75t_L (as routed)
+     - 63.9 ps
+   * - BUFx12f_ASAP7_75t_SL (same footprint)
+     - 62.6 ps
+   * - BUFx16f_ASAP7_75t_L
+     - 62.5 ps
+   * - BUFx24_ASAP7_75t_L
+     - 60.9 ps
+
+No driver alone meets 60 ps, so the leaf is split (doc/eco.rst, clock
+leaves). The first form of the step kept every other wire (slice-clock-1):
+its router worked over the whole slice and stood at 430 markers after its
+first pass and 422 into its second, and was stopped; it had also started
+the incremental global route after the split, so the new leaf had no guide.
+The step now starts that route first and routes the slice from its guides
+after the split, as the ECO does. A start of it (slice-clock-2) found a
+guide on every net and cleared every wire; it was stopped as its full
+route began, so that route has not yet been made.
+
+The top on the slice's final views
+----------------------------------
+
+The top's tree (top-cts-18) on the views of slice-eco-8, after top-place-42,
+ended its repair at +17.1 ps of setup at SS and -14.7 ps of hold at FF in
+the flow's view, with 1,246 transitions over the limit. The global route
+(top-global-route-17) began with no overflow and read -161.9 ps of setup at
+SS and -56.2 ps of hold at FF before repair. ``repair_design`` put 2,727
+buffers on 2,029 nets; legalization took 1,929 buffers in series beside the
+slices and 327 from chains out again. Setup repair ended at -38.3 ps on 6
+endpoints (worst ``ch3_rd_valid``), and hold repair put in 151 buffers,
+after which the incremental route stopped::
+
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+On the RTL before the mends the same stage ended at +12.5 ps with no
+overflow (top-global-route-16). No global-route database was written, so
+the top has no route, ECO or sign-off on the present RTL, and the scan
+pins' func budget has no routed figure (top_scan_func_budget). The top is
+laid out again once the slice's clock-leaf step has given its final views.
+
+Bench
+-----
+
+The dirwrite rounds now move the writeback queue by five entries each
+(two warming reads and three held lines), so the merged and waiting
+entries take every place in its 16 entries; with four a round only 4 of 16
+places were reached, and mutants 93 and 106 ran to BENCH PASS. The ecc run
+probes one corrected error under read tags 0 to 29 on slice 2, and one
+behind a busy entry buffer on slice 1. An earlier form of that sweep, on
+all four slices and re-reading the previous round's sets, saw one probe on
+slice 2 answered from the entry buffer (``ECC flag 0, expected 1`` on line
+0001b82d20) nine operations after that set was last read, with no mutant
+active; a standalone case did not reproduce it, and the committed sweep
+reads fresh sets before each probe (entry_buffer_bound in
+signoff/pending).

@@ -19,7 +19,7 @@ strip with the top level (`dcp_top`: request distributor, snoop tracker on two
 
 ![Routed dcp_top](doc/pictures/dcp_top_route.png)
 
-The slice as signed off on the RTL of 001ba6b (run slice-eco-4 in runs/, fill not drawn): the four SRAM
+The slice on the present RTL after its A0 ECO (run slice-eco-8 in runs/, not signed off: see Status; fill not drawn): the four SRAM
 ways stand in two columns at the west and east core edges with their pin
 edges facing the logic, the top-facing pins are on the north edge and the
 channel pins on the south edge. Below it, the routed top before its ECO (run top-finish-3, drawn by
@@ -39,12 +39,18 @@ The RTL changed after the last layout of the top: every directory update now
 enters the writeback queue, the slice's request queue holds five entries,
 and the other socket's requests have a ready of their own on `mesh_req_`
 with a queue in the distributor (runs/stale_fill_and_remote_path.rst). The
-slice has been laid out again on the present RTL and constraints
-(slice-route-7, routed and extracted; its A0 ECO, slice-eco-8, had not ended when this landed). The top has been placed on them (top-place-42), but its
-routed figures, its sign-off and B0 at both levels still come from the RTL of
-commit 001ba6b and the top constraints before the scan budgets were
-restored. They are marked "(RTL 001ba6b)" below, and are not rebuilt yet.
-Those runs were made with the flows named in runs/runs.rst: the top's
+slice has been laid out again on the present RTL and constraints, through
+its A0 ECO and sign-off (slice-route-7, slice-eco-8, slice-signoff-10). The
+top has been placed on them (top-place-42), and its tree and global route
+were run on the slice's final views (top-cts-18, top-global-route-17, which
+stopped congested), but its routed figures, its sign-off and B0 at both
+levels still come from the RTL of commit 001ba6b and the top constraints
+before the scan budgets were restored. They are marked "(RTL 001ba6b)" below, and are not rebuilt yet.
+The slice's layout on the present RTL (slice-route-7, slice-eco-8,
+slice-signoff-10) and the top's tree and global route on it (top-cts-18,
+top-global-route-17) were made with the flow of commit ba9bc4a, whose ECO
+now writes build/dcp_slice/eco/ ahead of the clock-leaf step. The older
+runs were made with the flows named in runs/runs.rst: the top's
 rebuild top-place-41 to top-eco-6 with the flow of commit bf478dc and its
 sign-off top-signoff-8 at 9d8398e; the slice's B0 (slice-b0-10, -11, -14,
 sign-off slice-b0-signoff-3) with the flows of 9d8398e and 27b5d96; the
@@ -59,18 +65,18 @@ uncertainties.
 | throughput | at least 0.99 requests per cycle, offered every cycle over the four channels in turn, runs of mean eight lines | 0.9922 at the default seed; 2 of 12 seeds (`+seed=1` to 12) below 0.99 (0.9840, 0.9848) | bench workload |
 | hit latency | at most 7 cycles | 7 | bench latency |
 | directory writes | one every 2 cycles per slice | 1.723 cycles | bench dirwrite |
-| slice setup at 1111 ps | WNS at least 0 | +7.0 ps routed and extracted, TNS 0, before the A0 ECO. (RTL 001ba6b:) +13.9 ps after the ECO, sign-off slack passes | slice-route-7 |
-| slice hold, A0 | 5 ps uncertainty, WNS at least 0 | +32.7 ps (SS), +5.4 ps (FF) routed and extracted, before the A0 ECO | slice-route-7 |
-| top setup at 1111 ps | WNS at least 0 | +1.5 ps after placement (slice 3's reset into the slice and its channel outputs). (RTL 001ba6b:) +20.4 ps after the A0 ECO in the slack check; flat -0.1 ps at SS on one endpoint | top-place-42; top-eco-6, top-signoff-8, flat-timing-2 |
+| slice setup at 1111 ps | WNS at least 0 | +0.8 ps after the A0 ECO, TNS 0, sign-off slack passes | slice-signoff-10 |
+| slice hold, A0 | 5 ps uncertainty, WNS at least 0 | +4.0 ps (FF) after the A0 ECO, sign-off slack passes | slice-signoff-10 |
+| top setup at 1111 ps | WNS at least 0 | +1.5 ps after placement (slice 3's reset into the slice and its channel outputs); -38.3 ps after the global route's repair (ch3_rd_valid), which then stopped congested. (RTL 001ba6b:) +20.4 ps after the A0 ECO in the slack check; flat -0.1 ps at SS on one endpoint | top-place-42, top-global-route-17; top-eco-6, top-signoff-8, flat-timing-2 |
 | top hold, A0 | 5 ps uncertainty, WNS at least 0 | (RTL 001ba6b:) +7.8 ps (FF) in sign-off; flat +4.9 ps at FF, +25.0 ps at SS | top-signoff-8, flat-timing-2 |
 | slice size | about 24,000 cells | 47,140 cells at synthesis (46,888 before the five-entry queue) | slice-route-7 |
 | top size | about 15,000 cells | 26,486 cells at synthesis, 31,141 placed | top-place-42 |
 | slice outline | 1.5:1 at 52% | 182.0 x 122.0 um die, core 1.500:1, 52% after the clock tree | slice-route-7 |
 | top outline | about 7:1, channels at most 12 um | (RTL 001ba6b:) 865.1 x 133.4 um (6.49:1), channels 11.99 um, top core 41.7% after routing and the ECO (30% planned) | top-eco-5 (`make metrics-top`) |
-| SLVT share | at most 32% per level | slice 9.7% of its cells after global route; (RTL 001ba6b:) 0% at the top | slice-route-7; top-eco-5 |
-| hold buffers | under 8% of cell area | slice 1.03% (1,196 buffers) after global route; (RTL 001ba6b:) 2.31% at the top (865) | slice-route-7; top-eco-5 |
-| routing layers | slice M1 to M5, top to M7 | slice routed on M2 to M5 with no router marker; (RTL 001ba6b:) top routed on M2 to M7 with no router marker, routing, lvs and drc pass in sign-off | slice-route-7; top-signoff-8 |
-| max transition | 125 ps signal, 75 ps clock | slice: 27 pins over before the A0 ECO, which repairs them; top: 1,203 pins over after placement; (RTL 001ba6b:) 1,712 pins over at SS in sign-off, most on single hops across a slice | slice-route-7; top-place-42; top-signoff-8 |
+| SLVT share | at most 32% per level | slice 10.12% of its cells after the A0 ECO; (RTL 001ba6b:) 0% at the top | slice-eco-8 (`make metrics-slice`); top-eco-5 |
+| hold buffers | under 8% of cell area | slice 1.04% (1,196 buffers) after the A0 ECO; (RTL 001ba6b:) 2.31% at the top (865) | slice-eco-8 (`make metrics-slice`); top-eco-5 |
+| routing layers | slice M1 to M5, top to M7 | slice routed on M2 to M5 with no router marker, routing, lvs and drc pass in sign-off (slice-signoff-10); (RTL 001ba6b:) top routed on M2 to M7 with no router marker, routing, lvs and drc pass in sign-off | slice-route-7; top-signoff-8 |
+| max transition | 125 ps signal, 75 ps clock; sign-off holds clock pins to 60 ps at TT | slice: none over 125 ps after the A0 ECO; 8 clock pins at up to 63.9 ps at TT (slice-signoff-10); top: 1,203 pins over after placement; (RTL 001ba6b:) 1,712 pins over at SS in sign-off, most on single hops across a slice | slice-route-7; top-place-42; top-signoff-8 |
 | port budgets | mesh 500, channel 445, link 610, AHB 835 ps; scan pins the mesh budget in func, 3,000 ps in shift | in the SDC; `signoff run --early` passes sdc and constrained at both levels | CI |
 | static IR drop | 2.5% per rail (1.0% slice, 1.5% top) | (RTL 001ba6b:) slice 0.289% at 36.4 mW; top 1.238% at 177.0 mW | slice-signoff-6, top-signoff-6 |
 | B0 (hold 10 ps, transition 95 ps) | ECO touching at most 5% of instances | (RTL 001ba6b:) slice 2.11% and 0.25% and one threshold swap, SIGNOFF PASS (+0.5 ps setup, +3.4 ps hold at FF); top 4.54% touched, SIGNOFF OPEN on electrical alone (2,609 pins over 95 ps at SS) | slice-b0-signoff-3; top-b0-signoff-3 |
@@ -121,7 +127,7 @@ modes (`func` and `shift`) at SS, TT and FF.
 
 | level | revision | verdict | run |
 |---|---|---|---|
-| `dcp_slice` | A0 | not yet run on the present RTL, whose A0 ECO (slice-eco-8) had not ended when this landed. On the RTL of 001ba6b: SIGNOFF PASS, 28 checks | slice-signoff-9 (RTL 001ba6b) |
+| `dcp_slice` | A0 | SIGNOFF FAIL (not signed off) on the present RTL: 26 checks pass, clocks fails on 8 clock pins of one leaf at up to 63.9 ps against 60 ps at TT; the clock-leaf step that splits it has not yet been run. On the RTL of 001ba6b: SIGNOFF PASS, 28 checks | slice-signoff-10; slice-signoff-9 (RTL 001ba6b) |
 | `dcp_slice` | B0 | not yet run on the present RTL. On the RTL of 001ba6b: SIGNOFF PASS, 28 checks | slice-b0-signoff-3 (RTL 001ba6b) |
 | `dcp_top` | A0 | not yet run on the present RTL. On the RTL of 001ba6b: SIGNOFF OPEN (not signed off), 28 checks pass, electrical open with 1,712 pins over 125 ps at SS | top-signoff-8 (RTL 001ba6b) |
 | `dcp_top` | B0 | not yet run on the present RTL. On the RTL of 001ba6b: SIGNOFF OPEN (not signed off), 29 checks pass, electrical open with 2,609 pins over 95 ps at SS | top-b0-signoff-3 (RTL 001ba6b) |
@@ -139,54 +145,50 @@ RTL freeze is declared again at commit 1be29cb, for the two faults that the
 bench cases `stale_fill` and `remote_behind_local` show on the RTL of
 001ba6b. A later RTL change needs a reason from a report, a review or a
 failing test. The open reasons are the transitions across the slices
-(dcp_top:electrical), whose remedies left change the RTL or the slice.
+(dcp_top:electrical), whose remedies left change the RTL or the slice, and
+the entry buffer's bound (entry_buffer_bound).
 
 The landing test (`make check`) passed in a clean clone with an empty HOME
-on commit a6776d7 (5 checks, 28 min on eight cores beside a routing
-run), and on 1be29cb before it. The later commits change only this README
-and runs/.
+on commit 4970eca (5 checks, 31 min on eight cores beside a routing run).
+The later commits change only the clock-leaf step, which `make check` does
+not run, this README, doc/eco.rst, signoff/pending and runs/.
 
 What this landing adds:
 
-- A fill can write directory bits that DRAM read before a later directory
-  write of the line, so the cached state can lie below DRAM's. An update
-  that equalled the cached state never reached DRAM, and DRAM could fall
-  below the other socket's copy. Every update now enters the writeback
-  queue. The bench case `stale_fill` (run after `stale`) fails on the old
-  decide stage with a read released with no snoop while the other socket
-  holds the line, and passes now. The scoreboard gained the two checks that
-  catch it.
-- A request of the other socket offered behind this socket's reads of its
-  line, whose snoops the link controller holds, was never taken:
-  `mesh_req_ready` stayed 0 and the block hung. The other socket's requests
-  now have a ready of their own (`mesh_req_remote_ready`), one queue in the
-  distributor and the last of five request credits per slice. The bench case
-  `remote_behind_local` (also run within `conflicts`) fails on a single
-  ready and passes now. The message model's rule holds from `mesh_req_` on,
-  and model_request_order left signoff/pending.
-- The scan chain pins carry the plan's budgets again: the mesh budget
-  (500 ps) in `func` and 3,000 ps in `shift`, in both SDCs and both
-  sign-off files. No top layout has been routed on them yet
-  (top_scan_func_budget).
-- `make signoff` runs scan shift, flat timing (with the B0 top SDC) and the
-  level figures on the B0 databases too.
-- The documents state the design as built where they did not: replacement
-  and fills, the final-state field, the hit latency of 7 cycles, the
-  throughput workload, the channel schedulers' directory-write rule, a
-  controller reset in traffic, the link's protocol errors and unlisted
-  register bits.
-- The slice was laid out again on the present RTL, routed and extracted
-  with no marker (slice-route-7). Its A0 ECO (slice-eco-8) had not ended
-  when this landed. The top was placed on it (top-place-42).
+- The slice's A0 ECO on the present RTL (slice-eco-8): 36 cells repair the
+  27 transitions, the slice is routed again with no marker, +0.8 ps of
+  setup at SS and +4.0 ps of hold at FF. Its sign-off (slice-signoff-10)
+  passes 26 checks and fails clocks: one read-table leaf of 17 registers
+  with 81 um of M3 and M4 wire reads 63.9 ps at TT on its far pins, against
+  60 ps. The same leaf read 62.5 ps before the ECO, and no driver alone
+  meets the limit (runs/slice_clock_leaf.rst).
+- A clock-leaf step after the slice's ECO (`flow/eco/clock_leaf.tcl`, part
+  of `make slice-final`, doc/eco.rst): a leaf with a clock pin over 55 ps
+  at TT gets a second buffer for its far half, the slice is routed again
+  from its guides, and the step fails if a clock pin stays over 60 ps. Its
+  first form, which kept the other wires, stood at 430 router markers
+  (slice-clock-1) and was stopped; the present form has not yet been run.
+- The top's tree and global route on the slice's final views (top-cts-18,
+  top-global-route-17): the route began with no overflow at -161.9 ps,
+  setup repair ended at -38.3 ps, and the incremental route after 151 hold
+  buffers stopped congested (GRT-0116). On the RTL before the mends this
+  stage ended at +12.5 ps (top_global_route).
+- Bench: the dirwrite rounds now reach every writeback-queue entry, and the
+  ecc run probes an injected error under read tags 0 to 29 and behind a
+  busy entry buffer. A probe of that sweep in an earlier form was answered
+  from the entry buffer nine operations after its set was last read, which
+  the interface does not allow; it was not reproduced alone
+  (entry_buffer_bound).
 
 Open, each listed in `signoff/pending` where it is a miss:
 
-- The slice's A0 ECO and sign-off, the top's routed layout and sign-off,
-  and B0 at both levels, on the present RTL and constraints: not yet
-  rebuilt. On this machine the slice took 3 h 44 min to its routed database
-  (detailed route 2 h 48 min beside other runs). At the run times in
-  runs/runs.rst the slice's ECO takes about 1 h 40 min and the rest about
-  seven hours more.
+- The slice's clock-leaf route and sign-off (dcp_slice:clocks), then the
+  top's layout and sign-off and B0 at both levels, on the present RTL and
+  constraints. At the run times of runs/runs.rst the slice's step takes
+  about 2 h 30 min (a full route), its sign-off one hour, the top about
+  three hours once its global route closes (top_global_route), and B0
+  about five hours at the slice and two at the top. B0's slice rounds do
+  not yet run the clock-leaf step (dcp_slice.b0:clocks).
 - The top's transitions across the slices (dcp_top:electrical, top_routing,
   top_link_crossing, dcp_top.b0:electrical): a slice is 182 um wide, twice
   its planned cells, and a hop across it on single-width M6 reads about
@@ -202,22 +204,26 @@ Open, each listed in `signoff/pending` where it is a miss:
 - The scan pins' func budget has not been through a top route
   (top_scan_func_budget), and the project's checks have not run on B0
   (scan_shift_b0, flat_timing_b0, metrics_b0).
+- The entry buffer's eight-operation bound (entry_buffer_bound).
 
-The mutant draws of the landing test catch 26 of 30 at each level (bar 26),
-and 16 of 20 in control logic (bar 14), in the landing test on a6776d7.
-The top's survivors are 17 (the ECC_INJECT report handshake), 19 (the
-control word sent again), 27 (an SRAM enable) and 30 (the hclk handshake
-clear one edge earlier), and in control logic 93 (a writeback queue entry
-always marked written), 94 (the tracker's round-robin pointer), 106 (a
-writeback queue entry never mergeable) and 109 (a conflict-table response
-matched without its outstanding mark). The slice's survivors are 7, 8, 9
-and 21, and in control logic 96 and 108 (the read table's ECC flag), 100 (a
+The mutant draws of the landing test on 4970eca catch 26 of 30 at the top
+(bar 26; one more proved equivalent) and 18 of 20 in its control logic
+(bar 14), and 27 of 30 and 18 of 20 at the slice. The dirwrite rounds now
+reach every writeback-queue entry, which catches 93 and 106, and the ecc
+run's probes under every read tag and behind a busy entry buffer catch 96,
+108 and 8. The top's survivors are 17 (the ECC_INJECT report handshake), 19
+(the control word sent again), 27 (an SRAM enable) and 30 (the hclk
+handshake clear one edge earlier), and in control logic 94 (the tracker's
+round-robin pointer) and 109 (a conflict-table response matched without its
+outstanding mark). The slice's are 7, 9 and 21, and in control logic 100 (a
 conflict-table entry's outstanding mark) and 101 (the request queue's
-shift). Two bench phases were added for 93, 96 and 108 (an ECC error on
-slice 0 whose read completes on its snoop, and updates behind the head of a
-held writeback queue). The draw still counts all three as survivors, so
-they stay listed misses. By our reading, not proven, 100 and 109 change
-nothing at the ports (an entry is freed only when its snoops are answered),
-21 cannot be reached (a read tag is allocated only for opcodes 0 to 3) and
-94 changes only an arbitration order that the interface leaves free. The
-others have not been analysed.
+shift). They stay listed misses. By our reading, none proven: 7 and 101 are
+equivalent (7's ready is true for the same counts; 101 rewrites only the
+last entry beyond the count, which is written again before it is read),
+100 and 109 change nothing at the ports (an entry is freed only when its
+snoops are answered), 21 cannot be reached (a read tag is allocated only for
+opcodes 0 to 3), 27 changes only SRAM reads that no output uses, 17 and 30
+change nothing at the ports (the hclk half is held in reset across the
+clear, and leaves it one edge sooner within the 12 hclk the interface
+allows), and 9, 19 and 94 change only timing or an arbitration order that
+the interface leaves free.
