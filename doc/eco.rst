@@ -414,7 +414,7 @@ table's entry 31 (17 registers behind a ``BUFx12f``, 81 um of wire, 41 um of
 it on M3 and 34 um on M4) at 63.9 ps on its far pins, and sign-off failed
 its clocks check on 8 pins (slice-signoff-10). The leaf read the same on
 the routed database before the ECO, so the route, not the ECO's repair,
-made it. In the same session a larger driver only brought the worst pin to
+made it. On the same parasitics a larger driver only brought the worst pin to
 60.9 ps (``BUFx24``) and a faster threshold voltage to 62.6 ps, since the
 wire sets the transition.
 

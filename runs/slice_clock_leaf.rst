@@ -29,7 +29,7 @@ a ``BUFx12f_ASAP7_75t_L`` at the east edge of 17 registers spread over
 Read at TT with the ECO's own SPEF, the leaf gives the same 63.9 ps as
 sign-off's typical extraction, and the routed database before the ECO
 (finish stage) gave 62.5 ps on the same pins, so the route made it. The
-driver sets only 18.7 ps of it. What-ifs in one session on the ECO's
+driver sets only 18.7 ps of it. What-ifs in one timing run on the ECO's
 parasitics:
 
 .. list-table::
