@@ -67,7 +67,7 @@ model or check that covers the row.
        not take, because the registered ready came back a cycle late and the
        next request had already left.
      - high
-     - Credit-based transport: a four-entry input FIFO in each slice and four
+     - Credit-based transport: a five-entry request queue in each slice and five
        credits per slice in the distributor, one returned for each request
        taken at I.
      - region16, backpressure

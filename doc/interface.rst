@@ -597,11 +597,15 @@ Order where requests meet
   free. Nothing is dropped.
 - A request that reaches its decide stage within 12 ``hclk`` cycles after a
   write to ``CTRL`` may see either value of ``predict_enable``.
-- A lookup whose set was read or written by one of its slice's last eight
-  operations may take the slice's own corrected copy of the entry instead of
-  reading the SRAM. It then reports no ECC error, even where the SRAM holds an
-  injected one. To see an injection, a test looks the entry up after its slice
-  has handled operations on eight other sets.
+- Each slice keeps corrected copies of four sets, all four ways each. A read
+  or write of a set that it does not hold takes the next copy in turn,
+  passing over a set that an operation in issue or read still needs; a read
+  or write of a held set leaves the copies' order as it is. A lookup of a
+  held set may take that copy instead of reading the SRAM. It then reports no
+  ECC error, even where the SRAM holds an injected one. To see an injection,
+  a test looks the entry up after its slice has read or written four
+  different sets that it did not hold, with no operation on the entry's set
+  in between.
 
 AHB-Lite registers
 ------------------

@@ -144,8 +144,8 @@ for a snoop slot or a link credit, because that would close a loop through the
 link partner.
 
 - An operation needs an SRAM read unless its set is held by an older operation
-  in R, M, D or W, or by the entry buffer, which holds the four sets most
-  recently read or written. Such an operation skips the read and takes the
+  in R, M, D or W, or by the entry buffer, which holds four sets, each new
+  set in place of the oldest (interface). Such an operation skips the read and takes the
   newest copy of the set's entries in D, from the W register or the entry
   buffer.
 - In D every operation repeats its tag compare for any way written after its

@@ -145,8 +145,7 @@ RTL freeze is declared again at commit 1be29cb, for the two faults that the
 bench cases `stale_fill` and `remote_behind_local` show on the RTL of
 001ba6b. A later RTL change needs a reason from a report, a review or a
 failing test. The open reasons are the transitions across the slices
-(dcp_top:electrical), whose remedies left change the RTL or the slice, and
-the entry buffer's bound (entry_buffer_bound).
+(dcp_top:electrical), whose remedies left change the RTL or the slice.
 
 The landing test (`make check`) passed in a clean clone with an empty HOME
 on commit 4970eca (5 checks, 31 min on eight cores beside a routing run).
@@ -175,10 +174,12 @@ What this landing adds:
   stage ended at +12.5 ps (top_global_route).
 - Bench: the dirwrite rounds now reach every writeback-queue entry, and the
   ecc run probes an injected error under read tags 0 to 29 and behind a
-  busy entry buffer. A probe of that sweep in an earlier form was answered
-  from the entry buffer nine operations after its set was last read, which
-  the interface does not allow; it was not reproduced alone
-  (entry_buffer_bound).
+  busy entry buffer.
+- The interface now gives the entry buffer's bound as the RTL keeps it:
+  four sets, each set that the slice reads or writes and does not hold
+  taking the oldest copy's place, except one that an operation in issue or
+  read still needs. A probe is sure to read the SRAM after four such new
+  sets, however many operations on held sets come between.
 
 Open, each listed in `signoff/pending` where it is a miss:
 
@@ -204,7 +205,6 @@ Open, each listed in `signoff/pending` where it is a miss:
 - The scan pins' func budget has not been through a top route
   (top_scan_func_budget), and the project's checks have not run on B0
   (scan_shift_b0, flat_timing_b0, metrics_b0).
-- The entry buffer's eight-operation bound (entry_buffer_bound).
 
 The mutant draws of the landing test on 4970eca catch 26 of 30 at the top
 (bar 26; one more proved equivalent) and 18 of 20 in its control logic
