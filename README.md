@@ -179,7 +179,7 @@ What this landing adds:
   four sets, each set that the slice reads or writes and does not hold
   taking the oldest copy's place, except one that an operation in issue or
   read still needs. A probe is sure to read the SRAM after four such new
-  sets, however many operations on held sets come between.
+  sets, however many operations on other held sets come between.
 
 Open, each listed in `signoff/pending` where it is a miss:
 
