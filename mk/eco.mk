@@ -81,7 +81,20 @@ $(B0_SLICE_DIR)/dcp_slice.odb: $(B0_SLICE_DIR)/second/dcp_slice.odb flow/eco/loa
 	  > $(B0_SLICE_DIR)/logs/load_slew.log 2>&1 || { tail -n 30 $(B0_SLICE_DIR)/logs/load_slew.log; exit 1; }
 	@grep -h "^load_slew" $(B0_SLICE_DIR)/logs/load_slew.log
 
-$(B0_SLICE_DIR)/dcp_slice.gds: $(B0_SLICE_DIR)/dcp_slice.odb
+# B0 keeps the A0 clock tree, so a leaf is not split again as in the A0
+# slice's clock-leaf step; flow/eco/clock_check.tcl only checks that no
+# clock pin of the rerouted slice is over 60 ps at TT, and the GDS waits
+# for it.
+$(B0_SLICE_DIR)/clock_check.txt: $(B0_SLICE_DIR)/dcp_slice.odb flow/eco/clock_check.tcl
+	rm -f $@
+	@echo "openroad flow/eco/clock_check.tcl -> $(B0_SLICE_DIR)/logs/clock_check.log"
+	@ECO_START=$(abspath $<) ECO_SPEF=$(abspath $(B0_SLICE_DIR)/dcp_slice.spef) ECO_OUT=$(abspath $(B0_SLICE_DIR)) \
+	ECO_SDC=$(abspath constraints/dcp_slice.b0.func.sdc) PROJECT_ROOT=$(CURDIR) PLATFORM_DIR=$(B0_PLATFORM) \
+	taskset -c $(B0_CPUS) openroad -no_init -no_splash -threads $(B0_THREADS) -exit flow/eco/clock_check.tcl \
+	  > $(B0_SLICE_DIR)/logs/clock_check.log 2>&1 || { tail -n 30 $(B0_SLICE_DIR)/logs/clock_check.log; rm -f $@; exit 1; }
+	@grep -h "^clock_check" $(B0_SLICE_DIR)/logs/clock_check.log
+
+$(B0_SLICE_DIR)/dcp_slice.gds: $(B0_SLICE_DIR)/dcp_slice.odb $(B0_SLICE_DIR)/clock_check.txt
 	rm -f $@
 	$(call b0_gds,$(B0_SLICE_DIR),dcp_slice,$(B0_SLICE_LEFS),$(B0_SLICE_GDS_CELLS),fakeram_256x64)
 
