@@ -101,6 +101,54 @@ remove_buffers
 buffer_ports
 global_placement -timing_driven -density 0.60
 
+# RESET REGISTERS BESIDE THEIR PORTS
+# Each slice reset register gates its channel's three output ports, whose
+# budget leaves 445 ps, and the placer kept them in the top core, where its
+# D input comes from: the hop from there to slice 3's ports missed setup by
+# 38 ps after global route (top-global-route-17 and a rerun of it), while
+# its D input has a whole cycle. Each register and the cells between it and
+# its loads go to the middle of its channel's port gates, in the south band
+# under its slice, and the slice's reset pin takes the long wire.
+for {set index 0} {$index < 4} {incr index} {
+  set register [$block findInst "slice_rst_n\\\[$index\\\]\$_DFF_P_"]
+  if {$register eq "NULL"} { utl::error FLW 956 "no reset register for slice $index" }
+  set movers [list $register]
+  set gates {}
+  set pending [list [[$register findITerm QN] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[$inst getName] eq "u_slice$index"} continue
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match INV* $master]} {
+        lappend movers $inst
+        lappend pending [$output getNet]
+      } else {
+        lappend gates $inst
+      }
+    }
+  }
+  if {[llength $gates] != 3} {
+    utl::error FLW 957 "slice $index reset: expected 3 port gates, found [llength $gates]"
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach gate $gates {
+    lassign [$gate getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / 3}]
+  set y [expr {$sum_y / 3}]
+  foreach inst $movers { $inst setLocation $x $y }
+  puts [format "place: slice %d reset register and %d cells moved to (%.1f, %.1f) um, beside its port gates" \
+    $index [expr {[llength $movers] - 1}] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+
 # The chains are stitched by location once the registers have their places.
 scan_stitch
 estimate_parasitics -placement
