@@ -2,18 +2,18 @@ name,figure,value
 dcp_slice,bench_dir_write_interval_cycles,1.723
 dcp_slice,bench_hit_latency_cycles,7
 dcp_slice,bench_requests_per_cycle,0.9922
-dcp_slice,cell_area_um2,8379.11
+dcp_slice,cell_area_um2,8379.37
 dcp_slice,core_area_um2,21556.8
 dcp_slice,die_area_um2,22208.8
 dcp_slice,excepted_endpoints,0
 dcp_slice,exceptions,2
-dcp_slice,hold_slack_ns,0.003972
+dcp_slice,hold_slack_ns,0.004564
 dcp_slice,period_ns,1.111
-dcp_slice,power_mw,36.4492
-dcp_slice,setup_slack_ns,0.00083
+dcp_slice,power_mw,36.4513
+dcp_slice,setup_slack_ns,0.00423
 dcp_slice,synth_cells,47136
 dcp_slice,timed_endpoints,45574
-dcp_slice,wire_length_um,344972
+dcp_slice,wire_length_um,345160
 dcp_slice.b0,bench_dir_write_interval_cycles,1.723
 dcp_slice.b0,bench_hit_latency_cycles,7
 dcp_slice.b0,bench_requests_per_cycle,0.9905

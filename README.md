@@ -19,7 +19,7 @@ strip with the top level (`dcp_top`: request distributor, snoop tracker on two
 
 ![Routed dcp_top](doc/pictures/dcp_top_route.png)
 
-The slice on the present RTL after its A0 ECO (run slice-eco-8 in runs/, not signed off: see Status; fill not drawn): the four SRAM
+The slice on the present RTL after its A0 ECO (run slice-eco-8 in runs/, before the clock-leaf step of the signed-off slice-clock-3, which adds one buffer; fill not drawn): the four SRAM
 ways stand in two columns at the west and east core edges with their pin
 edges facing the logic, the top-facing pins are on the north edge and the
 channel pins on the south edge. Below it, the routed top before its ECO (run top-finish-3, drawn by
@@ -40,16 +40,18 @@ enters the writeback queue, the slice's request queue holds five entries,
 and the other socket's requests have a ready of their own on `mesh_req_`
 with a queue in the distributor (runs/stale_fill_and_remote_path.rst). The
 slice has been laid out again on the present RTL and constraints, through
-its A0 ECO and sign-off (slice-route-7, slice-eco-8, slice-signoff-10). The
-top has been placed on them (top-place-42), and its tree and global route
-were run on the slice's final views (top-cts-18, top-global-route-17, which
-stopped congested), but its routed figures, its sign-off and B0 at both
-levels still come from the RTL of commit 001ba6b and the top constraints
-before the scan budgets were restored. They are marked "(RTL 001ba6b)" below, and are not rebuilt yet.
-The slice's layout on the present RTL (slice-route-7, slice-eco-8,
-slice-signoff-10) and the top's tree and global route on it (top-cts-18,
-top-global-route-17) were made with the flow of commit ba9bc4a, whose ECO
-now writes build/dcp_slice/eco/ ahead of the clock-leaf step. The older
+its A0 ECO, its clock-leaf step and sign-off (slice-route-7, slice-eco-8,
+slice-clock-3, slice-signoff-12: SIGNOFF PASS). The top has been placed and
+its tree built on the slice's final views (top-place-44, top-cts-20), and
+its global route stopped at its gate (top-global-route-21), so its routed
+figures, its sign-off and B0 at both levels still come from the RTL of
+commit 001ba6b and the top constraints before the scan budgets were
+restored. They are marked "(RTL 001ba6b)" below, and are not rebuilt yet.
+The slice's clock-leaf step and sign-off (slice-clock-3, slice-signoff-12)
+and the top's runs top-place-44 to top-global-route-21 were made with the
+flow of commit 7c9c1c0; slice-route-7 and slice-eco-8 with that of commit
+ba9bc4a, whose ECO wrote the database that make now writes to
+build/dcp_slice/eco/ ahead of the clock-leaf step. The older
 runs were made with the flows named in runs/runs.rst: the top's
 rebuild top-place-41 to top-eco-6 with the flow of commit bf478dc and its
 sign-off top-signoff-8 at 9d8398e; the slice's B0 (slice-b0-10, -11, -14,
@@ -65,9 +67,9 @@ uncertainties.
 | throughput | at least 0.99 requests per cycle, offered every cycle over the four channels in turn, runs of mean eight lines | 0.9922 at the default seed; 2 of 12 seeds (`+seed=1` to 12) below 0.99 (0.9840, 0.9848) | bench workload |
 | hit latency | at most 7 cycles | 7 | bench latency |
 | directory writes | one every 2 cycles per slice | 1.723 cycles | bench dirwrite |
-| slice setup at 1111 ps | WNS at least 0 | +0.8 ps after the A0 ECO, TNS 0, sign-off slack passes | slice-signoff-10 |
-| slice hold, A0 | 5 ps uncertainty, WNS at least 0 | +4.0 ps (FF) after the A0 ECO, sign-off slack passes | slice-signoff-10 |
-| top setup at 1111 ps | WNS at least 0 | +1.5 ps after placement (slice 3's reset into the slice and its channel outputs); -38.3 ps after the global route's repair (ch3_rd_valid), which then stopped congested. (RTL 001ba6b:) +20.4 ps after the A0 ECO in the slack check; flat -0.1 ps at SS on one endpoint | top-place-42, top-global-route-17; top-eco-6, top-signoff-8, flat-timing-2 |
+| slice setup at 1111 ps | WNS at least 0 | +4.2 ps after the A0 ECO and the clock-leaf step, TNS 0, sign-off slack passes | slice-signoff-12 |
+| slice hold, A0 | 5 ps uncertainty, WNS at least 0 | +4.6 ps (FF), sign-off slack passes | slice-signoff-12 |
+| top setup at 1111 ps | WNS at least 0 | +34.3 ps after the tree (top-cts-20); -219.0 ps after the global route's hold rounds (input ch3_dw_ready into slice 3), which then stopped at its gate (top_global_route); (RTL 001ba6b:) +20.4 ps in sign-off | top-global-route-21; top-signoff-7 |
 | top hold, A0 | 5 ps uncertainty, WNS at least 0 | (RTL 001ba6b:) +7.8 ps (FF) in sign-off; flat +4.9 ps at FF, +25.0 ps at SS | top-signoff-8, flat-timing-2 |
 | slice size | about 24,000 cells | 47,140 cells at synthesis (46,888 before the five-entry queue) | slice-route-7 |
 | top size | about 15,000 cells | 26,486 cells at synthesis, 31,141 placed | top-place-42 |
@@ -75,8 +77,8 @@ uncertainties.
 | top outline | about 7:1, channels at most 12 um | (RTL 001ba6b:) 865.1 x 133.4 um (6.49:1), channels 11.99 um, top core 41.7% after routing and the ECO (30% planned) | top-eco-5 (`make metrics-top`) |
 | SLVT share | at most 32% per level | slice 10.12% of its cells after the A0 ECO; (RTL 001ba6b:) 0% at the top | slice-eco-8 (`make metrics-slice`); top-eco-5 |
 | hold buffers | under 8% of cell area | slice 1.04% (1,196 buffers) after the A0 ECO; (RTL 001ba6b:) 2.31% at the top (865) | slice-eco-8 (`make metrics-slice`); top-eco-5 |
-| routing layers | slice M1 to M5, top to M7 | slice routed on M2 to M5 with no router marker, routing, lvs and drc pass in sign-off (slice-signoff-10); (RTL 001ba6b:) top routed on M2 to M7 with no router marker, routing, lvs and drc pass in sign-off | slice-route-7; top-signoff-8 |
-| max transition | 125 ps signal, 75 ps clock; sign-off holds clock pins to 60 ps at TT | slice: none over 125 ps after the A0 ECO; 8 clock pins at up to 63.9 ps at TT (slice-signoff-10); top: 1,203 pins over after placement; (RTL 001ba6b:) 1,712 pins over at SS in sign-off, most on single hops across a slice | slice-route-7; top-place-42; top-signoff-8 |
+| routing layers | slice M1 to M5, top to M7 | slice routed on M2 to M5 with no router marker, routing, lvs and drc pass in sign-off (slice-signoff-12); (RTL 001ba6b:) top routed on M2 to M7 with no router marker, routing, lvs and drc pass in sign-off | slice-route-7; top-signoff-8 |
+| max transition | 125 ps signal, 75 ps clock; sign-off holds clock pins to 60 ps at TT | slice: none over 125 ps after the A0 ECO; no clock pin over 60 ps at TT after the clock-leaf step (worst 51.9 ps in the step's check; clocks passes in slice-signoff-12); top: 1,203 pins over after placement; (RTL 001ba6b:) 1,712 pins over at SS in sign-off, most on single hops across a slice | slice-route-7; top-place-42; top-signoff-8 |
 | port budgets | mesh 500, channel 445, link 610, AHB 835 ps; scan pins the mesh budget in func, 3,000 ps in shift | in the SDC; `signoff run --early` passes sdc and constrained at both levels | CI |
 | static IR drop | 2.5% per rail (1.0% slice, 1.5% top) | (RTL 001ba6b:) slice 0.289% at 36.4 mW; top 1.238% at 177.0 mW | slice-signoff-6, top-signoff-6 |
 | B0 (hold 10 ps, transition 95 ps) | ECO touching at most 5% of instances | (RTL 001ba6b:) slice 2.11% and 0.25% and one threshold swap, SIGNOFF PASS (+0.5 ps setup, +3.4 ps hold at FF); top 4.54% touched, SIGNOFF OPEN on electrical alone (2,609 pins over 95 ps at SS) | slice-b0-signoff-3; top-b0-signoff-3 |
@@ -127,7 +129,7 @@ modes (`func` and `shift`) at SS, TT and FF.
 
 | level | revision | verdict | run |
 |---|---|---|---|
-| `dcp_slice` | A0 | SIGNOFF FAIL (not signed off) on the present RTL: 26 checks pass, clocks fails on 8 clock pins of one leaf at up to 63.9 ps against 60 ps at TT; the clock-leaf step that splits it has not yet been run. On the RTL of 001ba6b: SIGNOFF PASS, 28 checks | slice-signoff-10; slice-signoff-9 (RTL 001ba6b) |
+| `dcp_slice` | A0 | SIGNOFF PASS on the present RTL, 27 checks (+4.2 ps setup at SS, +4.6 ps hold at FF, 36.5 mW) | slice-signoff-12 (flow of commit 7c9c1c0) |
 | `dcp_slice` | B0 | not yet run on the present RTL. On the RTL of 001ba6b: SIGNOFF PASS, 28 checks | slice-b0-signoff-3 (RTL 001ba6b) |
 | `dcp_top` | A0 | not yet run on the present RTL. On the RTL of 001ba6b: SIGNOFF OPEN (not signed off), 28 checks pass, electrical open with 1,712 pins over 125 ps at SS | top-signoff-8 (RTL 001ba6b) |
 | `dcp_top` | B0 | not yet run on the present RTL. On the RTL of 001ba6b: SIGNOFF OPEN (not signed off), 29 checks pass, electrical open with 2,609 pins over 95 ps at SS | top-b0-signoff-3 (RTL 001ba6b) |
@@ -147,49 +149,41 @@ bench cases `stale_fill` and `remote_behind_local` show on the RTL of
 failing test. The open reasons are the transitions across the slices
 (dcp_top:electrical), whose remedies left change the RTL or the slice.
 
-The landing test (`make check`) passed in a clean clone with an empty HOME
-on commit 4970eca (5 checks, 31 min on eight cores beside a routing run).
-The later commits change only the clock-leaf step, which `make check` does
-not run, this README, doc/eco.rst, signoff/pending and runs/.
+What this landing adds (flow of commit 7c9c1c0; the landing test passed on it
+in a clean clone with an empty HOME, 5 checks, 43 min on eight busy cores;
+later commits change only README.md, signoff/pending and runs/):
 
-What this landing adds:
-
-- The slice's A0 ECO on the present RTL (slice-eco-8): 36 cells repair the
-  27 transitions, the slice is routed again with no marker, +0.8 ps of
-  setup at SS and +4.0 ps of hold at FF. Its sign-off (slice-signoff-10)
-  passes 26 checks and fails clocks: one read-table leaf of 17 registers
-  with 81 um of M3 and M4 wire reads 63.9 ps at TT on its far pins, against
-  60 ps. The same leaf read 62.5 ps before the ECO, and no driver alone
-  meets the limit (runs/slice_clock_leaf.rst).
-- A clock-leaf step after the slice's ECO (`flow/eco/clock_leaf.tcl`, part
-  of `make slice-final`, doc/eco.rst): a leaf with a clock pin over 55 ps
-  at TT gets a second buffer for its far half, the slice is routed again
-  from its guides, and the step fails if a clock pin stays over 60 ps. Its
-  first form, which kept the other wires, stood at 430 router markers
-  (slice-clock-1) and was stopped; the present form has not yet been run.
-- The top's tree and global route on the slice's final views (top-cts-18,
-  top-global-route-17): the route began with no overflow at -161.9 ps,
-  setup repair ended at -38.3 ps, and the incremental route after 151 hold
-  buffers stopped congested (GRT-0116). On the RTL before the mends this
-  stage ended at +12.5 ps (top_global_route).
-- Bench: the dirwrite rounds now reach every writeback-queue entry, and the
-  ecc run probes an injected error under read tags 0 to 29 and behind a
-  busy entry buffer.
-- The interface now gives the entry buffer's bound as the RTL keeps it:
-  four sets, each set that the slice reads or writes and does not hold
-  taking the oldest copy's place, except one that an operation in issue or
-  read still needs. A probe is sure to read the SRAM after four such new
-  sets, however many operations on other held sets come between.
+- The slice's clock-leaf step routed (slice-clock-3): one leaf split, no
+  router marker, no clock pin over 60 ps at TT (worst 51.9 ps). Sign-off
+  slice-signoff-12: SIGNOFF PASS, 27 checks, +4.2 ps setup at SS, +4.6 ps
+  hold at FF.
+- The top's slice reset registers now stand beside their channel's port
+  gates, and after setup repair the top is routed in full with hold
+  repaired on each full route, up to three rounds (the incremental route
+  after hold repair ended congested). On slice-eco-8's views a probe ended
+  at -16.4 ps setup and +10.0 ps hold (top-global-route-20); on the final
+  views the stage ended at -219.0 ps setup (input ch3_dw_ready into slice
+  3) and +5.7 ps hold after 263 hold buffers, and stopped at its gate
+  (top-global-route-21, top_global_route).
+- The B0 slice chain ends with a clock-pin check at TT
+  (`flow/eco/clock_check.tcl`), since B0 keeps the A0 tree; seen to fail on
+  slice-eco-8 (8 pins, worst 63.9 ps). B0 has not been built on the present
+  RTL.
+- The interface gives the entry buffer's bound as the RTL keeps it: four
+  sets, each set that the slice reads or writes and does not hold taking
+  the oldest copy's place, except one that an operation in issue or read
+  still needs. A probe is sure to read the SRAM after four such new sets,
+  however many operations on other held sets come between. Review row R5
+  gives the five request-queue entries and credits.
 
 Open, each listed in `signoff/pending` where it is a miss:
 
-- The slice's clock-leaf route and sign-off (dcp_slice:clocks), then the
-  top's layout and sign-off and B0 at both levels, on the present RTL and
-  constraints. At the run times of runs/runs.rst the slice's step takes
-  about 2 h 30 min (a full route), its sign-off one hour, the top about
-  three hours once its global route closes (top_global_route), and B0
-  about five hours at the slice and two at the top. B0's slice rounds do
-  not yet run the clock-leaf step (dcp_slice.b0:clocks).
+- The top's global route on the present RTL (top_global_route): hold
+  repair on the full routes costs setup on a channel input into slice 3;
+  then the top's detailed route, ECO and sign-off, and B0 at both levels.
+  At the run times of runs/runs.rst the top takes about three hours once
+  its global route closes, and B0 about five hours at the slice (three
+  full routes) and two at the top (dcp_slice.b0:clocks).
 - The top's transitions across the slices (dcp_top:electrical, top_routing,
   top_link_crossing, dcp_top.b0:electrical): a slice is 182 um wide, twice
   its planned cells, and a hop across it on single-width M6 reads about
