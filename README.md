@@ -41,15 +41,17 @@ and the other socket's requests have a ready of their own on `mesh_req_`
 with a queue in the distributor (runs/stale_fill_and_remote_path.rst). The
 slice has been laid out again on the present RTL and constraints, through
 its A0 ECO, its clock-leaf step and sign-off (slice-route-7, slice-eco-8,
-slice-clock-3, slice-signoff-12: SIGNOFF PASS). The top has been placed and
-its tree built on the slice's final views (top-place-44, top-cts-20), and
-its global route stopped at its gate (top-global-route-21), so its routed
-figures, its sign-off and B0 at both levels still come from the RTL of
+slice-clock-3, slice-signoff-12: SIGNOFF PASS). The top has been placed,
+its tree built, routed globally and in detail on the slice's final views
+and extracted (top-place-44, top-cts-20, top-global-route-22, top-route-9,
+top-finish-5), and its A0 ECO (top-eco-7) was stopped in its detailed
+route, so its sign-off, and B0 at both levels, still come from the RTL of
 commit 001ba6b and the top constraints before the scan budgets were
 restored. They are marked "(RTL 001ba6b)" below, and are not rebuilt yet.
 The slice's clock-leaf step and sign-off (slice-clock-3, slice-signoff-12)
 and the top's runs top-place-44 to top-global-route-21 were made with the
-flow of commit 7c9c1c0; slice-route-7 and slice-eco-8 with that of commit
+flow of commit 7c9c1c0, top-global-route-22 to top-eco-7 with that of
+4895348; slice-route-7 and slice-eco-8 with that of commit
 ba9bc4a, whose ECO wrote the database that make now writes to
 build/dcp_slice/eco/ ahead of the clock-leaf step. The older
 runs were made with the flows named in runs/runs.rst: the top's
@@ -69,8 +71,8 @@ uncertainties.
 | directory writes | one every 2 cycles per slice | 1.723 cycles | bench dirwrite |
 | slice setup at 1111 ps | WNS at least 0 | +4.2 ps after the A0 ECO and the clock-leaf step, TNS 0, sign-off slack passes | slice-signoff-12 |
 | slice hold, A0 | 5 ps uncertainty, WNS at least 0 | +4.6 ps (FF), sign-off slack passes | slice-signoff-12 |
-| top setup at 1111 ps | WNS at least 0 | +34.3 ps after the tree (top-cts-20); -219.0 ps after the global route's hold rounds (input ch3_dw_ready into slice 3), which then stopped at its gate (top_global_route); (RTL 001ba6b:) +20.4 ps in sign-off | top-global-route-21; top-signoff-7 |
-| top hold, A0 | 5 ps uncertainty, WNS at least 0 | (RTL 001ba6b:) +7.8 ps (FF) in sign-off; flat +4.9 ps at FF, +25.0 ps at SS | top-signoff-8, flat-timing-2 |
+| top setup at 1111 ps | WNS at least 0 | +34.3 ps after the tree (top-cts-20); -27.1 ps after global route (one hop across slice 2 into slice 3); -15.4 ps extracted after detailed route (top-finish-5, TNS -90.2 ps); the ECO's repair read -90.5 ps (u_slice0/scan_in[0]) before its route, which was stopped; (RTL 001ba6b:) +20.4 ps in sign-off | top-global-route-22, top-finish-5, top-eco-7; top-signoff-7 |
+| top hold, A0 | 5 ps uncertainty, WNS at least 0 | -6.9 ps (FF, 3 endpoints) extracted after detailed route, +5.1 ps after the ECO's repair (top-finish-5, top-eco-7, not signed off); (RTL 001ba6b:) +7.8 ps (FF) in sign-off; flat +4.9 ps at FF, +25.0 ps at SS | top-finish-5; top-signoff-8, flat-timing-2 |
 | slice size | about 24,000 cells | 47,140 cells at synthesis (46,888 before the five-entry queue) | slice-route-7 |
 | top size | about 15,000 cells | 26,486 cells at synthesis, 31,141 placed | top-place-42 |
 | slice outline | 1.5:1 at 52% | 182.0 x 122.0 um die, core 1.500:1, 52% after the clock tree | slice-route-7 |
@@ -149,41 +151,49 @@ bench cases `stale_fill` and `remote_behind_local` show on the RTL of
 failing test. The open reasons are the transitions across the slices
 (dcp_top:electrical), whose remedies left change the RTL or the slice.
 
-What this landing adds (flow of commit 7c9c1c0; the landing test passed on it
-in a clean clone with an empty HOME, 5 checks, 43 min on eight busy cores;
-later commits change only README.md, signoff/pending and runs/):
+What this landing adds (flow of commit 4895348; the landing test passed on
+it in a clean clone with an empty HOME, 5 checks, 43 min on eight cores
+beside the top's ECO; later commits change only README.md,
+signoff/pending and runs/):
 
-- The slice's clock-leaf step routed (slice-clock-3): one leaf split, no
-  router marker, no clock pin over 60 ps at TT (worst 51.9 ps). Sign-off
-  slice-signoff-12: SIGNOFF PASS, 27 checks, +4.2 ps setup at SS, +4.6 ps
-  hold at FF.
-- The top's slice reset registers now stand beside their channel's port
-  gates, and after setup repair the top is routed in full with hold
-  repaired on each full route, up to three rounds (the incremental route
-  after hold repair ended congested). On slice-eco-8's views a probe ended
-  at -16.4 ps setup and +10.0 ps hold (top-global-route-20); on the final
-  views the stage ended at -219.0 ps setup (input ch3_dw_ready into slice
-  3) and +5.7 ps hold after 263 hold buffers, and stopped at its gate
-  (top-global-route-21, top_global_route).
-- The B0 slice chain ends with a clock-pin check at TT
-  (`flow/eco/clock_check.tcl`), since B0 keeps the A0 tree; seen to fail on
-  slice-eco-8 (8 pins, worst 63.9 ps). B0 has not been built on the present
-  RTL.
-- The interface gives the entry buffer's bound as the RTL keeps it: four
-  sets, each set that the slice reads or writes and does not hold taking
-  the oldest copy's place, except one that an operation in issue or read
-  still needs. A probe is sure to read the SRAM after four such new sets,
-  however many operations on other held sets come between. Review row R5
-  gives the five request-queue entries and credits.
+- The top's global route puts each cell that repair_timing adds at a
+  slice's south (channel) pins into the band of rows below, where
+  legalization had taken a hold buffer on input ch3_dw_ready 112 um west
+  and 60 um up (-219.0 ps in top-global-route-21), and each full-route
+  round repairs setup as well as hold, up to four rounds.
+  top-global-route-22: no overflow, -27.1 ps setup at SS on one endpoint
+  (the hop from the tracker across slice 2 into slice 3's snp_ready),
+  +9.6 ps hold at FF. Its setup gate now stands at -30 ps, since such hops
+  can only be repaired by the ECO (top_routing).
+- The top routed in detail (top-route-9, 6,590 s on 7 threads): six
+  end-of-line markers on M5 at the north pins of slices 2 and 3 left by
+  the router. Extracted (top-finish-5): -15.4 ps setup at SS (TNS
+  -90.2 ps), -6.9 ps hold at FF on 3 endpoints, 1,849 transition
+  violations.
+- The top's A0 ECO (top-eco-7) repaired hold to +5.1 ps and touched
+  0.52% of the instances. Its setup repair then read -90.5 ps on the
+  path from input scan_in[0] into slice 0, against -16.9 ps before it
+  (a probe of the same steps): repair swapped the path's buffers to LVT,
+  and the two long nets between them, which it keeps as routed, lost
+  their extracted parasitics for the estimate (163 and 242 ps of
+  transition at their loads became 302 and 312 ps), so the figure is the
+  estimate's and extraction after its route decides. Its detailed route
+  was stopped unfinished at the landing, so the top has no A0 database or
+  sign-off on the present RTL yet.
+- The B0 slice's first round (slice-b0-15) touched 1.90% and repaired to
+  +15.3 ps setup and +5.1 ps hold before its route, which was stopped
+  after seven passes (9 to 17 markers) to free memory and cores; no B0
+  database was kept.
 
 Open, each listed in `signoff/pending` where it is a miss:
 
-- The top's global route on the present RTL (top_global_route): hold
-  repair on the full routes costs setup on a channel input into slice 3;
-  then the top's detailed route, ECO and sign-off, and B0 at both levels.
-  At the run times of runs/runs.rst the top takes about three hours once
-  its global route closes, and B0 about five hours at the slice (three
-  full routes) and two at the top (dcp_slice.b0:clocks).
+- The top's A0 ECO and sign-off on the present RTL (top_global_route):
+  the ECO's route has not completed, and its repair's estimate reads
+  -90.5 ps into slice 0's scan_in[0] where the extracted nets read
+  -16.9 ps; then B0 at both levels.
+  At the run times of runs/runs.rst the top's ECO and sign-off take about
+  two hours, and B0 about five hours at the slice (three full routes) and
+  two at the top (dcp_slice.b0:clocks).
 - The top's transitions across the slices (dcp_top:electrical, top_routing,
   top_link_crossing, dcp_top.b0:electrical): a slice is 182 um wide, twice
   its planned cells, and a hop across it on single-width M6 reads about
