@@ -427,13 +427,16 @@ puts "eco: wires of $destroyed nets destroyed"
 
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 
-# On the slice, the router kept the A0 wires and still stopped three times
-# with DRT-1231 on untouched registers' scan inputs, then stalled at about
-# 940 markers. Every wire goes there, and the router works from the guides
-# as in the A0 route, which ended clean.
+# With the A0 wires kept, the router stopped with DRT-1231 on untouched
+# registers' scan inputs, on the slice (three times, then it stalled at about
+# 940 markers) and at the top (in its third pass, runs top-eco-8 and
+# top-eco-9). Every wire goes at both levels, and the router works from the
+# guides as in the A0 route. Threshold swaps at the top still keep their
+# places, and their nets follow their A0 guides.
 # A second round on the slice (ECO_KEEP_WIRES set) has only a few cells to
 # place, and routes just their nets.
-if {$level eq "dcp_slice" && !$unchanged && ![info exists ::env(ECO_KEEP_WIRES)]} {
+set reroute_all [expr {$clear_all || $level eq "dcp_top"}]
+if {$reroute_all && !$unchanged} {
   set cleared 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
@@ -449,6 +452,11 @@ if {$level eq "dcp_slice" && !$unchanged && ![info exists ::env(ECO_KEEP_WIRES)]
   foreach net [$block getNets] {
     if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
     if {[llength [$net getGuides]] == 0} { incr unguided }
+  }
+  # At the top a new global route would move the hops across the slices, so
+  # a net without a guide there stops the script.
+  if {$unguided > 0 && $level eq "dcp_top"} {
+    utl::error FLW 1047 "$unguided nets without a routing guide after the incremental global route"
   }
   if {$unguided > 0} {
     puts "eco: $unguided nets without a routing guide, the slice is routed globally again"
