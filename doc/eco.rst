@@ -94,10 +94,10 @@ runs these steps in one session with both corners loaded:
   it at its own height before legalization (``flow/dcp_top/eco_place.tcl``),
   since the top has no rows over the slices.
 - Every A0 cell that kept its master is locked during
-  ``detailed_placement``, so only new and resized cells move. Where the
-  routing is kept (the top, and a slice round with ``ECO_KEEP_WIRES``), a cell that
-  only changed its threshold voltage (same outline and pins) is locked too
-  and keeps its wires; it still counts as touched. If the
+  ``detailed_placement``, so only new and resized cells move. At the top,
+  and in a slice round with ``ECO_KEEP_WIRES``, a cell that only changed
+  its threshold voltage (same outline and pins) is locked too and keeps
+  its place and its nets' guides; it still counts as touched. If the
   legalizer finds no place within its reach, it runs again with a reach of
   60 um along x and 120 um along y, as the top flow's legalization does.
 - The touch count is printed and written to ``reports/touched.txt``. The run
@@ -108,10 +108,14 @@ runs these steps in one session with both corners loaded:
 - New and resized cells keep one free site on each side while they are
   legalized.
 - The wires of every net on a changed cell, and of every net that gained or
-  lost a pin, are destroyed. Global routing ends. On the slice every other
-  wire goes too, and the router works from the guides as the A0 route did
-  (see below). If nets then have no guide, as in a database read back from
-  a DEF, the slice is routed globally again first. ``global_route.odb`` is
+  lost a pin, are destroyed. Global routing ends. Every other wire goes
+  too, at both levels (but in a slice round with ``ECO_KEEP_WIRES``), and
+  the router works from the guides as the A0 route did (see below): with
+  the A0 wires kept, it stopped with DRT-1231 on untouched registers' scan
+  inputs at both levels. If nets then have no guide, as in a database read
+  back from a DEF, the slice is routed globally again first; at the top
+  such a net stops the run (FLW-1047), since a new global route would move
+  the hops across the slices. ``global_route.odb`` is
   written.
 - Detailed routing follows. If it stops with DRT-1231 on a pin of an
   untouched net, that net's wires are destroyed too and the router runs
@@ -200,7 +204,8 @@ buffer on them could only stand beside a slice (see the open items).
 The first full run (top-b0-1) reached -7.8 ps of setup in its estimate, on
 a hop net that the repair keeps, and was cut off in detailed route.
 
-The round keeps the A0 wires and routes only the nets it changed. On this
+The round's earlier form kept the A0 wires and routed only the nets it
+changed (the script now clears every wire at the top as well). On this
 build (top-b0-2, on top-eco-6 and the B0 slice of slice-b0-14) its router
 stopped twice with DRT-1231 on untouched registers' pins, started again
 with those nets cleared, and then stood at 666 markers for 60 passes: 546

@@ -77,6 +77,40 @@ the top has no route, ECO or sign-off on the present RTL, and the scan
 pins' func budget has no routed figure (top_scan_func_budget). The top is
 laid out again once the slice's clock-leaf step has given its final views.
 
+The top's A0 ECO
+----------------
+
+The top's A0 ECO on top-finish-5 repaired 200 of 38,177 instances (0.52%)
+in each run below. With the A0 wires kept, its router stopped twice: the
+database straight from the router holds guides on every net (386,417), so
+the router routed the whole top again around the kept wires (top-eco-8, 21.5
+min and 1,521 markers for its first pass on 13 threads), and in its third
+pass it stopped with DRT-1231 on the scan input of an untouched register::
+
+    [ERROR DRT-1231] Pin u_registers.u_count_request.captured_valid$_SDFF_PN0_/SI does not have access point
+
+Started again with that net cleared, it stopped the same way on the next
+register of the chain (``acknowledge``). In their rows and the rows
+beside them, the nearest touched cell was a new buffer 1.6 um east of
+``acknowledge``. With the guides of the 34,582 nets that kept
+their wires cleared, the router took 340 nets (top-eco-9), still spent 43
+min on its first pass and stopped on the same pin in its third. Clearing
+every wire, as the slice's ECO does (top-eco-10), the router followed the
+A0 route's course (10,832, 1,290, 650, 28 markers against 10,580, 1,320,
+609, 35) and ended after 48 passes with two end-of-line keep-outs on M5
+at the north pins of slices 2 and 3, where the A0 route had left six::
+
+    eco routed: setup WNS 7.1 ps at SS, hold WNS 3.1 ps at FF, 0 hold endpoints and 1727 slew violations
+
+The path from scan_in[0] into slice 0, which the repair's estimate had put
+at -90.5 ps, passes in sign-off's slack check (top-signoff-9, all 42 items,
++8.1 ps of setup at SS, +7.1 ps of hold), so the scan pins meet their 500 ps
+func and 3,000 ps shift budgets at A0. Sign-off's clocks check fails on port
+skew: 63 of 352 port registers over 55.6 ps at SS, the worst the
+``slice_rst_n[0]`` register at 666.6 ps against a mean of 506.8 ps, on slice
+0's far clock chain, which the ECO's chain step shortened by three of its
+twelve buffers (117.8 ps from the mean in the step's own measure).
+
 Bench
 -----
 

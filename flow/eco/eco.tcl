@@ -266,11 +266,11 @@ report_eco "after repair"
 # move. Those keep one site free on each side: without it, the router of a
 # trial on the slice stopped twice with DRT-1231 at a register's scan input
 # beside a new buffer, whose access point the buffer had taken.
-# Where the routing is kept (the top, and a slice round with ECO_KEEP_WIRES),
-# a cell that only changed its threshold voltage keeps its place and its
-# wires, since the masters of the two flavours have the same outline and
-# pins: at the top, the first run that rerouted such swaps laid one hop of
-# 142.6 fF and read -1,262.6 ps (run top-eco-2).
+# At the top, and in a slice round with ECO_KEEP_WIRES, a cell that only
+# changed its threshold voltage keeps its place, since the masters of the
+# two flavours have the same outline and pins: at the top, the first run
+# that moved such swaps and rerouted them without their guides laid one hop
+# of 142.6 fF and read -1,262.6 ps (run top-eco-2).
 set clear_all [expr {$level eq "dcp_slice" && ![info exists ::env(ECO_KEEP_WIRES)]}]
 proc same_footprint {name_a name_b} {
   set a [[ord::get_db] findMaster $name_a]
@@ -367,7 +367,7 @@ foreach inst [$block getInsts] {
     set changed 1
   }
   if {$changed && [dict exists $kept_swaps $name] && $location eq [$inst getLocation] && $pairs eq $a0_pairs} {
-    # a threshold swap in place keeps its wires
+    # a threshold swap in place changes none of its nets
   } elseif {$changed} {
     lappend touched_nets {*}[dict values $pairs] {*}[dict values $a0_pairs]
   } elseif {$pairs ne $a0_pairs} {

@@ -42,16 +42,18 @@ with a queue in the distributor (runs/stale_fill_and_remote_path.rst). The
 slice has been laid out again on the present RTL and constraints, through
 its A0 ECO, its clock-leaf step and sign-off (slice-route-7, slice-eco-8,
 slice-clock-3, slice-signoff-12: SIGNOFF PASS). The top has been placed,
-its tree built, routed globally and in detail on the slice's final views
-and extracted (top-place-44, top-cts-20, top-global-route-22, top-route-9,
-top-finish-5), and its A0 ECO (top-eco-7) was stopped in its detailed
-route, so its sign-off, and B0 at both levels, still come from the RTL of
-commit 001ba6b and the top constraints before the scan budgets were
-restored. They are marked "(RTL 001ba6b)" below, and are not rebuilt yet.
+its tree built, routed globally and in detail on the slice's final views,
+extracted, and taken through its A0 ECO (top-place-44, top-cts-20,
+top-global-route-22, top-route-9, top-finish-5, top-eco-10), and sign-off's
+slack, routing, electrical and clocks checks have run on that result
+(top-signoff-9, `--only`, so no verdict); the whole sign-off of the top, and
+B0 at both levels, still come from the RTL of commit 001ba6b and the top
+constraints before the scan budgets were restored. They are marked
+"(RTL 001ba6b)" below, and are not rebuilt yet.
 The slice's clock-leaf step and sign-off (slice-clock-3, slice-signoff-12)
 and the top's runs top-place-44 to top-global-route-21 were made with the
-flow of commit 7c9c1c0, top-global-route-22 to top-eco-7 with that of
-4895348; slice-route-7 and slice-eco-8 with that of commit
+flow of commit 7c9c1c0, top-global-route-22 to top-finish-5 with that of
+4895348, top-eco-10 and top-signoff-9 with that of 50ebd48; slice-route-7 and slice-eco-8 with that of commit
 ba9bc4a, whose ECO wrote the database that make now writes to
 build/dcp_slice/eco/ ahead of the clock-leaf step. The older
 runs were made with the flows named in runs/runs.rst: the top's
@@ -71,17 +73,17 @@ uncertainties.
 | directory writes | one every 2 cycles per slice | 1.723 cycles | bench dirwrite |
 | slice setup at 1111 ps | WNS at least 0 | +4.2 ps after the A0 ECO and the clock-leaf step, TNS 0, sign-off slack passes | slice-signoff-12 |
 | slice hold, A0 | 5 ps uncertainty, WNS at least 0 | +4.6 ps (FF), sign-off slack passes | slice-signoff-12 |
-| top setup at 1111 ps | WNS at least 0 | +34.3 ps after the tree (top-cts-20); -27.1 ps after global route (one hop across slice 2 into slice 3); -15.4 ps extracted after detailed route (top-finish-5, TNS -90.2 ps); the ECO's repair read -90.5 ps (u_slice0/scan_in[0]) before its route, which was stopped; (RTL 001ba6b:) +20.4 ps in sign-off | top-global-route-22, top-finish-5, top-eco-7; top-signoff-7 |
-| top hold, A0 | 5 ps uncertainty, WNS at least 0 | -6.9 ps (FF, 3 endpoints) extracted after detailed route, +5.1 ps after the ECO's repair (top-finish-5, top-eco-7, not signed off); (RTL 001ba6b:) +7.8 ps (FF) in sign-off; flat +4.9 ps at FF, +25.0 ps at SS | top-finish-5; top-signoff-8, flat-timing-2 |
+| top setup at 1111 ps | WNS at least 0 | -15.4 ps extracted after detailed route (top-finish-5, TNS -90.2 ps); +7.1 ps after the A0 ECO in its own view (12 ps of extra uncertainty at slices 0 and 3); +8.1 ps in sign-off's slack check, which passes (not signed off: the whole sign-off has not run) | top-finish-5, top-eco-10, top-signoff-9 |
+| top hold, A0 | 5 ps uncertainty, WNS at least 0 | -6.9 ps (FF, 3 endpoints) extracted after detailed route; +3.1 ps (FF) after the A0 ECO in its own view; +7.1 ps in sign-off's slack check (not signed off); (RTL 001ba6b:) flat +4.9 ps at FF, +25.0 ps at SS | top-finish-5, top-eco-10, top-signoff-9; flat-timing-2 |
 | slice size | about 24,000 cells | 47,140 cells at synthesis (46,888 before the five-entry queue) | slice-route-7 |
 | top size | about 15,000 cells | 26,486 cells at synthesis, 31,141 placed | top-place-42 |
 | slice outline | 1.5:1 at 52% | 182.0 x 122.0 um die, core 1.500:1, 52% after the clock tree | slice-route-7 |
 | top outline | about 7:1, channels at most 12 um | (RTL 001ba6b:) 865.1 x 133.4 um (6.49:1), channels 11.99 um, top core 41.7% after routing and the ECO (30% planned) | top-eco-5 (`make metrics-top`) |
 | SLVT share | at most 32% per level | slice 10.12% of its cells after the A0 ECO; (RTL 001ba6b:) 0% at the top | slice-eco-8 (`make metrics-slice`); top-eco-5 |
 | hold buffers | under 8% of cell area | slice 1.04% (1,196 buffers) after the A0 ECO; (RTL 001ba6b:) 2.31% at the top (865) | slice-eco-8 (`make metrics-slice`); top-eco-5 |
-| routing layers | slice M1 to M5, top to M7 | slice routed on M2 to M5 with no router marker, routing, lvs and drc pass in sign-off (slice-signoff-12); (RTL 001ba6b:) top routed on M2 to M7 with no router marker, routing, lvs and drc pass in sign-off | slice-route-7; top-signoff-8 |
-| max transition | 125 ps signal, 75 ps clock; sign-off holds clock pins to 60 ps at TT | slice: none over 125 ps after the A0 ECO; no clock pin over 60 ps at TT after the clock-leaf step (worst 51.9 ps in the step's check; clocks passes in slice-signoff-12); top: 1,203 pins over after placement; (RTL 001ba6b:) 1,712 pins over at SS in sign-off, most on single hops across a slice | slice-route-7; top-place-42; top-signoff-8 |
-| port budgets | mesh 500, channel 445, link 610, AHB 835 ps; scan pins the mesh budget in func, 3,000 ps in shift | in the SDC; `signoff run --early` passes sdc and constrained at both levels | CI |
+| routing layers | slice M1 to M5, top to M7 | slice routed on M2 to M5 with no router marker, routing, lvs and drc pass in sign-off (slice-signoff-12); top routed on M2 to M7 after its A0 ECO with two end-of-line markers on M5 at the north pins of slices 2 and 3, which sign-off's routing check fails on | slice-route-7; top-eco-10, top-signoff-9 |
+| max transition | 125 ps signal, 75 ps clock; sign-off holds clock pins to 60 ps at TT | slice: none over 125 ps after the A0 ECO; no clock pin over 60 ps at TT after the clock-leaf step (worst 51.9 ps in the step's check; clocks passes in slice-signoff-12); top: 1,727 pins over at SS in sign-off after the A0 ECO (1,505 at TT, 1,458 at FF; worst 616.5 ps), most on single hops across a slice | slice-route-7; top-signoff-9 |
+| port budgets | mesh 500, channel 445, link 610, AHB 835 ps; scan pins the mesh budget in func, 3,000 ps in shift | in the SDC; `signoff run --early` passes sdc and constrained at both levels; the A0 top meets them all in sign-off's slack check (func and shift) | CI; top-signoff-9 |
 | static IR drop | 2.5% per rail (1.0% slice, 1.5% top) | (RTL 001ba6b:) slice 0.289% at 36.4 mW; top 1.238% at 177.0 mW | slice-signoff-6, top-signoff-6 |
 | B0 (hold 10 ps, transition 95 ps) | ECO touching at most 5% of instances | (RTL 001ba6b:) slice 2.11% and 0.25% and one threshold swap, SIGNOFF PASS (+0.5 ps setup, +3.4 ps hold at FF); top 4.54% touched, SIGNOFF OPEN on electrical alone (2,609 pins over 95 ps at SS) | slice-b0-signoff-3; top-b0-signoff-3 |
 
@@ -133,7 +135,7 @@ modes (`func` and `shift`) at SS, TT and FF.
 |---|---|---|---|
 | `dcp_slice` | A0 | SIGNOFF PASS on the present RTL, 27 checks (+4.2 ps setup at SS, +4.6 ps hold at FF, 36.5 mW) | slice-signoff-12 (flow of commit 7c9c1c0) |
 | `dcp_slice` | B0 | not yet run on the present RTL. On the RTL of 001ba6b: SIGNOFF PASS, 28 checks | slice-b0-signoff-3 (RTL 001ba6b) |
-| `dcp_top` | A0 | not yet run on the present RTL. On the RTL of 001ba6b: SIGNOFF OPEN (not signed off), 28 checks pass, electrical open with 1,712 pins over 125 ps at SS | top-signoff-8 (RTL 001ba6b) |
+| `dcp_top` | A0 | no verdict on the present RTL: the checks slack, routing, electrical and clocks alone on top-eco-10 give slack pass (+8.1 ps setup, +7.1 ps hold), routing fail (two end-of-line markers), clocks fail (port skew, 63 of 352 port registers over 55.6 ps), electrical open (1,727 pins over 125 ps at SS). On the RTL of 001ba6b: SIGNOFF OPEN (not signed off), 28 checks pass, electrical open | top-signoff-9 (`--only`); top-signoff-8 (RTL 001ba6b) |
 | `dcp_top` | B0 | not yet run on the present RTL. On the RTL of 001ba6b: SIGNOFF OPEN (not signed off), 29 checks pass, electrical open with 2,609 pins over 95 ps at SS | top-b0-signoff-3 (RTL 001ba6b) |
 
 `make four-state` passes at both levels on the present RTL (19 control
@@ -151,49 +153,39 @@ bench cases `stale_fill` and `remote_behind_local` show on the RTL of
 failing test. The open reasons are the transitions across the slices
 (dcp_top:electrical), whose remedies left change the RTL or the slice.
 
-What this landing adds (flow of commit 4895348; the landing test passed on
-it in a clean clone with an empty HOME, 5 checks, 43 min on eight cores
-beside the top's ECO; later commits change only README.md,
-signoff/pending and runs/):
+What this landing adds (flow of commit 50ebd48; the landing test passed on
+it in a clean clone with an empty HOME, 5 checks, 33 min on eight cores
+beside the top's ECO; later commits change only comments in
+flow/eco/eco.tcl, doc/eco.rst, README.md, signoff/pending and runs/):
 
-- The top's global route puts each cell that repair_timing adds at a
-  slice's south (channel) pins into the band of rows below, where
-  legalization had taken a hold buffer on input ch3_dw_ready 112 um west
-  and 60 um up (-219.0 ps in top-global-route-21), and each full-route
-  round repairs setup as well as hold, up to four rounds.
-  top-global-route-22: no overflow, -27.1 ps setup at SS on one endpoint
-  (the hop from the tracker across slice 2 into slice 3's snp_ready),
-  +9.6 ps hold at FF. Its setup gate now stands at -30 ps, since such hops
-  can only be repaired by the ECO (top_routing).
-- The top routed in detail (top-route-9, 6,590 s on 7 threads): six
-  end-of-line markers on M5 at the north pins of slices 2 and 3 left by
-  the router. Extracted (top-finish-5): -15.4 ps setup at SS (TNS
-  -90.2 ps), -6.9 ps hold at FF on 3 endpoints, 1,849 transition
-  violations.
-- The top's A0 ECO (top-eco-7) repaired hold to +5.1 ps and touched
-  0.52% of the instances. Its setup repair then read -90.5 ps on the
-  path from input scan_in[0] into slice 0, against -16.9 ps before it
-  (a probe of the same steps): repair swapped the path's buffers to LVT,
-  and the two long nets between them, which it keeps as routed, lost
-  their extracted parasitics for the estimate (163 and 242 ps of
-  transition at their loads became 302 and 312 ps), so the figure is the
-  estimate's and extraction after its route decides. Its detailed route
-  was stopped unfinished at the landing, so the top has no A0 database or
-  sign-off on the present RTL yet.
-- The B0 slice's first round (slice-b0-15) touched 1.90% and repaired to
-  +15.3 ps setup and +5.1 ps hold before its route, which was stopped
-  after seven passes (9 to 17 markers) to free memory and cores; no B0
-  database was kept.
+- The ECO script now clears every wire at the top as well as at the slice,
+  and the router works from the guides as in the A0 route; a net without a
+  guide there stops the script (FLW-1047), since a new global route would
+  move the hops across the slices. Threshold swaps keep their places. With
+  the A0 wires kept, the router stopped with DRT-1231 on the scan inputs
+  of untouched registers (top-eco-8, top-eco-9).
+- The top's A0 ECO (top-eco-10, 14 threads, 4,521 s, 24.3 GB): 200 of
+  38,177 instances touched (0.52%), two router markers left after 48
+  passes (end-of-line keep-outs on M5 at the north pins of slices 2 and 3,
+  where the A0 route left six), +7.1 ps setup at SS and +3.1 ps hold at FF
+  in its own view, GDS written.
+- Sign-off's slack, routing, electrical and clocks checks on it
+  (top-signoff-9, `--only`, no verdict): slack passes its 42 items at
+  +8.1 ps setup and +7.1 ps hold, the scan pins at 500 ps in func and
+  3,000 ps in shift among them (top_scan_func_budget met at A0); routing
+  fails on the two markers (dcp_top:routing); clocks fails on port skew,
+  63 of 352 port registers over 55.6 ps at SS on slice 0's far chain
+  (dcp_top:clocks); electrical stays open (1,727 pins over 125 ps at SS).
 
 Open, each listed in `signoff/pending` where it is a miss:
 
-- The top's A0 ECO and sign-off on the present RTL (top_global_route):
-  the ECO's route has not completed, and its repair's estimate reads
-  -90.5 ps into slice 0's scan_in[0] where the extracted nets read
-  -16.9 ps; then B0 at both levels.
-  At the run times of runs/runs.rst the top's ECO and sign-off take about
-  two hours, and B0 about five hours at the slice (three full routes) and
-  two at the top (dcp_slice.b0:clocks).
+- The top's whole A0 sign-off on top-eco-10 (about 50 min), its two
+  route markers at the north pins of slices 2 and 3 (dcp_top:routing) and
+  the port skew on slice 0's far clock chain (dcp_top:clocks); then B0 at
+  both levels. At the run times of runs/runs.rst B0 takes about five hours
+  at the slice (three full routes) and two at the top
+  (dcp_slice.b0:clocks); the slice's B0 router and the top's ECO router
+  each take 24 to 26 GB, so they cannot share the machine's 47 GB.
 - The top's transitions across the slices (dcp_top:electrical, top_routing,
   top_link_crossing, dcp_top.b0:electrical): a slice is 182 um wide, twice
   its planned cells, and a hop across it on single-width M6 reads about
@@ -206,9 +198,9 @@ Open, each listed in `signoff/pending` where it is a miss:
 - The slice is twice its planned size (47,140 cells at synthesis against
   24,000) and the top at 26,486 against 15,000; the locked planned sizes
   (48,000 and 30,000) are twice the specification's (limits_cells).
-- The scan pins' func budget has not been through a top route
-  (top_scan_func_budget), and the project's checks have not run on B0
-  (scan_shift_b0, flat_timing_b0, metrics_b0).
+- The scan pins' budgets have no B0 figure (top_scan_func_budget), and the
+  project's checks have not run on B0 (scan_shift_b0, flat_timing_b0,
+  metrics_b0).
 
 The mutant draws of the landing test on 4970eca catch 26 of 30 at the top
 (bar 26; one more proved equivalent) and 18 of 20 in its control logic
