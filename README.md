@@ -155,8 +155,9 @@ failing test. The open reasons are the transitions across the slices
 
 What this landing adds (flow of commit 50ebd48; the landing test passed on
 it in a clean clone with an empty HOME, 5 checks, 33 min on eight cores
-beside the top's ECO; later commits change only comments in
-flow/eco/eco.tcl, doc/eco.rst, README.md, signoff/pending and runs/):
+beside the top's ECO, and on c81674b, which changes only comments in
+flow/eco/eco.tcl besides documents, 5 checks in 28 min; later commits
+change only README.md):
 
 - The ECO script now clears every wire at the top as well as at the slice,
   and the router works from the guides as in the A0 route; a net without a
