@@ -111,6 +111,48 @@ skew: 63 of 352 port registers over 55.6 ps at SS, the worst the
 0's far clock chain, which the ECO's chain step shortened by three of its
 twelve buffers (117.8 ps from the mean in the step's own measure).
 
+The slice rebuilt on a new machine
+----------------------------------
+
+The build folder was lost with its machine. make rebuilt the slice from the
+committed files with the thread counts of its first build (10 threads to
+the detailed route, 12 for the A0 ECO and 12 for the clock-leaf step), and
+every stage gave the first build's figures: +32.8 ps after placement,
++15.8 ps after the tree, +7.5 ps after global route, three stubborn markers
+cleared in the detailed route's 8th iteration and +7.0 ps, +5.4 ps of hold
+at FF after extraction (slice-route-8); 36 of 53,988 instances touched and
++0.8 ps, +4.0 ps after the ECO (slice-eco-9); one leaf split and 51.9 ps at
+worst on a clock pin at TT (slice-clock-4). Sign-off's slack, clocks,
+electrical, routing, power and record checks on the result (slice-signoff-13)
+read the figures that runs/signoff.csv holds from slice-signoff-12::
+
+    figures: wire_length_um=3.4516e+05 power_mw=36.451 period_ns=1.111 setup_slack_ns=0.00423 hold_slack_ns=0.004564
+
+Alone on their cores, the detailed route took about 1 h 40 min, the ECO
+5,131 s and the clock-leaf step 4,935 s.
+
+The top's two router markers (dcp_top:routing) stood at 535.380 and
+729.348 um, 127.410 um, which is 39.012 um from the west edge of slices 2
+and 3 and 121.740 um above their south edge: the lower edge of the pin
+strip, 0.3 um below the slice's north edge at 122.040 um. There the
+rebuilt slice's abstract for the top holds these M5 shapes (um, in the
+slice)::
+
+    PIN rsp_data[6]  38.928 121.824 38.952 122.000
+    PIN rsp_data[6]  38.976 121.740 39.000 121.752
+    PIN scan_in[0]   39.024 121.740 39.048 121.872
+    OBS              38.965 121.740 39.011 121.763
+
+The second rsp_data[6] shape is the top 12 nm of a wire that ends there
+and runs down into the slice; scan_in[0]'s shape is cut at the strip's
+edge, though its wire runs on. M5's end-of-line keep-out (LEF58_EOLKEEPOUT
+0.025, 0.048 ahead and behind, 0.02425 to the side, corners only) around
+the short end's 12 nm edges reaches x 39.048, and the cut gives scan_in[0]
+a corner at (39.024, 121.740) inside it, which the real wire does not have.
+By our reading the marker pairs the top's nets on these two pins (net22750
+and net499 at slice 2); the markers' own report went with the top's
+databases, and the remedy in signoff/pending has not run.
+
 Bench
 -----
 

@@ -50,6 +50,14 @@ slack, routing, electrical and clocks checks have run on that result
 B0 at both levels, still come from the RTL of commit 001ba6b and the top
 constraints before the scan budgets were restored. They are marked
 "(RTL 001ba6b)" below, and are not rebuilt yet.
+The build folder was lost with the machine that held it, so the top's
+routed and ECO databases of top-route-9 to top-eco-10 are gone and their
+figures below stand only in runs/. make has rebuilt the slice from the
+committed files at the thread counts of its first build, and each stage
+gave the same figures: slice-route-8, slice-eco-9 and slice-clock-4 repeat
+slice-route-7, slice-eco-8 and slice-clock-3 (runs/runs.rst). The top has
+been synthesised and placed again on them (top-place-45); its tree, routes,
+ECO and sign-off are to be run again.
 The slice's clock-leaf step and sign-off (slice-clock-3, slice-signoff-12)
 and the top's runs top-place-44 to top-global-route-21 were made with the
 flow of commit 7c9c1c0, top-global-route-22 to top-finish-5 with that of
@@ -133,7 +141,7 @@ modes (`func` and `shift`) at SS, TT and FF.
 
 | level | revision | verdict | run |
 |---|---|---|---|
-| `dcp_slice` | A0 | SIGNOFF PASS on the present RTL, 27 checks (+4.2 ps setup at SS, +4.6 ps hold at FF, 36.5 mW) | slice-signoff-12 (flow of commit 7c9c1c0) |
+| `dcp_slice` | A0 | SIGNOFF PASS on the present RTL, 27 checks (+4.2 ps setup at SS, +4.6 ps hold at FF, 36.5 mW); on its rebuild slice-clock-4, slack, clocks, electrical, routing, power and record pass with the same figures (`--only`, so no verdict of its own) | slice-signoff-12 (flow of commit 7c9c1c0); slice-signoff-13 |
 | `dcp_slice` | B0 | not yet run on the present RTL. On the RTL of 001ba6b: SIGNOFF PASS, 28 checks | slice-b0-signoff-3 (RTL 001ba6b) |
 | `dcp_top` | A0 | no verdict on the present RTL: the checks slack, routing, electrical and clocks alone on top-eco-10 give slack pass (+8.1 ps setup, +7.1 ps hold), routing fail (two end-of-line markers), clocks fail (port skew, 63 of 352 port registers over 55.6 ps), electrical open (1,727 pins over 125 ps at SS). On the RTL of 001ba6b: SIGNOFF OPEN (not signed off), 28 checks pass, electrical open | top-signoff-9 (`--only`); top-signoff-8 (RTL 001ba6b) |
 | `dcp_top` | B0 | not yet run on the present RTL. On the RTL of 001ba6b: SIGNOFF OPEN (not signed off), 29 checks pass, electrical open with 2,609 pins over 95 ps at SS | top-b0-signoff-3 (RTL 001ba6b) |
@@ -153,37 +161,38 @@ bench cases `stale_fill` and `remote_behind_local` show on the RTL of
 failing test. The open reasons are the transitions across the slices
 (dcp_top:electrical), whose remedies left change the RTL or the slice.
 
-What this landing adds (flow of commit 50ebd48; the landing test passed on
-it in a clean clone with an empty HOME, 5 checks, 33 min on eight cores
-beside the top's ECO, and on c81674b, which changes only comments in
-flow/eco/eco.tcl besides documents, 5 checks in 28 min; later commits
-change only README.md):
+What this landing adds (no change to the flow or the RTL; the flow is that
+of commit 50ebd48, and the landing test passed on the commit before this
+one on the present machine, 5 checks in 31 min on five cores):
 
-- The ECO script now clears every wire at the top as well as at the slice,
-  and the router works from the guides as in the A0 route; a net without a
-  guide there stops the script (FLW-1047), since a new global route would
-  move the hops across the slices. Threshold swaps keep their places. With
-  the A0 wires kept, the router stopped with DRT-1231 on the scan inputs
-  of untouched registers (top-eco-8, top-eco-9).
-- The top's A0 ECO (top-eco-10, 14 threads, 4,521 s, 24.3 GB): 200 of
-  38,177 instances touched (0.52%), two router markers left after 48
-  passes (end-of-line keep-outs on M5 at the north pins of slices 2 and 3,
-  where the A0 route left six), +7.1 ps setup at SS and +3.1 ps hold at FF
-  in its own view, GDS written.
-- Sign-off's slack, routing, electrical and clocks checks on it
-  (top-signoff-9, `--only`, no verdict): slack passes its 42 items at
-  +8.1 ps setup and +7.1 ps hold, the scan pins at 500 ps in func and
-  3,000 ps in shift among them (top_scan_func_budget met at A0); routing
-  fails on the two markers (dcp_top:routing); clocks fails on port skew,
-  63 of 352 port registers over 55.6 ps at SS on slice 0's far chain
-  (dcp_top:clocks); electrical stays open (1,727 pins over 125 ps at SS).
+- The slice rebuilt from the committed files on a new machine, through its
+  route, A0 ECO, clock-leaf step and GDS (slice-route-8, slice-eco-9,
+  slice-clock-4; 10, 12 and 12 threads as in the first build; about 1 h 40
+  min of detailed route, 5,131 s of ECO and 4,935 s of clock-leaf step, each
+  alone on its cores). Every stage repeats the figures of the first build,
+  and sign-off's slack, clocks, electrical, routing, power and record checks
+  on the result (slice-signoff-13, `--only`) read +4.2 ps of setup, +4.6 ps
+  of hold and 36.451 mW, the figures in runs/signoff.csv.
+- The top synthesised and placed again on the rebuilt slice's placed views
+  (top-place-45, +93.4 ps before the tree, 31,186 cells); its tree on the
+  rebuilt slice's final views had started at the landing.
+- The two router markers at the north pins of slices 2 and 3
+  (dcp_top:routing) read against the rebuilt slice's abstract: both lie on
+  the lower edge of the pin strip, where the abstract cuts the slice's own
+  M5 shapes. There scan_in[0]'s cut shape has a corner, which the real
+  wire does not have, inside the end-of-line keep-out of a short wire end
+  on rsp_data[6]; by our reading that is the marker (the markers' own
+  report was lost with the top's databases). The remedy named in
+  signoff/pending has not run.
 
 Open, each listed in `signoff/pending` where it is a miss:
 
-- The top's whole A0 sign-off on top-eco-10 (about 50 min), its two
-  route markers at the north pins of slices 2 and 3 (dcp_top:routing) and
-  the port skew on slice 0's far clock chain (dcp_top:clocks); then B0 at
-  both levels. At the run times of runs/runs.rst B0 takes about five hours
+- The top's layout again from its tree (top-cts to top-eco, about 5 h at
+  the run times of runs/runs.rst, since the databases of top-route-9 to
+  top-eco-10 were lost with their machine), its two route markers at the
+  north pins of slices 2 and 3 (dcp_top:routing), the port skew on slice
+  0's far clock chain (dcp_top:clocks) and the top's whole A0 sign-off;
+  then B0 at both levels. At the run times of runs/runs.rst B0 takes about five hours
   at the slice (three full routes) and two at the top
   (dcp_slice.b0:clocks); the slice's B0 router and the top's ECO router
   each take 24 to 26 GB, so they cannot share the machine's 47 GB.
