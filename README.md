@@ -56,8 +56,9 @@ figures below stand only in runs/. make has rebuilt the slice from the
 committed files at the thread counts of its first build, and each stage
 gave the same figures: slice-route-8, slice-eco-9 and slice-clock-4 repeat
 slice-route-7, slice-eco-8 and slice-clock-3 (runs/runs.rst). The top has
-been synthesised and placed again on them (top-place-45); its tree, routes,
-ECO and sign-off are to be run again.
+been synthesised, placed and given its tree again on them (top-place-45,
+top-cts-21, whose figures repeat top-cts-20's); its routes, ECO and
+sign-off are to be run again.
 The slice's clock-leaf step and sign-off (slice-clock-3, slice-signoff-12)
 and the top's runs top-place-44 to top-global-route-21 were made with the
 flow of commit 7c9c1c0, top-global-route-22 to top-finish-5 with that of
@@ -141,7 +142,7 @@ modes (`func` and `shift`) at SS, TT and FF.
 
 | level | revision | verdict | run |
 |---|---|---|---|
-| `dcp_slice` | A0 | SIGNOFF PASS on the present RTL, 27 checks (+4.2 ps setup at SS, +4.6 ps hold at FF, 36.5 mW); on its rebuild slice-clock-4, slack, clocks, electrical, routing, power and record pass with the same figures (`--only`, so no verdict of its own) | slice-signoff-12 (flow of commit 7c9c1c0); slice-signoff-13 |
+| `dcp_slice` | A0 | SIGNOFF PASS on the present RTL, 27 checks (+4.2 ps setup at SS, +4.6 ps hold at FF, 36.5 mW); on its rebuild slice-clock-4, 19 of the checks pass with the same figures, drc and the function checks not run (`--only`, so no verdict of its own) | slice-signoff-12 (flow of commit 7c9c1c0); slice-signoff-13, slice-signoff-14 |
 | `dcp_slice` | B0 | not yet run on the present RTL. On the RTL of 001ba6b: SIGNOFF PASS, 28 checks | slice-b0-signoff-3 (RTL 001ba6b) |
 | `dcp_top` | A0 | no verdict on the present RTL: the checks slack, routing, electrical and clocks alone on top-eco-10 give slack pass (+8.1 ps setup, +7.1 ps hold), routing fail (two end-of-line markers), clocks fail (port skew, 63 of 352 port registers over 55.6 ps), electrical open (1,727 pins over 125 ps at SS). On the RTL of 001ba6b: SIGNOFF OPEN (not signed off), 28 checks pass, electrical open | top-signoff-9 (`--only`); top-signoff-8 (RTL 001ba6b) |
 | `dcp_top` | B0 | not yet run on the present RTL. On the RTL of 001ba6b: SIGNOFF OPEN (not signed off), 29 checks pass, electrical open with 2,609 pins over 95 ps at SS | top-b0-signoff-3 (RTL 001ba6b) |
@@ -173,9 +174,20 @@ one on the present machine, 5 checks in 31 min on five cores):
   and sign-off's slack, clocks, electrical, routing, power and record checks
   on the result (slice-signoff-13, `--only`) read +4.2 ps of setup, +4.6 ps
   of hold and 36.451 mW, the figures in runs/signoff.csv.
-- The top synthesised and placed again on the rebuilt slice's placed views
-  (top-place-45, +93.4 ps before the tree, 31,186 cells); its tree on the
-  rebuilt slice's final views had started at the landing.
+- Fifteen more of sign-off's checks on the rebuilt slice (slice-signoff-14,
+  `--only`): placement, macros, grid, ir (0.293%), lvs, corners,
+  parasitics, sdc, constrained, exceptions, equiv, structure and crossings
+  pass; drc and the function checks have not run on the rebuild.
+- The top synthesised, placed and given its tree again (top-place-45, +93.4
+  ps before the tree, 31,186 cells; top-cts-21, +34.3 ps, -4.0 ps of hold
+  at FF, the figures of top-cts-20); its global route was stopped at the
+  landing.
+- The port skew on slice 0's far chain (dcp_top:clocks) read at the tree:
+  the chain from slice 0's clock pin leaves its 61 registers -43 ps at SS
+  and +39 ps at FF from the mean, since that tap is 317 ps early at SS and
+  only 59 ps at FF while each chain buffer adds about 25 and 13 ps, so no
+  length meets both corners. The remedies named in signoff/pending have
+  not run.
 - The two router markers at the north pins of slices 2 and 3
   (dcp_top:routing) read against the rebuilt slice's abstract: both lie on
   the lower edge of the pin strip, where the abstract cuts the slice's own
